@@ -1,0 +1,379 @@
+=========================
+Canakkale-GDEC interface
+=========================
+
+This is what is seen at the ports and registers of ``gdec``, and at the ports
+of the lane ``gdec_lane``. The coding of slices is in the design
+specification.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.2 GHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 100 MHz ring clock, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - core
+     - slice words
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - AXI4-Stream valid and last
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - AXI4-Stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - core
+     - point words
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - valid, and last point of a slice
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - AXI4-Stream ready
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ring
+     - ring bytes from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ring
+     - ring bytes to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``4 LANES + 5``
+     - both
+     - scan chains. Bits ``4j`` to ``4j+3`` belong to lane ``j``, the next
+       four to the top's ``core_clk`` chains and the last to the
+       ``ring_clk`` chain. ``scan_out`` is 0 while ``scan_en`` is 0.
+
+The parameters are ``LANES`` (2 to 5, default 4) and ``RING_ID`` (the block's
+ring address, default 0x21).
+
+Both streams follow AXI4-Stream: a word moves in a cycle where valid and ready
+are both 1, and valid, once high, holds with its data until the transfer.
+``m_axis_tlast`` marks the last point of every slice. Every top port is
+registered at the boundary.
+
+Slices in and points out
+========================
+
+A slice is accepted word by word whenever ``s_axis_tready`` is 1. The
+distributor checks the header. A slice with a bad header is consumed up to its
+``tlast`` and counted in ``SLICES_DROPPED``. A good header waits, with
+``s_axis_tready`` low, until a lane is free, and the lowest free lane takes the
+slice. Its payload then streams to that lane at one word a cycle, with
+``s_axis_tready`` low while the lane's payload ring is full. After ``tlast`` the
+next header can be accepted on the following cycle.
+
+Points leave in slice order. Each slice that decodes gives exactly ``N``
+points, the last with ``m_axis_tlast``, and a dropped slice gives nothing.
+``m_axis_tvalid`` may stay low for any time between points, and the design
+holds points under backpressure without limit.
+
+Two lanes never send points at the same time. The lane with the oldest slice
+streams to ``m_axis``. A lane that finishes a younger slice copies it into the
+merger buffer (512 points) when that is empty, or waits. When the buffered
+slice becomes the oldest, it is played from the buffer. The order of points on
+``m_axis`` is fixed by the slice order alone, whatever the lanes' timing and
+the backpressure.
+
+Register ring
+=============
+
+The ring carries bytes with a valid bit, one a ``ring_clk`` cycle. The block
+forwards every byte to ``ring_out`` one cycle later, changed only where the
+block answers a packet addressed to it. A run of consecutive valid bytes is cut
+into packets of four bytes from its first byte. A run that ends before a
+packet is complete is forwarded unchanged and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - bits 7:6 the operation (``10`` write, ``11`` read, other values are
+       forwarded unchanged), bits 5:0 the ring address
+   * - 1
+     - register address
+   * - 2
+     - write data, or for a read the register value that the block puts in
+   * - 3
+     - response, sent as 0x00. The addressed block replaces it.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0x01
+     - done. A write has been taken into the core crossing, and a read returns
+       the value in byte 2.
+   * - 0x02
+     - refused because the write crossing is still busy with an earlier write
+   * - 0x03
+     - refused because the core domain is in reset
+   * - 0x04
+     - refused because the address is not a register, or a write goes to a
+       read-only register
+
+A refused write has no effect. Writes whose packets start at least 12
+``ring_clk`` cycles apart are always accepted while the core is out of reset.
+Writes at shorter spacing, down to back-to-back packets, are each either
+applied or refused, never torn or lost without a refusal.
+
+Reads are served from shadow registers in the ring domain, refreshed from the
+core within 20 ``ring_clk`` cycles of a change. Reading the lowest byte of a
+multi-byte register latches its other bytes, so that a read of the low byte
+followed by the higher bytes gives one consistent value.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x00
+     - bit 0 ``run``: slices are taken only while set. Writing bit 1 as 1
+       clears ``WRITE_DROPPED`` (bit 1 reads 0).
+   * - 0x01
+     - ``PROFILE``
+     - RW
+     - 0x07
+     - bit 0 planar coding, bit 1 angular coding, bit 2 direct coding
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x06
+     - bit 0 ``run``, bit 1 ``stopped`` (``run`` clear and every lane idle),
+       bit 2 every lane idle and no point pending, bit 3 ``WRITE_DROPPED``
+   * - 0x04, 0x05
+     - ``SLICES_DONE``
+     - RO
+     - 0
+     - slices decoded and fully sent, 16 bits
+   * - 0x06, 0x07
+     - ``SLICES_DROPPED``
+     - RO
+     - 0
+     - slices dropped for their header or by a lane, 16 bits
+   * - 0x08 to 0x0B
+     - ``BINS``
+     - RO
+     - 0
+     - bins decoded by all lanes, context and bypass, 32 bits
+   * - 0x0C to 0x0F
+     - ``BUSY_CYCLES``
+     - RO
+     - 0
+     - decoder-busy cycles summed over the lanes, 32 bits
+   * - 0x10 to 0x13
+     - ``NODES``
+     - RO
+     - 0
+     - nodes whose decoding began, over all lanes, 32 bits
+   * - 0x14, 0x15
+     - ``CAL_CHECKSUM``
+     - RO
+     - 0
+     - checksum of the calibration rows written since ``CAL_INDEX`` was last
+       written
+   * - 0x20
+     - ``CAL_INDEX``
+     - RW
+     - 0
+     - laser of the next calibration row (7 bits). A write clears
+       ``CAL_CHECKSUM``.
+   * - 0x21
+     - ``CAL_ELEV``
+     - WO
+     - 0
+     - bits 7:0 of the elevation tangent
+   * - 0x22
+     - ``CAL_MIX``
+     - WO
+     - 0
+     - bits 3:0 the elevation's bits 11:8, bits 7:4 the offset's bits 3:0
+   * - 0x23
+     - ``CAL_OFFSET``
+     - WO
+     - 0
+     - bits 11:4 of the offset. A write commits the row to laser
+       ``CAL_INDEX`` in every lane, adds it to the checksum and increments
+       ``CAL_INDEX``.
+
+``BINS`` and ``NODES`` count the work of every slice that reaches a lane,
+including slices that the lane drops. An abort stops the count at once. The bin
+whose renormalization consumes a bit beyond the payload is counted, and so is
+the node whose child would be the 513th entry of a queue.
+``BUSY_CYCLES`` counts the cycles in which a lane's arithmetic decoder has a
+bin in progress, from the cycle its context row is read to the cycle its value
+is ready, including any wait for payload bits. A context bin takes three such
+cycles and a bypass bin one.
+
+Multi-byte registers are little-endian, the lowest address holding bits 7:0.
+Write-only registers read as 0. The calibration table powers up undefined and
+must be written before use. A committed row adds ``elevation + offset +
+index`` to ``CAL_CHECKSUM`` modulo 2^16, each field taken as an unsigned
+value.
+
+``PROFILE`` and the calibration registers accept writes only while the block
+is stopped. A write that arrives otherwise is dropped and sets
+``WRITE_DROPPED``, although its ring response is 0x01, because the core
+decides. ``CTRL`` can be written at any time. Clearing ``run`` lets every
+slice already taken finish. The counters wrap.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. A reset of one domain alone resets only that domain.
+
+While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0,
+slices in flight are lost, the core registers return to their reset values,
+and every ring access to a register gets response 0x03. A write already taken
+by the core half of the crossing is either completed before the reset or not
+at all. After ``core_rst_n`` rises, ``s_axis_tready`` stays 0 for at least two
+``core_clk`` cycles and rises within 16, and ring accesses are served again
+within 10 ``ring_clk`` cycles. The calibration table and the lanes' SRAMs keep
+their contents.
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring bytes are
+neither forwarded nor served. The core keeps its configuration and goes on
+decoding. A ring write that had not yet been taken by the core is lost without
+effect, and none is replayed after either reset. Forwarding resumes within
+three ``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+Lane ports
+==========
+
+The lane runs on the lane-gated ``core_clk`` and takes the top's synchronized
+core reset. Every lane port is registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``slice_valid``, ``slice_ready``
+     - in, out
+     - 1
+     - handshake of slice transfers
+   * - ``slice_kind``
+     - in
+     - 2
+     - 0 header, 1 payload word, 2 end of a good slice, 3 end of a bad slice
+   * - ``slice_data``
+     - in
+     - 64
+     - header or payload word
+   * - ``slice_tag``
+     - in
+     - 3
+     - sequence tag, with the header
+   * - ``point_valid``, ``point_ready``
+     - out, in
+     - 1
+     - handshake of point transfers
+   * - ``point_data``
+     - out
+     - 64
+     - point word
+   * - ``point_last``
+     - out
+     - 1
+     - last point of the slice
+   * - ``point_drop``
+     - out
+     - 1
+     - the one transfer of a dropped slice, carrying no point
+   * - ``point_tag``
+     - out
+     - 3
+     - the slice's tag, with every transfer
+   * - ``cal_valid``, ``cal_addr``, ``cal_data``
+     - in
+     - 1, 7, 24
+     - calibration row write: bits 11:0 elevation, 23:12 offset
+   * - ``cfg_profile``
+     - in
+     - 3
+     - ``PROFILE`` bits 2:0, static while a slice decodes
+   * - ``status_idle``
+     - out
+     - 1
+     - no slice in the lane
+   * - ``status_done``
+     - out
+     - 1
+     - one-cycle pulse after the merger has taken the last point or the drop
+   * - ``status_busy``, ``status_bin``, ``status_node``
+     - out
+     - 1
+     - decoder busy this cycle, a bin decoded this cycle, a node began
+       decoding this cycle
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - the lane's four scan chains
+
+A lane accepts a header only while idle. A slice is a header, up to ``L``
+payload words and one end transfer. The lane sends a slice's points only after
+its end transfer says the slice was good and its last level is complete, and
+it sends a single drop transfer otherwise. A calibration write reaches the
+angular state within three cycles of ``cal_valid``, and the top keeps the lane
+gate open for four cycles after it.

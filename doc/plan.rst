@@ -1,0 +1,420 @@
+=====================================
+Canakkale-GDEC design specification
+=====================================
+
+Canakkale-GDEC decodes octree-coded lidar geometry. Compressed slices arrive
+on a 64-bit AXI4-Stream, a slice distributor hands each whole slice to a free
+decode lane, four lanes decode in parallel, and a point merger sends the
+points out in slice order on a second 64-bit AXI4-Stream. Configuration, laser
+calibration and status travel on an 8-bit register ring. The block is built in
+ASAP7 for a 1.2 GHz ``core_clk`` and is signed off at SS, 0.63 V and 100 C.
+
+This document is the specification. The ports and registers, with every rule
+that the testbench checks, are in the interface description. The coding
+defined here is implemented bit for bit by the Python reference model in
+``model/``, which encodes the test slices and gives the expected points.
+
+Levels and units
+================
+
+The lane ``gdec_lane`` is hardened once and placed four times. The top
+``gdec`` holds the distributor, the merger, the ring node, the registers, the
+clock gates above the lanes and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Planned cells
+     - Macros
+   * - lane
+     - ``gdec_lane``
+     - 17,000
+     - 4 of 256x128, 1 of 256x64, 1 of 128x64
+   * - top
+     - ``gdec``
+     - 10,000 of its own
+     - 4 lanes, 2 of 256x64
+
+The lane count is the parameter ``LANES`` (2 to 5, default 4).
+
+Lane units, each behind its own clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - arithmetic decoder
+     - ``gdec_arith``
+     - payload store, context store, context initialization, bin decoding
+   * - context unit
+     - ``gdec_ctxunit``
+     - planar buffer, angular state, laser search, calibration rows
+   * - occupancy decoder
+     - ``gdec_occ``
+     - atlas of the current level, six-neighbor patterns, occupancy bins
+   * - direct decoder
+     - ``gdec_direct``
+     - isolated-point positions
+   * - node queue
+     - ``gdec_queue``
+     - current and next level queues
+   * - lane control
+     - ``gdec_lane_ctrl``
+     - slice load, level sequencing, bin sequencing, abort, point drain
+
+Slice format
+============
+
+A slice is one header word followed by its payload words, and
+``s_axis_tlast`` marks its last word. The header word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Legal values
+   * - 63:61
+     - sensor
+     - 0 to 7
+   * - 60:56
+     - depth ``D``
+     - 1 to 18
+   * - 55:46
+     - point count ``N``
+     - 1 to 512
+   * - 45:36
+     - payload length ``L`` in words
+     - 1 to 1023
+   * - 35:0
+     - reserved
+     - ignored
+
+A slice whose header breaks a bound is consumed up to its ``tlast``, dropped
+and counted, and produces no output. A slice whose header passes is handed to
+a lane, and ``tlast`` alone ends it. Words beyond the ``L``-th are discarded.
+If ``tlast`` does not come with exactly the ``L``-th payload word, the lane
+drops the slice and returns its tag as dropped. The lane also drops a slice
+when decoding goes wrong (see Abort rules below).
+
+The maximum length covers the worst legal slice. A slice of 512 points
+coded directly from level 1 takes 512 x 51 bypass bins plus at most a few
+context bins per point, which is under 30,000 bits or 470 words.
+
+Point format
+============
+
+Each point is one 64-bit word: x in bits 17:0, y in bits 35:18, z in bits
+53:36, the laser index in bits 60:54 and the sensor in bits 63:61. The points
+of a slice leave in the order of the last level queue, and slices leave in
+the order in which they arrived.
+
+Geometry
+========
+
+Coordinates are unsigned 18-bit values in the frame of the sensor, with the
+sensor at (131072, 131072, 131072). The root node is the cube of side
+``2^D`` with its lower corner at the origin, so a slice with ``D`` below 18
+holds coordinates below ``2^D``. A node at level ``l`` (the root is level 0)
+has side ``s = 2^(D-l)`` and is stored by its lower corner ``P = (Px, Py,
+Pz)``. Its position in level units is ``p = P >> (D-l)`` on each axis. Its
+eight children have side ``h = s/2``. Child ``i`` has the bits ``bx = i[2]``,
+``by = i[1]``, ``bz = i[0]`` and its corner is ``P + (bx h, by h, bz h)``.
+
+Arithmetic coding
+=================
+
+The payload is one bit string: word 0 first, and within a word bit 63 first.
+The decoder holds a range ``R`` and a value ``V``, both 16 bits, with
+``0x8000 <= R <= 0xFFFF`` and ``V < R`` between bins. At the start of a slice
+``R = 0xFFFF`` and ``V`` is the first 16 payload bits.
+
+A context holds a 16-bit probability ``p`` that the bin is 1, within 0x0100
+and 0xFF00. A context bin is decoded as follows:
+
+.. code-block:: text
+
+   r1 = R[15:8] * p[15:8]                 (8 by 8 bits)
+   if V < r1:  bin = 1, R = r1
+   else:       bin = 0, V = V - r1, R = R - r1
+   n  = leading zeros of R in 16 bits     (0 to 8)
+   R  = R << n,  V = (V << n) | next n payload bits
+   if bin: p = p + ((0x10000 - p) >> 5)
+   else:   p = p - (p >> 5)
+   p  = min(max(p, 0x0100), 0xFF00)
+
+Both parts of the split are at least 128, so ``R`` never collapses. A bypass
+bin uses ``r1 = R[15:8] << 7`` with no context and no update, and always
+shifts exactly one bit in. The decoder consumes exactly as many bits as the
+encoder wrote, which is 16 plus the sum of all shifts. The encoder keeps the
+low end of the interval as an exact integer and writes it out at the end,
+padded with zeros to a whole word.
+
+All 1,024 contexts start at 0x8000 for every slice. They are numbered as
+follows, where ``a`` is the axis (0 for x, 1 for y, 2 for z):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contexts
+     - Bin
+     - Index
+   * - 0 to 7
+     - direct flag
+     - ``min(D - l - 2, 7)``
+   * - 16 to 37
+     - planar flag
+     - ``16 + 8a + 2 ptype + near``
+   * - 64 to 149
+     - plane position
+     - ``64 + 32a + 8 ang + 2 pp + near``
+   * - 512 to 1023
+     - occupancy bit
+     - ``512 + 256 dense + 32 nb + 8 count + i``
+
+The fields are defined in the sections below.
+
+Node coding
+===========
+
+Decoding runs breadth first. The current queue starts with the root entry, and
+each level reads the current queue in order and writes the next one:
+
+.. code-block:: text
+
+   for l in 0 .. D-1:
+       for each entry e of the current queue, in order:
+           if e is terminal: append e to the next queue
+           else:             decode node e, appending its children
+       abort if the next queue ever holds more than 512 entries
+       swap the queues
+   abort unless the queue holds exactly N entries
+   send one point for each entry, in order
+
+A queue entry is one 64-bit word. Bits 53:0 hold the corner (x, y, z as in a
+point), 60:54 the laser index, bit 61 marks a terminal entry (a point that was
+coded directly) and bit 62 marks an only child (its parent had one occupied
+child). The root entry is all zeros with bit 62 set. Entries at level ``D``
+are points. A point's laser index is the laser found for the node that
+produced it.
+
+A node is decoded in these steps.
+
+1. **Neighbors.** ``NB`` has six bits, for the face neighbors at ``p - 1`` and
+   ``p + 1`` along x (bits 0 and 1), y (bits 2 and 3) and z (bits 4 and 5). A
+   bit is set when a non-terminal entry of the current level occupies that
+   position and lies in the same 32-cube, meaning that ``p >> 5`` is equal on
+   all three axes. ``dense`` is 1 when three or more bits of ``NB`` are set.
+
+2. **Laser.** The laser search below gives the laser ``k`` and the angular
+   predictions. It runs for every node, and the profile only decides whether
+   the predictions enter contexts.
+
+3. **Direct coding.** The node is eligible when direct coding is enabled,
+   ``NB`` is zero, the entry is an only child and ``D - l >= 2``. An eligible
+   node decodes the direct flag. When the flag is 1, the node holds exactly one
+   point. Its offset from ``P`` follows as ``D - l`` bypass bins for x, most
+   significant first, then as many for y and for z. The point is appended as a
+   terminal entry with laser ``k``, the angular state of laser ``k`` is
+   updated, and the node is done.
+
+4. **Planar coding.** When planar coding is enabled, for each axis in the
+   order x, y, z the node decodes its planar flag. A flag of 1 says that every
+   occupied child lies on one side of the node's mid-plane on that axis, and
+   the plane position bin that follows gives the side. When planar coding is
+   disabled, no planar bins are coded.
+
+5. **Occupancy.** The children that the plane positions allow are coded in
+   increasing ``i``. The last allowed child is not coded when no earlier child
+   is occupied, because a node always has at least one. The context uses
+   ``nb``, the three neighbor bits on the child's outer faces (``NB[0 + bx]``,
+   ``NB[2 + by]``, ``NB[4 + bz]`` as bits 2, 1 and 0), and ``count``, the
+   number of children found occupied so far (at most 3).
+
+6. **Children.** Each occupied child is appended, in increasing ``i``, as a
+   non-terminal entry with laser ``k`` and the only-child bit set when the node
+   has exactly one occupied child. The planar buffer entry and the angular
+   state are updated.
+
+Planar buffer
+-------------
+
+The planar buffer has 256 entries, indexed by ``{px[3:0], py[3:0]}`` of the
+node, so an entry records the last node decoded in a column of the level. An
+entry holds the low 16 bits of ``px``, ``py`` and ``pz``, the three planar
+flags, the three plane positions, the level and a valid bit. All entries are
+invalid at the start of a slice. An entry hits when it is valid and its level
+is ``l``. For axis ``a``:
+
+- ``near`` is 1 when the entry hits and ``(p_a - last_a) mod 2^16`` is 0, 1
+  or 0xFFFF.
+- ``ptype`` is 0 without a hit, 1 when the entry's flag on ``a`` is 0, and 2
+  when it is 1.
+- ``pp`` is 0 unless the entry hits with its flag on ``a`` set, and then
+  ``1 + plane_a``.
+
+Every node that decodes planar bins writes its entry after its last planar
+bin, with flags and plane positions of 0 for axes that are not planar. A
+directly coded node writes no entry. When planar coding is disabled the buffer
+is neither read nor written.
+
+Angular state and laser search
+------------------------------
+
+The angular store has one row for each of 128 lasers. Calibration gives
+``T_k``, the tangent of the laser's elevation as a signed 12-bit value in units
+of 1/1024, and ``O_k``, its vertical offset as a signed 12-bit value in
+coordinate units. Decoding keeps the last azimuth of each laser as the x and y
+of the last node decoded on it, with a valid bit that is cleared at the start
+of every slice. Lasers are expected sorted by rising elevation, but the search
+below gives a defined result for any table.
+
+For a node with center ``c = P + h`` on each axis:
+
+.. code-block:: text
+
+   dx, dy, dz = cx - 131072, cy - 131072, cz - 131072
+   r   = max(|dx|,|dy|) + (min(|dx|,|dy|) >> 1),  at least 1
+   e   = floor(log2 r)
+   sh  = max(e - 3, 0)
+   m   = r >> sh                                  (8 to 15, or r when e < 3)
+   zs  = (dz * 1024) >> sh                        (arithmetic shift,
+                                                   saturated to 18 bits signed)
+   above(t) = zs >= T_t * m
+   k0  = 0
+   for b in 6 .. 0: if above(k0 | 1 << b): k0 = k0 | 1 << b
+   beam(t) = T_t * m + ((O_t * 1024) >> sh)
+   k   = k0 + 1 if k0 < 127 and beam(k0+1) - zs < zs - beam(k0), else k0
+   zpred = 1 if beam(k) > zs, else 0
+
+With angular coding enabled, ``ang`` for the z plane position is
+``1 + zpred``. For x and y it is ``1 + (last_a of laser k >= c_a)`` when
+laser ``k`` has a valid last azimuth, and 0 otherwise. With angular coding
+disabled ``ang`` is 0. After every decoded node, laser ``k`` takes the node's
+center x and y as its last azimuth (a direct point gives its own x and y).
+
+Atlas
+-----
+
+The atlas holds the occupancy of the current level's non-terminal nodes in the
+32-cube of the node being decoded, one bit a node, with the row
+``{qz, qy[4:2]}`` and the bit ``{qy[1:0], qx}`` for the local position ``q = p
+& 31``. Nodes of one 32-cube are adjacent in the queue, apart from terminal
+entries between them, because every level is in Morton order. The lane fills
+the atlas with a group before its first node and clears the group's rows after
+its last.
+
+Abort rules
+===========
+
+The lane drops a slice and returns its tag as dropped when:
+
+- a level queue would hold more than 512 entries,
+- the last level holds a number of entries other than ``N``,
+- the decoder consumes a payload bit beyond ``64 L`` (a valid payload never
+  needs one), or
+- ``tlast`` did not come with exactly the ``L``-th payload word.
+
+Dropped slices produce no output, and the status registers count them
+together with the slices dropped for their header.
+
+Lane pipeline
+=============
+
+A lane takes one slice at a time. At the header it initializes the 128
+probability rows, invalidates the planar buffer, clears every last-azimuth
+valid bit, and clears the atlas. These take about 256 cycles, overlapped with
+the payload load into rows 128 to 255 of the context SRAM. Those rows form a
+ring of 256 words, refilled as decoding releases them, with the input held
+while the ring is full. Decoding starts once initialization ends and the first
+payload row is in.
+
+The context loop
+----------------
+
+Each context bin selects the next bin's context, read from the context SRAM,
+within three cycles. The loop cannot be pipelined, so its work is spread over
+the three cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at
+   * - 1
+     - SRAM read of the row for bin n (218 ps, 240 ps derated), write-back
+       bypass, probability select, partial products in carry-save form
+     - E1
+   * - 2
+     - final add of ``r1``, compare with ``V``, bin value, range and value
+       before renormalization
+     - E2
+   * - 3
+     - renormalization, next context index from the bin, row address
+     - E3 (E0 of bin n+1)
+
+In every three-cycle slot the context SRAM performs one context read, one
+write-back of the previous bin's row and one payload read or write. The
+updated probability of bin n is computed alongside cycle 3 and held with its
+row in a write-back register. A read of the row that is still in the register
+takes the register's data. Context initialization clears the register's valid
+bit, so a pending update from the previous slice is never written over fresh
+rows. Bypass bins need no context and are decoded one per cycle.
+
+The planar loop
+---------------
+
+A node's decoded planes reach the planar context of the next node that reads
+the same entry within six cycles. The context unit reads the entry for the
+next node while the current one decodes, and compares entry indices to take a
+pending update from the write path. The last-azimuth state is forwarded in the
+same way.
+
+Throughput
+==========
+
+Each lane decodes one context bin every three cycles while it has bins, and
+retires one node every 30 cycles at full load. The node work that does not
+depend on the previous node's bins (queue read, atlas fill and neighbor reads,
+laser search, planar read) is done for the next node while the current one
+decodes. A node here is a non-terminal entry that is decoded; copying a
+terminal entry forward is not counted.
+
+The testbench prints ``FIGURE cycles_per_bin``, the decoder-busy cycles over
+the bins decoded (both counters are status registers), and ``FIGURE
+cycles_per_node``, ``LANES`` times the cycles of the measured window over the
+nodes that all lanes retired in it. The specification holds them to at most 3
+and 30.
+
+Clocks, resets, gating and scan
+===============================
+
+``core_clk`` runs at 1.2 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
+other. In the ``shift`` mode both run at 100 MHz. The core tree runs from the
+root through the block gate to the four lane gates and the top's unit gates.
+Inside a lane it runs from the clock pin to the unit gates.
+
+An ungated wake flop samples ``s_axis_tvalid``. The block gate opens on that
+flop, a slice in flight, points pending, a ring access to the core, a crossing
+handshake that is not at rest, or a status value that differs from the last one
+sent to the ring shadows. Each lane gate is driven by a busy flag in the top,
+set when the distributor assigns the lane a slice and cleared only by the
+lane's done pulse, which follows the merger's acceptance of the lane's last
+point. A calibration write opens every lane gate in the same way until every
+lane has written the row. The distributor opens a lane's gate one cycle before
+it starts a transfer. Every gate is also open while its domain's reset is
+active, because the flops behind it use a synchronous reset. Only the reset
+synchronizers, the crossing synchronizers, the gate-enable registers and the
+ring's forwarding stage run ungated.
+
+Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
+every flop but the reset synchronizers uses a synchronous reset. In ``shift``
+mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled through
+its test pin, and ``test_mode`` bypasses the reset synchronizers. Each chain
+stays in one clock domain and holds at most 750 flops. Each lane has four
+chains, and the top has four ``core_clk`` chains and one ``ring_clk`` chain.

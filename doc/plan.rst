@@ -273,23 +273,34 @@ of the last node decoded on it, with a valid bit that is cleared at the start
 of every slice. Lasers are expected sorted by rising elevation, but the search
 below gives a defined result for any table.
 
-For a node with center ``c = P + h`` on each axis:
+For a node with center ``c = P + h`` on each axis, the horizontal range is
+taken from six vectoring (CORDIC) steps, which leave it multiplied by the
+constant gain 1.6465, and the height is scaled by the same gain (1686/1024):
 
 .. code-block:: text
 
-   dx, dy, dz = cx - 131072, cy - 131072, cz - 131072
-   r   = max(|dx|,|dy|) + (min(|dx|,|dy|) >> 1),  at least 1
-   e   = floor(log2 r)
-   sh  = max(e - 3, 0)
-   m   = r >> sh                                  (8 to 15, or r when e < 3)
-   zs  = (dz * 1024) >> sh                        (arithmetic shift,
-                                                   saturated to 18 bits signed)
+   dx, dy, dz = |cx - 131072|, |cy - 131072|, cz - 131072
+   x, y = max(dx, dy), min(dx, dy)
+   for i in 0 .. 5:
+       if y >= 0: x, y = x + (y >> i), y - (x >> i)
+       else:      x, y = x - (y >> i), y + (x >> i)
+   r   = max(x, 1)
+   sh  = max(bit length of r - 8, 0)
+   m   = r >> sh                              (128 to 255 once r >= 128)
+   zs  = (dz * 1686) >> sh                    (arithmetic shift,
+                                               saturated to 20 bits signed)
    above(t) = zs >= T_t * m
    k0  = 0
    for b in 6 .. 0: if above(k0 | 1 << b): k0 = k0 | 1 << b
-   beam(t) = T_t * m + ((O_t * 1024) >> sh)
+   beam(t) = T_t * m + ((O_t * 1686) >> sh)
    k   = k0 + 1 if k0 < 127 and beam(k0+1) - zs < zs - beam(k0), else k0
    zpred = 1 if beam(k) > zs, else 0
+
+The right-hand sides of each step use the values from before the step, and
+every shift of a negative value rounds toward minus infinity. On the street
+scenes the search finds the laser that produced a point for 84% of the points
+and a neighbor of it for 96% (the model's street accuracy test, 12,288
+points), the rest being range noise.
 
 With angular coding enabled, ``ang`` for the z plane position is
 ``1 + zpred``. For x and y it is ``1 + (last_a of laser k >= c_a)`` when

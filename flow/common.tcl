@@ -1,0 +1,131 @@
+# Set-up shared by every layout stage
+
+set design $::env(FLOW_DESIGN)
+set root $::env(FLOW_ROOT)
+set results $root/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+
+# Signals stay on M2 to M7 at both levels, and M8 and M9 carry power only.
+set signal_layers M2-M7
+set row_height 0.27
+set site_width 0.054
+
+# A setting of a stage; FLOW_<NAME> in the environment overrides it for one run
+proc setting {name value} {
+  upvar #0 $name variable
+  set key FLOW_[string toupper $name]
+  set variable [expr {[info exists ::env($key)] ? $::env($key) : $value}]
+}
+
+set kit_macros {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set lane_views $root/gdec_lane/abstract
+
+# Views
+proc read_views {corner} {
+  read_physical
+  read_timing_views $corner
+}
+
+proc read_physical {} {
+  global platform design kit_macros lane_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $kit_macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  if {$design eq "gdec"} {
+    read_lef $lane_views/gdec_lane.lef
+  }
+}
+
+proc read_timing_views {corner} {
+  global platform design kit_macros lane_views
+  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+  foreach vt {RVT LVT SLVT} {
+    dict for {group release} $releases {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $kit_macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  if {$design eq "gdec"} {
+    read_liberty $lane_views/gdec_lane_$corner.lib
+  }
+}
+
+# Timing set-up at the slow corner, with the derates and uncertainty of the SDC
+proc read_timing {} {
+  global platform design
+  read_sdc constraints/$design.func.sdc
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+}
+
+proc open_stage {name} {
+  global results
+  read_db $results/$name.odb
+  read_timing_views SS
+  read_timing
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb.part
+  file rename -force $results/$name.odb.part $results/$name.odb
+}
+
+# Instances by master and path pattern; exactly one must match
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# The nearest position origin + k * step at or beyond value (up or down) that
+# is also a multiple of pitch, all in microns
+proc align {value origin step pitch {direction up}} {
+  set origin [dbu $origin]
+  set step [dbu $step]
+  set pitch [dbu $pitch]
+  set steps [expr {double([dbu $value] - $origin) / $step}]
+  set index [expr {$direction eq "up" ? int(ceil($steps - 1e-6)) : int(floor($steps + 1e-6))}]
+  set increment [expr {$direction eq "up" ? 1 : -1}]
+  while {($origin + $index * $step) % $pitch != 0} {
+    incr index $increment
+  }
+  microns [expr {$origin + $index * $step}]
+}
+
+# Rows whose lower edge also lies on the M4 pitch, so that the SRAM pins meet
+# their tracks, and sites on the M5 pitch, so that a lane's pins meet the top's
+set m4_pitch 0.048
+set m5_pitch 0.048
+proc pin_row {y {direction up}} {
+  global row_height m4_pitch
+  align $y [microns [[[ord::get_db_block] getCoreArea] yMin]] $row_height $m4_pitch $direction
+}
+
+proc pin_site {x {direction up}} {
+  global site_width m5_pitch
+  align $x [microns [[[ord::get_db_block] getCoreArea] xMin]] $site_width $m5_pitch $direction
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

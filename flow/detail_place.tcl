@@ -1,0 +1,27 @@
+# Repair, legal placement and placed timing at the slow corner
+
+source flow/common.tcl
+source flow/$design/place.tcl
+open_stage 8_scan_stitch
+
+# Slew, load and fanout first, which also buffers scan_en, then setup under
+# ideal clocks with the SDC's derates and uncertainty
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Placed timing
+estimate_parasitics -placement
+file mkdir $results/reports
+set report $results/reports/placed_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage 9_detail_place

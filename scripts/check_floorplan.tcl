@@ -1,0 +1,367 @@
+# Holds a placed level to its floorplan and scan targets
+#
+# BUILD=build LEVEL=gdec_lane openroad -exit scripts/check_floorplan.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/$level/placed.def"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures 0
+
+proc check {condition text} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# A setting as the flow reads it, with the same FLOW_<NAME> override
+proc flow_setting {file name} {
+  set key FLOW_[string toupper $name]
+  if {[info exists ::env($key)]} {
+    return $::env($key)
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp "\n(?:setting|set) $name (\\S+)" $text -> value]} {
+    error "no setting $name in $file"
+  }
+  return $value
+}
+
+# Views and layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "gdec"} {
+  read_lef $build/gdec_lane/abstract/gdec_lane.lef
+}
+if {![file readable $def]} {
+  error "cannot read $def"
+}
+read_def $def
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::units} }
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+check {[llength $macros] > 0 && [llength $cells] > 0} "$def holds [llength $macros] macros and [llength $cells] cells"
+
+# Utilization, flat: a lane counts as its content
+set content 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "gdec_lane"} {
+    set handle [open $build/gdec_lane/abstract/gdec_lane.content]
+    set content [expr {$content + [string trim [read $handle]]}]
+    close $handle
+  } else {
+    set content [expr {$content + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {$content / ([um [$core dx]] * [um [$core dy]])}]
+set target [flow_setting flow/$level/floorplan.tcl utilization]
+check {$utilization >= $target - 0.02 && $utilization <= $target + 0.08} \
+  [format "utilization %.3f against the setting %.3f (-0.02 to +0.08)" $utilization $target]
+
+# Macros: orientation, rows and the manufacturing grid
+set row_height [expr {round(0.27 * $units)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  check {$orient in {R0 MX MY R180}} "[$inst getName] is placed $orient"
+  check {([$box yMin] - [$core yMin]) % $row_height == 0} "[$inst getName] stands on a row edge"
+}
+
+# Top arrangement: lanes 0 and 1 north at R0, 2 and 3 south at MX with the
+# spine between, and the merger SRAMs east of every lane
+if {$level eq "gdec"} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {u_lane_(\d+)$|\[(\d+)\\?\]\W*u_lane$} [$inst getName] -> first second]} {
+      set lane([expr {$first ne "" ? $first : $second}]) $inst
+    }
+  }
+  check {[lsort [array names lane]] eq {0 1 2 3}} "lanes 0 to 3 are placed"
+  check {[$lane(0) getOrient] eq "R0" && [$lane(1) getOrient] eq "R0"} "north lanes are R0"
+  check {[$lane(2) getOrient] eq "MX" && [$lane(3) getOrient] eq "MX"} "south lanes are MX"
+  set spine [expr {min([[$lane(0) getBBox] yMin], [[$lane(1) getBBox] yMin]) - max([[$lane(2) getBBox] yMax], [[$lane(3) getBBox] yMax])}]
+  check {$spine > 0} [format "the spine between the lane rows is %.1f um tall" [um $spine]]
+  set lanes_east [expr {max([[$lane(1) getBBox] xMax], [[$lane(3) getBBox] xMax])}]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "gdec_lane"} continue
+    check {[[$inst getBBox] xMin] >= $lanes_east} "[$inst getName] stands east of the lanes"
+  }
+}
+
+# Pin faces: every SRAM's pins look into a strip at least as wide as the
+# setting, and every narrower gap between macros is a hard blockage.
+set least_strip [flow_setting flow/$level/macros.tcl least_strip]
+set hard {}
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
+  } else {
+    lappend hard [$blockage getBBox]
+  }
+}
+proc covered {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc pin_side {inst} {
+  if {[[$inst getMaster] getName] eq "gdec_lane"} {
+    return [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+  }
+  return [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[pin_side $inst] ni {east west}} continue
+  set front [expr {[pin_side $inst] eq "east" ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {[pin_side $inst] eq "east" && [$other_box xMin] >= [$box xMax]} {
+      set front [expr {min($front, [$other_box xMin] - [$box xMax])}]
+    }
+    if {[pin_side $inst] eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set front [expr {min($front, [$box xMin] - [$other_box xMax])}]
+    }
+  }
+  check {[um $front] >= $least_strip} [format "%s faces %.1f um of strip (at least %.1f)" [$inst getName] [um $front] $least_strip]
+  if {[pin_side $inst] eq "east"} {
+    set band [list [$box xMax] [$box yMin] [expr {[$box xMax] + $units}] [$box yMax]]
+  } else {
+    set band [list [expr {[$box xMin] - $units}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  check {[covered $soft {*}$band]} "[$inst getName] has a soft blockage along its pins"
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    set low [expr {max([$box yMin], [$other_box yMin])}]
+    set high [expr {min([$box yMax], [$other_box yMax])}]
+    set gap [expr {[$other_box xMin] - [$box xMax]}]
+    if {$high > $low && $gap > 0 && [um $gap] < $least_strip} {
+      check {[covered $hard [$box xMax] $low [$other_box xMin] $high]} \
+        "the gap between [$inst getName] and [$other getName] is a hard blockage"
+    }
+    set left [expr {max([$box xMin], [$other_box xMin])}]
+    set right [expr {min([$box xMax], [$other_box xMax])}]
+    set gap [expr {[$other_box yMin] - [$box yMax]}]
+    if {$right > $left && $gap > 0 && [um $gap] < 2.0} {
+      check {[covered $hard $left [$box yMax] $right [$other_box yMin]]} \
+        "the gap between [$inst getName] and [$other getName] is a hard blockage"
+    }
+  }
+}
+set inside 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach blockage $hard {
+    if {[$box xMax] > [$blockage xMin] && [$box xMin] < [$blockage xMax] && [$box yMax] > [$blockage yMin] && [$box yMin] < [$blockage yMax]} {
+      incr inside
+    }
+  }
+}
+check {$inside == 0} "$inside cells stand in hard blockages"
+
+# Pin sides
+proc edge_of {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMin] == [$die yMin]} { return bottom }
+  if {[$box yMax] == [$die yMax]} { return top }
+  if {[$box xMin] == [$die xMin]} { return left }
+  if {[$box xMax] == [$die xMax]} { return right }
+  return inside
+}
+if {$level eq "gdec_lane"} {
+  set sides {* bottom}
+} else {
+  set sides {s_axis_* left m_axis_* right ring_* bottom core_clk top core_rst_n top scan_* top test_mode top}
+}
+set misplaced {}
+set slice_east 0
+set point_west [$die xMax]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      if {[edge_of $bterm] ne $side} {
+        lappend misplaced "$name [edge_of $bterm]"
+      }
+      break
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[string match slice_* $name]} { set slice_east [expr {max($slice_east, [$box xMax])}] }
+  if {[string match point_* $name]} { set point_west [expr {min($point_west, [$box xMin])}] }
+}
+check {[llength $misplaced] == 0} "pins on their edges [lrange $misplaced 0 5]"
+if {$level eq "gdec_lane"} {
+  check {$slice_east < $point_west} "slice pins lie west of point pins"
+}
+
+# Routing layers
+set layers [flow_setting flow/common.tcl signal_layers]
+check {$layers eq "M2-M7"} "signal layers are $layers"
+set tech [[ord::get_db] getTech]
+set allowed {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  lappend allowed $name
+}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $allowed} {
+        lappend wrong [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getName] ni $allowed} {
+      lappend wrong [$net getName]
+    }
+  }
+}
+check {[llength $wrong] == 0} "signal pins and wires stay on M2 to M7 [lrange $wrong 0 5]"
+
+# Scan chains
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+# What a net reaches through buffers and inverters: instance pins, or the
+# names of output ports
+proc reached {net {kind pins}} {
+  set pins {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      } else {
+        lappend pins $pin
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+  }
+  return [expr {$kind eq "pins" ? $pins : $ports}]
+}
+set scan_limit [flow_setting flow/$level/place.tcl scan_limit]
+set chained 0
+set chains 0
+for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    check 0 "scan_in\[$chain\] is connected"
+    continue
+  }
+
+  # A chain that enters a lane is the lane's own.
+  set lane_chain 0
+  foreach pin [reached $net] {
+    if {[[[$pin getInst] getMaster] isBlock]} { set lane_chain 1 }
+  }
+  if {$lane_chain} continue
+
+  set count 0
+  set domains {}
+  set reaches 0
+  while {$count <= 2 * $scan_limit} {
+    set next ""
+    foreach pin [reached $net] {
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        set next $inst
+      } elseif {[string match AND2* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {"scan_out\[$chain\]" in [reached $out ports]} { set reaches 1 }
+      }
+    }
+    if {$next eq ""} break
+    incr count
+    set domain [source_port [[$next findITerm CLK] getNet]]
+    if {$domain ni $domains} { lappend domains $domain }
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  check {$count >= 1 && $count <= $scan_limit} "chain $chain holds $count flops (at most $scan_limit)"
+  check {[llength $domains] == 1} "chain $chain runs in one clock domain: $domains"
+  check {$reaches} "chain $chain ends at scan_out\[$chain\] through its gate"
+  incr chained $count
+  incr chains
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { incr scan_flops }
+}
+check {$chains > 0 && $chained == $scan_flops} "$chained of $scan_flops scan flops lie on the level's $chains chains"
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}]: $level floorplan, $failures checks failed"
+if {$failures} {
+  exit 1
+}

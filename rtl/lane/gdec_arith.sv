@@ -198,7 +198,8 @@ module gdec_arith (
     end
   end
 
-  assign ram_ce = req_ready ? context_read : op_any;
+  // No access in a reset cycle, whose read data nobody would take
+  assign ram_ce = rst_n && (req_ready ? context_read : op_any);
   assign ram_we = ~req_ready & (op_wb | op_write | op_init);
   assign ram_addr = req_ready ? {1'b0, req_ctx[9:3]} : op_addr;
 

@@ -1,0 +1,985 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of gdec, one test per run (+test=NAME)
+module gdec_tb;
+
+  import gdec_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 8 * LANES + 5;
+  localparam int ERROR_LIMIT = 20;
+
+  // Longest wait for a word in or a point out while a case streams
+  localparam longint PROGRESS_LIMIT = 200_000;
+  localparam realtime RING_PERIOD = 10.0;
+
+  // The ring clock starts off the core grid so that the two clocks slide past each other
+  localparam realtime RING_PHASE = 3.217;
+
+  logic                   core_clk;
+  logic                   ring_clk;
+  logic                   core_rst_n;
+  logic                   ring_rst_n;
+  logic [63:0]            s_axis_tdata;
+  logic                   s_axis_tvalid;
+  logic                   s_axis_tlast;
+  logic                   s_axis_tready;
+  logic [63:0]            m_axis_tdata;
+  logic                   m_axis_tvalid;
+  logic                   m_axis_tlast;
+  logic                   m_axis_tready;
+  logic [7:0]             ring_in_data;
+  logic                   ring_in_valid;
+  logic [7:0]             ring_out_data;
+  logic                   ring_out_valid;
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  gdec dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  gdec_tb_stream stream (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  gdec_tb_ring ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  real period_ns;
+  string test_name;
+  int seed;
+  int errors;
+  bit checks_on;
+  bit finishing;
+  bit scan_reported;
+  realtime deadline;
+  string phase;
+  bit watch_progress;
+  logic [31:0] random_state;
+
+  // Register state the block must show
+  int expect_done;
+  int expect_dropped;
+  logic [31:0] expect_bins;
+  logic [31:0] expect_nodes;
+  logic [31:0] expect_busy_min;
+  bit counts_known;
+  string counts_note;
+  logic [31:0] final_bins;
+  logic [31:0] final_busy;
+  logic [31:0] final_nodes;
+
+  // Calibration table in the block
+  bit cal_loaded;
+  logic [31:0] loaded_cal [128];
+
+  // Clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8333;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    core_clk = 1'b0;
+    forever begin
+      #((period_ps - high_ps) * 1ps);
+      core_clk = 1'b1;
+      #(high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2);
+    end
+  end
+
+  // Error limit and watchdog
+  initial begin
+    forever begin
+      #200;
+      if (!finishing && total_errors() > ERROR_LIMIT) begin
+        $display("ERROR %t more than %0d errors, run stopped", $realtime, ERROR_LIMIT);
+        finish_bench();
+      end
+      if (!finishing && $realtime > deadline) begin
+        fail($sformatf("watchdog expired in phase: %s (%s)", phase, stream.progress()));
+        finish_bench();
+      end
+      if (!finishing && watch_progress && stream.cycle - stream.last_activity_cycle > PROGRESS_LIMIT) begin
+        fail($sformatf("no word taken and no point out for %0d cycles in phase: %s (%s)", PROGRESS_LIMIT, phase,
+                       stream.progress()));
+        finish_bench();
+      end
+    end
+  end
+
+  // Scan outputs are quiet in functional mode
+  always @(posedge core_clk) begin
+    if (checks_on && !scan_reported && scan_out !== '0) begin
+      fail($sformatf("scan_out is %b with scan_en low", scan_out));
+      scan_reported = 1'b1;
+    end
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %t %s", $realtime, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + stream.errors + ring.errors;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    random_state = shuffle(random_state);
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  function automatic void arm_watchdog(input string name, input realtime budget);
+    phase = name;
+    deadline = $realtime + budget;
+  endfunction
+
+  task automatic finish_bench();
+    finishing = 1'b1;
+    $display("FIGURE cycles %0d", stream.cycle);
+    $display("run %s: %0d core cycles, %0t simulated, %0d errors", test_name, stream.cycle, $realtime, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Main sequence
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    errors = 0;
+    checks_on = 1'b0;
+    finishing = 1'b0;
+    scan_reported = 1'b0;
+    cal_loaded = 1'b0;
+    expect_done = 0;
+    expect_dropped = 0;
+    expect_bins = 0;
+    expect_nodes = 0;
+    expect_busy_min = 0;
+    counts_known = 1'b1;
+    counts_note = "";
+    deadline = 2_000.0;
+    phase = "start";
+    watch_progress = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "sustained";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h7E57_0000 ^ seed;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, period_ns);
+
+    power_on();
+    case (test_name)
+      "sustained": test_sustained();
+      "one_lane": test_one_lane();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "malformed": test_malformed();
+      "ring": test_ring();
+      "profiles": test_profiles();
+      "shapes": test_cases_in_turn('{"depths", "dense", "aborts", "", ""}, 3);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  // Both resets from time zero, checks once they have acted
+  task automatic power_on();
+    arm_watchdog("power-on reset", 2_000.0);
+    repeat (4) @(posedge ring_clk);
+    checks_on = 1'b1;
+    stream.enable_checks();
+    ring.enable_checks();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.idle(12);
+  endtask
+
+  // Write crossing plus the shadow refresh
+  task automatic settle();
+    ring.idle(WRITE_SPACING + REFRESH_WAIT);
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_points(input int count);
+    stream.mark_activity();
+    watch_progress = 1'b1;
+    while (stream.expect_index < count) begin
+      @(posedge core_clk);
+    end
+    watch_progress = 1'b0;
+  endtask
+
+  task automatic wait_finished();
+    stream.mark_activity();
+    watch_progress = 1'b1;
+    while (!stream.finished()) begin
+      @(posedge core_clk);
+    end
+    watch_progress = 1'b0;
+  endtask
+
+  // Case set-up: calibration, PROFILE and run
+  task automatic load_case(input string name);
+    bit ok;
+    stream.load(name, ok);
+    if (!ok) begin
+      finish_bench();
+    end
+    if (stream.meta[6] != 32'hFFFF_FFFF && stream.meta[6] != stream.meta[8] + stream.meta[9]) begin
+      fail($sformatf("case %s: meta gives %0d bins but %0d context and %0d bypass", name, stream.meta[6], stream.meta[8], stream.meta[9]));
+    end
+  endtask
+
+  function automatic void add_case_counts();
+    expect_done += int'(stream.meta[4]);
+    expect_dropped += int'(stream.meta[5]);
+    if (stream.meta[6] == 32'hFFFF_FFFF || stream.meta[7] == 32'hFFFF_FFFF) begin
+      counts_known = 1'b0;
+      counts_note = $sformatf("case %s holds a slice of wrong length", stream.case_name);
+    end else begin
+      expect_bins += stream.meta[6];
+      expect_nodes += stream.meta[7];
+      expect_busy_min += 3 * stream.meta[8] + stream.meta[9];
+    end
+  endfunction
+
+  task automatic upload_calibration();
+    logic [23:0] row;
+    arm_watchdog("calibration upload", 80_000.0);
+    ring.write_expect(REG_CAL_INDEX, 8'h00);
+    for (int k = 0; k < 128; k++) begin
+      row = stream.cal_rows[k][23:0];
+      ring.write_expect(REG_CAL_ELEV, row[7:0]);
+      ring.write_expect(REG_CAL_MIX, {row[15:12], row[11:8]});
+      ring.write_expect(REG_CAL_OFFSET, row[23:16]);
+      loaded_cal[k] = stream.cal_rows[k];
+    end
+    cal_loaded = 1'b1;
+    settle();
+    ring.read_expect(REG_CAL_INDEX, 8'h00);
+  endtask
+
+  task automatic check_checksum(input logic [15:0] expected);
+    logic [31:0] value;
+    ring.read_wide(REG_CAL_CHECKSUM, 2, value);
+    if (value[15:0] !== expected) begin
+      fail($sformatf("CAL_CHECKSUM reads 0x%04x, expected 0x%04x", value[15:0], expected));
+    end
+  endtask
+
+  task automatic setup_case(input string name);
+    bit same;
+    load_case(name);
+    add_case_counts();
+    same = cal_loaded;
+    for (int k = 0; k < 128; k++) begin
+      if (loaded_cal[k] != stream.cal_rows[k]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      upload_calibration();
+    end
+    arm_watchdog("case set-up", 20_000.0);
+    check_checksum(stream.meta[10][15:0]);
+    ring.write_expect(REG_PROFILE, stream.meta[2][7:0]);
+    settle();
+    ring.read_expect(REG_PROFILE, stream.meta[2][7:0] & 8'h07);
+    ring.write_expect(REG_CTRL, CTRL_RUN);
+  endtask
+
+  // Serial bound on the decoding time, from the case's own counts
+  function automatic realtime case_budget(input int factor);
+    longint cycles;
+    if (stream.meta[7] == 32'hFFFF_FFFF || stream.meta[8] == 32'hFFFF_FFFF || stream.meta[9] == 32'hFFFF_FFFF) begin
+      cycles = 600 * longint'(stream.input_count);
+    end else begin
+      cycles = 3 * longint'(stream.meta[8]) + longint'(stream.meta[9]) + 40 * longint'(stream.meta[7]);
+    end
+    cycles = factor * cycles + 50_000 + 8 * stream.expect_count + 2 * stream.input_count;
+    return real'(cycles) * period_ns;
+  endfunction
+
+  task automatic stream_case(input int valid_percent, input int ready_percent, input int stall_permille, input int stall_max,
+                             input bit serial);
+    stream.configure(valid_percent, ready_percent, stall_permille, stall_max, serial);
+    stream.start(stream.input_slices);
+    arm_watchdog({"decoding case ", stream.case_name}, case_budget(1));
+    wait_finished();
+  endtask
+
+  // Stop decoding and wait until the block reports stopped
+  task automatic stop_block();
+    logic [7:0] value;
+    logic [7:0] response;
+    int polls;
+    arm_watchdog("stopping", 40_000.0);
+    ring.write_expect(REG_CTRL, 8'h00);
+    settle();
+    polls = 0;
+    do begin
+      ring.read_register(REG_STATUS, value, response);
+      polls++;
+    end while ((response !== RESP_DONE || !value[1]) && polls < 100);
+    if (!value[1]) begin
+      fail($sformatf("STATUS 0x%02x does not show stopped after CTRL.run was cleared", value));
+    end
+  endtask
+
+  // Status right after the last point, then every counter
+  task automatic end_checks(input bit strict_idle);
+    logic [7:0] expected_status;
+    logic [7:0] value;
+    logic [7:0] response;
+    logic [31:0] wide;
+    int polls;
+    arm_watchdog("final register checks", 60_000.0);
+    ring.idle(REFRESH_WAIT);
+    expected_status = STATUS_RUN | STATUS_IDLE;
+    if (strict_idle) begin
+      ring.read_expect(REG_STATUS, expected_status);
+    end else begin
+      polls = 0;
+      do begin
+        ring.read_register(REG_STATUS, value, response);
+        polls++;
+      end while ((response !== RESP_DONE || value !== expected_status) && polls < 300);
+      if (value !== expected_status) begin
+        fail($sformatf("STATUS reads 0x%02x after the last point, expected 0x%02x", value, expected_status));
+      end
+    end
+
+    ring.read_wide(REG_SLICES_DONE, 2, wide);
+    if (wide[15:0] !== 16'(expect_done)) begin
+      fail($sformatf("SLICES_DONE reads %0d, expected %0d", wide[15:0], expect_done));
+    end
+    ring.read_wide(REG_SLICES_DROPPED, 2, wide);
+    if (wide[15:0] !== 16'(expect_dropped)) begin
+      fail($sformatf("SLICES_DROPPED reads %0d, expected %0d", wide[15:0], expect_dropped));
+    end
+    ring.read_wide(REG_BINS, 4, final_bins);
+    ring.read_wide(REG_BUSY_CYCLES, 4, final_busy);
+    ring.read_wide(REG_NODES, 4, final_nodes);
+    $display("counters: SLICES_DONE %0d, SLICES_DROPPED %0d, BINS %0d, BUSY_CYCLES %0d, NODES %0d",
+             expect_done, expect_dropped, final_bins, final_busy, final_nodes);
+    if (counts_known) begin
+      if (final_bins !== expect_bins) begin
+        fail($sformatf("BINS reads %0d, expected %0d", final_bins, expect_bins));
+      end
+      if (final_nodes !== expect_nodes) begin
+        fail($sformatf("NODES reads %0d, expected %0d", final_nodes, expect_nodes));
+      end
+      if (final_busy < expect_busy_min) begin
+        fail($sformatf("BUSY_CYCLES reads %0d, below the %0d that the bins take", final_busy, expect_busy_min));
+      end
+    end else begin
+      $display("BINS, BUSY_CYCLES and NODES not compared: %s", counts_note);
+    end
+  endtask
+
+  function automatic void print_window();
+    $display("FIGURE window_start_ns %0.3f", stream.first_header_time);
+    $display("FIGURE window_end_ns %0.3f", stream.last_point_time);
+  endfunction
+
+  // Register values after a core reset
+  task automatic check_reset_values(input logic [7:0] cal_index);
+    logic [31:0] wide;
+    ring.read_expect(REG_CTRL, 8'h00);
+    ring.read_expect(REG_PROFILE, 8'h07);
+    ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE);
+    ring.read_expect(REG_CAL_INDEX, cal_index);
+    for (int r = 0; r < 6; r++) begin
+      logic [7:0] address;
+      int bytes;
+      address = (r == 0) ? REG_SLICES_DONE : (r == 1) ? REG_SLICES_DROPPED : (r == 2) ? REG_BINS
+              : (r == 3) ? REG_BUSY_CYCLES : (r == 4) ? REG_NODES : REG_CAL_CHECKSUM;
+      bytes = (r >= 2 && r <= 4) ? 4 : 2;
+      ring.read_wide(address, bytes, wide);
+      if (wide !== 0) begin
+        fail($sformatf("%s reads 0x%0x after reset, expected 0", ring.register_name(address), wide));
+      end
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_sustained();
+    real cycles_per_bin;
+    real cycles_per_node;
+    longint window;
+    setup_case("sustained");
+    stream_case(100, 95, 0, 0, 1'b0);
+    print_window();
+    end_checks(1'b1);
+    window = stream.last_point_cycle - stream.first_header_cycle;
+    if (final_bins == 0 || final_nodes == 0) begin
+      fail("no bins or nodes counted, so no throughput figures");
+    end else begin
+      cycles_per_bin = real'(final_busy) / real'(final_bins);
+      cycles_per_node = real'(LANES) * real'(window) / real'(final_nodes);
+      $display("FIGURE cycles_per_bin %0.2f", cycles_per_bin);
+      $display("FIGURE cycles_per_node %0.2f", cycles_per_node);
+      $display("window of %0d cycles from the first header to the last point", window);
+    end
+  endtask
+
+  // Each slice goes in after the last point of the one before, so lane 0 takes them all
+  task automatic test_one_lane();
+    setup_case("one_lane");
+    stream_case(100, 90, 0, 0, 1'b1);
+    print_window();
+    end_checks(1'b1);
+  endtask
+
+  // Ring reads only, then a slice offered in the first cycle after the idle window
+  task automatic test_idle();
+    setup_case("small");
+    arm_watchdog("idle window", 40_000.0);
+    settle();
+    $display("FIGURE window_start_ns %0.3f", $realtime);
+    repeat (250) begin
+      ring.read_expect(REG_STATUS, STATUS_RUN | STATUS_IDLE);
+    end
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.start(2);
+    arm_watchdog("decoding after idle", case_budget(1));
+    wait_finished();
+    expect_done = 2;
+    counts_known = 1'b0;
+    counts_note = "only part of the case was sent";
+    end_checks(1'b1);
+  endtask
+
+  task automatic test_malformed();
+    setup_case("malformed");
+    stream_case(85, 70, 5, 300, 1'b0);
+    end_checks(stream.meta[3] == stream.meta[4]);
+  endtask
+
+  task automatic test_cases_in_turn(input string names [5], input int count);
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) begin
+        stop_block();
+      end
+      setup_case(names[i]);
+      stream_case(90, 70, 2, 2000, 1'b0);
+      end_checks(stream.meta[3] == stream.meta[4]);
+    end
+  endtask
+
+  // Every profile case present, stopping to change PROFILE between them
+  task automatic test_profiles();
+    string names [5];
+    int found;
+    found = 0;
+    for (int p = 0; p < 8 && found < 5; p++) begin
+      if (stream.file_exists($sformatf("tests/cases/profile_%0d/meta.hex", p))) begin
+        names[found] = $sformatf("profile_%0d", p);
+        found++;
+      end
+    end
+    if (found < 5) begin
+      fail($sformatf("%0d profile cases in tests/cases, expected 5", found));
+    end
+    test_cases_in_turn(names, found);
+  endtask
+
+  // Core reset in mid-traffic with a ring write in flight
+  task automatic core_reset_episode(input int target_slice, input int offset);
+    logic [7:0] response;
+    logic [7:0] flight_response;
+    logic [7:0] first_response;
+    logic [7:0] value;
+    longint reset_edge;
+    longint release_edge;
+    int sent_before;
+    arm_watchdog($sformatf("core reset at slice %0d", target_slice), case_budget(1));
+    wait_points(stream.output_slice_start[target_slice] + 1);
+    arm_watchdog($sformatf("core reset at slice %0d", target_slice), 20_000.0);
+
+    // PROFILE is dropped while running, but would land if it were replayed after the reset
+    ring.wait_write_spacing();
+    sent_before = ring.packets_sent;
+    fork
+      ring.write_register(REG_PROFILE, 8'h05, flight_response);
+      begin
+        while (ring.packets_sent == sent_before) begin
+          @(negedge ring_clk);
+        end
+        while (ring.edge_count < ring.packet_first_edge + 3) begin
+          @(negedge ring_clk);
+        end
+        repeat (offset) @(negedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        reset_edge = ring.edge_count;
+        $display("core reset at %0t, %0d core cycles after the write's last byte, with %0d slices out", $realtime, offset,
+                 stream.completed_slices);
+      end
+    join
+    if (flight_response !== RESP_DONE && flight_response !== RESP_RESET) begin
+      fail($sformatf("write in flight answered 0x%02x", flight_response));
+    end
+
+    // Ring accesses are refused while the core is in reset
+    ring.idle(6);
+    ring.read_register(REG_STATUS, value, response);
+    if (response !== RESP_RESET) begin
+      fail($sformatf("read in core reset answered 0x%02x, expected 0x03", response));
+    end
+    ring.packet_now(OP_WRITE, REG_CAL_INDEX, 8'h11, response, value);
+    if (response !== RESP_RESET) begin
+      fail($sformatf("write in core reset answered 0x%02x, expected 0x03", response));
+    end
+    while (ring.edge_count < reset_edge + 30) begin
+      ring.idle(1);
+    end
+
+    // A slice is offered throughout, and a ring write goes in the first ring cycle after the release
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = ring.edge_count;
+    ring.packet_now(OP_WRITE, REG_CAL_INDEX, 8'h2A, first_response, value);
+    $display("write in flight answered 0x%02x, write in the first ring cycle after the release 0x%02x", flight_response, first_response);
+    if (!(first_response inside {RESP_DONE, RESP_BUSY, RESP_RESET})) begin
+      fail($sformatf("write in the first ring cycle after the core reset answered 0x%02x", first_response));
+    end
+
+    // Served again within 10 ring cycles
+    while (ring.edge_count + 2 < release_edge + 11) begin
+      ring.idle(1);
+    end
+    ring.read_register(REG_PROFILE, value, response);
+    if (response !== RESP_DONE) begin
+      fail($sformatf("read 10 ring cycles after the core reset answered 0x%02x", response));
+    end
+    ring.idle(REFRESH_WAIT);
+    check_reset_values(first_response == RESP_DONE ? 8'h2A : 8'h00);
+
+    // Resume, and make sure the write in flight never lands
+    ring.write_expect(REG_CTRL, CTRL_RUN);
+    settle();
+    ring.read_expect(REG_PROFILE, 8'h07);
+    ring.read_expect(REG_STATUS, STATUS_RUN, STATUS_RUN | STATUS_STOPPED | STATUS_WRITE_DROPPED);
+  endtask
+
+  task automatic test_reset_core();
+    setup_case("small");
+    stream.configure(90, 80, 0, 0, 1'b0);
+    stream.start(stream.input_slices);
+    core_reset_episode(3, seed == 1 ? 2 : seed == 2 ? 0 : random_below(60));
+    core_reset_episode(9, seed == 1 ? 12 : seed == 2 ? 6 : random_below(60));
+    core_reset_episode(15, seed == 1 ? 40 : seed == 2 ? 25 : random_below(60));
+    arm_watchdog("decoding after the core resets", case_budget(1));
+    wait_finished();
+    if (stream.resets != 3) begin
+      fail($sformatf("the source saw %0d core resets, expected 3", stream.resets));
+    end
+    expect_done = stream.completed_slices - stream.completed_at_reset;
+    expect_dropped = 0;
+    counts_known = 1'b0;
+    counts_note = "the counters restart at every core reset";
+    end_checks(1'b1);
+  endtask
+
+  // Ring reset in mid-traffic with a ring write in flight; the core goes on decoding
+  task automatic ring_reset_episode(input int target_slice, input int offset);
+    logic [7:0] response;
+    logic [7:0] flight_response;
+    logic [7:0] first_response;
+    logic [7:0] value;
+    int sent_before;
+    arm_watchdog($sformatf("ring reset at slice %0d", target_slice), case_budget(1));
+    wait_points(stream.output_slice_start[target_slice] + 1);
+
+    // The next slice waits for the first cycle after the reset
+    stream.hold(1'b1);
+    while (!stream.source_idle()) begin
+      @(posedge core_clk);
+    end
+    arm_watchdog($sformatf("ring reset at slice %0d", target_slice), 20_000.0);
+
+    // PROFILE is dropped while running and flags WRITE_DROPPED if the core takes it
+    ring.wait_write_spacing();
+    sent_before = ring.packets_sent;
+    fork
+      ring.write_register(REG_PROFILE, 8'h05, flight_response);
+      begin
+        while (ring.packets_sent == sent_before) begin
+          @(negedge ring_clk);
+        end
+        while (ring.edge_count < ring.packet_first_edge + 3 + longint'(offset)) begin
+          @(negedge ring_clk);
+        end
+        ring_rst_n = 1'b0;
+        $display("ring reset at %0t, %0d ring cycles from the write's last byte, with %0d slices out", $realtime, offset,
+                 stream.completed_slices);
+      end
+    join
+
+    // Nothing is forwarded or served in reset: this write would stop decoding
+    ring.idle(2);
+    ring.packet_now(OP_WRITE, REG_CTRL, 8'h00, response, value);
+    if (response !== RESP_NONE) begin
+      fail($sformatf("write in ring reset answered 0x%02x", response));
+    end
+    ring.idle(2);
+
+    // A ring write and a new slice in the first cycle after the release
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        stream.hold(1'b0);
+      end
+      ring.packet_now(OP_WRITE, REG_CTRL, CTRL_RUN | CTRL_CLEAR_DROPPED, first_response, value);
+    join
+    $display("write in flight answered 0x%02x, write in the first ring cycle after the release 0x%02x", flight_response, first_response);
+    if (first_response inside {RESP_RESET, RESP_ADDRESS}) begin
+      fail($sformatf("write in the first ring cycle after the ring reset answered 0x%02x", first_response));
+    end
+    settle();
+    if (first_response == RESP_DONE) begin
+      ring.read_expect(REG_STATUS, STATUS_RUN, STATUS_RUN | STATUS_STOPPED | STATUS_WRITE_DROPPED);
+    end else begin
+      ring.read_expect(REG_STATUS, STATUS_RUN, STATUS_RUN | STATUS_STOPPED);
+    end
+    ring.read_expect(REG_PROFILE, stream.meta[2][7:0]);
+
+    // Clear the flag, so that a replay of the write in flight would show at the end
+    ring.write_expect(REG_CTRL, CTRL_RUN | CTRL_CLEAR_DROPPED);
+    settle();
+    ring.read_expect(REG_STATUS, STATUS_RUN, STATUS_RUN | STATUS_STOPPED | STATUS_WRITE_DROPPED);
+  endtask
+
+  task automatic test_reset_ring();
+    setup_case("small");
+    stream.configure(90, 80, 0, 0, 1'b0);
+    stream.start(stream.input_slices);
+    ring_reset_episode(3, seed == 1 ? -2 : seed == 2 ? -1 : random_below(8) - 3);
+    ring_reset_episode(8, seed == 1 ? 0 : seed == 2 ? 1 : random_below(8) - 3);
+    ring_reset_episode(13, seed == 1 ? 2 : seed == 2 ? 4 : random_below(8) - 3);
+    arm_watchdog("decoding after the ring resets", case_budget(1));
+    wait_finished();
+    end_checks(1'b1);
+  endtask
+
+  // Back-to-back writes, each applied or refused, checked against a model of the registers
+  task automatic write_burst(input int gap);
+    logic [6:0] index;
+    logic [15:0] checksum;
+    logic [7:0] elevation_low;
+    logic [7:0] mix;
+    logic [2:0] profile;
+    logic [7:0] address;
+    logic [7:0] data;
+    logic [7:0] response;
+    int choice;
+    int accepted;
+    int refused;
+
+    index = 7'(random_below(128));
+    elevation_low = 8'(random_below(256));
+    mix = 8'(random_below(256));
+    profile = 3'(random_below(8));
+    checksum = 0;
+    ring.write_expect(REG_CAL_INDEX, {1'b0, index});
+    ring.write_expect(REG_CAL_ELEV, elevation_low);
+    ring.write_expect(REG_CAL_MIX, mix);
+    ring.write_expect(REG_PROFILE, {5'b0, profile});
+    ring.wait_write_spacing();
+
+    ring.burst_clear();
+    for (int p = 0; p < 24; p++) begin
+      choice = random_below(10);
+      address = (choice == 0) ? REG_CAL_INDEX : (choice < 3) ? REG_CAL_ELEV : (choice < 5) ? REG_CAL_MIX
+              : (choice < 8) ? REG_CAL_OFFSET : (choice < 9) ? REG_PROFILE : REG_CTRL;
+      data = 8'(random_below(256));
+      if (address == REG_CTRL) begin
+        data = CTRL_CLEAR_DROPPED;
+      end
+      ring.burst_add({OP_WRITE, RING_ID}, address, data);
+    end
+    ring.burst_send(gap);
+
+    accepted = 0;
+    refused = 0;
+    for (int p = 0; p < ring.burst_count; p++) begin
+      response = ring.burst_response[p];
+      address = ring.burst_register[p];
+      data = ring.burst_data[p];
+      if (response == RESP_BUSY && p > 0) begin
+        refused++;
+      end else if (response == RESP_DONE) begin
+        accepted++;
+        case (address)
+          REG_CAL_INDEX: begin
+            index = data[6:0];
+            checksum = 0;
+          end
+          REG_CAL_ELEV: elevation_low = data;
+          REG_CAL_MIX: mix = data;
+          REG_CAL_OFFSET: begin
+            checksum = checksum + cal_term({data, mix[7:4], mix[3:0], elevation_low}, int'(index));
+            index = index + 7'd1;
+          end
+          REG_PROFILE: profile = data[2:0];
+          default: ;
+        endcase
+      end else begin
+        fail($sformatf("write %0d of a burst with gap %0d answered 0x%02x", p, gap, response));
+      end
+    end
+    settle();
+    ring.read_expect(REG_CAL_INDEX, {1'b0, index});
+    ring.read_expect(REG_PROFILE, {5'b0, profile});
+    check_checksum(checksum);
+    $display("burst of 24 writes %0d cycles apart: %0d applied, %0d refused", 4 + gap, accepted, refused);
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] response;
+    logic [7:0] value;
+    logic [7:0] raw [8];
+    logic [7:0] latched_byte;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [7:0] unmapped [6];
+    logic [7:0] read_only [7];
+    longint write_cycle;
+    int slices_before;
+    bit lanes_busy;
+
+    load_case("small");
+    arm_watchdog("register checks", 60_000.0);
+
+    // Reset values, and write-only registers read as 0
+    check_reset_values(8'h00);
+    ring.read_expect(REG_CAL_ELEV, 8'h00);
+    ring.read_expect(REG_CAL_MIX, 8'h00);
+    ring.read_expect(REG_CAL_OFFSET, 8'h00);
+
+    // Addresses without a register, and read-only registers
+    unmapped = '{8'h03, 8'h16, 8'h1F, 8'h24, 8'h80, 8'hFF};
+    foreach (unmapped[i]) begin
+      ring.read_register(unmapped[i], value, response);
+      if (response !== RESP_ADDRESS) begin
+        fail($sformatf("read of address 0x%02x answered 0x%02x", unmapped[i], response));
+      end
+      ring.write_expect(unmapped[i], 8'h5A, RESP_ADDRESS);
+    end
+    read_only = '{REG_STATUS, REG_SLICES_DONE, REG_SLICES_DROPPED + 8'd1, REG_BINS, REG_BUSY_CYCLES + 8'd3, REG_NODES,
+                  REG_CAL_CHECKSUM};
+    foreach (read_only[i]) begin
+      ring.write_expect(read_only[i], 8'h5A, RESP_ADDRESS);
+    end
+    settle();
+    check_reset_values(8'h00);
+
+    // Other nodes' packets and other operations pass unchanged
+    ring.burst_clear();
+    ring.burst_add({OP_WRITE, RING_ID + 6'd1}, REG_CTRL, CTRL_RUN);
+    ring.burst_add({OP_READ, RING_ID - 6'd1}, REG_STATUS, 8'h00);
+    ring.burst_add({2'b00, RING_ID}, REG_CTRL, CTRL_RUN);
+    ring.burst_add({2'b01, RING_ID}, REG_PROFILE, 8'h03);
+    ring.burst_send(0);
+    for (int p = 0; p < 4; p++) begin
+      if (ring.burst_response[p] !== RESP_NONE) begin
+        fail($sformatf("packet with head 0x%02x was answered 0x%02x", ring.burst_head[p], ring.burst_response[p]));
+      end
+    end
+
+    // Runs shorter than a packet are ignored, and a longer run is cut into packets from its first byte
+    raw = '{{OP_WRITE, RING_ID}, REG_CAL_INDEX, 8'h55, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring.send_raw(1, raw);
+    ring.send_raw(2, raw);
+    ring.send_raw(3, raw);
+    raw = '{{OP_READ, RING_ID}, REG_STATUS, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring.send_raw(3, raw);
+    ring.idle(WRITE_SPACING);
+    raw = '{{OP_WRITE, RING_ID}, REG_CAL_INDEX, 8'h33, 8'h00, {OP_WRITE, RING_ID}, REG_CAL_INDEX, 8'h44, 8'h00};
+    ring.send_raw(6, raw);
+    settle();
+    ring.read_expect(REG_CTRL, 8'h00);
+    ring.read_expect(REG_PROFILE, 8'h07);
+    ring.read_expect(REG_CAL_INDEX, 8'h33);
+
+    // Writes 12 cycles apart are all accepted
+    ring.wait_write_spacing();
+    ring.burst_clear();
+    for (int p = 0; p < 8; p++) begin
+      ring.burst_add({OP_WRITE, RING_ID}, REG_CAL_INDEX, 8'(5 * p + 1));
+    end
+    ring.burst_send(WRITE_SPACING - 4);
+    for (int p = 0; p < 8; p++) begin
+      if (ring.burst_response[p] !== RESP_DONE) begin
+        fail($sformatf("write %0d at 12-cycle spacing answered 0x%02x", p, ring.burst_response[p]));
+      end
+    end
+    settle();
+    ring.read_expect(REG_CAL_INDEX, 8'(5 * 7 + 1));
+
+    // Back-to-back and closely spaced writes
+    arm_watchdog("write bursts", 60_000.0);
+    write_burst(0);
+    write_burst(0);
+    write_burst(1);
+    write_burst(3);
+    write_burst(6);
+
+    // Calibration upload with every lane idle, then slices that need it
+    cal_loaded = 1'b0;
+    setup_case("small");
+    stream.configure(90, 75, 3, 200, 1'b0);
+    stream.start(16);
+    arm_watchdog("reads while decoding", 60_000.0);
+    while (stream.sent_slices < 2) begin
+      @(posedge core_clk);
+    end
+
+    // The low byte latches the others
+    ring.read_wide(REG_BINS, 4, first_read);
+    ring.idle(150);
+    ring.read_register(REG_BINS + 8'd1, latched_byte, response);
+    ring.idle(150);
+    ring.read_register(REG_BINS + 8'd1, value, response);
+    if (latched_byte !== first_read[15:8] || value !== first_read[15:8]) begin
+      fail($sformatf("BINS byte 1 reads 0x%02x then 0x%02x after its low byte latched 0x%08x", latched_byte, value, first_read));
+    end
+    ring.read_wide(REG_BINS, 4, second_read);
+    if (second_read[31:8] == first_read[31:8]) begin
+      fail($sformatf("BINS stayed at 0x%08x across 300 ring cycles of decoding", first_read));
+    end
+
+    // Writes while running are answered 0x01, dropped and flagged
+    ring.write_expect(REG_PROFILE, 8'h03);
+    ring.write_expect(REG_CAL_INDEX, 8'h40);
+    ring.write_expect(REG_CAL_ELEV, 8'hAA);
+    ring.write_expect(REG_CAL_MIX, 8'h55);
+    ring.write_expect(REG_CAL_OFFSET, 8'h11);
+    settle();
+    ring.read_expect(REG_STATUS, STATUS_RUN | STATUS_WRITE_DROPPED, STATUS_RUN | STATUS_STOPPED | STATUS_WRITE_DROPPED);
+    ring.read_expect(REG_PROFILE, stream.meta[2][7:0]);
+    ring.read_expect(REG_CAL_INDEX, 8'h00);
+    check_checksum(stream.meta[10][15:0]);
+    ring.write_expect(REG_CTRL, CTRL_RUN | CTRL_CLEAR_DROPPED);
+    settle();
+    ring.read_expect(REG_STATUS, STATUS_RUN, STATUS_RUN | STATUS_STOPPED | STATUS_WRITE_DROPPED);
+    ring.read_expect(REG_CTRL, CTRL_RUN);
+
+    // Clearing run lets the slices in the lanes finish, and PROFILE stays locked until they have
+    arm_watchdog("stop with slices in flight", case_budget(1));
+    stream.allow_slices(20);
+    while (stream.sent_slices < 18) begin
+      @(posedge core_clk);
+    end
+    stream.hold(1'b1);
+    while (!stream.source_idle()) begin
+      @(posedge core_clk);
+    end
+    ring.write_expect(REG_CTRL, 8'h00);
+    ring.write_expect(REG_PROFILE, stream.meta[2][7:0]);
+    write_cycle = stream.cycle;
+    while (!stream.drained()) begin
+      @(posedge core_clk);
+    end
+    lanes_busy = stream.last_point_cycle > write_cycle + 100;
+    settle();
+    if (lanes_busy) begin
+      ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE | STATUS_WRITE_DROPPED);
+    end else begin
+      $display("the lanes were idle before the PROFILE write, so WRITE_DROPPED is not checked");
+      ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE, 8'hFF & ~STATUS_WRITE_DROPPED);
+    end
+    ring.read_expect(REG_PROFILE, stream.meta[2][7:0]);
+
+    // With run clear, an offered slice is not taken
+    slices_before = stream.completed_slices;
+    stream.hold(1'b0);
+    wait_core_cycles(3000);
+    if (stream.completed_slices != slices_before) begin
+      fail("a slice decoded while CTRL.run was clear");
+    end
+    ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE, STATUS_RUN | STATUS_STOPPED | STATUS_IDLE);
+    ring.write_expect(REG_CTRL, CTRL_RUN | CTRL_CLEAR_DROPPED);
+
+    // The rest, then STATUS right after the last point
+    stream.allow_slices(stream.input_slices);
+    arm_watchdog("decoding the rest", case_budget(1));
+    wait_finished();
+    end_checks(1'b1);
+  endtask
+
+endmodule

@@ -273,6 +273,62 @@ def malformed_case(cal):
     return 7, slices
 
 
+def aborts_case(cal):
+    """Lane aborts only, so that the bin and node counts stay exact."""
+    scene = sc.Scene(8)
+    rng = random.Random("gdec-aborts")
+
+    def good(index):
+        sensor = index % 8
+        per_step = rng.randint(8, 24)
+        first = rng.randint(0, 128 - per_step)
+        step = rng.randrange(sc.STEPS)
+        points = scene.slice_points(sensor, step, lasers=range(first, first + per_step))
+        return encode(points, sensor, 18, 7, cal, "good, sensor %d step %d" % (sensor, step))
+
+    # A lattice longer than the payload ring, with an early flip: the lane
+    # aborts while most of its payload is still to come.
+    lattice_rng = random.Random("gdec-aborts-lattice")
+    points = [(4096 * i + lattice_rng.randint(0, 4095), 4096 * j + lattice_rng.randint(0, 4095),
+               4096 * k + lattice_rng.randint(0, 4095)) for i in range(8) for j in range(8) for k in range(8)]
+    points = [(x + 98304, y + 98304, z + 98304) for x, y, z in points]
+    lattice = encode(points, 5, 18, 7, cal, "lattice")
+    if len(lattice.words) <= 256:
+        raise RuntimeError("the aborting lattice must be longer than the payload ring")
+
+    damaged = []
+    for bit in range(16, 2000):
+        words = flip(lattice.words, bit)
+        result = gm.decode_slice(lattice.header, words, 7, cal)
+        if result["outcome"] == "dropped" and result["bits"] < 4000:
+            damaged.append(Slice(lattice.header, words, "lattice of %d words, bit %d flipped, abort (%s) after %d bits"
+                                 % (len(words), bit, result["reason"], result["bits"])))
+            break
+    if not damaged:
+        raise RuntimeError("no early abort found in the lattice")
+
+    step, points = full_window(scene, 1, 200)
+    base = encode(points, 1, 18, 7, cal, "base")
+    base_fields = gm.unpack_header(base.header)
+    used_bits = gm.decode_slice(base.header, base.words, 7, cal)["bits"]
+    wanted = ["overrun", "overflow"]
+    for bit in range(40, used_bits, 29):
+        words = flip(base.words, bit)
+        result = gm.decode_slice(base.header, words, 7, cal)
+        if result["outcome"] == "dropped" and result["reason"] in wanted:
+            wanted.remove(result["reason"])
+            damaged.append(Slice(base.header, words, "bit %d flipped, lane abort (%s)" % (bit, result["reason"])))
+        if not wanted:
+            break
+    damaged.append(with_header(base, "N two below the last level", count=base_fields["count"] - 2))
+
+    slices = [good(0)]
+    for index, item in enumerate(damaged):
+        slices.append(item)
+        slices.append(good(index + 1))
+    return 7, slices
+
+
 def profile_case(profile):
     return lambda cal: profile_slices(cal, profile)
 
@@ -289,6 +345,7 @@ CASES = [
     ("profile_5", profile_case(5), None),
     ("depths", depths_case, depths_cal),
     ("dense", dense_case, None),
+    ("aborts", aborts_case, None),
 ]
 
 

@@ -84,13 +84,13 @@ Top ports
      - 0 in functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``4 LANES + 5``
+     - ``8 LANES + 5``
      - both
-     - scan chains. Bits ``4j`` to ``4j+3`` belong to lane ``j``, the next
+     - scan chains. Bits ``8j`` to ``8j+7`` belong to lane ``j``, the next
        four to the top's ``core_clk`` chains and the last to the
        ``ring_clk`` chain. ``scan_out`` is 0 while ``scan_en`` is 0.
 
-The parameters are ``LANES`` (2 to 5, default 4) and ``RING_ID`` (the block's
+The parameters are ``LANES`` (2 to 5, default 3) and ``RING_ID`` (the block's
 ring address, default 0x21).
 
 Both streams follow AXI4-Stream: a word moves in a cycle where valid and ready
@@ -128,7 +128,10 @@ The ring carries bytes with a valid bit, one a ``ring_clk`` cycle. The block
 forwards every byte to ``ring_out`` one cycle later, changed only where the
 block answers a packet addressed to it. A run of consecutive valid bytes is cut
 into packets of four bytes from its first byte. A run that ends before a
-packet is complete is forwarded unchanged and ignored.
+packet is complete has no effect on the block. Byte 2 of a read addressed to
+the block is replaced as it passes, before the block can see whether byte 3
+follows. After ``ring_rst_n`` rises, the first forwarded byte starts a new
+run.
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +164,17 @@ packet is complete is forwarded unchanged and ignored.
      - refused because the address is not a register, or a write goes to a
        read-only register
 
-A refused write has no effect. Writes whose packets start at least 12
+A read is answered 0x01 only when byte 2 carries its value. A refused write
+has no effect. Writes whose packets start at least 12
 ``ring_clk`` cycles apart are always accepted while the core is out of reset.
 Writes at shorter spacing, down to back-to-back packets, are each either
 applied or refused, never torn or lost without a refusal.
 
 Reads are served from shadow registers in the ring domain, refreshed from the
-core within 20 ``ring_clk`` cycles of a change. Reading the lowest byte of a
-multi-byte register latches its other bytes, so that a read of the low byte
-followed by the higher bytes gives one consistent value.
+core within 20 ``ring_clk`` cycles of a change. Each multi-byte register has its own
+latch, loaded by a read of its lowest byte that is answered 0x01, so that a
+read of the low byte followed by the higher bytes gives one consistent value.
+A higher byte read before any such read since the ring reset returns 0.
 
 Registers
 =========
@@ -197,8 +202,9 @@ Registers
      - ``STATUS``
      - RO
      - 0x06
-     - bit 0 ``run``, bit 1 ``stopped`` (``run`` clear and every lane idle),
-       bit 2 every lane idle and no point pending, bit 3 ``WRITE_DROPPED``
+     - bit 0 ``run``, bit 1 ``stopped`` (``run`` clear, no slice being
+       received and every lane idle), bit 2 every lane idle, no slice being
+       received and no point pending, bit 3 ``WRITE_DROPPED``
    * - 0x04, 0x05
      - ``SLICES_DONE``
      - RO
@@ -282,19 +288,26 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. A reset of one domain alone resets only that domain.
 
 While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0,
-slices in flight are lost, the core registers return to their reset values,
-and every ring access to a register gets response 0x03. A write already taken
+slices in flight are lost, and the core registers return to their reset
+values. From the second ``ring_clk`` edge after ``core_rst_n`` falls, every
+ring access to a register gets response 0x03, and a write answered 0x01
+before then is not applied. A write already taken
 by the core half of the crossing is either completed before the reset or not
-at all. After ``core_rst_n`` rises, ``s_axis_tready`` stays 0 for at least two
-``core_clk`` cycles and rises within 16, and ring accesses are served again
-within 10 ``ring_clk`` cycles. The calibration table and the lanes' SRAMs keep
+at all. A core reset clears ``run``. After ``core_rst_n`` rises, ``s_axis_tready``
+stays 0 for at least two ``core_clk`` cycles and rises within 16, because the
+input stage takes words while ``run`` is clear and holds a header until
+``run`` is set, and ring accesses are served again
+within 10 ``ring_clk`` cycles. In those first cycles a write may also be
+refused with 0x02. The calibration table and the lanes' SRAMs keep
 their contents.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring bytes are
 neither forwarded nor served. The core keeps its configuration and goes on
 decoding. A ring write that had not yet been taken by the core is lost without
 effect, and none is replayed after either reset. Forwarding resumes within
-three ``ring_clk`` cycles after ``ring_rst_n`` rises.
+three ``ring_clk`` cycles after ``ring_rst_n`` rises, and reads get 0x03
+until the shadows have been refreshed from the core, within 10 ``ring_clk``
+cycles.
 
 Lane ports
 ==========
@@ -368,8 +381,8 @@ core reset. Every lane port is registered on both sides of the boundary.
        decoding this cycle
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 4, 4
-     - the lane's four scan chains
+     - 1, 1, 8, 8
+     - the lane's eight scan chains
 
 A lane accepts a header only while idle. A slice is a header, up to ``L``
 payload words and one end transfer. The lane sends a slice's points only after

@@ -4,7 +4,7 @@ Canakkale-GDEC design specification
 
 Canakkale-GDEC decodes octree-coded lidar geometry. Compressed slices arrive
 on a 64-bit AXI4-Stream, a slice distributor hands each whole slice to a free
-decode lane, four lanes decode in parallel, and a point merger sends the
+decode lane, three lanes decode in parallel, and a point merger sends the
 points out in slice order on a second 64-bit AXI4-Stream. Configuration, laser
 calibration and status travel on an 8-bit register ring. The block is built in
 ASAP7 for a 1.2 GHz ``core_clk`` and is signed off at SS, 0.63 V and 100 C.
@@ -17,7 +17,7 @@ defined here is implemented bit for bit by the Python reference model in
 Levels and units
 ================
 
-The lane ``gdec_lane`` is hardened once and placed four times. The top
+The lane ``gdec_lane`` is hardened once and placed three times. The top
 ``gdec`` holds the distributor, the merger, the ring node, the registers, the
 clock gates above the lanes and the reset synchronizers.
 
@@ -30,14 +30,23 @@ clock gates above the lanes and the reset synchronizers.
      - Macros
    * - lane
      - ``gdec_lane``
-     - 17,000
+     - 17,000 planned, 23,000 at the first synthesis
      - 4 of 256x128, 1 of 256x64, 1 of 128x64
    * - top
      - ``gdec``
-     - 10,000 of its own
-     - 4 lanes, 2 of 256x64
+     - 10,000 planned, 8,900 at the first synthesis
+     - 3 lanes, 2 of 256x64
 
-The lane count is the parameter ``LANES`` (2 to 5, default 4).
+The lane count is the parameter ``LANES`` (2 to 5). The requirements plan four
+lanes of 17,000 cells and 10,000 shared cells, about 78,000 in all, and let
+the count follow the first synthesis: it is the value whose total comes
+nearest 78,000. The first synthesis gave 22,995 cells a lane (4,399 flops) and
+8,942 at the top with four lanes, which is 34% over the lane's estimate. Three
+lanes give about 78,000 and four about 101,000, so ``LANES`` is 3 and the
+block holds 20 SRAMs instead of the 26 that four lanes would have. The
+throughput scales with the count, so the block retires 3 x 1.2 GHz / 30 = 120
+million nodes a second at the budget. The function was neither cut nor padded
+to reach a count, and the runs record in ``runs/`` gives the figures.
 
 Lane units, each behind its own clock gate:
 
@@ -65,6 +74,51 @@ Lane units, each behind its own clock gate:
    * - lane control
      - ``gdec_lane_ctrl``
      - slice load, level sequencing, bin sequencing, abort, point drain
+
+Memories
+========
+
+Every SRAM is a single-port kit macro behind a wrapper. Its enable is driven
+only in a cycle with a write or with a read whose data is registered in the
+next cycle, because the kit's model gives unknown data after a cycle without
+an enable. The macros have no write mask, so partial updates are
+read-modify-write with a bypass. Only typical timing views exist for them, so
+their arcs carry a 10% derate and every figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Where
+     - Content
+   * - context
+     - ``fakeram_256x128``
+     - each lane
+     - rows 0 to 127 hold the 1,024 probabilities, rows 128 to 255 the
+       payload ring of 256 words
+   * - atlas
+     - ``fakeram_256x128``
+     - each lane
+     - occupancy of the current level in one 32-cube
+   * - queue 0 and 1
+     - ``fakeram_256x128``
+     - each lane
+     - 512 entries each, two to a row
+   * - planar buffer
+     - ``fakeram_256x64``
+     - each lane
+     - 256 entries
+   * - angular state
+     - ``fakeram7_128x64``
+     - each lane
+     - calibration and last azimuth of 128 lasers. The kit ships no model for
+       this macro, so ``sim/`` holds our own, with the pins of its LEF.
+   * - merger buffer
+     - ``fakeram_256x64``
+     - two at the top
+     - one slice of up to 512 points
 
 Slice format
 ============
@@ -313,8 +367,11 @@ Atlas
 
 The atlas holds the occupancy of the current level's non-terminal nodes in the
 32-cube of the node being decoded, one bit a node, with the row
-``{qz, qy[4:2]}`` and the bit ``{qy[1:0], qx}`` for the local position ``q = p
-& 31``. Nodes of one 32-cube are adjacent in the queue, apart from terminal
+``{qz[4:1], qy[4:2], qx[4]}`` and the bit ``{qz[0], qy[1:0], qx[3:0]}`` for
+the local position ``q = p & 31``. The eight children of a node then share
+one row, so the fill keeps the row in a register while a parent's children
+arrive. A row-valid flop per row lets a clear take one cycle, since a row
+whose flop is clear reads as zeros. Nodes of one 32-cube are adjacent in the queue, apart from terminal
 entries between them, because every level is in Morton order. The lane fills
 the atlas with a group before its first node and clears the group's rows after
 its last.
@@ -402,12 +459,18 @@ cycles_per_node``, ``LANES`` times the cycles of the measured window over the
 nodes that all lanes retired in it. The specification holds them to at most 3
 and 30.
 
+The distributor stays with a slice until its last word is in the lane's
+payload ring, so a slice longer than the ring holds the input while its lane
+decodes the first 256 words. Three lanes stay busy as long as slices are at
+most about 384 words, and the street slices of the sustained workload are 139
+to 189 words.
+
 Clocks, resets, gating and scan
 ===============================
 
 ``core_clk`` runs at 1.2 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
 other. In the ``shift`` mode both run at 100 MHz. The core tree runs from the
-root through the block gate to the four lane gates and the top's unit gates.
+root through the block gate to the lane gates and the top's unit gates.
 Inside a lane it runs from the clock pin to the unit gates.
 
 An ungated wake flop samples ``s_axis_tvalid``. The block gate opens on that
@@ -427,5 +490,123 @@ Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
 mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled through
 its test pin, and ``test_mode`` bypasses the reset synchronizers. Each chain
-stays in one clock domain and holds at most 750 flops. Each lane has four
-chains, and the top has four ``core_clk`` chains and one ``ring_clk`` chain.
+stays in one clock domain and holds at most 750 flops. A lane has about 4,700
+flops, more than four chains can hold, so each lane has eight chains of about
+590 flops, which leaves room for growth without another port change. The top
+has four ``core_clk`` chains and one ``ring_clk`` chain.
+
+Lane port budgets
+=================
+
+Every lane port is a flop output on one side of the boundary and goes into a
+flop on the other, with at most a gate or two of logic beside it. The wire
+across the spine and into the top's strip is at most about 100 um, which we
+count as 80 ps with its repeaters. Each side then gets about half of the
+remaining ``833 - 80 = 753`` ps, or 376 ps. Seen from inside the lane, the
+outside takes its own 376 ps plus the wire, so the lane's constraints put
+450 ps of input and output delay on every port in ``func``. In ``shift`` every
+lane port gets 4.0 ns, as the top's ports do.
+
+The lane's views for the top are written from its placed, and later routed,
+database at each corner, in a session with that corner alone and from
+constraints without a driving cell, so that the top times the lane's ports
+with the lane's own arcs.
+
+Crossings and resets
+====================
+
+Ring writes to core registers cross through a held-data four-phase handshake,
+with a two-flop synchronizer on the request and on the acknowledge. The ring
+half holds the address and data until the acknowledge has returned, and the
+core half takes a request only after it has seen the handshake at rest. Core
+status crosses the other way into the ring-domain shadows with the same kind
+of handshake, started whenever the status differs from the last value sent.
+Each crossing's data path is bounded by 1.6 ns (``set_max_delay``) with its
+hold check removed, since the data is stable for at least two cycles of the
+receiving clock before the synchronized request uses it.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, bypassed by ``test_mode`` in scan shift. Each
+domain also takes the other's reset, already synchronized there, through two
+more flops of its own clock, so that the clear of its half of a crossing is
+synchronous at both edges. That view of the other reset also opens the
+domain's gates, so an idle core still sees a ring reset. A core reset clears
+``run``.
+
+Top port budgets
+================
+
+Every top port is registered at the boundary. The budgets count from the mean
+clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay in ``func``
+   * - ``s_axis_*``
+     - west
+     - ``core_clk``
+     - 333 ps
+   * - ``m_axis_*``
+     - east
+     - ``core_clk``
+     - 415 ps
+   * - ``ring_*``
+     - south
+     - ``ring_clk``
+     - 4.5 ns
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - north
+     - both
+     - 4.0 ns in ``shift``
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are also cleared
+the moment their domain's reset is asserted, so their paths from the reset
+synchronizer are bounded by ``set_max_delay``.
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle whose area follows from the flat content of both
+levels (cells, taps and SRAMs) at 66% utilization. A lane counts as its
+contents and not as its outline. The scripts in ``flow/`` derive every size
+from the measured content and find macros and pins by query.
+
+A lane stands its SRAMs in five columns, the 256x64 and 128x64 macros stacked
+in one, with their pins facing logic strips. The context SRAM and the
+planar and angular stack face the decode strip, which holds the arithmetic
+decoder and the context unit. The atlas and the two queues face the tree
+strips. Macros are placed only as R0, MX, MY or R180, on the manufacturing
+grid, with hard blockages between back-to-back macros and soft blockages at
+the channel mouths. The lane's 256x128 SRAMs are 84 um tall, so a lane is
+about 87 um tall and its width follows from its content.
+
+At the top, lanes 0 and 1 stand on the north half at R0 with their pins on
+their south edge, and lane 2 on the south-west at MX with its pins on its
+north edge. The spine between the halves carries the slice and point buses,
+the distributor sits at its west end near ``s_axis``, and the top's own logic
+with the merger and its two SRAMs fills the south-east quadrant near
+``m_axis`` and the ring pins. Signals use M2 to M7 at both levels.
+
+Power and IR drop
+=================
+
+The lane grid has M1 and M2 rails, M5 and M6 straps and M7 straps that are its
+supply pins. The top adds M5 to M7 straps over its own rows and an M8 and M9
+mesh under the bumps, at a 50 um pitch with VDD and VSS alternating, which
+joins the lanes' M7 pins. The drop limit of 3% holds at 1.25 times full-load
+power, so the sustained workload's own power may drop 2.4%, shared as 1.9% for
+the top (bumps to the lane pins and the top's cells) and 0.5% for the lane.
+Sign-off adds the SRAM estimates to each macro: 1.6 mW for 256x128, 1.0 mW for
+256x64 and 0.6 mW for 128x64.
+
+Standard-cell power is measured at the typical corner on the final netlists
+with extracted parasitics, from the ``sustained``, ``one_lane`` and ``idle``
+runs. With three lanes a busy lane draws about a third of the lanes' power, so
+one-lane power stays at most 40% of full load only if idle power is at most
+about 10%. We therefore budget idle at 9%: the ungated part of the core tree
+(root to the lane gates), the ring node and the leakage.

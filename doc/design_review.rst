@@ -1,0 +1,210 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case
+and fixed in the plan. A second set of cases came later from a reading of the
+plan and the requirements, and is listed after the first. The changes made
+since (three lanes, eight scan chains a lane, the payload ring, the vectoring
+laser search and the slice-start clears) were reviewed again in the same way,
+and those findings close the table. The last column
+names the bench run or the layout run that covers each finding. Bench runs are
+the ``+test=`` names of ``tb/gdec_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Calibration is uploaded while decoding is stopped. The lane gates open
+       only on a slice, so the lanes' calibration flops and angular SRAMs
+       never see a clock edge, and the next slice decodes with the power-up
+       table.
+     - high
+     - "Stopped" means the run bit is clear and every lane is idle. A
+       calibration write opens every lane gate and the context-unit gate with
+       a one-cycle lead until every lane has written the row.
+     - every run uploads the table to idle lanes before its slices, whose
+       angular contexts depend on it; ``ring`` also writes while running and
+       expects the write dropped and flagged
+   * - DR-2
+     - The last bin of a slice leaves its updated row in the write-back
+       register, which is then written over the freshly initialized row or
+       bypassed into the next slice's first bin.
+     - high
+     - Context initialization clears the write-back register's valid bit.
+     - ``one_lane``: consecutive slices on one lane, where the second slice's
+       first context bin reads the row of the first slice's last bin
+   * - DR-3
+     - The status changes while a refresh round to the ring shadows is in
+       flight after the last point. Nothing keeps the block gate open, the
+       core half of the handshake stops, and the shadows show "busy" forever.
+     - high
+     - The block gate also opens for a handshake that is not at rest and for
+       a status value that differs from the last one sent.
+     - ``ring`` and every run: ``STATUS`` read after the last point expects
+       idle and the final counts
+   * - DR-4
+     - A gate that follows the lane's idle output closes again on the edge
+       after the distributor opens it, before the lane takes the first word,
+       and the block stops.
+     - high
+     - A busy flag per lane in the top drives its gate, set on assignment and
+       cleared only by the lane's done pulse after the merger took the last
+       point.
+     - every run assigns lanes right after they finish; an assertion in the
+       top holds the gate open from assignment to done
+   * - DR-5
+     - A ring read of calibration has no source reachable within the one-cycle
+       forwarding, and shadowing the table in ``ring_clk`` would cost 3,000
+       to 5,600 flops.
+     - medium
+     - The table is write-only on the ring, and ``CAL_CHECKSUM`` is computed
+       in ``core_clk``.
+     - every run compares the checksum after the upload with the model's
+   * - DR-6
+     - A flipped payload bit makes a lane overflow a level queue or stop, and
+       the merger waits for its tag forever.
+     - critical
+     - The lane aborts on queue overflow, a last-level count other than the
+       header's, or a read past the payload, and returns the tag as dropped.
+       The merger skips it and status counts it.
+     - ``malformed``: corrupted and truncated payloads followed by good
+       slices
+   * - DR-7
+     - After an odd number of ring writes a toggle request is 1. A core reset
+       returns the acknowledge to 0 and the core replays the last write.
+     - high
+     - Each reset clears both halves of every crossing through its own
+       synchronizer, and a receiver takes a request only after seeing the
+       handshake at rest.
+     - ``reset_core`` and ``reset_ring``: each reset alone in mid-traffic with
+       a ring write in flight, registers read back, no write replayed
+   * - DR-8
+     - Back-to-back ring writes of four bytes arrive while the handshake still
+       holds the previous write, which is overwritten, torn or lost.
+     - high
+     - A write that meets a busy crossing is refused in its response. The
+       interface gives the spacing at which every write is accepted.
+     - ``ring``: back-to-back writes, each applied or refused by its
+       response, none torn
+   * - DR-9
+     - The decode cycle of the context loop held a 16 by 16 product, the
+       compare, renormalization and the update, about 1.2 ns at SS against
+       650 ps, while the SRAM cycle had 400 ps unused.
+     - critical
+     - The work is spread over three cycles, and the LPS product is 8 by 8
+       bits.
+     - lane placed timing at SS within 5% of the period, then sign-off setup
+       slack at SS
+   * - DR-10
+     - ``s_axis_tvalid`` fed the block gate's enable straight from the port,
+       checked at the gate's clock pin, earlier than the registers by the
+       whole tree below it.
+     - high
+     - An ungated wake flop registers ``s_axis_tvalid`` and drives the
+       enable, and ``s_axis_tready`` is low while the block gate is closed.
+     - sign-off setup in ``func`` at SS; ``idle`` and the reset runs offer a
+       slice in the first cycle after idle or reset
+   * - R2-1
+     - A slice's ``tlast`` disagrees with its header length. Counting the
+       header's length swallows the next slice, and stopping at ``tlast``
+       decodes stale payload or wraps the load address into the context rows.
+     - high
+     - ``tlast`` alone ends a slice, words past ``L`` are discarded, and a
+       count other than ``L`` drops the slice through the lane's end
+       transfer.
+     - ``malformed``: truncated and overlong slices followed by good ones
+   * - R2-2
+     - Planar, azimuth and atlas state survives from one slice into the next,
+       or past an abort or a reset, so the decoded points depend on which
+       lane took the slice.
+     - high
+     - At every header the lane invalidates the planar buffer, clears the
+       last-azimuth valid bits and clears the atlas row-valid bits, alongside
+       the context initialization.
+     - ``one_lane`` and ``malformed`` (good slices after an abort on the same
+       lane), ``reset_core``
+   * - R2-3
+     - A cross-domain reset synchronizer asserts asynchronously into the
+       synchronous-reset flops of a running domain, so part of a write can
+       load while the rest does not.
+     - high
+     - Two ordinary flops in the receiving clock follow each cross-domain
+       reset synchronizer, so the assertion is synchronous there, and a write
+       already accepted by the receiver finishes.
+     - ``reset_ring`` and ``reset_core`` with a write in flight; the
+       crossing check of sign-off
+   * - R2-4
+     - A legal 512-point slice of scattered returns needs more than 256
+       payload words and was dropped by a 256-word limit.
+     - high
+     - Rows 128 to 255 of the context SRAM form a payload ring refilled as
+       decoding releases rows, with the input held while it is full. The
+       limit is 1023 words.
+     - ``sustained`` and ``malformed`` hold slices longer than 256 words
+   * - CR-1
+     - Three lanes of 87 um height in two rows with a spine need a die at
+       least 184 um tall and 294 um wide, so flat utilization is 56 to 62%
+       against 66%, with the south-east quadrant about 20% full.
+     - high
+     - Open. The floorplan is derived from the content at 66% and the layout
+       run reports the utilization it reaches. A portrait outline with the
+       lanes stacked and their pins on one long edge would reach 66%.
+     - floorplan checker on the placed top
+   * - CR-2
+     - A slice longer than the payload ring aborts early. Decoding stops, no
+       row is released, and the held input never reaches ``tlast``.
+     - high
+     - The lane takes and discards payload words after it stops, until the
+       end transfer. The RTL already did so.
+     - ``shapes``: case ``aborts``, whose 302-word slice ends its decoding
+       after 82 bits
+   * - CR-3
+     - The distributor stays on a slice until its last word is in the ring,
+       so slices longer than 384 words leave fewer than three lanes busy.
+     - medium
+     - The rule is stated in the specification. The sustained slices are 139
+       to 189 words long.
+     - ``sustained`` throughput figure
+   * - CR-4
+     - With three lanes, one busy lane draws a third of the lanes' power, so
+       one-lane power stays under 40% of full load only if idle power is
+       under about 10%.
+     - high
+     - Idle is budgeted at 9% in the specification, to be measured on the
+       placed netlist.
+     - power runs of ``idle``, ``one_lane`` and ``sustained`` (not run yet)
+   * - CR-5
+     - A core reset clears ``run``, so no slice can be taken within 16 cycles
+       of the reset's end.
+     - medium
+     - The input stage takes words from the fifth cycle, and headers wait in
+       it until ``run`` is set. The interface now says so.
+     - ``reset_core``: a slice offered in the first cycle after the reset
+   * - CR-6
+     - With the core idle and its gate closed, a ring reset clears the ring
+       half of a crossing, and the core half might never see the reset.
+     - medium
+     - Each domain's view of the other's reset opens its gates, and the
+       handshake is four-phase, so no request level is left set.
+     - ``reset_ring`` (a case with the core idle after an odd number of
+       writes is still to be added)
+   * - CR-7
+     - Six chains of a lane's 4,399 flops hold 733 each against 750, so a
+       hundred more flops force a port change after the views are frozen.
+     - low
+     - Eight chains a lane.
+     - floorplan checker on the stitched chains
+   * - CR-8
+     - The specification lacked the floorplan, the IR split, the memory
+       table, the top's port budgets and the crossing structure.
+     - medium
+     - Sections added to the specification.
+     - none needed

@@ -23,3 +23,13 @@ run_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call run_equivalence,JOB)
 run_equivalence = $(EQUIVALENCE) --config $(1)
+
+# $(call run_check,SCRIPT,REPORT,ENVIRONMENT): a script on a level's database.
+# The report keeps the whole log and is printed without the tool's own lines.
+run_check = mkdir -p $(dir $(2)) && { env $(3) $(LAYOUT) -exit -threads 1 -no_splash $(1) > $(2) 2>&1; \
+  status=$$?; grep -v -e '^read ' -e '^wrote ' -e '^generated-by' $(2); exit $$status; }
+
+# $(call run_cell_simulation,FILE_LIST,TOP,SEED): RTL or netlists with the
+# kit's cell models, in four states and without timing
+run_cell_simulation = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
+  -f $(1) --top $(2) --seed $(3)

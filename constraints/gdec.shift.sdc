@@ -32,7 +32,7 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # core_clk ports and chains
 # The last chain runs through the top's ring_clk flops. Every other one runs on
-# core_clk, four for each lane and four through the top's own flops.
+# core_clk, eight for each lane and four through the top's own flops.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]

@@ -5,10 +5,12 @@ source flow/$design/place.tcl
 open_stage 8_scan_stitch
 
 # Slew, load and fanout first, which also buffers scan_en, then setup under
-# ideal clocks with the SDC's derates and uncertainty
+# ideal clocks with the SDC's derates and uncertainty. Setup repair keeps a
+# margin in hand for the skew of the clock tree that follows.
+setting setup_margin 20
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

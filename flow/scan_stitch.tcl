@@ -146,6 +146,16 @@ set chain [expr {$ports - $own}]
 if {$chain < 0} {
   error "$own chains asked for, but the design has $ports scan ports"
 }
+# Only chains that pass into a block may stand ahead of the level's own.
+set blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $kit_macros} {
+    incr blocks
+  }
+}
+if {$chain > 0 && $blocks == 0} {
+  error "$own chains asked for, but the design has $ports scan ports and no block to pass the others to"
+}
 
 file mkdir $results/reports
 set record [open $results/reports/scan_chains.txt w]

@@ -4,13 +4,16 @@ source flow/common.tcl
 open_stage 4_pins
 
 # Taps every 25 um keep every cell within the kit's 30 um of one. Rows stop
-# one micron short of each macro.
+# one micron short of each macro. Row pieces under 8 um are dropped, which
+# keeps taps out of the channel between the north lanes.
 setting macro_halo_x 1.08
 setting macro_halo_y 0.54
+setting row_min_width 8.0
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo_x \
-  -halo_width_y $macro_halo_y
+  -halo_width_y $macro_halo_y \
+  -row_min_width $row_min_width
 
 save_stage 5_taps

@@ -52,8 +52,12 @@ read_def $def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::units} }
-set core [$block getCoreArea]
+# The core as the floorplan drew it. Rows cut at macros and channels no
+# longer span it, so their bounding box can't stand in for it.
 set die [$block getDieArea]
+set margin [expr {round([flow_setting flow/$level/floorplan.tcl core_margin] * $units)}]
+set core [odb::new_Rect [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
 
 set macros {}
 set cells {}
@@ -79,9 +83,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$content / ([um [$core dx]] * [um [$core dy]])}]
-set target [flow_setting flow/$level/floorplan.tcl utilization]
-check {$utilization >= $target - 0.02 && $utilization <= $target + 0.08} \
-  [format "utilization %.3f against the setting %.3f (-0.02 to +0.08)" $utilization $target]
+if {$level eq "gdec"} {
+  set setting [flow_setting flow/gdec/floorplan.tcl utilization]
+  check {$setting == 0.66} "the top's outline is drawn for 66% flat utilization (setting $setting)"
+  check {$utilization >= 0.64 && $utilization <= 0.74} \
+    [format "flat utilization %.3f against 0.66 (-0.02 to +0.08)" $utilization]
+} else {
+  # The lane's outline is cut from the top's, which holds the block's figure.
+  puts [format "NOTE  the lane is %.1f%% full" [expr {100 * $utilization}]]
+}
 
 # Macros: orientation, rows and the manufacturing grid
 set row_height [expr {round(0.27 * $units)}]
@@ -92,23 +102,35 @@ foreach inst $macros {
   check {([$box yMin] - [$core yMin]) % $row_height == 0} "[$inst getName] stands on a row edge"
 }
 
-# Top arrangement: lanes 0 and 1 north at R0, 2 and 3 south at MX with the
-# spine between, and the merger SRAMs east of every lane
+# Top arrangement: lanes 0 and 1 north at R0, lane 2 south-west at MX with
+# the spine between, and the merger SRAMs south of the spine against the east
+# edge of the core
 if {$level eq "gdec"} {
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {u_lane_(\d+)$|\[(\d+)\\?\]\W*u_lane$} [$inst getName] -> first second]} {
-      set lane([expr {$first ne "" ? $first : $second}]) $inst
+    if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {g_lane\\?\[(\d+)\\?\]\.u_lane$} [$inst getName] -> index]} {
+      set lane($index) $inst
     }
   }
-  check {[lsort [array names lane]] eq {0 1 2 3}} "lanes 0 to 3 are placed"
-  check {[$lane(0) getOrient] eq "R0" && [$lane(1) getOrient] eq "R0"} "north lanes are R0"
-  check {[$lane(2) getOrient] eq "MX" && [$lane(3) getOrient] eq "MX"} "south lanes are MX"
-  set spine [expr {min([[$lane(0) getBBox] yMin], [[$lane(1) getBBox] yMin]) - max([[$lane(2) getBBox] yMax], [[$lane(3) getBBox] yMax])}]
-  check {$spine > 0} [format "the spine between the lane rows is %.1f um tall" [um $spine]]
-  set lanes_east [expr {max([[$lane(1) getBBox] xMax], [[$lane(3) getBBox] xMax])}]
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "gdec_lane"} continue
-    check {[[$inst getBBox] xMin] >= $lanes_east} "[$inst getName] stands east of the lanes"
+  check {[lsort [array names lane]] eq {0 1 2}} "lanes 0 to 2 are placed"
+  set aspect [expr {double([$core dx]) / [$core dy]}]
+  check {abs($aspect - 1.6) <= 0.016} [format "the core is a %.3f:1 rectangle (1.6 within 1%%)" $aspect]
+  if {[array size lane] == 3} {
+    set box0 [$lane(0) getBBox]
+    set box1 [$lane(1) getBBox]
+    set box2 [$lane(2) getBBox]
+    check {[$lane(0) getOrient] eq "R0" && [$lane(1) getOrient] eq "R0"} "north lanes are R0"
+    check {[$lane(2) getOrient] eq "MX"} "lane 2 is MX"
+    check {[$box0 xMax] < [$box1 xMin] && [$box0 yMin] == [$box1 yMin]} "lane 0 stands west of lane 1 in one row"
+    check {[$box2 xMin] == [$box0 xMin] && [$box2 yMin] - [$core yMin] < $units} "lane 2 stands in the south-west corner below lane 0"
+    set spine [expr {[$box0 yMin] - [$box2 yMax]}]
+    set least_spine [flow_setting flow/gdec/macros.tcl least_spine]
+    check {[um $spine] >= $least_spine} [format "the spine between the halves is %.1f um tall (at least %.1f)" [um $spine] $least_spine]
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq "gdec_lane"} continue
+      set box [$inst getBBox]
+      check {[$box xMin] >= [$box2 xMax] && [$box yMax] <= [$box2 yMax] && [$core xMax] - [$box xMax] < $units} \
+        "[$inst getName] stands in the south-east quadrant against the east edge"
+    }
   }
 }
 
@@ -234,6 +256,36 @@ if {$level eq "gdec_lane"} {
   check {$slice_east < $point_west} "slice pins lie west of point pins"
 }
 
+# Top pins where the lanes leave them room: the north pins over the channel
+# between the north lanes, the bitstream at the west end of the spine and the
+# ring under the top's own quadrant
+if {$level eq "gdec" && [array size lane] == 3} {
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    switch -glob -- [edge_of $bterm] {
+      top {
+        set inside [expr {[$box xMin] >= [$box0 xMax] && [$box xMax] <= [$box1 xMin]}]
+      }
+      left {
+        set inside [expr {[$box yMin] >= [$box2 yMax] && [$box yMax] <= [$box0 yMin]}]
+      }
+      bottom {
+        set inside [expr {[$box xMin] >= [$box2 xMax]}]
+      }
+      default {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend outside $name
+    }
+  }
+  check {[llength $outside] == 0} "north pins lie over the channel, s_axis at the spine, ring pins east of lane 2 [lrange $outside 0 5]"
+}
+
 # Routing layers
 set layers [flow_setting flow/common.tcl signal_layers]
 check {$layers eq "M2-M7"} "signal layers are $layers"
@@ -311,9 +363,24 @@ proc reached {net {kind pins}} {
   }
   return [expr {$kind eq "pins" ? $pins : $ports}]
 }
-set scan_limit [flow_setting flow/$level/place.tcl scan_limit]
+# The specification's limit holds whatever the flow's setting says.
+set scan_limit 750
+set setting [flow_setting flow/$level/place.tcl scan_limit]
+check {$setting <= $scan_limit} "the flow's chain limit $setting is within $scan_limit"
+proc planned_chains {level} {
+  set handle [open flow/$level/place.tcl]
+  regexp {set scan_chains \{([^\}]*)\}} [read $handle] -> planned
+  close $handle
+  set total 0
+  foreach {domain count} $planned {
+    incr total $count
+  }
+  return $total
+}
+set own_chains [planned_chains $level]
 set chained 0
 set chains 0
+set lane_chains 0
 for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -326,7 +393,10 @@ for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
   foreach pin [reached $net] {
     if {[[[$pin getInst] getMaster] isBlock]} { set lane_chain 1 }
   }
-  if {$lane_chain} continue
+  if {$lane_chain} {
+    incr lane_chains
+    continue
+  }
 
   set count 0
   set domains {}
@@ -360,6 +430,17 @@ foreach inst $cells {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { incr scan_flops }
 }
 check {$chains > 0 && $chained == $scan_flops} "$chained of $scan_flops scan flops lie on the level's $chains chains"
+check {$chains == $own_chains} "the level has $chains chains of its own, $own_chains planned"
+if {$level eq "gdec"} {
+  set lanes 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "gdec_lane"} {
+      incr lanes
+    }
+  }
+  set each [planned_chains gdec_lane]
+  check {$lane_chains == $each * $lanes} "$lane_chains chains pass into the $lanes lanes, $each each"
+}
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}]: $level floorplan, $failures checks failed"
 if {$failures} {

@@ -4,6 +4,7 @@ source flow/common.tcl
 
 setting utilization 0.66
 setting aspect 1.6
+setting growth 0.02
 setting core_margin 0.54
 
 read_views SS
@@ -12,21 +13,29 @@ link_design $design
 read_timing
 
 # Content
-# A lane counts as its cells, taps and SRAMs, not as its outline.
+# A lane counts as its placed cells, taps and SRAMs, not as its outline. The
+# top's own flops count as their scan twins, and growth stands for the top's
+# taps and repair buffers, as it did when the lane was cut.
 set file [open $lane_views/gdec_lane.content]
 set lane_content [string trim [read $file]]
 close $file
+set db [ord::get_db]
 set content 0.0
+set own 0.0
 set lanes 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "gdec_lane"} {
     set content [expr {$content + $lane_content}]
     incr lanes
-  } else {
-    set content [expr {$content + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
   }
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+    set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  }
+  set own [expr {$own + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set content [expr {$content + $own * (1 + $growth)}]
 
 # Outline
 set area [expr {$content / $utilization}]

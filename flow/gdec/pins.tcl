@@ -5,7 +5,6 @@ open_stage 3_macros
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_left [microns [$die xMin]]
 set die_right [microns [$die xMax]]
 set die_top [microns [$die yMax]]
 
@@ -23,13 +22,46 @@ proc ports {args} {
   return $names
 }
 
-# core_clk enters at the middle of the north edge.
-place_pin -pin_name core_clk -layer M5 -location [list [expr {($die_left + $die_right) / 2}] $die_top] -force_to_die_boundary
+# Lanes and merger SRAMs as the macro stage placed them
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {g_lane\\?\[(\d+)\\?\]\.u_lane$} [$inst getName] -> index]} {
+    set lane($index) [$inst getBBox]
+  }
+}
+set buffer_lo [[find_macro fakeram_256x64 *u_merger?u_buffer_lo_ram?u_macro] getBBox]
+set buffer_hi [[find_macro fakeram_256x64 *u_merger?u_buffer_hi_ram?u_macro] getBBox]
+set channel_left [microns [$lane(0) xMax]]
+set channel_right [microns [$lane(1) xMin]]
+set spine_bottom [microns [$lane(2) yMax]]
+set spine_top [microns [$lane(0) yMin]]
 
-set_io_pin_constraint -pin_names [ports s_axis_*] -region left:*
-set_io_pin_constraint -pin_names [ports m_axis_*] -region right:*
-set_io_pin_constraint -pin_names [ports ring_*] -region bottom:*
-set_io_pin_constraint -pin_names [ports core_rst_n scan_* test_mode] -region top:*
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The lanes leave the top no tracks over them, so the north pins and the
+# clock come down the channel between the north lanes, whose middle is the
+# middle of the north edge.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {($channel_left + $channel_right) / 2}] $die_top] -force_to_die_boundary
+set_io_pin_constraint -pin_names [ports core_rst_n scan_* test_mode] -region top:$channel_left-$channel_right
+
+# The bitstream enters at the west end of the spine, beside the distributor.
+set_io_pin_constraint -pin_names [ports s_axis_*] -region left:$spine_bottom-$spine_top
+
+# The ring pins lie along the south edge under the ring's region.
+set ring [lindex [[$block findRegion ring] getBoundaries] 0]
+set_io_pin_constraint -pin_names [ports ring_*] -region bottom:[microns [$ring xMin]]-[microns [$ring xMax]]
+
+# The points leave on M6, four tracks apart and centred on the merger SRAMs,
+# because those block M1 to M4 right up to the east edge.
+set m6_pitch 0.064
+set m6_offset 0.016
+set points [lsort -dictionary [ports m_axis_*]]
+set step [expr {4 * $m6_pitch}]
+set middle [expr {([microns [$buffer_lo yMin]] + [microns [$buffer_hi yMax]]) / 2}]
+set y [expr {$middle - [llength $points] * $step / 2}]
+set y [expr {$m6_offset + ceil(($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
+foreach name $points {
+  place_pin -pin_name $name -layer M6 -location [list $die_right $y] -force_to_die_boundary
+  set y [expr {$y + $step}]
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 save_stage 4_pins

@@ -5,4 +5,4 @@ setting place_density 0.60
 # The top's own chains take the last scan ports: four on core_clk, then one on
 # ring_clk. The lanes' chains come before them and pass straight through.
 set scan_chains {core_clk 4 ring_clk 1}
-set scan_limit 750
+setting scan_limit 750

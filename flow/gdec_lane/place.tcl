@@ -1,7 +1,9 @@
 # Lane placement and scan settings
 
-setting place_density 0.70
+# The strips are about 84% full of cells once the flops are scan flops, so
+# the target stands a little above that. The placer raises one that is too low.
+setting place_density 0.86
 
-# Four core_clk chains to the lane's own scan ports
-set scan_chains {core_clk 4}
-set scan_limit 750
+# Eight core_clk chains to the lane's own scan ports
+set scan_chains {core_clk 8}
+setting scan_limit 750

@@ -1,0 +1,34 @@
+# Picture of a placed level
+#
+# QT_QPA_PLATFORM=offscreen BUILD=build LEVEL=gdec openroad -exit scripts/layout_picture.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set def $build/$level/placed.def
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/$level/placed.png"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "gdec"} {
+  read_lef $build/gdec_lane/abstract/gdec_lane.lef
+}
+if {![file readable $def]} {
+  error "cannot read $def"
+}
+read_def $def
+
+# The supply grid would hide the cells, so only cells, macros and pins are drawn.
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $picture
+if {![file exists $picture]} {
+  error "no picture was written to $picture"
+}
+puts "wrote $picture"

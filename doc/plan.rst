@@ -490,9 +490,10 @@ Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
 mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled through
 its test pin, and ``test_mode`` bypasses the reset synchronizers. Each chain
-stays in one clock domain and holds at most 750 flops. A lane has about 4,700
-flops, more than four chains can hold, so each lane has eight chains of about
-590 flops, which leaves room for growth without another port change. The top
+stays in one clock domain and holds at most 750 flops. A lane has 4,518
+flops, more than four chains can hold (six would hold at most 4,500), so each
+lane has eight chains of 564 or 565 flops, which leaves room for growth
+without another port change. The top
 has four ``core_clk`` chains and one ``ring_clk`` chain.
 
 Lane port budgets
@@ -591,6 +592,33 @@ north edge. The spine between the halves carries the slice and point buses,
 the distributor sits at its west end near ``s_axis``, and the top's own logic
 with the merger and its two SRAMs fills the south-east quadrant near
 ``m_axis`` and the ring pins. Signals use M2 to M7 at both levels.
+
+The sizes follow from the content. The top's area is the flat content of
+three lanes and the top's own cells, with 2% for the clock tree and repair,
+over 0.66, and its width is 1.6 times its height. Half the width less the
+channel between lanes 0 and 1 gives the lane's width, and the lane's height
+is set by its 84 um SRAM columns. The placed run 002 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - die (um)
+     - 141.21 x 86.94
+     - 289.28 x 181.44
+   * - placed cells (without taps)
+     - 25,511
+     - 9,814
+   * - utilization
+     - 87.2% of the lane's core
+     - 66.2% flat
+   * - strips or channels (um)
+     - decode 21.9, tree 15.7, east 15.7
+     - channel 5.2, spine 6.5
+
+The block holds 86,347 placed cells (three lanes and the top).
 
 Power and IR drop
 =================

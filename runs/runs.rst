@@ -1,0 +1,46 @@
+Runs
+====
+
+One line a run that decided something. Times are at SS with 5% OCV and the
+specification's uncertainty unless the stage says otherwise. Each record
+beside this file gives the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - lane, top
+     - synthesis
+     - +1, -104 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 9,828 (lane)
+   * - 002
+     - lane
+     - detailed placement
+     - +30.9
+     - 0
+     - +0.4
+     - 
+     - 
+     - 12,277 (die)
+   * - 002
+     - top
+     - detailed placement
+     - +89.5
+     - 0
+     - +34.0
+     - 
+     - 
+     - 52,488 (die)

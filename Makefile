@@ -130,7 +130,7 @@ function:
 	signoff run signoff/gdec.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec.function
 
 # Everything that continuous integration runs
-ci: model-test function ci-flow
+ci: model-test function ci-flow checks
 
 # Checks of our own that sign-off does not make. Each reads the database,
 # netlist or report that its variable names, so that it runs on the placed

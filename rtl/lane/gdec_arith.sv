@@ -613,7 +613,14 @@ module gdec_arith (
         wb_data <= row_data;
         wb_row <= ctx_row;
       end else if (stage3) begin
-        wb_data[16*ctx_slot +: 16] <= prob_next;
+        // One compare per slot instead of a part-select at a variable offset.
+        // Yosys writes that select out with a negative base, which Verilator
+        // simulates wrongly.
+        for (int s = 0; s < 8; s++) begin
+          if (ctx_slot == 3'(s)) begin
+            wb_data[16*s +: 16] <= prob_next;
+          end
+        end
       end
 
       if (stage3) begin

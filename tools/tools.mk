@@ -33,3 +33,10 @@ run_check = mkdir -p $(dir $(2)) && { env $(3) $(LAYOUT) -exit -threads 1 -no_sp
 # kit's cell models, in four states and without timing
 run_cell_simulation = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
   -f $(1) --top $(2) --seed $(3)
+
+# $(call run_power_simulation,FILE_LIST,TOPS,SEED[,SAIF,SCOPE,FROM_PS]): a
+# cell-level run as above on one thread, since recording activity gains
+# nothing from more. With a SAIF it records the activity of every net below
+# SCOPE from FROM_PS (in ps) to the end of the run.
+run_power_simulation = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  -f $(1) $(addprefix --top ,$(2)) --seed $(3) $(if $(4),--activity $(4) --activity-scope $(5) --activity-from $(6))

@@ -23,10 +23,13 @@ LANE_VIEWS := $(LANE)/abstract
 CORNERS := SS TT FF
 VERSIONS := $(TOOL_VERSIONS)
 
-.PHONY: ci-flow synth-lane place-lane abstract-lane synth-top place-top early check-floorplan pictures FORCE
+.PHONY: ci-flow synth-lane place-lane route-lane gds-lane abstract-lane synth-top place-top route-top gds-top gds
+.PHONY: early check-floorplan pictures signoff FORCE
 .DELETE_ON_ERROR:
 
-ci-flow: place-lane abstract-lane place-top check-floorplan early
+# The top is placed on the routed lane's views. It joins the routed levels
+# once its global route closes.
+ci-flow: route-lane abstract-lane place-top check-floorplan early
 
 # $(call stamp,SUM,FILES,WORDS)
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new \
@@ -62,9 +65,9 @@ $(BUILD)/$(1)/sums/$(2).sum: FORCE $(if $(6),| $(6))
 	@$$(call stamp,$$@,$(4) $(6) flow/common.tcl constraints/$(1).func.sdc,$(5) $$(VERSIONS))
 endef
 
-# $(call level,LEVEL,SETTINGS[,INPUTS])
+# $(call level,LEVEL,SETTINGS,BLOCK_LEFS,BLOCK_GDS[,INPUTS])
 define level
-$(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/synth.v,flow/$(1)/floorplan.tcl,$(2),$(3))
+$(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/synth.v,flow/$(1)/floorplan.tcl,$(2),$(5))
 $(call stage,$(1),2_scan_swap,$(BUILD)/$(1)/1_floorplan.odb,flow/scan_swap.tcl,$(2))
 $(call stage,$(1),3_macros,$(BUILD)/$(1)/2_scan_swap.odb,flow/$(1)/macros.tcl,$(2))
 $(call stage,$(1),4_pins,$(BUILD)/$(1)/3_macros.odb,flow/$(1)/pins.tcl,$(2))
@@ -73,31 +76,67 @@ $(call stage,$(1),6_grid,$(BUILD)/$(1)/5_taps.odb,flow/$(1)/grid.tcl,$(2))
 $(call stage,$(1),7_global_place,$(BUILD)/$(1)/6_grid.odb,flow/global_place.tcl flow/$(1)/place.tcl,$(2))
 $(call stage,$(1),8_scan_stitch,$(BUILD)/$(1)/7_global_place.odb,flow/scan_stitch.tcl flow/$(1)/place.tcl,$(2))
 $(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_place.tcl flow/$(1)/place.tcl,$(2))
+$(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl flow/$(1)/clock.tcl,$(2))
+$(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
+$(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/9_detail_place.odb flow/write_def.tcl
 	$$(call run_layout,$(1),flow/write_def.tcl,$(BUILD)/$(1)/logs/write_def.log,$(2))
+
+# The detailed route writes the final DEF beside its database.
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/12_detail_route.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/write_gds.py $(4)
+	klayout -zz -r flow/write_gds.py -rd def=$$< -rd out=$$@ -rd technology=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
-$(eval $(call level,gdec_lane,$(LANE_SETTINGS),$(TOP)/trial/synth.v))
-$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane.content $(LANE_VIEWS)/gdec_lane_SS.lib))
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(eval $(call level,gdec_lane,$(LANE_SETTINGS),,,$(TOP)/trial/synth.v))
+$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane.content $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
 
 place-lane: $(LANE)/placed.def
 place-top: $(TOP)/placed.def
+route-lane: $(LANE)/final.def
+route-top: $(TOP)/final.def
+gds-lane: $(LANE)/final.gds
+gds-top: $(TOP)/final.gds
+gds: gds-lane gds-top
 
-# Lane views for the top, one corner a session
-abstract-lane: $(foreach corner,$(CORNERS),$(LANE_VIEWS)/gdec_lane_$(corner).lib)
+# Lane views for the top from the routed lane, one corner a session. The
+# content that the top's outline counts is the placed lane's, so that the
+# outline stays as it was drawn while the lane is routed again.
+abstract-lane: $(foreach corner,$(CORNERS),$(LANE_VIEWS)/gdec_lane_$(corner).lib) $(LANE_VIEWS)/gdec_lane.content
 
-$(LANE_VIEWS)/gdec_lane_%.lib: $(LANE)/9_detail_place.odb $(LANE)/sums/abstract.sum
+$(LANE_VIEWS)/gdec_lane_%.lib: $(LANE)/12_detail_route.odb $(LANE)/sums/abstract.sum
 	$(call run_layout,gdec_lane,flow/abstract.tcl,$(LANE)/logs/abstract_$*.log,FLOW_CORNER=$* $(LANE_SETTINGS))
-$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane.content: $(LANE_VIEWS)/gdec_lane_SS.lib
+$(LANE_VIEWS)/gdec_lane.lef: $(LANE_VIEWS)/gdec_lane_SS.lib
 	@test -f $@
 $(LANE)/sums/abstract.sum: FORCE
 	@$(call stamp,$@,flow/abstract.tcl flow/common.tcl constraints/gdec_lane.func.sdc,$(LANE_SETTINGS) $(VERSIONS))
 
+$(LANE_VIEWS)/gdec_lane.content: $(LANE)/9_detail_place.odb flow/content.tcl
+	$(call run_layout,gdec_lane,flow/content.tcl,$(LANE)/logs/content.log,$(LANE_SETTINGS))
+
 # Checks on the placed levels
 early: $(LANE)/placed.def $(TOP)/placed.def
-	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE)/placed.def --out $(BUILD)/signoff/gdec_lane.early
-	signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) --early $(TOP)/placed.def --out $(BUILD)/signoff/gdec.early
+	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(LANE)/placed.def --out $(BUILD)/signoff/gdec_lane.early
+	signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(TOP)/placed.def --out $(BUILD)/signoff/gdec.early
+
+# The whole sign-off of both levels on their GDS, the lane first, since the
+# top's run reads the lane's verdict. The top runs whatever the lane gave.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/gdec_lane; \
+	  lane=$$?; \
+	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/gdec; \
+	  top=$$?; \
+	  exit $$((lane || top))
 
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	env BUILD=$(BUILD) LEVEL=gdec_lane $(LANE_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(LANE)/reports/floorplan_check.txt 2>&1 \
@@ -145,7 +184,6 @@ CHECK_TOP_NETLIST ?=
 CHECK_LANE_REPORT ?=
 RESET_RTL ?= $(TOP_RTL)
 
-KIT := $(FLOW_HOME)/platforms/asap7
 SRAM_MODELS := $(sort $(wildcard sim/*.sv))
 LANE_NETLIST := $(or $(CHECK_LANE_NETLIST),$(CHECKS)/gdec_lane/netlist.v)
 TOP_NETLIST := $(or $(CHECK_TOP_NETLIST),$(CHECKS)/gdec/netlist.v)
@@ -196,3 +234,92 @@ check-reset:
 	$(call run_cell_simulation,$(CHECKS)/reset/files.f,reset_check_tb,1) > $(CHECKS)/reset/simulation.log 2>&1 \
 	  || { tail -20 $(CHECKS)/reset/simulation.log; exit 1; }
 	grep '^RESET CHECK PASS' $(CHECKS)/reset/simulation.log
+
+# Standard-cell power of the full-load, one-lane and idle runs at TT. Each run
+# goes once through the bench on the netlists for its window, then again with
+# activity recorded over that window, which every level then reads. The
+# databases, netlists and parasitics are variables, so that the same target
+# runs on the placed levels now and on the routed ones later. With -j3 the
+# three runs simulate side by side, one thread each.
+POWER := $(BUILD)/power
+POWER_RUNS := sustained one_lane idle
+
+# Least share of the pins, clock pins included, that take their activity
+# from the run (%)
+POWER_MIN_ANNOTATED ?= 95
+
+# Inputs, and the indices of the top's lane instances (g_lane[N].u_lane)
+POWER_LANES ?= 0 1 2
+POWER_LANE_DB ?= $(LANE)/9_detail_place.odb
+POWER_TOP_DB ?= $(TOP)/9_detail_place.odb
+POWER_LANE_NETLIST ?=
+POWER_TOP_NETLIST ?=
+POWER_LANE_SPEF ?=
+POWER_TOP_SPEF ?=
+POWER_LANE_LIB ?= $(LANE_VIEWS)/gdec_lane_TT.lib
+
+POWER_INPUTS := $(POWER_LANE_DB) $(POWER_TOP_DB) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) \
+  $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) $(POWER_LANE_LIB)
+POWER_NETLISTS := $(or $(POWER_TOP_NETLIST),$(POWER)/gdec/netlist.v) $(or $(POWER_LANE_NETLIST),$(POWER)/gdec_lane/netlist.v)
+POWER_BENCH := tb/gdec_tb_pkg.sv tb/gdec_tb_stream.sv tb/gdec_tb_ring.sv tb/gdec_tb.sv scripts/power_window.sv
+POWER_CASES := $(wildcard tests/cases/*/*.hex)
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/top.json $(foreach lane,$(POWER_LANES),$(POWER)/$(run)/lane$(lane).json))
+
+.PHONY: power
+.NOTINTERMEDIATE: $(POWER)/%/window.txt $(POWER)/%/activity.saif $(POWER)/%/pins.saif
+
+power: $(POWER)/summary.txt
+
+# Every input must exist, and parasitics come for both levels or for neither
+$(POWER)/sums/inputs.sum: FORCE
+	@for file in $(POWER_INPUTS); do test -f $$file || { echo "power: input $$file does not exist"; exit 1; }; done
+	@test "$(if $(POWER_LANE_SPEF),1)" = "$(if $(POWER_TOP_SPEF),1)" \
+	  || { echo "power: POWER_LANE_SPEF and POWER_TOP_SPEF must be given together"; exit 1; }
+	@$(call stamp,$@,$(POWER_INPUTS),$(POWER_LANES) $(VERSIONS))
+
+# Netlists of the databases, unless they are given
+$(POWER)/gdec_lane/netlist.v: $(POWER)/sums/inputs.sum scripts/write_netlist.tcl
+	$(call run_check,scripts/write_netlist.tcl,$(POWER)/gdec_lane/netlist.log,CHECK_DB=$(POWER_LANE_DB) CHECK_NETLIST=$@)
+$(POWER)/gdec/netlist.v: $(POWER)/sums/inputs.sum scripts/write_netlist.tcl
+	$(call run_check,scripts/write_netlist.tcl,$(POWER)/gdec/netlist.log,CHECK_DB=$(POWER_TOP_DB) CHECK_NETLIST=$@)
+
+$(POWER)/files.f: $(POWER)/sums/inputs.sum $(POWER_NETLISTS) $(POWER_BENCH) $(SRAM_MODELS) scripts/power.py scripts/scan_shift.py
+	python3 scripts/power.py files --top gdec $(addprefix --netlist ,$(POWER_NETLISTS)) --cells $(KIT)/verilog/stdcell \
+	  $(addprefix --model ,$(SRAM_MODELS)) $(addprefix --bench ,$(POWER_BENCH)) --out $(POWER)
+
+# The whole run, which must pass, gives the window
+$(POWER)/%/window.txt: $(POWER)/files.f $(POWER_CASES)
+	mkdir -p $(dir $@)
+	$(call run_power_simulation,$<,gdec_tb,1) +test=$* > $(POWER)/$*/full.log 2>&1 \
+	  || { grep -v warning $(POWER)/$*/full.log | tail -20; exit 1; }
+	python3 scripts/power.py window --log $(POWER)/$*/full.log --out $@
+
+# The same run again with the activity of the window, then each cell pin
+# takes the activity of its net
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt
+	set -- $$(cat $<) && $(call run_power_simulation,$(POWER)/files.f,gdec_tb power_window,1,$@,gdec_tb.dut,$$1) \
+	  +test=$* +power_start_ps=$$1 +power_end_ps=$$2 > $(POWER)/$*/activity.log 2>&1 \
+	  || { grep -v warning $(POWER)/$*/activity.log | tail -20; exit 1; }
+
+$(POWER)/%/pins.saif: $(POWER)/%/activity.saif
+	python3 scripts/power.py activity --test $* --window $(POWER)/$*/window.txt --log $(POWER)/$*/activity.log \
+	  --saif $< --scope gdec_tb/dut --top gdec $(addprefix --netlist ,$(POWER_NETLISTS)) --out $@
+
+# Power of each level
+$(POWER)/%/top.json: $(POWER)/%/pins.saif scripts/power.tcl
+	$(call run_check,scripts/power.tcl,$(POWER)/$*/top.log,CHECK_DB=$(POWER_TOP_DB) POWER_SAIF=$< \
+	  POWER_SCOPE=gdec_tb/dut POWER_TEST=$* POWER_INSTANCE=top POWER_REPORT=$@ \
+	  POWER_LANE_LIB=$(POWER_LANE_LIB) POWER_SPEF=$(POWER_TOP_SPEF))
+
+define power_lane
+$(POWER)/%/lane$(1).json: $(POWER)/%/pins.saif scripts/power.tcl
+	$$(call run_check,scripts/power.tcl,$(POWER)/$$*/lane$(1).log,CHECK_DB=$(POWER_LANE_DB) POWER_SAIF=$$< \
+	  POWER_SCOPE='gdec_tb/dut/g_lane[$(1)].u_lane' POWER_TEST=$$* POWER_INSTANCE='g_lane[$(1)].u_lane' \
+	  POWER_REPORT=$$@ POWER_SPEF=$(POWER_LANE_SPEF))
+endef
+$(foreach lane,$(POWER_LANES),$(eval $(call power_lane,$(lane))))
+
+$(POWER)/summary.txt: $(POWER_REPORTS) FORCE
+	python3 scripts/power.py summary $(addprefix --report ,$(POWER_REPORTS)) \
+	  $(addprefix --activity ,$(foreach run,$(POWER_RUNS),$(POWER)/$(run)/pins.saif.json)) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --out $@

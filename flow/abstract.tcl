@@ -1,10 +1,10 @@
-# Lane views for the top: LEF, and Liberty for one corner a session
+# Lane views for the top from the routed lane: LEF, and Liberty for one corner a session
 
 source flow/common.tcl
 set corner $::env(FLOW_CORNER)
 file mkdir $lane_views
 
-read_db $results/9_detail_place.odb
+read_db $results/12_detail_route.odb
 read_timing_views $corner
 
 # A driving cell in the SDC would be counted into every arc of the model, so
@@ -13,29 +13,22 @@ read_timing_views $corner
 # must keep the scan arcs.
 set text [read [set file [open constraints/$design.func.sdc]]]
 close $file
-set copy [open $results/abstract.sdc w]
+set copy [open $results/abstract_$corner.sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
     puts $copy $line
   }
 }
 close $copy
-read_sdc $results/abstract.sdc
+set clock_tree_built 1
+read_sdc $results/abstract_$corner.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 write_timing_model -library_name gdec_lane_$corner $lane_views/gdec_lane_$corner.lib
 
-# The outline, pins and obstructions once, with the flat content that the
-# top counts in its utilization
+# The outline, pins and obstructions once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $lane_views/gdec_lane.lef
-  set content 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set content [expr {$content + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  set file [open $lane_views/gdec_lane.content w]
-  puts $file [format %.1f $content]
-  close $file
 }

@@ -41,35 +41,56 @@ proc read_physical {} {
   }
 }
 
-proc read_timing_views {corner} {
+proc read_timing_views {corner {scene ""}} {
   global platform design kit_macros lane_views
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
   foreach vt {RVT LVT SLVT} {
     dict for {group release} $releases {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $kit_macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    read_liberty {*}$option $platform/lib/NLDM/$macro.lib
   }
   if {$design eq "gdec"} {
-    read_liberty $lane_views/gdec_lane_$corner.lib
+    read_liberty {*}$option $lane_views/gdec_lane_$corner.lib
   }
 }
 
-# Timing set-up at the slow corner, with the derates and uncertainty of the SDC
+# Timing set-up with the derates and uncertainty of the SDC. Once the tree is
+# built, the SDC is read with clock_tree_built set, so that the port budgets
+# count from the registers' mean clock arrival.
+set clock_tree_built 0
+
 proc read_timing {} {
-  global platform design
+  global platform design clock_tree_built
   read_sdc constraints/$design.func.sdc
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
+  # The platform's clock wire is far more resistive than M5, where trunks run.
+  set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 }
 
+# At the slow corner alone, up to placement
 proc open_stage {name} {
   global results
   read_db $results/$name.odb
   read_timing_views SS
+  read_timing
+}
+
+# Setup at the slow corner and hold at both, from the clock tree on
+proc open_corners {name} {
+  global results
+  define_corners slow fast
+  read_db $results/$name.odb
+  read_timing_views SS slow
+  read_timing_views FF fast
   read_timing
 }
 
@@ -128,4 +149,28 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Worst setup and hold slack at each corner, and the totals over both
+proc report_corners {} {
+  foreach corner {slow fast} {
+    foreach {delay kind} {max setup min hold} {
+      with_output_to_variable text {
+        report_checks -corner $corner -path_delay $delay -format slack_only -digits 1
+      }
+      set slacks [lmap {line group slack} [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)$} $text] { set slack }]
+      puts [format "%-4s %-5s worst slack %s" $corner $kind [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]]
+    }
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+# Paths of both corners into a stage's report
+proc report_paths {report} {
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

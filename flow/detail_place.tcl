@@ -9,6 +9,13 @@ open_stage 8_scan_stitch
 # margin in hand for the skew of the clock tree that follows.
 setting setup_margin 20
 estimate_parasitics -placement
+# Every port that switches gets a buffer of its own, as sign-off asks. The
+# scan outputs are constant in the functional mode, which buffer_ports leaves
+# out, though they switch while the chains shift.
+buffer_ports
+foreach port [get_ports scan_out*] {
+  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell BUFx2_ASAP7_75t_R
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

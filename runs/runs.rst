@@ -44,3 +44,30 @@ beside this file gives the paths, the cause and the fix.
      - 
      - 
      - 52,488 (die)
+   * - 003
+     - lane
+     - sign-off (first)
+     - +29.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 12,277 (die)
+   * - 003
+     - lane
+     - sign-off (after fixes)
+     - +34.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 12,277 (die)
+   * - 003
+     - top
+     - global route (failed)
+     - +40.0
+     - 0
+     - +8.6 (FF)
+     - 322 nets over 244 tracks
+     - 
+     - 52,399 (die)

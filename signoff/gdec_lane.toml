@@ -1,9 +1,14 @@
 include = "signoff/gdec_lane.limits.toml"
 design = "designs/gdec_lane.json"
 
+# The flow's build folder; a run on another one gives -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/gdec_lane/synth/synth.v"
-def = "build/gdec_lane/placed.def"
+synth = "$build/gdec_lane/synth/synth.v"
+def = "$build/gdec_lane/final.def"
+gds = "$build/gdec_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +29,20 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# The layout swaps every flop without a set or clear for a mux-D scan flop
+# and stitches the chains from scan_in to scan_out by location.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; scan_en holds them on their functional inputs"
+
+# Power of the lane at its place in the top's sustained run
+[power]
+workload = "test=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Lane port budgets, derived in the design specification (Lane ports)
 [[timing.port]]

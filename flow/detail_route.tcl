@@ -1,0 +1,40 @@
+# Detailed route, fill, the final database and DEF, then extracted timing
+
+source flow/common.tcl
+source flow/$design/clock.tcl
+source flow/$design/route.tcl
+set clock_tree_built 1
+open_corners 11_global_route
+set_thread_count $route_threads
+
+# Filler in every gap of the rows before the wires, since the kit's rules
+# want every row filled. Each threshold voltage has its own, to match the
+# implant of the cells beside it. Decap cells carry M1 shapes that crowd the
+# pins, so only the plain fillers are used.
+filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement
+
+set report $results/reports/route_drc.rpt
+detailed_route -output_drc $report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $results/reports/antenna.rpt
+check_wiring
+
+# The database and DEF go out ahead of extraction, which drops the router's
+# patches from the wires.
+save_stage 12_detail_route
+write_def $results/final.def
+
+# Extracted timing at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+set report $results/reports/routed_timing.rpt
+with_output_to_variable skew { report_clock_skew -digits 1 }
+set file [open $report w]
+puts $file $skew
+close $file
+report_paths $report
+report_corners
+report_design_area

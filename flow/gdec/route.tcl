@@ -1,0 +1,8 @@
+# Top routing
+
+set clock_layers M4-M7
+
+# The lane's adjustments, which no top route has been judged against yet
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
+
+setting route_threads 8

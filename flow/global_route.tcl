@@ -1,0 +1,42 @@
+# Global route, and repair of timing on the routes
+
+source flow/common.tcl
+source flow/$design/clock.tcl
+source flow/$design/route.tcl
+set clock_tree_built 1
+open_corners 10_clock_tree
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A route that ends with overflow stops here, with its congestion report, so
+# that detailed routing never starts on one.
+file mkdir $results/reports
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "Before repair"
+report_corners
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion.rpt
+
+# Timing on the routes
+estimate_parasitics -global_routing
+set report $results/reports/global_route.rpt
+with_output_to_variable skew { report_clock_skew -digits 1 }
+set file [open $report w]
+puts $file $skew
+close $file
+report_paths $report
+puts "After repair"
+report_corners
+report_design_area
+
+save_stage 11_global_route

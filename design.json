@@ -84,7 +84,8 @@
       "+test=malformed",
       "+test=ring",
       "+test=profiles",
-      "+test=shapes"
+      "+test=shapes",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,7 +63,18 @@
     "seconds": 40,
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=one_lane",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring",
+      "+test=reset_ring +seed=2",
+      "+test=malformed",
+      "+test=ring",
+      "+test=profiles",
+      "+test=shapes",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -329,6 +329,156 @@ def aborts_case(cal):
     return 7, slices
 
 
+def lanes_case(cal):
+    """Short slices that the bench sends to every lane in turn."""
+    scene = sc.Scene(9)
+    rng = random.Random("gdec-lanes")
+    slices = []
+
+    # A lone point is coded directly from the root, in bypass runs of D bits.
+    for depth, sensor in ((18, 0), (17, 1), (16, 2)):
+        limit = (1 << depth) - 1
+        point = tuple(rng.randint(0, limit) for _ in range(3))
+        slices.append(encode([point], sensor, depth, 7, cal, "one point, D %d" % depth))
+
+    # Two points in opposite octants are coded directly one level down.
+    limit = (1 << 18) - 1
+    pair = [(rng.randint(0, 1000), rng.randint(0, 1000), rng.randint(0, 1000)),
+            (limit - rng.randint(0, 1000), limit - rng.randint(0, 1000), limit - rng.randint(0, 1000))]
+    slices.append(encode(pair, 3, 18, 7, cal, "two points in opposite octants"))
+
+    # Scattered points end their direct runs at every level.
+    scatter = [tuple(rng.randint(0, limit) for _ in range(3)) for _ in range(40)]
+    slices.append(encode(scatter, 4, 18, 7, cal, "40 scattered points"))
+
+    # Every cell of a depth 3 cube, so the last level holds 512 entries
+    cube = [(x, y, z) for x in range(8) for y in range(8) for z in range(8)]
+    slices.append(encode(cube, 5, 3, 7, cal, "full cube, D 3"))
+    slices.append(encode([(0, 1, 1), (1, 0, 0)], 6, 1, 7, cal, "two points, D 1"))
+
+    # Street returns in both parities of the payload length
+    parities = set()
+    for step in range(0, sc.STEPS, 37):
+        points = scene.slice_points(7, step, steps=2, lasers=range(40, 100))
+        item = encode(points, 7, 18, 7, cal, "street sensor 7 step %d, lasers 40 to 99" % step)
+        if len(item.words) % 2 not in parities:
+            parities.add(len(item.words) % 2)
+            slices.append(item)
+        if len(parities) == 2:
+            break
+
+    # Longer than the payload ring, so the input waits on the lane and the next slice waits behind it
+    scatter = [tuple(rng.randint(0, limit) for _ in range(3)) for _ in range(360)]
+    item = encode(scatter, 0, 18, 7, cal, "360 scattered points")
+    if len(item.words) <= 256:
+        raise RuntimeError("the scattered slice must be longer than the payload ring")
+    slices.append(item)
+    return 7, slices
+
+
+def headers_case(cal):
+    """Bad headers between good slices, with exact bin and node counts."""
+    scene = sc.Scene(10)
+    rng = random.Random("gdec-headers")
+
+    def good(index):
+        sensor = index % 8
+        per_step = rng.randint(8, 24)
+        first = rng.randint(0, 128 - per_step)
+        step = rng.randrange(sc.STEPS)
+        points = scene.slice_points(sensor, step, lasers=range(first, first + per_step))
+        return encode(points, sensor, 18, 7, cal, "good, sensor %d step %d" % (sensor, step))
+
+    # Each bad header carries a real payload, which a lane would decode if the header passed.
+    carrier = good(100)
+    fields = gm.unpack_header(carrier.header)
+    damaged = [
+        with_header(carrier, "bad header D 0", depth=0),
+        with_header(carrier, "bad header D 19", depth=19),
+        with_header(carrier, "bad header D 31", depth=31),
+        with_header(carrier, "bad header N 0", count=0),
+        with_header(carrier, "bad header N 513", count=513),
+        with_header(carrier, "bad header N 1023", count=1023),
+        Slice(gm.pack_header(1, 18, fields["count"], 0), [], "bad header L 0, tlast on the header"),
+    ]
+    slices = [good(0)]
+    for index, item in enumerate(damaged):
+        slices.append(item)
+        slices.append(good(index + 1))
+    return 7, slices
+
+
+def tails_case(cal):
+    """Small slices whose last word the bench holds back, one of them overlong and one without payload."""
+    scene = sc.Scene(11)
+    rng = random.Random("gdec-tails")
+
+    def good(index):
+        sensor = index % 8
+        per_step = rng.randint(6, 12)
+        first = rng.randint(0, 128 - per_step)
+        step = rng.randrange(sc.STEPS)
+        points = scene.slice_points(sensor, step, lasers=range(first, first + per_step))
+        return encode(points, sensor, 18, 7, cal, "good, sensor %d step %d" % (sensor, step))
+
+    overlong = good(1)
+    headless = good(3)
+    return 7, [
+        good(0),
+        Slice(overlong.header, overlong.words + [0x0123456789ABCDEF], "overlong by 1 word"),
+        good(2),
+        Slice(headless.header, [], "good header, tlast on the header"),
+        good(4),
+    ]
+
+
+def adjoin_case(cal):
+    """Aborted slices, each followed by the same slice intact, for one lane."""
+    scene = sc.Scene(12)
+    step, _ = full_window(scene, 2, 900)
+    points = scene.slice_points(2, step, lasers=range(20, 84))
+    base = encode(points, 2, 18, 7, cal, "base, sensor 2 step %d, lasers 20 to 83" % step)
+    base_fields = gm.unpack_header(base.header)
+    used_bits = gm.decode_slice(base.header, base.words, 7, cal)["bits"]
+
+    # The count abort comes after the whole decode, the others late in it.
+    damaged = [with_header(base, "N one below the last level, drop after the last level",
+                           count=base_fields["count"] - 1)]
+    for reason in ("overrun", "overflow"):
+        for bit in range(used_bits - 1, 16, -7):
+            words = flip(base.words, bit)
+            result = gm.decode_slice(base.header, words, 7, cal)
+            if result["outcome"] == "dropped" and result["reason"] == reason and result["bits"] > used_bits // 2:
+                damaged.append(Slice(base.header, words, "bit %d flipped, abort (%s) after %d bits"
+                                     % (bit, reason, result["bits"])))
+                break
+
+    slices = []
+    for item in damaged:
+        slices.append(item)
+        slices.append(Slice(base.header, base.words, "base again"))
+    points = scene.slice_points(2, step + 4, lasers=range(20, 84))
+    slices.append(encode(points, 2, 18, 7, cal, "next window, sensor 2 step %d" % (step + 4)))
+    return 7, slices
+
+
+def many_case(cal):
+    """Hundreds of tiny slices and header drops, past 256 of each."""
+    rng = random.Random("gdec-many")
+    slices = []
+    for index in range(270):
+        depth = rng.randint(1, 18)
+        limit = (1 << depth) - 1
+        count = min(rng.randint(1, 3), (limit + 1) ** 3)
+        points = set()
+        while len(points) < count:
+            points.add(tuple(rng.randint(0, limit) for _ in range(3)))
+        slices.append(encode(sorted(points), index % 8, depth, 7, cal, "%d points, D %d" % (count, depth)))
+        if index < 260:
+            slices.append(Slice(gm.pack_header(index % 8, 0, 1, 0), [], "bad header D 0, tlast on the header"))
+    return 7, slices
+
+
 def profile_case(profile):
     return lambda cal: profile_slices(cal, profile)
 
@@ -346,6 +496,11 @@ CASES = [
     ("depths", depths_case, depths_cal),
     ("dense", dense_case, None),
     ("aborts", aborts_case, None),
+    ("lanes", lanes_case, None),
+    ("headers", headers_case, None),
+    ("tails", tails_case, None),
+    ("adjoin", adjoin_case, None),
+    ("many", many_case, None),
 ]
 
 

@@ -7,6 +7,12 @@ module gdec_tb;
   localparam int SCAN_CHAINS = 8 * LANES + 5;
   localparam int ERROR_LIMIT = 20;
 
+  // Held-back last words outlast the decoding of a tails slice
+  localparam int TAIL_WAIT = 6000;
+
+  // A word every 250 cycles brings fewer bits than the decoder takes
+  localparam int TRICKLE_GAP = 250;
+
   // Longest wait for a word in or a point out while a case streams
   localparam longint PROGRESS_LIMIT = 200_000;
   localparam realtime RING_PERIOD = 10.0;
@@ -214,6 +220,11 @@ module gdec_tb;
     deadline = 2_000.0;
     phase = "start";
     watch_progress = 1'b0;
+    // A definite falling edge a picosecond in clears the reset
+    // synchronizers whatever value a random start gave the pins
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1ps;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -242,6 +253,7 @@ module gdec_tb;
       "ring": test_ring();
       "profiles": test_profiles();
       "shapes": test_cases_in_turn('{"depths", "dense", "aborts", "", ""}, 3);
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -300,16 +312,16 @@ module gdec_tb;
     end
   endtask
 
-  function automatic void add_case_counts();
-    expect_done += int'(stream.meta[4]);
-    expect_dropped += int'(stream.meta[5]);
+  function automatic void add_case_counts(input int times = 1);
+    expect_done += times * int'(stream.meta[4]);
+    expect_dropped += times * int'(stream.meta[5]);
     if (stream.meta[6] == 32'hFFFF_FFFF || stream.meta[7] == 32'hFFFF_FFFF) begin
       counts_known = 1'b0;
       counts_note = $sformatf("case %s holds a slice of wrong length", stream.case_name);
     end else begin
-      expect_bins += stream.meta[6];
-      expect_nodes += stream.meta[7];
-      expect_busy_min += 3 * stream.meta[8] + stream.meta[9];
+      expect_bins += times * stream.meta[6];
+      expect_nodes += times * stream.meta[7];
+      expect_busy_min += times * (3 * stream.meta[8] + stream.meta[9]);
     end
   endfunction
 
@@ -491,6 +503,12 @@ module gdec_tb;
       $display("FIGURE cycles_per_bin %0.2f", cycles_per_bin);
       $display("FIGURE cycles_per_node %0.2f", cycles_per_node);
       $display("window of %0d cycles from the first header to the last point", window);
+      if (cycles_per_bin > 3.0) begin
+        fail($sformatf("%0.2f busy cycles a bin, the lanes must decode a bin every 3 cycles", cycles_per_bin));
+      end
+      if (cycles_per_node > 30.0) begin
+        fail($sformatf("%0.2f cycles a node in each lane, a lane must retire a node every 30 cycles", cycles_per_node));
+      end
     end
   endtask
 
@@ -522,10 +540,25 @@ module gdec_tb;
     end_checks(1'b1);
   endtask
 
+  // Header drops first, while the bin and node counts are still exact
   task automatic test_malformed();
+    setup_case("headers");
+    stream_case(85, 70, 5, 300, 1'b0);
+    end_checks(1'b0);
+    stop_block();
     setup_case("malformed");
     stream_case(85, 70, 5, 300, 1'b0);
-    end_checks(stream.meta[3] == stream.meta[4]);
+    end_checks(1'b0);
+
+    // The lanes finish decoding before the end transfer arrives
+    stop_block();
+    setup_case("tails");
+    stream.configure(90, 80, 0, 0, 1'b0);
+    stream.hold_tails(TAIL_WAIT);
+    stream.start(stream.input_slices);
+    arm_watchdog("decoding case tails", case_budget(1) + real'(stream.input_slices * TAIL_WAIT) * period_ns);
+    wait_finished();
+    end_checks(1'b0);
   endtask
 
   task automatic test_cases_in_turn(input string names [5], input int count);
@@ -554,6 +587,109 @@ module gdec_tb;
       fail($sformatf("%0d profile cases in tests/cases, expected 5", found));
     end
     test_cases_in_turn(names, found);
+  endtask
+
+  // Every slice on every lane, payload that trickles in, and the slice-start clears on lane 0
+  task automatic test_lanes();
+    setup_case("lanes");
+    add_case_counts(LANES - 1);
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.repeat_slices(LANES, 1'b1);
+    stream.start(stream.input_slices);
+    arm_watchdog("decoding case lanes on every lane", case_budget(LANES));
+    wait_finished();
+    end_checks(1'b1);
+
+    // An aborted slice, then the same slice intact, on the same lane
+    stop_block();
+    setup_case("adjoin");
+    stream_one_at_a_time();
+    end_checks(1'b1);
+
+    // Words far apart, so that the decoder waits for payload bits, on all but the long last slice
+    stop_block();
+    setup_case("lanes");
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.space_words(TRICKLE_GAP);
+    stream.start(stream.input_slices - 1);
+    arm_watchdog("case lanes trickling in", case_budget(1) + real'(stream.input_count * TRICKLE_GAP) * period_ns);
+    wait_finished();
+    expect_done -= 1;
+    counts_known = 1'b0;
+    counts_note = "the last slice of case lanes was left out";
+    end_checks(1'b1);
+
+    // A core reset in the middle of a slice, then the same slice again on lane 0
+    stop_block();
+    setup_case("lanes");
+    reset_mid_slice(7);
+  endtask
+
+  // Each slice goes in once the block reports idle, so that lane 0 takes it
+  task automatic stream_one_at_a_time();
+    logic [7:0] value;
+    logic [7:0] response;
+    int polls;
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.start(1);
+    for (int k = 0; k < stream.input_slices; k++) begin
+      arm_watchdog($sformatf("case %s slice %0d alone", stream.case_name, k), case_budget(1));
+      stream.allow_slices(k + 1);
+      while (stream.send_index < stream.send_limit || stream.offered) begin
+        @(posedge core_clk);
+      end
+
+      // The shadows first show the slice, then idle once its lane is free
+      ring.idle(REFRESH_WAIT);
+      polls = 0;
+      do begin
+        ring.read_register(REG_STATUS, value, response);
+        polls++;
+      end while ((response !== RESP_DONE || !value[2]) && polls < 2000);
+      if (!value[2]) begin
+        fail($sformatf("STATUS 0x%02x is not idle after slice %0d", value, k));
+      end
+    end
+    wait_finished();
+  endtask
+
+  task automatic reset_mid_slice(input int target_slice);
+    logic [7:0] value;
+    logic [7:0] response;
+    stream.configure(100, 90, 0, 0, 1'b1);
+    stream.start(stream.input_slices);
+    arm_watchdog($sformatf("core reset in slice %0d", target_slice), case_budget(1));
+    while (stream.sent_slices <= target_slice) begin
+      @(posedge core_clk);
+    end
+    wait_core_cycles(1500);
+    if (stream.completed_slices != target_slice) begin
+      fail($sformatf("slice %0d finished before the core reset", target_slice));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    $display("core reset at %0t, 1500 cycles into slice %0d", $realtime, target_slice);
+    ring.idle(12);
+    ring.read_register(REG_STATUS, value, response);
+    if (response !== RESP_RESET) begin
+      fail($sformatf("read in core reset answered 0x%02x, expected 0x03", response));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // The source sends the slice again, and the lanes kept the calibration table
+    ring.idle(REFRESH_WAIT);
+    ring.write_expect(REG_CTRL, CTRL_RUN);
+    arm_watchdog("decoding after the core reset", case_budget(1));
+    wait_finished();
+    if (stream.resets != 1) begin
+      fail($sformatf("the source saw %0d core resets, expected 1", stream.resets));
+    end
+    expect_done = stream.completed_slices - stream.completed_at_reset;
+    expect_dropped = 0;
+    counts_known = 1'b0;
+    counts_note = "the counters restart at the core reset";
+    end_checks(1'b1);
   endtask
 
   // Core reset in mid-traffic with a ring write in flight
@@ -734,6 +870,68 @@ module gdec_tb;
     arm_watchdog("decoding after the ring resets", case_budget(1));
     wait_finished();
     end_checks(1'b1);
+    idle_ring_reset(seed == 2 ? 77 : 16);
+  endtask
+
+  // Ring reset while the core is idle with its gate closed, after an odd number of writes taken
+  task automatic idle_ring_reset(input int index);
+    logic [23:0] row;
+    logic [15:0] checksum;
+    logic [7:0] value;
+    logic [7:0] response;
+    int polls;
+    stop_block();
+    arm_watchdog("ring reset with the core idle", 40_000.0);
+
+    // Five writes follow, and the row goes in unchanged, so the table still fits the case
+    if (ring.writes_done % 2 == 1) begin
+      ring.write_expect(REG_CTRL, 8'h00);
+    end
+    row = loaded_cal[index][23:0];
+    checksum = cal_term(row, index);
+    ring.write_expect(REG_PROFILE, 8'h05);
+    ring.write_expect(REG_CAL_INDEX, 8'(index));
+    ring.write_expect(REG_CAL_ELEV, row[7:0]);
+    ring.write_expect(REG_CAL_MIX, {row[15:12], row[11:8]});
+    ring.write_expect(REG_CAL_OFFSET, row[23:16]);
+    if (ring.writes_done % 2 != 1) begin
+      fail($sformatf("%0d writes taken since the ring reset, the sequence needs an odd number", ring.writes_done));
+    end
+    settle();
+    ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE);
+    check_checksum(checksum);
+
+    // Nothing is in flight and the shadows are current, so the block gate has closed
+    ring.idle(2 * REFRESH_WAIT);
+    $display("ring reset with the core idle, after %0d writes", ring.writes_done);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // Served again once the shadows are refreshed
+    polls = 0;
+    do begin
+      ring.read_register(REG_CTRL, value, response);
+      polls++;
+    end while (response !== RESP_DONE && polls < 10);
+    for (int pass = 0; pass < 2; pass++) begin
+      ring.read_expect(REG_CTRL, 8'h00);
+      ring.read_expect(REG_PROFILE, 8'h05);
+      ring.read_expect(REG_STATUS, STATUS_STOPPED | STATUS_IDLE);
+      ring.read_expect(REG_CAL_INDEX, 8'(index + 1));
+      check_checksum(checksum);
+      ring.idle(4 * REFRESH_WAIT);
+    end
+
+    // Decoding resumes with the same table
+    ring.write_expect(REG_PROFILE, stream.meta[2][7:0]);
+    ring.write_expect(REG_CTRL, CTRL_RUN);
+    settle();
+    stream.configure(90, 80, 0, 0, 1'b0);
+    stream.start(3);
+    arm_watchdog("decoding after the idle ring reset", case_budget(1));
+    wait_finished();
   endtask
 
   // Back-to-back writes, each applied or refused, checked against a model of the registers
@@ -980,6 +1178,76 @@ module gdec_tb;
     arm_watchdog("decoding the rest", case_budget(1));
     wait_finished();
     end_checks(1'b1);
+
+    // Past 256 slices done and dropped, with the ring quiet after a NODES low byte
+    stop_block();
+    setup_case("many");
+    park_latch(REG_NODES);
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.start(stream.input_slices);
+    arm_watchdog("decoding case many", case_budget(1));
+    wait_finished();
+    check_parked_latch(REG_NODES);
+    end_checks(1'b1);
+  endtask
+
+  // Wide registers at rest, read whole, and the ring left at the low byte of one of them
+  logic [31:0] parked_value [5];
+
+  function automatic logic [7:0] wide_address(input int r);
+    return (r == 0) ? REG_SLICES_DONE : (r == 1) ? REG_SLICES_DROPPED : (r == 2) ? REG_BINS
+         : (r == 3) ? REG_BUSY_CYCLES : REG_NODES;
+  endfunction
+
+  function automatic int wide_bytes(input int r);
+    return (r >= 2) ? 4 : 2;
+  endfunction
+
+  task automatic park_latch(input logic [7:0] address);
+    logic [7:0] value;
+    logic [7:0] response;
+    for (int r = 0; r < 5; r++) begin
+      ring.read_wide(wide_address(r), wide_bytes(r), parked_value[r]);
+    end
+    ring.read_register(address, value, response);
+  endtask
+
+  // The upper bytes keep the value latched at rest, through the parked address and a low-byte read of
+  // another register
+  task automatic check_parked_latch(input logic [7:0] address);
+    logic [7:0] value;
+    logic [7:0] response;
+    logic [31:0] now;
+    for (int r = 0; r < 5; r++) begin
+      if (wide_address(r) == address) begin
+        for (int b = 1; b < wide_bytes(r); b++) begin
+          ring.read_register(address + 8'(b), value, response);
+          if (response !== RESP_DONE || value !== parked_value[r][8*b +: 8]) begin
+            fail($sformatf("%s byte %0d reads 0x%02x (0x%02x) after its low byte latched 0x%0x", ring.register_name(address),
+                           b, value, response, parked_value[r]));
+          end
+        end
+      end
+    end
+    ring.read_register(REG_CAL_CHECKSUM, value, response);
+    for (int r = 0; r < 5; r++) begin
+      for (int b = 1; b < wide_bytes(r); b++) begin
+        ring.read_register(wide_address(r) + 8'(b), value, response);
+        if (response !== RESP_DONE || value !== parked_value[r][8*b +: 8]) begin
+          fail($sformatf("%s byte %0d reads 0x%02x (0x%02x) after a CAL_CHECKSUM low byte, latched 0x%0x",
+                         ring.register_name(wide_address(r)), b, value, response, parked_value[r]));
+        end
+      end
+    end
+
+    // Only a change of the upper bytes makes this a check
+    for (int r = 0; r < 5; r++) begin
+      ring.read_wide(wide_address(r), wide_bytes(r), now);
+      $display("%s latched 0x%0x at rest, now 0x%0x", ring.register_name(wide_address(r)), parked_value[r], now);
+      if (wide_address(r) == address && (now >> 8) == (parked_value[r] >> 8)) begin
+        fail($sformatf("%s did not change above its low byte while parked", ring.register_name(address)));
+      end
+    end
   endtask
 
 endmodule

@@ -42,6 +42,9 @@ module gdec_tb_ring (
   longint packet_first_edge;
   int packets_sent;
 
+  // Writes answered 0x01 since the last ring reset
+  int writes_done;
+
   // Burst of packets
   int burst_count;
   logic [7:0] burst_head [64];
@@ -66,6 +69,7 @@ module gdec_tb_ring (
     run_position = 0;
     run_optional = 1'b0;
     last_write_edge = -1000;
+    writes_done = 0;
     packet_first_edge = -1;
     packets_sent = 0;
     burst_count = 0;
@@ -123,6 +127,7 @@ module gdec_tb_ring (
     reset_now = (ring_rst_n !== 1'b1);
     if (reset_now) begin
       release_edges = 0;
+      writes_done = 0;
     end else begin
       release_edges++;
     end
@@ -207,6 +212,9 @@ module gdec_tb_ring (
         if (ours) begin
           if (ring_out_data inside {[8'h01 : 8'h04]}) begin
             log_response[slot] = ring_out_data;
+            if (packet_head[7:6] == OP_WRITE && ring_out_data == RESP_DONE) begin
+              writes_done++;
+            end
           end else if (!(run_optional && ring_out_data === 8'h00)) begin
             fail($sformatf("response 0x%02x is no response code", ring_out_data));
           end

@@ -43,6 +43,14 @@ module gdec_tb_stream (
   int valid_percent;
   bit source_hold;
   bit serial;
+  bit grouped;
+  int copies;
+  int source_slice;
+  int source_copy;
+  int tail_wait;
+  int tail_count;
+  int word_gap;
+  int gap_count;
   bit offered;
   longint first_header_cycle;
   realtime first_header_time;
@@ -50,6 +58,8 @@ module gdec_tb_stream (
   // Sink
   int expect_index;
   int completed_slices;
+  int sink_slice;
+  int sink_copy;
   int ready_percent;
   int stall_permille;
   int stall_max;
@@ -91,11 +101,21 @@ module gdec_tb_stream (
     valid_percent = 100;
     source_hold = 1'b0;
     serial = 1'b0;
+    grouped = 1'b0;
+    copies = 1;
+    source_slice = 0;
+    source_copy = 0;
+    tail_wait = 0;
+    tail_count = 0;
+    word_gap = 0;
+    gap_count = 0;
     offered = 1'b0;
     first_header_cycle = -1;
     first_header_time = 0;
     expect_index = 0;
     completed_slices = 0;
+    sink_slice = 0;
+    sink_copy = 0;
     ready_percent = 100;
     stall_permille = 0;
     stall_max = 0;
@@ -234,6 +254,27 @@ module gdec_tb_stream (
     stall_permille = stall_chance;
     stall_max = stall_length;
     serial = one_at_a_time;
+    grouped = 1'b0;
+    copies = 1;
+    tail_wait = 0;
+    word_gap = 0;
+  endfunction
+
+  // Each slice is sent count times in a row. Grouped, its first copy waits until every slice sent
+  // before it is out, so that the copies land on lanes 0, 1, 2 and on.
+  function automatic void repeat_slices(input int count, input bit wait_for_lanes);
+    copies = count;
+    grouped = wait_for_lanes;
+  endfunction
+
+  // The word with tlast of a slice with payload is held back this many cycles
+  function automatic void hold_tails(input int cycles);
+    tail_wait = cycles;
+  endfunction
+
+  // At least this many idle cycles before every word
+  function automatic void space_words(input int cycles);
+    word_gap = cycles;
   endfunction
 
   function automatic void start(input int slices);
@@ -241,8 +282,13 @@ module gdec_tb_stream (
     allowed_slices = slices;
     send_limit = input_slice_start[slices];
     sent_slices = 0;
+    source_slice = 0;
+    source_copy = 0;
+    tail_count = 0;
     expect_index = 0;
     completed_slices = 0;
+    sink_slice = 0;
+    sink_copy = 0;
     completed_at_reset = 0;
     first_header_cycle = -1;
     last_point_cycle = -1;
@@ -261,7 +307,7 @@ module gdec_tb_stream (
   // Slices allowed so far are all in and their points out; a partial run needs a case where every slice decodes
   function automatic bit finished();
     int target;
-    target = (allowed_slices >= input_slices) ? output_slices : allowed_slices;
+    target = copies * ((allowed_slices >= input_slices) ? output_slices : allowed_slices);
     return (send_index >= send_limit) && !offered && (completed_slices >= target);
   endfunction
 
@@ -353,6 +399,15 @@ module gdec_tb_stream (
         send_index++;
         offered = 1'b0;
         last_activity_cycle = cycle;
+        if (s_axis_tlast === 1'b1) begin
+          if (source_copy + 1 < copies) begin
+            source_copy++;
+            send_index = input_slice_start[source_slice];
+          end else begin
+            source_copy = 0;
+            source_slice++;
+          end
+        end
       end
     end
   endfunction
@@ -394,7 +449,7 @@ module gdec_tb_stream (
       return;
     end
     expected = expect_words[expect_index];
-    slice = completed_slices;
+    slice = sink_slice;
     if (m_axis_tdata !== expected[63:0] || m_axis_tlast !== expected[64]) begin
       fail($sformatf("case %s point %0d (slice %0d point %0d): got %016x last %b, expected %016x last %b",
                      case_name, expect_index, slice, expect_index - output_slice_start[slice],
@@ -406,6 +461,13 @@ module gdec_tb_stream (
     last_point_time = $realtime;
     if (expected[64]) begin
       completed_slices++;
+      if (sink_copy + 1 < copies) begin
+        sink_copy++;
+        expect_index = output_slice_start[sink_slice];
+      end else begin
+        sink_copy = 0;
+        sink_slice++;
+      end
     end
   endfunction
 
@@ -426,13 +488,18 @@ module gdec_tb_stream (
   function automatic void rewind();
     rewound = 1'b1;
     resets++;
-    if (input_slices != output_slices) begin
-      fail($sformatf("case %s has dropped slices, so it cannot be re-sent after a core reset", case_name));
+    if (input_slices != output_slices || copies != 1) begin
+      fail($sformatf("case %s has dropped or repeated slices, so it cannot be re-sent after a core reset", case_name));
     end
     completed_at_reset = completed_slices;
     send_index = input_slice_start[completed_slices];
     sent_slices = completed_slices;
+    source_slice = completed_slices;
+    source_copy = 0;
+    tail_count = 0;
     expect_index = output_slice_start[completed_slices];
+    sink_slice = completed_slices;
+    sink_copy = 0;
     offered = 1'b0;
   endfunction
 
@@ -443,9 +510,20 @@ module gdec_tb_stream (
     end
     start_allowed = active && (send_index < send_limit);
     if (start_allowed && at_header(send_index)) begin
-      start_allowed = !source_hold && (!serial || completed_slices >= sent_slices);
+      start_allowed = !source_hold && (!serial || completed_slices >= sent_slices)
+                    && (!grouped || source_copy != 0 || completed_slices >= sent_slices);
+    end
+    if (start_allowed && input_words[send_index][64] && !at_header(send_index) && tail_count < tail_wait) begin
+      tail_count++;
+      start_allowed = 1'b0;
+    end
+    if (start_allowed && gap_count < word_gap) begin
+      gap_count++;
+      start_allowed = 1'b0;
     end
     if (start_allowed && random_below(100) < valid_percent) begin
+      tail_count = 0;
+      gap_count = 0;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = input_words[send_index][63:0];
       s_axis_tlast = input_words[send_index][64];

@@ -74,8 +74,10 @@ def flip(words, bit):
 def sustained_case(cal):
     scene = sc.Scene(1)
     slices = []
-    starts = [0, 212, 437, 668, 900, 1124, 1352, 1580]
-    for sensor, start in enumerate(starts):
+    # Nine slices, three for each lane, so that every lane is busy to the end
+    starts = [0, 212, 437, 668, 900, 1124, 1352, 1580, 1710]
+    for index, start in enumerate(starts):
+        sensor = index % 8
         step, points = full_window(scene, sensor, start)
         slices.append(encode(points, sensor, 18, 7, cal, "street sensor %d step %d" % (sensor, step)))
     return 7, slices

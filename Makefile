@@ -162,7 +162,7 @@ model-test:
 	python3 -m unittest discover -s tests/model
 	python3 model/make_cases.py --check
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/gdec_lane.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec_lane.function

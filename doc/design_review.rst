@@ -129,8 +129,9 @@ the ``+test=`` names of ``tb/gdec_tb.sv``.
      - At every header the lane invalidates the planar buffer, clears the
        last-azimuth valid bits and clears the atlas row-valid bits, alongside
        the context initialization.
-     - ``one_lane`` and ``malformed`` (good slices after an abort on the same
-       lane), ``reset_core``
+     - ``lanes``: three aborted slices, each followed on the same lane by the
+       same slice intact, and a core reset in mid-slice followed by that
+       slice again
    * - R2-3
      - A cross-domain reset synchronizer asserts asynchronously into the
        synchronous-reset flops of a running domain, so part of a write can
@@ -194,8 +195,9 @@ the ``+test=`` names of ``tb/gdec_tb.sv``.
      - medium
      - Each domain's view of the other's reset opens its gates, and the
        handshake is four-phase, so no request level is left set.
-     - ``reset_ring`` (a case with the core idle after an odd number of
-       writes is still to be added)
+     - ``reset_ring``: the core stopped and idle after an odd number of
+       accepted writes, then a ring reset; registers and checksum read back
+       unchanged twice
    * - CR-7
      - Six chains of a lane's 4,399 flops hold 733 each against 750, so a
        hundred more flops force a port change after the views are frozen.

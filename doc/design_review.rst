@@ -155,10 +155,11 @@ the ``+test=`` names of ``tb/gdec_tb.sv``.
        least 184 um tall and 294 um wide, so flat utilization is 56 to 62%
        against 66%, with the south-east quadrant about 20% full.
      - high
-     - Open. The floorplan is derived from the content at 66% and the layout
-       run reports the utilization it reaches. A portrait outline with the
-       lanes stacked and their pins on one long edge would reach 66%.
-     - floorplan checker on the placed top
+     - A portrait outline at 1.6:1 with the three lanes stacked in the west,
+       their pins on their east edge, and the spine as an east column. The
+       two-row outline first kept 66% with a 6.2 um spine, which failed global
+       routing (322 nets on 244 tracks).
+     - floorplan checker on the placed top; runs 003 and 004
    * - CR-2
      - A slice longer than the payload ring aborts early. Decoding stops, no
        row is released, and the held input never reaches ``tlast``.

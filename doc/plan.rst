@@ -586,18 +586,24 @@ grid, with hard blockages between back-to-back macros and soft blockages at
 the channel mouths. The lane's 256x128 SRAMs are 84 um tall, so a lane is
 about 87 um tall and its width follows from its content.
 
-At the top, lanes 0 and 1 stand on the north half at R0 with their pins on
-their south edge, and lane 2 on the south-west at MX with its pins on its
-north edge. The spine between the halves carries the slice and point buses,
-the distributor sits at its west end near ``s_axis``, and the top's own logic
-with the merger and its two SRAMs fills the south-east quadrant near
-``m_axis`` and the ring pins. Signals use M2 to M7 at both levels.
+At the top the three lanes stand in a column on the west side, lane 0 north,
+lane 1 in the middle and lane 2 south, with their interface pins on their east
+edge. An east column about 39 um wide is the spine, running north to south,
+with the merger and its two SRAMs beside ``m_axis`` on the east edge. A south
+strip under the lanes holds the distributor near ``s_axis`` (on the west edge
+below the lanes), the ring node near the ring pins and the registers.
+``core_clk`` and the scan ports enter on the north edge above the east column.
+Signals use M2 to M7 at both levels.
 
-The sizes follow from the content. The top's area is the flat content of
-three lanes and the top's own cells, with 2% for the clock tree and repair,
-over 0.66, and its width is 1.6 times its height. Half the width less the
-channel between lanes 0 and 1 gives the lane's width, and the lane's height
-is set by its 84 um SRAM columns. The placed run 002 gives:
+The outline is a portrait rectangle at 1.6:1. The plan's landscape outline
+held four lanes in two rows. With three lanes of 87 um in two rows, 66% at
+1.6:1 left a spine of 6.2 um, through which 322 nets had to pass where the
+router found 244 tracks (run 003), because a lane's abstract blocks M1 to M7.
+Stacking the lanes in one column moves all of those nets into the east
+column. The sizes follow from the content: the top's area is the flat content
+of three lanes and the top's own cells over 0.66, its height is 1.6 times its
+width, the lanes' height of 3 x 87 um leaves the south strip, and the die
+width less the lane's width leaves the east column. Run 004 gives:
 
 .. list-table::
    :header-rows: 1
@@ -606,19 +612,17 @@ is set by its 84 um SRAM columns. The placed run 002 gives:
      - Lane
      - Top
    * - die (um)
-     - 141.21 x 86.94
-     - 289.28 x 181.44
-   * - placed cells (without taps)
-     - 25,511
-     - 9,814
+     - 141.26 x 86.94
+     - 181.22 x 289.44
+   * - flat content (um2)
+     - 
+     - 34,258
    * - utilization
-     - 87.2% of the lane's core
-     - 66.2% flat
+     - 85.6% of the lane's core
+     - 66% flat
    * - strips or channels (um)
-     - decode 21.9, tree 15.7, east 15.7
-     - channel 5.2, spine 6.5
-
-The block holds 86,347 placed cells (three lanes and the top).
+     - decode, tree and east strips of at least 14
+     - east column 38.6, south strip 25.4
 
 Power and IR drop
 =================

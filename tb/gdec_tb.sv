@@ -220,6 +220,10 @@ module gdec_tb;
     deadline = 2_000.0;
     phase = "start";
     watch_progress = 1'b0;
+    // The design's own assertions wait until the resets have reached every
+    // register, since a random start leaves them meaningless before that
+    $assertoff;
+
     // A definite falling edge a picosecond in clears the reset
     // synchronizers whatever value a random start gave the pins
     core_rst_n = 1'b1;
@@ -263,6 +267,7 @@ module gdec_tb;
   task automatic power_on();
     arm_watchdog("power-on reset", 2_000.0);
     repeat (4) @(posedge ring_clk);
+    $asserton;
     checks_on = 1'b1;
     stream.enable_checks();
     ring.enable_checks();

@@ -27,9 +27,8 @@ VERSIONS := $(TOOL_VERSIONS)
 .PHONY: early check-floorplan pictures signoff FORCE
 .DELETE_ON_ERROR:
 
-# The top is placed on the routed lane's views. It joins the routed levels
-# once its global route closes.
-ci-flow: route-lane abstract-lane place-top check-floorplan early
+# Both levels through detailed routing, the top on the routed lane's views
+ci-flow: route-lane abstract-lane route-top check-floorplan early
 
 # $(call stamp,SUM,FILES,WORDS)
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new \
@@ -89,7 +88,7 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/12_detail_route.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/write_gds.py $(4)
 	klayout -zz -r flow/write_gds.py -rd def=$$< -rd out=$$@ -rd technology=$(KIT)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" -rd blocks="$(basename $(notdir $(3)))" > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
@@ -145,12 +144,12 @@ check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	  || { grep -v '^\[INFO' $(TOP)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
 	@tail -n 1 $(LANE)/reports/floorplan_check.txt $(TOP)/reports/floorplan_check.txt
 
-# Pictures of the placed levels
-pictures: $(LANE)/placed.png $(TOP)/placed.png
+# Pictures of the routed levels, and of the placed ones on request
+pictures: $(LANE)/final.png $(TOP)/final.png
 
-$(BUILD)/%/placed.png: $(BUILD)/%/placed.def scripts/layout_picture.tcl
-	env QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) LEVEL=$* openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
-	  || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
+$(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) LEVEL=$(notdir $(*D)) DEF=$< PICTURE=$@ openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(dir $@)logs/picture_$(notdir $*).log 2>&1 || { tail -5 $(dir $@)logs/picture_$(notdir $*).log; exit 1; }
 
 # Model, cases and the sign-off groups that need only the sources
 .PHONY: ci cases model-test function
@@ -169,14 +168,14 @@ function:
 	signoff run signoff/gdec.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec.function
 
 # Everything that continuous integration runs
-ci: model-test function ci-flow checks
+ci: model-test function ci-flow checks equivalence
 
 # Checks of our own that sign-off does not make. Each reads the database,
 # netlist or report that its variable names, so that it runs on the placed
 # levels now and on the final ones later.
 CHECKS := $(BUILD)/checks
-CHECK_LANE_DB ?= $(LANE)/9_detail_place.odb
-CHECK_TOP_DB ?= $(TOP)/9_detail_place.odb
+CHECK_LANE_DB ?= $(LANE)/12_detail_route.odb
+CHECK_TOP_DB ?= $(TOP)/12_detail_route.odb
 CHECK_LANE_CHAINS ?= $(LANE)/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
 CHECK_LANE_NETLIST ?=
@@ -323,3 +322,140 @@ $(POWER)/summary.txt: $(POWER_REPORTS) FORCE
 	python3 scripts/power.py summary $(addprefix --report ,$(POWER_REPORTS)) \
 	  $(addprefix --activity ,$(foreach run,$(POWER_RUNS),$(POWER)/$(run)/pins.saif.json)) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --out $@
+
+# Equivalence of the last netlist of each level with its RTL. The databases
+# are the last stage that ci-flow reaches at each level, and a netlist given
+# in place of a database is compared as it stands. The top keeps the lanes as
+# black boxes, compared at their pins. scan_en is held low, and the scan
+# outputs are taken off both sides, since the RTL has no chains to drive them.
+EQUIVALENCE_RUNS ?= $(BUILD)/eqcheck
+EQUIVALENCE_LANE_DB ?= $(LANE)/12_detail_route.odb
+EQUIVALENCE_TOP_DB ?= $(TOP)/12_detail_route.odb
+EQUIVALENCE_LANE_NETLIST ?=
+EQUIVALENCE_TOP_NETLIST ?=
+EQUIVALENCE_LANE_STAGES ?= $(LANE)/synth/stages
+EQUIVALENCE_TOP_STAGES ?= $(TOP)/synth/stages
+
+# The slow-corner libraries that synthesis maps to, by their real paths
+KIT_SLOW_LIBS := $(realpath $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(KIT)/lib/NLDM/$(macro).lib))
+
+.PHONY: equivalence equivalence-lane equivalence-top
+.NOTPARALLEL: equivalence
+
+equivalence: equivalence-lane equivalence-top
+
+# $(call prove,LEVEL,DATABASE,NETLIST,STAGES,FILES,CLOCKS[,BLACKBOX])
+define prove
+@test -n "$(3)" || test -f $(2) || { echo "equivalence: database $(2) does not exist"; exit 1; }
+@test -d $(4) || { echo "equivalence: synthesis stages $(4) do not exist"; exit 1; }
+rm -rf $(EQUIVALENCE_RUNS)/$(1)
+mkdir -p $(EQUIVALENCE_RUNS)/$(1)/inputs
+$(if $(3),cp $(3) $(EQUIVALENCE_RUNS)/$(1)/netlist.v,$(call run_check,scripts/write_netlist.tcl,$(EQUIVALENCE_RUNS)/$(1)/netlist.log,CHECK_DB=$(2) CHECK_NETLIST=$(EQUIVALENCE_RUNS)/$(1)/netlist.v))
+python3 scripts/strip_netlist.py --remove-output scan_out $(EQUIVALENCE_RUNS)/$(1)/netlist.v $(EQUIVALENCE_RUNS)/$(1)/inputs/netlist.v
+cp -r $(4) $(EQUIVALENCE_RUNS)/$(1)/inputs/stages
+$(call write_reference,$(1),$(EQUIVALENCE_RUNS)/$(1)/inputs/reference.v,$(5),$(KIT_SLOW_LIBS),$(7),scan_out)
+$(call run_equivalence,$(EQUIVALENCE_RUNS)/$(1),$(1),$(6),scan_en=0,$(KIT_SLOW_LIBS))
+endef
+
+equivalence-lane:
+	$(call prove,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk)
+
+equivalence-top:
+	$(call prove,gdec,$(EQUIVALENCE_TOP_DB),$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_TOP_STAGES),$(TOP_RTL),core_clk ring_clk,gdec_lane)
+
+# Flat timing, clock arrival across the levels, and pictures of the IR drop.
+# Every input is a variable, so that the same targets run on the top as it is
+# routed now and on its final database. The lane is read as its sign-off wrote
+# it, and the top from the router until its own sign-off has run.
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/gdec_lane.full
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/gdec.full
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_SIGNOFF)/layout/final.v
+FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef
+FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef
+FLAT_TOP_DB ?= $(TOP)/12_detail_route.odb
+FLAT_TOP_NETLIST ?=
+FLAT_TOP_SPEF_SS ?= $(TOP)/final.spef
+FLAT_TOP_SPEF_FF ?= $(TOP)/final.spef
+
+# Sign-off folders whose ir/ and layout/final.def the pictures read
+IR_LANE_SIGNOFF ?= $(FLAT_LANE_SIGNOFF)
+IR_TOP_SIGNOFF ?= $(FLAT_TOP_SIGNOFF)
+
+FLAT_NETLIST := $(or $(FLAT_TOP_NETLIST),$(FLAT)/gdec/netlist.v)
+FLAT_WRITTEN := $(if $(FLAT_TOP_NETLIST),,$(FLAT)/gdec/netlist.v)
+
+.PHONY: flat-timing clock-levels ir-map ir-map-lane ir-map-top
+
+# $(call require,NAME,FILE): the file that a variable names must exist
+require = test -n "$(2)" -a -f "$(2)" || { echo "$(1): '$(2)' does not exist"; exit 1; }
+
+# $(call sections,REPORT,SECTIONS): every section must be in the report
+sections = for section in $(2); do grep -qx "\#\# $$section" $(1) \
+  || { echo "$(1): section '$$section' is missing"; exit 1; }; done
+
+# $(call flat_inputs,CORNER): the netlists and parasitics of a session
+flat_inputs = $(call require,FLAT_TOP_NETLIST,$(FLAT_NETLIST)) \
+  && $(call require,FLAT_LANE_NETLIST,$(FLAT_LANE_NETLIST)) \
+  && $(call require,FLAT_TOP_SPEF_$(1),$(FLAT_TOP_SPEF_$(1))) \
+  && $(call require,FLAT_LANE_SPEF_$(1),$(FLAT_LANE_SPEF_$(1)))
+
+# $(call flat_run,SCRIPT,LOG,CORNER,REPORT[,MODE])
+flat_run = $(call run_check,$(1),$(2),FLAT_CORNER=$(3) FLAT_MODE=$(5) FLAT_REPORT=$(4) \
+  FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(3)))
+
+# The top's netlist from its database, unless one is given
+$(FLAT)/gdec/netlist.v: FORCE
+	@$(call require,FLAT_TOP_DB,$(FLAT_TOP_DB))
+	$(call run_check,scripts/flat_netlist.tcl,$(FLAT)/gdec/netlist.log,CHECK_DB=$(FLAT_TOP_DB) FLAT_NETLIST=$@)
+
+# Setup and hold of each mode at each corner, one session each. A negative
+# slack is reported as a miss with its paths, and fails no target.
+FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing/$(mode)_$(corner).txt))
+FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "failing paths"
+
+flat-timing: $(FLAT_TIMING)
+	grep -h -e '^[a-z]* [A-Z]*: setup' $(FLAT_TIMING:.txt=.log) > $(FLAT)/timing/summary.txt
+	@test $$(wc -l < $(FLAT)/timing/summary.txt) -eq $(words $(FLAT_TIMING)) \
+	  || { echo "flat-timing: a session gave no figures"; exit 1; }
+	@cat $(FLAT)/timing/summary.txt
+
+define flat_timing
+$(FLAT)/timing/$(1)_$(2).txt: $(FLAT_WRITTEN) scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
+	@rm -f $$@ && $$(call flat_inputs,$(2))
+	$$(call flat_run,scripts/flat_timing.tcl,$(FLAT)/timing/$(1)_$(2).log,$(2),$$@,$(1))
+	@$$(call sections,$$@,$(FLAT_TIMING_SECTIONS))
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
+
+# Arrival of core_clk at every register of every level, and at the registers
+# on either side of each lane's edge
+CLOCK_LEVELS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock/$(corner).txt)
+CLOCK_LEVEL_SECTIONS := inputs registers "lane edges" "lane edge skew"
+
+clock-levels: $(CLOCK_LEVELS)
+	grep -h -e '^[A-Z]*: [0-9]* registers' $(CLOCK_LEVELS:.txt=.log) > $(FLAT)/clock/summary.txt
+	@test $$(wc -l < $(FLAT)/clock/summary.txt) -eq $(words $(CLOCK_LEVELS)) \
+	  || { echo "clock-levels: a session gave no figures"; exit 1; }
+	@cat $(FLAT)/clock/summary.txt
+
+$(FLAT)/clock/%.txt: $(FLAT_WRITTEN) scripts/clock_levels.tcl scripts/flat_design.tcl FORCE
+	@rm -f $@ && $(call flat_inputs,$*)
+	$(call flat_run,scripts/clock_levels.tcl,$(FLAT)/clock/$*.log,$*,$@)
+	@$(call sections,$@,$(CLOCK_LEVEL_SECTIONS))
+
+# Static drop of each level, from the sign-off's voltage files
+ir-map: ir-map-lane ir-map-top
+
+ir-map-lane:
+	python3 scripts/ir_map.py --level gdec_lane --ir $(IR_LANE_SIGNOFF)/ir --def $(IR_LANE_SIGNOFF)/layout/final.def --out $(FLAT)/ir
+
+ir-map-top:
+	python3 scripts/ir_map.py --level gdec --ir $(IR_TOP_SIGNOFF)/ir --def $(IR_TOP_SIGNOFF)/layout/final.def --out $(FLAT)/ir

@@ -130,7 +130,7 @@ proc align {value origin step pitch {direction up}} {
 }
 
 # Rows whose lower edge also lies on the M4 pitch, so that the SRAM pins meet
-# their tracks, and sites on the M5 pitch, so that a lane's pins meet the top's
+# their tracks, and sites on the M5 pitch
 set m4_pitch 0.048
 set m5_pitch 0.048
 proc pin_row {y {direction up}} {

@@ -13,15 +13,24 @@ foreach {layer adjustment} $layer_adjustments {
 
 # A route that ends with overflow stops here, with its congestion report, so
 # that detailed routing never starts on one.
+# The router writes the report only when the route ends with overflow, so an
+# old one is removed first.
 file mkdir $results/reports
+file delete -force $results/reports/congestion.rpt
 global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "Before repair"
 report_corners
 
 # Repair on the routes
+# Sign-off judges slew on every net, also on those that the functional mode
+# holds constant, such as test_mode and the logic behind it, which can reach
+# across the die. Their case analysis is lifted for the design repair.
 global_route -start_incremental
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
 repair_design
+set_case_analysis 0 $held_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,8 +4,7 @@ source flow/common.tcl
 open_stage 4_pins
 
 # Taps every 25 um keep every cell within the kit's 30 um of one. Rows stop
-# one micron short of each macro. Row pieces under 8 um are dropped, which
-# keeps taps out of the channel between the north lanes.
+# one micron short of each macro, and row pieces under 8 um are dropped.
 setting macro_halo_x 1.08
 setting macro_halo_y 0.54
 setting row_min_width 8.0

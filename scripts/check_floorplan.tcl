@@ -102,9 +102,9 @@ foreach inst $macros {
   check {([$box yMin] - [$core yMin]) % $row_height == 0} "[$inst getName] stands on a row edge"
 }
 
-# Top arrangement: lanes 0 and 1 north at R0, lane 2 south-west at MX with
-# the spine between, and the merger SRAMs south of the spine against the east
-# edge of the core
+# Top arrangement: the lanes stacked in the west, lane 0 north and lane 2
+# over the south strip, each R0 or MX so that its pins stay on its east edge,
+# and the merger SRAMs in the east column against the east edge of the core
 if {$level eq "gdec"} {
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {g_lane\\?\[(\d+)\\?\]\.u_lane$} [$inst getName] -> index]} {
@@ -112,30 +112,37 @@ if {$level eq "gdec"} {
     }
   }
   check {[lsort [array names lane]] eq {0 1 2}} "lanes 0 to 2 are placed"
-  set aspect [expr {double([$core dx]) / [$core dy]}]
-  check {abs($aspect - 1.6) <= 0.016} [format "the core is a %.3f:1 rectangle (1.6 within 1%%)" $aspect]
+  set aspect [expr {double([$core dy]) / [$core dx]}]
+  check {abs($aspect - 1.6) <= 0.016} [format "the core is an upright %.3f:1 rectangle (1.6 within 1%%)" $aspect]
   if {[array size lane] == 3} {
     set box0 [$lane(0) getBBox]
     set box1 [$lane(1) getBBox]
     set box2 [$lane(2) getBBox]
-    check {[$lane(0) getOrient] eq "R0" && [$lane(1) getOrient] eq "R0"} "north lanes are R0"
-    check {[$lane(2) getOrient] eq "MX"} "lane 2 is MX"
-    check {[$box0 xMax] < [$box1 xMin] && [$box0 yMin] == [$box1 yMin]} "lane 0 stands west of lane 1 in one row"
-    check {[$box2 xMin] == [$box0 xMin] && [$box2 yMin] - [$core yMin] < $units} "lane 2 stands in the south-west corner below lane 0"
-    set spine [expr {[$box0 yMin] - [$box2 yMax]}]
-    set least_spine [flow_setting flow/gdec/macros.tcl least_spine]
-    check {[um $spine] >= $least_spine} [format "the spine between the halves is %.1f um tall (at least %.1f)" [um $spine] $least_spine]
+    foreach index {0 1 2} {
+      check {[$lane($index) getOrient] in {R0 MX}} "lane $index is [$lane($index) getOrient], with its pins east"
+    }
+    check {[$box0 xMin] == [$box1 xMin] && [$box1 xMin] == [$box2 xMin] && [$box0 xMin] - [$core xMin] < $units} \
+      "the lanes stand one above the other on the west edge"
+    check {[$box0 yMin] >= [$box1 yMax] && [$box1 yMin] >= [$box2 yMax] && [$core yMax] - [$box0 yMax] < 3 * $units} \
+      "lane 0 stands at the north edge, lane 1 below it and lane 2 below that"
+    set column [expr {[$core xMax] - [$box0 xMax]}]
+    set least_column [flow_setting flow/gdec/macros.tcl least_column]
+    check {[um $column] >= $least_column} [format "the east column is %.1f um wide (at least %.1f)" [um $column] $least_column]
+    set strip [expr {[$box2 yMin] - [$core yMin]}]
+    set least_south_strip [flow_setting flow/gdec/macros.tcl least_south_strip]
+    check {[um $strip] >= $least_south_strip} [format "the south strip is %.1f um tall (at least %.1f)" [um $strip] $least_south_strip]
     foreach inst $macros {
       if {[[$inst getMaster] getName] eq "gdec_lane"} continue
       set box [$inst getBBox]
-      check {[$box xMin] >= [$box2 xMax] && [$box yMax] <= [$box2 yMax] && [$core xMax] - [$box xMax] < $units} \
-        "[$inst getName] stands in the south-east quadrant against the east edge"
+      check {[$box xMin] >= [$box0 xMax] && [$box yMin] >= [$box2 yMin] && [$core xMax] - [$box xMax] < $units} \
+        "[$inst getName] stands in the east column against the east edge"
     }
   }
 }
 
-# Pin faces: every SRAM's pins look into a strip at least as wide as the
-# setting, and every narrower gap between macros is a hard blockage.
+# Pin faces: the pins of every SRAM and lane look into a strip at least as
+# wide as the setting, and every narrower gap between macros is a hard
+# blockage.
 set least_strip [flow_setting flow/$level/macros.tcl least_strip]
 set hard {}
 set soft {}
@@ -154,11 +161,13 @@ proc covered {boxes x0 y0 x1 y1} {
   }
   return 0
 }
+# Lane pins lie on the lane's east edge and SRAM pins on the SRAM's west edge.
 proc pin_side {inst} {
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
   if {[[$inst getMaster] getName] eq "gdec_lane"} {
-    return [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+    return [expr {$mirrored ? "west" : "east"}]
   }
-  return [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
+  return [expr {$mirrored ? "east" : "west"}]
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -225,13 +234,13 @@ proc edge_of {bterm} {
   return inside
 }
 if {$level eq "gdec_lane"} {
-  set sides {* bottom}
+  set sides {* right}
 } else {
   set sides {s_axis_* left m_axis_* right ring_* bottom core_clk top core_rst_n top scan_* top test_mode top}
 }
 set misplaced {}
-set slice_east 0
-set point_west [$die xMax]
+set slice_north 0
+set point_south [$die yMax]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -248,18 +257,28 @@ foreach bterm [$block getBTerms] {
     }
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[string match slice_* $name]} { set slice_east [expr {max($slice_east, [$box xMax])}] }
-  if {[string match point_* $name]} { set point_west [expr {min($point_west, [$box xMin])}] }
+  if {[string match slice_* $name]} { set slice_north [expr {max($slice_north, [$box yMax])}] }
+  if {[string match point_* $name]} { set point_south [expr {min($point_south, [$box yMin])}] }
 }
 check {[llength $misplaced] == 0} "pins on their edges [lrange $misplaced 0 5]"
 if {$level eq "gdec_lane"} {
-  check {$slice_east < $point_west} "slice pins lie west of point pins"
+  check {$slice_north < $point_south} "slice pins lie south of point pins"
 }
 
-# Top pins where the lanes leave them room: the north pins over the channel
-# between the north lanes, the bitstream at the west end of the spine and the
-# ring under the top's own quadrant
+# Top pins where the lanes leave them room: the north pins over the east
+# column, the bitstream beside the south strip, the ring pins under the ring's
+# region and the points beside the merger SRAMs
 if {$level eq "gdec" && [array size lane] == 3} {
+  set ring [$block findRegion ring]
+  set ring_box [expr {$ring eq "NULL" ? "" : [lindex [$ring getBoundaries] 0]}]
+  check {$ring_box ne ""} "the ring's region is drawn"
+  set sram_low [$die yMax]
+  set sram_high 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "gdec_lane"} continue
+    set sram_low [expr {min($sram_low, [[$inst getBBox] yMin])}]
+    set sram_high [expr {max($sram_high, [[$inst getBBox] yMax])}]
+  }
   set outside {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
@@ -267,13 +286,16 @@ if {$level eq "gdec" && [array size lane] == 3} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     switch -glob -- [edge_of $bterm] {
       top {
-        set inside [expr {[$box xMin] >= [$box0 xMax] && [$box xMax] <= [$box1 xMin]}]
+        set inside [expr {[$box xMin] >= [$box0 xMax]}]
       }
       left {
-        set inside [expr {[$box yMin] >= [$box2 yMax] && [$box yMax] <= [$box0 yMin]}]
+        set inside [expr {[$box yMax] <= [$box2 yMin]}]
       }
       bottom {
-        set inside [expr {[$box xMin] >= [$box2 xMax]}]
+        set inside [expr {$ring_box ne "" && [$box xMin] >= [$ring_box xMin] && [$box xMax] <= [$ring_box xMax]}]
+      }
+      right {
+        set inside [expr {[$box yMin] >= $sram_low && [$box yMax] <= $sram_high}]
       }
       default {
         set inside 1
@@ -283,7 +305,7 @@ if {$level eq "gdec" && [array size lane] == 3} {
       lappend outside $name
     }
   }
-  check {[llength $outside] == 0} "north pins lie over the channel, s_axis at the spine, ring pins east of lane 2 [lrange $outside 0 5]"
+  check {[llength $outside] == 0} "north pins over the east column, s_axis beside the south strip, ring pins under the ring, points beside the merger [lrange $outside 0 5]"
 }
 
 # Routing layers

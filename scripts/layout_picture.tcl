@@ -1,11 +1,11 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 #
-# QT_QPA_PLATFORM=offscreen BUILD=build LEVEL=gdec openroad -exit scripts/layout_picture.tcl
+# QT_QPA_PLATFORM=offscreen BUILD=build LEVEL=gdec [DEF=build/gdec/final.def] openroad -exit scripts/layout_picture.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
-set def $build/$level/placed.def
-set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/$level/placed.png"}]
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/$level/placed.def"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "[file rootname $def].png"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -45,40 +45,110 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_en holds them on their functional inputs"
 
+# Crossings between core_clk and ring_clk, and from the two reset pins, as
+# the specification's crossing and reset sections describe them
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_sender.req", "u_write_receiver.ack", "u_status_sender.req", "u_status_receiver.ack"]
+reason = "request and acknowledge of the two held-data four-phase handshakes, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.core_rst_echo_n"]
+to = ["u_clock_reset.u_echo_sync.meta"]
+reason = "the ring's echo of a core reset, a level that the core takes through a two-flop synchronizer before it serves ring writes again"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_sender.register_out", "u_write_sender.data_out"]
+to = ["u_write_receiver.apply_register", "u_write_receiver.apply_data"]
+reason = "register number and data of a ring write, held by the ring half until the acknowledge returns and loaded by the core half on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sender.snap_fields", "u_status_sender.snap_count32", "u_status_sender.snap_count16"]
+to = ["u_status_receiver.fields", "u_status_receiver.count32", "u_status_receiver.count16"]
+reason = "status snapshot, held by the core half until the acknowledge returns and loaded into the ring shadows on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_clock_reset.u_ring_reset_sync.meta", "u_clock_reset.u_ring_reset_sync.held_n", "u_clock_reset.u_ring_reset_core_sync.meta", "u_clock_reset.u_ring_reset_core_sync.held_n"]
+reason = "ring reset pin, asserted at once and released through its two-flop synchronizer in ring_clk and, for the core's view of it, a second one in core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "u_clock_reset.u_core_reset_sync.held_n", "u_clock_reset.u_ring_reset_sync.held_n"]
+to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_block_reset_sync.*", "u_clock_reset.u_dist_reset_sync.*", "u_clock_reset.u_merge_reset_sync.*", "u_clock_reset.g_lane_reset*", "u_clock_reset.u_core_reset_ring_sync.*", "u_clock_reset.u_ring_reset_core_sync.*"]
+reason = "core reset pin into its two-flop synchronizer and the second rank of unit, lane and port synchronizers behind it, and each domain's synchronized reset into the synchronizer of its view in the other clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "assertion of a reset: the pin clears its synchronizer at once, and the flops and lane ports behind it, whose resets are synchronous, take it at their next edge and hold it for at least two; release comes through the synchronizer"
+
 # Power of the sustained run, fed at the bumps: 50 um apart from (25, 25),
-# VDD and VSS alternating, each over the M9 strap of its own net. A bump is
-# taken as a 16 um pad, so it feeds its strap at five points 4 um apart.
+# four columns by six rows over the upright die, VDD and VSS alternating. A
+# bump is taken as a 16 um pad over the 2 um M9 straps of its own net whose
+# middle lies within 8 um of it, two for every bump but those of the east
+# column, whose second strap would lie outside the die. It feeds each strap
+# at five points 4 um apart.
 [power]
 workload = "test=sustained"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 sources.VDD = [
-  ["M9", 23.2, 17.0], ["M9", 23.2, 21.0], ["M9", 23.2, 25.0], ["M9", 23.2, 29.0], ["M9", 23.2, 33.0],
-  ["M9", 23.2, 117.0], ["M9", 23.2, 121.0], ["M9", 23.2, 125.0], ["M9", 23.2, 129.0], ["M9", 23.2, 133.0],
-  ["M9", 73.2, 67.0], ["M9", 73.2, 71.0], ["M9", 73.2, 75.0], ["M9", 73.2, 79.0], ["M9", 73.2, 83.0],
-  ["M9", 73.2, 167.0], ["M9", 73.2, 171.0], ["M9", 73.2, 175.0], ["M9", 73.2, 179.0],
-  ["M9", 123.2, 17.0], ["M9", 123.2, 21.0], ["M9", 123.2, 25.0], ["M9", 123.2, 29.0], ["M9", 123.2, 33.0],
-  ["M9", 123.2, 117.0], ["M9", 123.2, 121.0], ["M9", 123.2, 125.0], ["M9", 123.2, 129.0], ["M9", 123.2, 133.0],
-  ["M9", 173.2, 67.0], ["M9", 173.2, 71.0], ["M9", 173.2, 75.0], ["M9", 173.2, 79.0], ["M9", 173.2, 83.0],
-  ["M9", 173.2, 167.0], ["M9", 173.2, 171.0], ["M9", 173.2, 175.0], ["M9", 173.2, 179.0],
-  ["M9", 223.2, 17.0], ["M9", 223.2, 21.0], ["M9", 223.2, 25.0], ["M9", 223.2, 29.0], ["M9", 223.2, 33.0],
-  ["M9", 223.2, 117.0], ["M9", 223.2, 121.0], ["M9", 223.2, 125.0], ["M9", 223.2, 129.0], ["M9", 223.2, 133.0],
-  ["M9", 273.2, 67.0], ["M9", 273.2, 71.0], ["M9", 273.2, 75.0], ["M9", 273.2, 79.0], ["M9", 273.2, 83.0],
-  ["M9", 273.2, 167.0], ["M9", 273.2, 171.0], ["M9", 273.2, 175.0], ["M9", 273.2, 179.0],
+  ["M9", 22.5, 17.0], ["M9", 22.5, 21.0], ["M9", 22.5, 25.0], ["M9", 22.5, 29.0], ["M9", 22.5, 33.0],
+  ["M9", 22.5, 117.0], ["M9", 22.5, 121.0], ["M9", 22.5, 125.0], ["M9", 22.5, 129.0], ["M9", 22.5, 133.0],
+  ["M9", 22.5, 217.0], ["M9", 22.5, 221.0], ["M9", 22.5, 225.0], ["M9", 22.5, 229.0], ["M9", 22.5, 233.0],
+  ["M9", 32.5, 17.0], ["M9", 32.5, 21.0], ["M9", 32.5, 25.0], ["M9", 32.5, 29.0], ["M9", 32.5, 33.0],
+  ["M9", 32.5, 117.0], ["M9", 32.5, 121.0], ["M9", 32.5, 125.0], ["M9", 32.5, 129.0], ["M9", 32.5, 133.0],
+  ["M9", 32.5, 217.0], ["M9", 32.5, 221.0], ["M9", 32.5, 225.0], ["M9", 32.5, 229.0], ["M9", 32.5, 233.0],
+  ["M9", 72.5, 67.0], ["M9", 72.5, 71.0], ["M9", 72.5, 75.0], ["M9", 72.5, 79.0], ["M9", 72.5, 83.0],
+  ["M9", 72.5, 167.0], ["M9", 72.5, 171.0], ["M9", 72.5, 175.0], ["M9", 72.5, 179.0], ["M9", 72.5, 183.0],
+  ["M9", 72.5, 267.0], ["M9", 72.5, 271.0], ["M9", 72.5, 275.0], ["M9", 72.5, 279.0], ["M9", 72.5, 283.0],
+  ["M9", 82.5, 67.0], ["M9", 82.5, 71.0], ["M9", 82.5, 75.0], ["M9", 82.5, 79.0], ["M9", 82.5, 83.0],
+  ["M9", 82.5, 167.0], ["M9", 82.5, 171.0], ["M9", 82.5, 175.0], ["M9", 82.5, 179.0], ["M9", 82.5, 183.0],
+  ["M9", 82.5, 267.0], ["M9", 82.5, 271.0], ["M9", 82.5, 275.0], ["M9", 82.5, 279.0], ["M9", 82.5, 283.0],
+  ["M9", 122.5, 17.0], ["M9", 122.5, 21.0], ["M9", 122.5, 25.0], ["M9", 122.5, 29.0], ["M9", 122.5, 33.0],
+  ["M9", 122.5, 117.0], ["M9", 122.5, 121.0], ["M9", 122.5, 125.0], ["M9", 122.5, 129.0], ["M9", 122.5, 133.0],
+  ["M9", 122.5, 217.0], ["M9", 122.5, 221.0], ["M9", 122.5, 225.0], ["M9", 122.5, 229.0], ["M9", 122.5, 233.0],
+  ["M9", 132.5, 17.0], ["M9", 132.5, 21.0], ["M9", 132.5, 25.0], ["M9", 132.5, 29.0], ["M9", 132.5, 33.0],
+  ["M9", 132.5, 117.0], ["M9", 132.5, 121.0], ["M9", 132.5, 125.0], ["M9", 132.5, 129.0], ["M9", 132.5, 133.0],
+  ["M9", 132.5, 217.0], ["M9", 132.5, 221.0], ["M9", 132.5, 225.0], ["M9", 132.5, 229.0], ["M9", 132.5, 233.0],
+  ["M9", 172.5, 67.0], ["M9", 172.5, 71.0], ["M9", 172.5, 75.0], ["M9", 172.5, 79.0], ["M9", 172.5, 83.0],
+  ["M9", 172.5, 167.0], ["M9", 172.5, 171.0], ["M9", 172.5, 175.0], ["M9", 172.5, 179.0], ["M9", 172.5, 183.0],
+  ["M9", 172.5, 267.0], ["M9", 172.5, 271.0], ["M9", 172.5, 275.0], ["M9", 172.5, 279.0], ["M9", 172.5, 283.0],
 ]
 sources.VSS = [
-  ["M9", 26.8, 67.0], ["M9", 26.8, 71.0], ["M9", 26.8, 75.0], ["M9", 26.8, 79.0], ["M9", 26.8, 83.0],
-  ["M9", 26.8, 167.0], ["M9", 26.8, 171.0], ["M9", 26.8, 175.0], ["M9", 26.8, 179.0],
-  ["M9", 76.8, 17.0], ["M9", 76.8, 21.0], ["M9", 76.8, 25.0], ["M9", 76.8, 29.0], ["M9", 76.8, 33.0],
-  ["M9", 76.8, 117.0], ["M9", 76.8, 121.0], ["M9", 76.8, 125.0], ["M9", 76.8, 129.0], ["M9", 76.8, 133.0],
-  ["M9", 126.8, 67.0], ["M9", 126.8, 71.0], ["M9", 126.8, 75.0], ["M9", 126.8, 79.0], ["M9", 126.8, 83.0],
-  ["M9", 126.8, 167.0], ["M9", 126.8, 171.0], ["M9", 126.8, 175.0], ["M9", 126.8, 179.0],
-  ["M9", 176.8, 17.0], ["M9", 176.8, 21.0], ["M9", 176.8, 25.0], ["M9", 176.8, 29.0], ["M9", 176.8, 33.0],
-  ["M9", 176.8, 117.0], ["M9", 176.8, 121.0], ["M9", 176.8, 125.0], ["M9", 176.8, 129.0], ["M9", 176.8, 133.0],
-  ["M9", 226.8, 67.0], ["M9", 226.8, 71.0], ["M9", 226.8, 75.0], ["M9", 226.8, 79.0], ["M9", 226.8, 83.0],
-  ["M9", 226.8, 167.0], ["M9", 226.8, 171.0], ["M9", 226.8, 175.0], ["M9", 226.8, 179.0],
-  ["M9", 276.8, 17.0], ["M9", 276.8, 21.0], ["M9", 276.8, 25.0], ["M9", 276.8, 29.0], ["M9", 276.8, 33.0],
-  ["M9", 276.8, 117.0], ["M9", 276.8, 121.0], ["M9", 276.8, 125.0], ["M9", 276.8, 129.0], ["M9", 276.8, 133.0],
+  ["M9", 17.5, 67.0], ["M9", 17.5, 71.0], ["M9", 17.5, 75.0], ["M9", 17.5, 79.0], ["M9", 17.5, 83.0],
+  ["M9", 17.5, 167.0], ["M9", 17.5, 171.0], ["M9", 17.5, 175.0], ["M9", 17.5, 179.0], ["M9", 17.5, 183.0],
+  ["M9", 17.5, 267.0], ["M9", 17.5, 271.0], ["M9", 17.5, 275.0], ["M9", 17.5, 279.0], ["M9", 17.5, 283.0],
+  ["M9", 27.5, 67.0], ["M9", 27.5, 71.0], ["M9", 27.5, 75.0], ["M9", 27.5, 79.0], ["M9", 27.5, 83.0],
+  ["M9", 27.5, 167.0], ["M9", 27.5, 171.0], ["M9", 27.5, 175.0], ["M9", 27.5, 179.0], ["M9", 27.5, 183.0],
+  ["M9", 27.5, 267.0], ["M9", 27.5, 271.0], ["M9", 27.5, 275.0], ["M9", 27.5, 279.0], ["M9", 27.5, 283.0],
+  ["M9", 67.5, 17.0], ["M9", 67.5, 21.0], ["M9", 67.5, 25.0], ["M9", 67.5, 29.0], ["M9", 67.5, 33.0],
+  ["M9", 67.5, 117.0], ["M9", 67.5, 121.0], ["M9", 67.5, 125.0], ["M9", 67.5, 129.0], ["M9", 67.5, 133.0],
+  ["M9", 67.5, 217.0], ["M9", 67.5, 221.0], ["M9", 67.5, 225.0], ["M9", 67.5, 229.0], ["M9", 67.5, 233.0],
+  ["M9", 77.5, 17.0], ["M9", 77.5, 21.0], ["M9", 77.5, 25.0], ["M9", 77.5, 29.0], ["M9", 77.5, 33.0],
+  ["M9", 77.5, 117.0], ["M9", 77.5, 121.0], ["M9", 77.5, 125.0], ["M9", 77.5, 129.0], ["M9", 77.5, 133.0],
+  ["M9", 77.5, 217.0], ["M9", 77.5, 221.0], ["M9", 77.5, 225.0], ["M9", 77.5, 229.0], ["M9", 77.5, 233.0],
+  ["M9", 117.5, 67.0], ["M9", 117.5, 71.0], ["M9", 117.5, 75.0], ["M9", 117.5, 79.0], ["M9", 117.5, 83.0],
+  ["M9", 117.5, 167.0], ["M9", 117.5, 171.0], ["M9", 117.5, 175.0], ["M9", 117.5, 179.0], ["M9", 117.5, 183.0],
+  ["M9", 117.5, 267.0], ["M9", 117.5, 271.0], ["M9", 117.5, 275.0], ["M9", 117.5, 279.0], ["M9", 117.5, 283.0],
+  ["M9", 127.5, 67.0], ["M9", 127.5, 71.0], ["M9", 127.5, 75.0], ["M9", 127.5, 79.0], ["M9", 127.5, 83.0],
+  ["M9", 127.5, 167.0], ["M9", 127.5, 171.0], ["M9", 127.5, 175.0], ["M9", 127.5, 179.0], ["M9", 127.5, 183.0],
+  ["M9", 127.5, 267.0], ["M9", 127.5, 271.0], ["M9", 127.5, 275.0], ["M9", 127.5, 279.0], ["M9", 127.5, 283.0],
+  ["M9", 167.5, 17.0], ["M9", 167.5, 21.0], ["M9", 167.5, 25.0], ["M9", 167.5, 29.0], ["M9", 167.5, 33.0],
+  ["M9", 167.5, 117.0], ["M9", 167.5, 121.0], ["M9", 167.5, 125.0], ["M9", 167.5, 129.0], ["M9", 167.5, 133.0],
+  ["M9", 167.5, 217.0], ["M9", 167.5, 221.0], ["M9", 167.5, 225.0], ["M9", 167.5, 229.0], ["M9", 167.5, 233.0],
+  ["M9", 177.5, 17.0], ["M9", 177.5, 21.0], ["M9", 177.5, 25.0], ["M9", 177.5, 29.0], ["M9", 177.5, 33.0],
+  ["M9", 177.5, 117.0], ["M9", 177.5, 121.0], ["M9", 177.5, 125.0], ["M9", 177.5, 129.0], ["M9", 177.5, 133.0],
+  ["M9", 177.5, 217.0], ["M9", 177.5, 221.0], ["M9", 177.5, 225.0], ["M9", 177.5, 229.0], ["M9", 177.5, 233.0],
 ]
 
 # Scan ports carry no data in func, where scan_en holds every chain; half a

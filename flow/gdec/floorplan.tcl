@@ -38,8 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set content [expr {$content + $own * (1 + $growth)}]
 
 # Outline
+# The core stands upright, with its height the long side, so that the lanes
+# stack one above the other in its west part.
 set area [expr {$content / $utilization}]
-set sites [expr {int(ceil(sqrt($area * $aspect) / $site_width))}]
+set sites [expr {int(ceil(sqrt($area / $aspect) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil($area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]

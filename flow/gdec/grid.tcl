@@ -4,20 +4,25 @@
 source flow/common.tcl
 open_stage 5_taps
 
-# Bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. Each
-# bump row and column gets a VDD and a VSS strap side by side, so every bump
-# sits over a strap of its own net.
+# Bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. M9 and
+# M8 carry a mesh of 2 um straps, the widest the kit allows, with VDD and VSS
+# alternating every 5 um. The pitch divides the bump pitch, so the same
+# pattern lies under every bump, and each 16 um bump pad covers two straps of
+# its own net. Pairs of 1.6 um straps under the bump columns alone dropped
+# 3.8% at the lanes, against the 1.9% that the top may drop. The offsets count
+# from the core's corner to the middle of the first strap.
 setting bump_pitch 50.0
 setting bump_offset 25.0
-set mesh_width 1.6
-set mesh_spacing 2.0
+setting mesh_width 2.0
+setting mesh_pitch 10.0
 
 set core [[ord::get_db_block] getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
-set pair [expr {2 * $mesh_width + $mesh_spacing}]
-set mesh_x [expr {$bump_offset - $pair / 2 - $core_left}]
-set mesh_y [expr {$bump_offset - $pair / 2 - $core_bottom}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set first [expr {$bump_offset - $mesh_pitch / 4}]
+set mesh_x [expr {fmod($first - $core_left, $mesh_pitch)}]
+set mesh_y [expr {fmod($first - $core_bottom, $mesh_pitch)}]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -31,8 +36,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_y -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_x -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,22 +1,28 @@
-# Lanes around the spine, the top's own logic and the merger SRAMs south-east
+# Lanes stacked in the west, the merger SRAMs in the east column, the ring
+# node in the south strip
 #
-#   north  | lane 0 R0             |ch| lane 1 R0                   |
-#   spine  | distributor, slice bus east ... point buses east       |
-#   south  | lane 2 MX             | registers          merger | hi |
-#          |                       | ring node                 | lo |
+#   north  | lane 0 MX                    | east column      |
+#          | lane 1 R0                    |  merger     | hi |
+#          |                              |             | lo |
+#          | lane 2 R0                    |                  |
+#   south  | distributor   ring node      | registers        |
 #
-# Lane pins lie on the lane's south edge, so R0 in the north and MX in the
-# south turn them all to the spine. The merger SRAMs are R0 with their pins
-# to the west.
+# Lane pins lie on the lane's east edge, slice pins in its south third and
+# point pins in its north third. The point buses have the least slack of the
+# lane ports, so every lane turns its points toward the merger beside lane 1:
+# lane 2 stands R0 and lane 0 is mirrored. The merger SRAMs are R0 with their
+# pins to the west.
 
 source flow/common.tcl
 open_stage 2_scan_swap
 
-setting pin_band 1.5
+setting pin_band 5.0
+setting corner_band 6.0
 setting ring_width 40.0
 setting ring_height 20.0
-set least_spine 4.0
-set least_channel 3.0
+set lane_orient {0 MX 1 R0 2 R0}
+set least_column 30.0
+set least_south_strip 22.0
 set least_strip 14.0
 
 set block [ord::get_db_block]
@@ -47,45 +53,54 @@ set lane_height [microns [[$lane(0) getMaster] getHeight]]
 set sram_width [microns [[$buffer_lo getMaster] getWidth]]
 set sram_height [microns [[$buffer_lo getMaster] getHeight]]
 
-# Channel and spine
+# East column and south strip
 # The outline follows the content and the aspect, and the lane's width was
-# cut from the same figures, so what the two north lanes leave of the width
-# is the channel between them and what two lane heights leave of the height
-# is the spine:
-#   channel = core width - 2 x lane width
-#   spine   = core height - 2 x lane height
-# With a core of 288 x 180 um and lanes of 141 x 87 um, that is a channel of
-# about 5 um and a spine of about 6 um.
-set channel [expr {$core_right - $core_left - 2 * $lane_width}]
-set spine [expr {$core_top - $core_bottom - 2 * $lane_height}]
-if {$channel < $least_channel} {
-  error [format "the channel between the north lanes is %.1f um, under %.1f: the lanes are too wide for the top" $channel $least_channel]
+# cut from the same figures, so what the lane leaves of the width is the east
+# column and what three lane heights leave of the height is the south strip:
+#   east column = core width - lane width
+#   south strip = core height - 3 x lane height
+# With a core of 180 x 288 um and lanes of 141 x 87 um, that is a column of
+# about 39 um and a strip of about 27 um, less the rows that line the lanes
+# up with the top's tracks.
+set column [expr {$core_right - $core_left - $lane_width}]
+set south_strip [expr {$core_top - $core_bottom - 3 * $lane_height}]
+if {$column < $least_column} {
+  error [format "the east column is %.1f um wide, under %.1f: the lanes are too wide for the top" $column $least_column]
 }
-if {$spine < $least_spine} {
-  error [format "the spine is %.1f um tall, under %.1f: the top is too low for its lanes" $spine $least_spine]
+if {$south_strip < $least_south_strip} {
+  error [format "the south strip is %.1f um tall, under %.1f: the top is too low for its lanes" $south_strip $least_south_strip]
 }
 
-# Lanes 0 and 2 stand on the west edge, lane 1 on the east edge. Their x lies
-# on the M5 pitch, so that the lane pins meet the top's tracks.
-set west_x [pin_site $core_left]
-set east_x [pin_site [expr {$core_right - $lane_width}] down]
-set south_y $core_bottom
-set north_y [align [expr {$core_top - $lane_height}] $core_bottom $row_height 0.001 down]
+# A lane stands on a row whose edge puts its M4 pins on the top's M4 tracks.
+# The lane's first track lies 12 nm above its lower edge, or as far below its
+# upper edge once it is mirrored, and the top's tracks lie 12 nm off the
+# 48 nm grid, so a mirrored lane is shifted by its height less 24 nm.
+proc lane_row {y orient} {
+  global core_bottom row_height m4_pitch lane_height
+  set shift [expr {$orient eq "MX" ? $lane_height - 0.024 : 0.0}]
+  expr {[align [expr {$y + $shift}] [expr {$core_bottom + $shift}] $row_height $m4_pitch down] - $shift}
+}
 
-place_macro -macro_name [$lane(0) getName] -location [list $west_x $north_y] -orientation R0 -exact
-place_macro -macro_name [$lane(1) getName] -location [list $east_x $north_y] -orientation R0 -exact
-place_macro -macro_name [$lane(2) getName] -location [list $west_x $south_y] -orientation MX -exact
+# Lanes from the north edge down, on the west edge of the core
+set lane_x [pin_site $core_left]
+set y $core_top
+foreach index {0 1 2} {
+  set orient [dict get $lane_orient $index]
+  set y [lane_row [expr {$y - $lane_height}] $orient]
+  set lane_y($index) $y
+  place_macro -macro_name [$lane($index) getName] -location [list $lane_x $y] -orientation $orient -exact
+}
+set lane_right [expr {$lane_x + $lane_width}]
 
-# The merger SRAMs stand one over the other against the east edge, south of
-# the spine, with their pins to the west.
+# The merger SRAMs stand one over the other against the east edge, level with
+# lane 1, so that the points of all three lanes reach them over about one
+# lane height.
 set sram_x [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]
-set lo_y [pin_row $core_bottom]
+set middle [expr {$lane_y(1) + $lane_height / 2}]
+set lo_y [pin_row [expr {$middle - $sram_height}] down]
 set hi_y [pin_row [expr {$lo_y + $sram_height}]]
-if {$hi_y + $sram_height > $south_y + $lane_height} {
-  error "the merger SRAMs reach into the spine"
-}
-if {$sram_x - $west_x - $lane_width < $least_strip} {
-  error "the merger SRAMs face less than $least_strip um of the top's quadrant"
+if {$sram_x - $lane_right < $least_strip} {
+  error "the merger SRAMs face less than $least_strip um of the east column"
 }
 place_macro -macro_name [$buffer_lo getName] -location [list $sram_x $lo_y] -orientation R0 -exact
 place_macro -macro_name [$buffer_hi getName] -location [list $sram_x $hi_y] -orientation R0 -exact
@@ -94,12 +109,14 @@ foreach inst [list {*}$lanes $buffer_lo $buffer_hi] {
   $inst setPlacementStatus FIRM
 }
 
-# The channel between the north lanes carries the wires of the north pins
-# and the clock down to the spine, and holds no cells.
-set west_box [$lane(0) getBBox]
-set east_box [$lane(1) getBBox]
-create_blockage -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
-  [microns [$east_box xMin]] [microns [$west_box yMax]]]
+# The lanes are a few rows apart, to stay on the track grid. Those rows hold
+# no cells.
+foreach {upper lower} {0 1 1 2} {
+  set gap_low [expr {$lane_y($lower) + $lane_height}]
+  if {$lane_y($upper) > $gap_low} {
+    create_blockage -region [list $lane_x $gap_low $lane_right $lane_y($upper)]
+  }
+}
 
 # The stacked SRAMs are back to back.
 set gap_low [microns [[$buffer_lo getBBox] yMax]]
@@ -108,16 +125,31 @@ if {$gap_high > $gap_low} {
   create_blockage -region [list $sram_x $gap_low [expr {$sram_x + $sram_width}] $gap_high]
 }
 
-# Soft blockages along the SRAM pin faces
+# Soft blockages along the pin faces of the lanes and the SRAMs. In front of
+# a lane the band also keeps cells off the tracks where the lane buses turn
+# into the east column, which otherwise overflowed by a track or two there.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  create_blockage -soft -region [list [microns [$box xMax]] [microns [$box yMin]] \
+    [expr {[microns [$box xMax]] + $pin_band}] [microns [$box yMax]]]
+}
 foreach inst [list $buffer_lo $buffer_hi] {
   set box [$inst getBBox]
   create_blockage -soft -region [list [expr {[microns [$box xMin]] - $pin_band}] [microns [$box yMin]] \
     [microns [$box xMin]] [microns [$box yMax]]]
 }
 
-# The ring's own logic stands in the south-west corner of the quadrant, by
-# the ring pins. The core side of each crossing is free to follow the core.
-set ring_x [expr {$west_x + $lane_width + $pin_band}]
+# The buses of the south strip turn north into the east column under the
+# south-east corner of lane 2, where they overflowed by a track among the
+# cells. A soft blockage keeps that corner free for them.
+create_blockage -soft -region [list [expr {$lane_right - $corner_band}] [expr {$lane_y(2) - $corner_band}] \
+  [expr {$lane_right + $pin_band}] $lane_y(2)]
+
+# The ring's own logic stands in the middle of the south strip over the ring
+# pins. Against the east column it crowded the corner where the buses from
+# the south strip turn north. The core side of each crossing is free to
+# follow the core.
+set ring_x [expr {$lane_x + ($lane_width - $ring_width) / 2}]
 set region [odb::dbRegion_create $block ring]
 odb::dbBox_create $region [dbu $ring_x] [dbu $core_bottom] [dbu [expr {$ring_x + $ring_width}]] [dbu [expr {$core_bottom + $ring_height}]]
 set group [odb::dbGroup_create $region ring]
@@ -136,8 +168,7 @@ foreach inst [list $lane(0) $lane(1) $lane(2) $buffer_lo $buffer_hi] {
   set box [$inst getBBox]
   puts [format "%-36s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
 }
-puts [format "Channel %.1f um, spine %.1f um, south-east quadrant %.1f x %.1f um" \
-  [expr {$east_x - $west_x - $lane_width}] [expr {$north_y - $south_y - $lane_height}] \
-  [expr {$core_right - $west_x - $lane_width}] $lane_height]
+puts [format "East column %.1f um wide, south strip %.1f um tall" \
+  [expr {$core_right - $lane_right}] [expr {$lane_y(2) - $core_bottom}]]
 
 save_stage 3_macros

@@ -30,19 +30,18 @@ foreach inst [$block getInsts] {
 }
 set buffer_lo [[find_macro fakeram_256x64 *u_merger?u_buffer_lo_ram?u_macro] getBBox]
 set buffer_hi [[find_macro fakeram_256x64 *u_merger?u_buffer_hi_ram?u_macro] getBBox]
-set channel_left [microns [$lane(0) xMax]]
-set channel_right [microns [$lane(1) xMin]]
-set spine_bottom [microns [$lane(2) yMax]]
-set spine_top [microns [$lane(0) yMin]]
+set column_left [microns [$lane(0) xMax]]
+set strip_top [microns [$lane(2) yMin]]
 
 # The lanes leave the top no tracks over them, so the north pins and the
-# clock come down the channel between the north lanes, whose middle is the
-# middle of the north edge.
-place_pin -pin_name core_clk -layer M5 -location [list [expr {($channel_left + $channel_right) / 2}] $die_top] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports core_rst_n scan_* test_mode] -region top:$channel_left-$channel_right
+# clock stand over the east column, which carries them down to the lanes and
+# the south strip.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {($column_left + $die_right) / 2}] $die_top] -force_to_die_boundary
+set_io_pin_constraint -pin_names [ports core_rst_n scan_* test_mode] -region top:$column_left-$die_right
 
-# The bitstream enters at the west end of the spine, beside the distributor.
-set_io_pin_constraint -pin_names [ports s_axis_*] -region left:$spine_bottom-$spine_top
+# The bitstream enters on the west edge of the south strip, beside the
+# distributor.
+set_io_pin_constraint -pin_names [ports s_axis_*] -region left:0-$strip_top
 
 # The ring pins lie along the south edge under the ring's region.
 set ring [lindex [[$block findRegion ring] getBoundaries] 0]

@@ -1,6 +1,6 @@
 # Top placement and scan settings
 
-setting place_density 0.60
+setting place_density 0.50
 
 # The top's own chains take the last scan ports: four on core_clk, then one on
 # ring_clk. The lanes' chains come before them and pass straight through.

@@ -4,7 +4,7 @@ source flow/common.tcl
 
 setting utilization 0.66
 setting aspect 1.6
-setting lane_channel 6.0
+setting east_column 39.0
 setting growth 0.02
 setting core_margin 0.54
 
@@ -53,18 +53,19 @@ if {$lanes == 0} {
 }
 
 # Width
-# The top's core has the block's aspect and utilization, counted flat. Lanes
-# 0 and 1 stand side by side across it with a channel between them, so a lane
-# takes half of the top's width less half the channel:
+# The top's core has the block's aspect and utilization, counted flat, and
+# stands upright, so its height is the long side. The three lanes are stacked
+# in its west part, and the east column beside them carries the lane buses
+# and holds the merger, so a lane takes the top's width less that column:
 #   top area   = (lanes x lane content + top content) x (1 + growth) / utilization
-#   top width  = sqrt(aspect x top area)
-#   lane width = (top width - channel) / 2
+#   top width  = sqrt(top area / aspect)
+#   lane width = top width - east column
 # growth covers the taps and the buffers of repair, which come later. With
-# 10,300 um2 a lane (6,700 of it SRAM), 2,700 um2 at the top and a 6 um
-# channel, the top is 288 um wide and a lane 140 um, about 86% full.
+# 10,300 um2 a lane (6,700 of it SRAM) and 2,700 um2 at the top, the top is
+# 180 um wide, and a 39 um column leaves a lane of 141 um, about 86% full.
 set top_area [expr {($lanes * $lane_content + $top_content) * (1 + $growth) / $utilization}]
-set top_width [expr {sqrt($aspect * $top_area)}]
-set lane_width [expr {($top_width - $lane_channel) / 2}]
+set top_width [expr {sqrt($top_area / $aspect)}]
+set lane_width [expr {$top_width - $east_column}]
 
 # Height
 # The 256x128 columns run the whole height. They stand on the first row that

@@ -1,18 +1,13 @@
-# Lane pins on the south edge, which faces the spine in the top
+# Lane pins on the east edge, which faces the top's east column
 
 source flow/common.tcl
 open_stage 3_macros
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_left [microns [$die xMin]]
+set die_bottom [microns [$die yMin]]
 set die_right [microns [$die xMax]]
-
-# Slice pins span the decode strip at the west end and point pins the tree
-# strip beside the last queue at the east end. Everything else, the clock in
-# the middle, goes in between.
-set stack_right [microns [[[find_macro fakeram_256x64 *u_ctxunit?u_planar_ram?u_macro] getBBox] xMax]]
-set queue_left [microns [[[find_macro fakeram_256x128 *u_queue?u_queue1_ram?u_macro] getBBox] xMin]]
+set die_top [microns [$die yMax]]
 
 proc ports {pattern} {
   set names {}
@@ -34,10 +29,19 @@ foreach name [ports *] {
   }
 }
 
-place_pin -pin_name core_clk -layer M5 -location [list [expr {($die_left + $die_right) / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $slice_pins -region bottom:$die_left-$stack_right
-set_io_pin_constraint -pin_names $other_pins -region bottom:$stack_right-$queue_left
-set_io_pin_constraint -pin_names $point_pins -region bottom:$queue_left-$die_right
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The edge is cut in thirds: the slice pins take the south third, the point
+# pins the north third and the rest, with the clock in the middle of the
+# edge, the middle third. The top mirrors a lane whose points must face
+# south. Pins stand eight tracks apart, which spreads each group over its
+# third and leaves the top's wires room where they leave the edge.
+set third [expr {($die_top - $die_bottom) / 3}]
+set south_end [expr {$die_bottom + $third}]
+set north_end [expr {$die_top - $third}]
+
+place_pin -pin_name core_clk -layer M4 -location [list $die_right [expr {($die_bottom + $die_top) / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names $slice_pins -region right:$die_bottom-$south_end
+set_io_pin_constraint -pin_names $other_pins -region right:$south_end-$north_end
+set_io_pin_constraint -pin_names $point_pins -region right:$north_end-$die_top
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 8 -min_distance_in_tracks
 
 save_stage 4_pins

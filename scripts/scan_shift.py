@@ -16,7 +16,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
 # Cells that the search from one chain element to the next may pass, and the
 # bits compared on each chain once it is full
-SEARCH_DEPTH = 8
+SEARCH_DEPTH = 64
 EXTRA_CYCLES = 128
 
 

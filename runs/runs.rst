@@ -71,3 +71,21 @@ beside this file gives the paths, the cause and the fix.
      - 322 nets over 244 tracks
      - 
      - 52,399 (die)
+   * - 004
+     - lane
+     - sign-off (pins on the east edge)
+     - +26.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,281 (die)
+   * - 004
+     - top
+     - sign-off (portrait outline)
+     - +11.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 52,453 (die)

@@ -642,3 +642,12 @@ runs. With three lanes a busy lane draws about a third of the lanes' power, so
 one-lane power stays at most 40% of full load only if idle power is at most
 about 10%. We therefore budget idle at 9%: the ungated part of the core tree
 (root to the lane gates), the ring node and the leakage.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e6ed1d8``, after the whole sign-off of both
+levels had run on it. The outline that 66% flat utilization gives at 1.6:1 from
+the measured content (34,258 um2) is a die of 181.224 by 289.440 um, 52,453
+um2, standing upright. Later RTL changes need a reason from a report, a review
+or a failing test.

@@ -1,11 +1,12 @@
 # Picture of a placed or routed level
 #
-# QT_QPA_PLATFORM=offscreen BUILD=build LEVEL=gdec [DEF=build/gdec/final.def] openroad -exit scripts/layout_picture.tcl
+# QT_QPA_PLATFORM=offscreen BUILD=build LEVEL=gdec [DEF=build/gdec/final.def] [WIDTH=400] openroad -exit scripts/layout_picture.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/$level/placed.def"}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "[file rootname $def].png"}]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +25,7 @@ if {![file readable $def]} {
 read_def $def
 
 # The supply grid would hide the cells, so only cells, macros and pins are drawn.
-save_image -width 1200 \
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $picture

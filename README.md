@@ -12,45 +12,58 @@ direct decoder for isolated points and breadth-first node queues. The block is
 built in ASAP7 for 1.2 GHz and signed off at SS, 0.63 V, 100 C. The lane
 `gdec_lane` is hardened once and placed three times under the top `gdec`.
 
-![Placed top: lanes 0 and 1 north, lane 2 south-west, the top's logic and the merger SRAMs south-east](doc/images/gdec_placed.png)
+![Routed top: the three lanes stacked in the west, the spine and the merger SRAMs in the east column, the distributor and ring node in the south strip](doc/images/gdec_routed.png)
 
-The picture is the placed top of run 002, drawn by `scripts/layout_picture.tcl`
-(`make pictures`).
+The picture is the routed top of run 004, drawn by
+`scripts/layout_picture.tcl`.
 
 ## Status
 
-The block is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet timing there, and the testbench passes every run.
-Clock trees, routing, GDS and the whole sign-off are the next work. The
-figures below come from commit `39f1b6e` and the runs named in each row
-(records in [runs/](runs/runs.rst)).
+The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF
+PASS, run 004). The top fails two items of its whole run, both listed in
+`signoff/pending`: the mutant bar (22 of 30 caught, with the eight survivors
+explained there) and the figure record, which waits for a run without
+failures. Every layout, timing, logic and deck check of the top passes. The
+RTL is frozen at commit `e6ed1d8`. The figures below come from commit
+`bceebe0` and the runs named in each row (records in
+[runs/](runs/runs.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV | WNS >= 0 | lane +30.9 ps, top +89.5 ps, placed, ideal clocks | 002 |
-| Hold at SS and FF | >= 0 | lane +0.4 ps, top +34.0 ps at SS, placed; FF not run | 002 |
-| Cycles per context bin | <= 3 | 2.27 | bench `sustained` |
-| Cycles per node | <= 30 | 24.87 | bench `sustained` |
-| Flops behind clock gates | >= 92% | 99.6% of the block (lane 98.9%, top 97.1%) | `make checks` on 002 |
-| SLVT share of cells | <= 35% | 7.2% of the block | `make checks` on 002 |
-| Flat utilization | 66% | 66.3% | `make checks` on 002 |
-| SRAM enabled only with an access | every cycle of `sustained`, `one_lane` | holds: every wrapper asserts it | bench |
-| Idle power | <= 15% of full load | not measured yet | |
-| One lane busy | <= 40% of full load | not measured yet | |
-| Static IR drop | <= 3% at 1.25 x full load | not measured yet | |
-| Placed cells | about 78,000 | 86,347 (three lanes) | 002 |
+| Setup at SS with 5% OCV | >= 0 | lane +26.6 ps, top +11.3 ps (sign-off); flat +7.6 ps | 004, `make flat-timing` |
+| Hold at SS and FF | >= 0 | lane +8.9 ps, top +8.5 ps at FF; flat +8.7 ps | 004, `make flat-timing` |
+| Router and DRC violations, LVS | none | 0 and 0 at both levels, LVS clean | 004 |
+| Static IR drop at 1.25 x full load | <= 3% | 1.25% top + 0.42% lane at the workload, so 2.1% at 1.25 x (limits 1.9% and 0.5% at the workload) | 004 |
+| Cycles per context bin | <= 3 | 2.26 | bench `sustained` |
+| Cycles per node | <= 30 | 22.23 | bench `sustained` |
+| Flops behind clock gates | >= 92% | 99.6% of the block (lane 98.9%, top 97.1%) | `make checks` |
+| SLVT share of cells | <= 35% | 7.2% of the block | `make checks` on run 002 |
+| Flat utilization | 66% | 66.2% | 004 |
+| SRAM enabled only with an access | `sustained`, `one_lane` | holds: every SRAM wrapper asserts it in every run | bench |
+| Idle power | <= 15% of full load | 0.4% on the placed netlists, without the clock tree; routed figure in run 005 | `make power` |
+| One lane busy | <= 40% of full load | 42.0% on the placed netlists with the old eight-slice workload; routed figure in run 005 | `make power` |
+| Placed cells | about 78,000 | 80,645 over both levels (three lanes) | 004 |
 
-Closed: the specification and interface description, the reference model and
-its cases, the RTL of both levels, the testbench (all eleven runs pass at both
-levels), constraints for both modes, the flow through placement at both
-levels, the floorplan and scan checker, and the project's own checks of
-gating, SLVT share, utilization, scan shift and four-state reset.
+The lane came out at 24,138 cells against the planned 17,000, so the size
+rule of the specification set three lanes and 20 SRAMs instead of four lanes
+and 26 (`runs/001-first-synthesis.rst`). Three lanes in two rows could not
+route at 66% and 1.6:1, so the top stands upright with the lanes stacked
+(`runs/004-portrait-floorplan.rst`).
 
-Open: clock trees, routing and GDS, the whole sign-off with its pending list,
-flat timing across the levels, power and IR drop, equivalence of the last
-netlists, coverage, and RTL freeze. The lane came out at 24,138 cells against
-the planned 17,000, so the size rule of the specification set three lanes and
-20 SRAMs instead of four lanes and 26 (see `runs/001-first-synthesis.rst`).
+Closed: the specification, interface description and review table; the
+reference model and its cases; the RTL of both levels (frozen); the testbench
+with twelve runs, 99.6% line and 99.0% branch coverage; layout of both levels
+through GDS; the whole sign-off at both levels; the project's own checks of
+flat timing, clock arrival across levels, scan shift through every chain,
+four-state reset, gating, SLVT, utilization, power and IR maps; equivalence of
+both routed netlists with the RTL.
+
+Open: the top's mutant bar and its figure record (see `signoff/pending`), and
+the standard-cell power of the idle and one-lane runs on the routed
+netlists, which run 005 gives once measured. No fakeram GDS ships with the
+kit, so the SRAMs are empty cells in the GDS and the decks treat them as
+black boxes. SRAM power and every figure that rests on the SRAMs' typical-only
+timing views are estimates.
 
 ## Building and testing
 
@@ -59,14 +72,17 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the model's tests and checks every case, runs the sign-off groups that
-need only the sources (`lock`, `design`, `bench`) at both levels, takes both
-levels through synthesis and placement at full size, checks the floorplan and
-scan targets, and runs the early sign-off on both placed DEFs. It takes about
-three minutes on this machine.
+need only the sources (`lock`, `design`, `bench`, `coverage`, `mutants`) at
+both levels, takes both levels through synthesis, placement, clock trees and
+routing at full size, checks the floorplan and scan targets, runs the early
+sign-off on both levels, runs the project's own checks on the routed
+databases, and proves both routed netlists equal to the RTL.
 
-Other targets: `make cases` regenerates the test cases, `make checks` runs
-the project's own checks, and `make pictures` draws the placed levels.
-Everything is built under `build/`, which is never committed.
+`make signoff` builds both levels to GDS and runs the whole sign-off, lane
+first. Other targets: `make cases` regenerates the test cases, `make checks`,
+`make flat-timing`, `make clock-levels`, `make power` and `make ir-map` run
+the project's own checks, and `make pictures` draws the levels. Everything is
+built under `build/`, which is never committed.
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools described in
@@ -77,7 +93,7 @@ Python 3 with its standard library.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `rtl/` | the top, the lane, their units and the wrappers of SRAMs, clock gates and synchronizers |
 | `sim/` | behavioral models of the kit's SRAM macros |
 | `model/` | reference model, street scenes and the case generator |

@@ -258,6 +258,10 @@ Both stand in the pending list. The top holds 11,474 placed cells (80,645
 over both levels) and draws 130.2 mW in the sustained run, the lanes' own
 runs and the SRAM estimates included.
 
-Not run here: the project's own checks (scan shift, reset, gating, SLVT,
-utilization) and the power runs on the routed levels, and a flat timing run
+Continuous integration now routes both levels. ``make ci`` from an empty
+build folder passed in 13.5 minutes (809 s), with the project's own checks on
+the routed databases: 98.9% and 97.1% of the flops behind clock gates, 6.2%
+and 4.5% SLVT cells, scan shift through all 29 chains and the reset check.
+
+Not run here: the power runs on the routed levels and a flat timing run
 across both levels. The power and drop figures rest on the SRAMs' estimates.

@@ -89,3 +89,12 @@ beside this file gives the paths, the cause and the fix.
      - 0
      - 0
      - 52,453 (die)
+   * - 005
+     - block
+     - power on the routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 1.7%, one lane 39.7%

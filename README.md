@@ -36,12 +36,12 @@ RTL is frozen at commit `e6ed1d8`. The figures below come from commit
 | Static IR drop at 1.25 x full load | <= 3% | 1.25% top + 0.42% lane at the workload, so 2.1% at 1.25 x (limits 1.9% and 0.5% at the workload) | 004 |
 | Cycles per context bin | <= 3 | 2.26 | bench `sustained` |
 | Cycles per node | <= 30 | 22.23 | bench `sustained` |
-| Flops behind clock gates | >= 92% | 99.6% of the block (lane 98.9%, top 97.1%) | `make checks` |
-| SLVT share of cells | <= 35% | 7.2% of the block | `make checks` on run 002 |
-| Flat utilization | 66% | 66.2% | 004 |
+| Flops behind clock gates | >= 92% | 99.6% of the block (lane 98.9%, top 97.1%) | `make checks` on run 004 |
+| SLVT share of cells | <= 35% | 6.0% of the block (lane 6.2%, top 4.5%) | `make checks` on run 004 |
+| Flat utilization | 66% | 66.2% placed, 67.9% routed (taps, tree and repair) | 004, `make checks` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds: every SRAM wrapper asserts it in every run | bench |
-| Idle power | <= 15% of full load | 0.4% on the placed netlists, without the clock tree; routed figure in run 005 | `make power` |
-| One lane busy | <= 40% of full load | 42.0% on the placed netlists with the old eight-slice workload; routed figure in run 005 | `make power` |
+| Idle power | <= 15% of full load | 1.7% (routed, TT, with parasitics) | 005 |
+| One lane busy | <= 40% of full load | 39.7% (routed, TT, with parasitics) | 005 |
 | Placed cells | about 78,000 | 80,645 over both levels (three lanes) | 004 |
 
 The lane came out at 24,138 cells against the planned 17,000, so the size
@@ -58,9 +58,8 @@ flat timing, clock arrival across levels, scan shift through every chain,
 four-state reset, gating, SLVT, utilization, power and IR maps; equivalence of
 both routed netlists with the RTL.
 
-Open: the top's mutant bar and its figure record (see `signoff/pending`), and
-the standard-cell power of the idle and one-lane runs on the routed
-netlists, which run 005 gives once measured. No fakeram GDS ships with the
+Open: the top's mutant bar and its figure record (see `signoff/pending`). One
+lane busy meets its power target with only 0.3 points to spare. No fakeram GDS ships with the
 kit, so the SRAMs are empty cells in the GDS and the decks treat them as
 black boxes. SRAM power and every figure that rests on the SRAMs' typical-only
 timing views are estimates.

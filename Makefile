@@ -328,7 +328,7 @@ $(POWER)/summary.txt: $(POWER_REPORTS) FORCE
 # in place of a database is compared as it stands. The top keeps the lanes as
 # black boxes, compared at their pins. scan_en is held low, and the scan
 # outputs are taken off both sides, since the RTL has no chains to drive them.
-EQUIVALENCE_RUNS ?= $(BUILD)/eqcheck
+EQUIVALENCE_RUNS ?= $(BUILD)/equivalence
 EQUIVALENCE_LANE_DB ?= $(LANE)/12_detail_route.odb
 EQUIVALENCE_TOP_DB ?= $(TOP)/12_detail_route.odb
 EQUIVALENCE_LANE_NETLIST ?=

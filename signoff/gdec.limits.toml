@@ -74,3 +74,7 @@ max = 30.0
 [[goal]]
 figure = "bench_cycles_per_bin"
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 52454

@@ -1,6 +1,7 @@
 # Clock tree, then repair of setup at the slow corner and hold at both
 
 source flow/common.tcl
+set clock_tree_options {}
 source flow/$design/clock.tcl
 open_corners 9_detail_place
 
@@ -19,7 +20,9 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $max_skew
+run_hook before_clock_tree
+clock_tree_synthesis -max_skew $max_skew {*}$clock_tree_options
+run_hook after_clock_tree
 
 # The leaf nets of the tree below a net: those that reach register clock pins
 # through an even count of inverters
@@ -95,6 +98,7 @@ foreach {pin net} $sram_clocks {
 }
 global_connect
 detailed_placement
+run_hook after_sram_clocks
 
 # Port budgets from the tree
 set clock_tree_built 1

@@ -11,6 +11,13 @@ set signal_layers M2-M7
 set row_height 0.27
 set site_width 0.054
 
+# A level's scripts can define these procedures to act inside a stage
+proc run_hook {name} {
+  if {[llength [info procs ::$name]]} {
+    ::$name
+  }
+}
+
 # A setting of a stage; FLOW_<NAME> in the environment overrides it for one run
 proc setting {name value} {
   upvar #0 $name variable

@@ -27,6 +27,7 @@ report_corners
 # holds constant, such as test_mode and the logic behind it, which can reach
 # across the die. Their case analysis is lifted for the design repair.
 global_route -start_incremental
+run_hook before_route_repair
 set held_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $held_ports
 repair_design

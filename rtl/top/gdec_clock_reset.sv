@@ -47,19 +47,25 @@ module gdec_clock_reset #(
 
   // Own resets
   logic core_rst_sync_n;
+  logic core_rst_held_n;
+  logic ring_rst_held_n;
 
   gdec_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+    .bypass_n  (core_rst_n),
+    .rst_out_n (core_rst_sync_n),
+    .held_n    (core_rst_held_n)
   );
 
   gdec_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (ring_rst_sync_n)
+    .bypass_n  (ring_rst_n),
+    .rst_out_n (ring_rst_sync_n),
+    .held_n    (ring_rst_held_n)
   );
 
   // Resets of the other domain
@@ -78,9 +84,11 @@ module gdec_clock_reset #(
 
   gdec_reset_sync u_ring_reset_core_sync (
     .clk       (core_clk),
-    .rst_in_n  (ring_rst_sync_n),
+    .rst_in_n  (ring_rst_held_n),
     .test_mode (test_mode),
-    .rst_out_n (ring_rst_core_async_n)
+    .bypass_n  (ring_rst_n),
+    .rst_out_n (ring_rst_core_async_n),
+    .held_n    ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -95,9 +103,11 @@ module gdec_clock_reset #(
 
   gdec_reset_sync u_core_reset_ring_sync (
     .clk       (ring_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_held_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_ring_async_n)
+    .bypass_n  (core_rst_n),
+    .rst_out_n (core_rst_ring_async_n),
+    .held_n    ()
   );
 
   always_ff @(posedge ring_clk) begin
@@ -116,38 +126,48 @@ module gdec_clock_reset #(
   // synchronous input, so all of them release on the same edge.
   gdec_reset_sync u_block_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_held_n),
     .test_mode (test_mode),
-    .rst_out_n (block_rst_n)
+    .bypass_n  (core_rst_n),
+    .rst_out_n (block_rst_n),
+    .held_n    ()
   );
 
   gdec_reset_sync u_dist_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_held_n),
     .test_mode (test_mode),
-    .rst_out_n (dist_rst_n)
+    .bypass_n  (core_rst_n),
+    .rst_out_n (dist_rst_n),
+    .held_n    ()
   );
 
   gdec_reset_sync u_merge_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_held_n),
     .test_mode (test_mode),
-    .rst_out_n (merge_rst_n)
+    .bypass_n  (core_rst_n),
+    .rst_out_n (merge_rst_n),
+    .held_n    ()
   );
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane_reset
     gdec_reset_sync u_lane_reset_sync (
       .clk       (core_clk),
-      .rst_in_n  (core_rst_sync_n),
+      .rst_in_n  (core_rst_held_n),
       .test_mode (test_mode),
-      .rst_out_n (lane_rst_n[j])
+      .bypass_n  (core_rst_n),
+      .rst_out_n (lane_rst_n[j]),
+      .held_n    ()
     );
 
     gdec_reset_sync u_port_reset_sync (
       .clk       (core_clk),
-      .rst_in_n  (core_rst_sync_n),
+      .rst_in_n  (core_rst_held_n),
       .test_mode (test_mode),
-      .rst_out_n (port_rst_n[j])
+      .bypass_n  (core_rst_n),
+      .rst_out_n (port_rst_n[j]),
+      .held_n    ()
     );
   end
 

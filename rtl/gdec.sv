@@ -199,6 +199,8 @@ module gdec #(
     .clk         (merge_clk),
     .rst_n       (merge_rst_n),
     .port_rst_n  (port_rst_n),
+    .test_mode   (test_mode),
+    .lane_enable (lane_enable),
     .point_valid (point_valid),
     .point_ready (point_ready),
     .point_data  (point_data),
@@ -235,6 +237,7 @@ module gdec #(
   ) u_core_regs (
     .clk            (block_clk),
     .rst_n          (block_rst_n),
+    .test_mode      (test_mode),
     .apply_valid    (apply_valid),
     .apply_register (apply_register),
     .apply_data     (apply_data),

@@ -2,12 +2,14 @@
 // Ring writes arrive one at a time from the write crossing. Profile and
 // calibration writes take effect only while the block is stopped, and a
 // committed calibration row is sent to every lane while their gates are held
-// open.
+// open. The configuration registers and each counter segment are clocked only
+// when they can change.
 module gdec_core_regs #(
   parameter int LANES = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Writes from the ring
   input  logic             apply_valid,
@@ -87,10 +89,20 @@ module gdec_core_regs #(
   assign write_commit  = write_stopped & stopped & (apply_register == REG_CAL_OFFSET);
   assign write_refused = write_stopped & !stopped;
 
+  // Configuration clock
+  logic config_clk;
+
+  gdec_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (apply_valid | cal_window | !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
   // Control and profile
   logic write_dropped;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       run <= 1'b0;
     end else if (write_ctrl) begin
@@ -98,7 +110,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       write_dropped <= 1'b0;
     end else if (write_refused) begin
@@ -108,7 +120,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       profile <= 3'b111;
     end else if (write_profile) begin
@@ -121,7 +133,7 @@ module gdec_core_regs #(
   logic [11:0] elevation;
   logic [3:0]  offset_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       elevation  <= '0;
       offset_low <= '0;
@@ -133,7 +145,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cal_index <= '0;
     end else if (write_index) begin
@@ -149,7 +161,7 @@ module gdec_core_regs #(
   // for five edges after it.
   logic [2:0] cal_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cal_step <= 3'd0;
     end else if (write_commit) begin
@@ -161,7 +173,7 @@ module gdec_core_regs #(
 
   assign cal_window = cal_step != 3'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cal_valid <= 1'b0;
     end else begin
@@ -169,7 +181,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cal_addr <= '0;
       cal_data <= '0;
@@ -186,7 +198,7 @@ module gdec_core_regs #(
   logic [12:0] pair_sum;
   logic [13:0] row_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       pair_sum <= '0;
     end else if (cal_step == 3'd1) begin
@@ -194,7 +206,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       row_sum <= '0;
     end else if (cal_step == 3'd2) begin
@@ -202,7 +214,7 @@ module gdec_core_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       checksum <= '0;
     end else if (write_index) begin
@@ -226,50 +238,55 @@ module gdec_core_regs #(
     .WIDTH     (16),
     .STEP_BITS (1)
   ) u_slices_done (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (slice_sent),
-    .value (slices_done)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .step      (slice_sent),
+    .value     (slices_done)
   );
 
   gdec_counter #(
     .WIDTH     (16),
     .STEP_BITS (2)
   ) u_slices_dropped (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (drop_step),
-    .value (slices_dropped)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .step      (drop_step),
+    .value     (slices_dropped)
   );
 
   gdec_counter #(
     .WIDTH     (32),
     .STEP_BITS (3)
   ) u_bins (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (bin_sum),
-    .value (bins_decoded)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .step      (bin_sum),
+    .value     (bins_decoded)
   );
 
   gdec_counter #(
     .WIDTH     (32),
     .STEP_BITS (3)
   ) u_busy_cycles (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (busy_sum),
-    .value (busy_cycles)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .step      (busy_sum),
+    .value     (busy_cycles)
   );
 
   gdec_counter #(
     .WIDTH     (32),
     .STEP_BITS (3)
   ) u_nodes (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (node_sum),
-    .value (nodes)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .step      (node_sum),
+    .value     (nodes)
   );
 
   // Status word

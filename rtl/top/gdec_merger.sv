@@ -3,7 +3,9 @@
 // it is still decoding, a lane that finished a younger slice can copy it into
 // the 512-point buffer if that is empty, and a younger drop is noted by its
 // tag. Only one lane is served at a time, and a buffered slice is played back
-// when it becomes the oldest.
+// when it becomes the oldest. Each lane port, the playback FIFO and the SRAM
+// write data have clock gates of their own, so that only the parts in use are
+// clocked.
 module gdec_merger #(
   parameter int LANES = 4,
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
@@ -11,6 +13,10 @@ module gdec_merger #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic [LANES-1:0]    port_rst_n,
+  input  logic                test_mode,
+
+  // Lane clock gate enables
+  input  logic [LANES-1:0]    lane_enable,
 
   // Points from the lanes
   input  logic [LANES-1:0]    point_valid,
@@ -78,11 +84,28 @@ module gdec_merger #(
     end
   end
 
+  // A port is clocked on every edge that its lane is, and until it has
+  // drained. While its gate is shut the port is empty and not ready, which is
+  // the state it would hold clocked, since the merger serves only a lane that
+  // holds a slice.
+  logic [LANES-1:0] port_enable;
+
   for (genvar j = 0; j < LANES; j++) begin : g_port
+    logic port_clk;
+
+    assign port_enable[j] = lane_enable[j] | !skid_empty[j] | point_ready[j] | !port_rst_n[j];
+
+    gdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_enable[j]),
+      .test_enable (test_mode),
+      .gated_clk   (port_clk)
+    );
+
     gdec_skid_buffer #(
       .WIDTH (69)
     ) u_skid (
-      .clk       (clk),
+      .clk       (port_clk),
       .rst_n     (port_rst_n[j]),
       .accept    (accept[j]),
       .in_valid  (point_valid[j]),
@@ -447,7 +470,16 @@ module gdec_merger #(
 
   // The write data follows the served lane throughout a copy, and the enable
   // flops decide what is written.
-  always_ff @(posedge clk) begin
+  logic copy_clk;
+
+  gdec_clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      ((mode == COPY) | !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!rst_n) begin
       ram_write_data <= '0;
     end else if (mode == COPY) begin
@@ -513,8 +545,17 @@ module gdec_merger #(
     end
   end
 
+  logic fifo_clk;
+
+  gdec_clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (read_valid | !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (fifo_clk)
+  );
+
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fifo_clk) begin
       if (!rst_n) begin
         fifo_entry[e] <= '0;
       end else if (read_valid && (fifo_write == 2'(e))) begin
@@ -578,6 +619,12 @@ module gdec_merger #(
         !(active[i] && active[k] && (lane_tag[3*i+:3] == lane_tag[3*k+:3])))
         else $error("%m: two lanes hold slices with one tag");
     end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_port_check
+    port_rest_when_shut: assert property (@(posedge clk) disable iff (!port_rst_n[j])
+      !port_enable[j] |-> (skid_empty[j] && !point_ready[j] && !point_valid[j]))
+      else $error("%m: lane port shut while it holds or takes points");
   end
 
   tag_not_reused: assert property (@(posedge clk) disable iff (!rst_n) (take && sel_drop && mode != STREAM) |-> !dropped[sel_tag])

@@ -2,15 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was shown with a failing case
-and fixed in the plan. A second set of cases came later from a reading of the
-plan and the requirements, and is listed after the first. The changes made
-since (three lanes, eight scan chains a lane, the payload ring, the vectoring
-laser search and the slice-start clears) were reviewed again in the same way,
-and those findings close the table. The last column
-names the bench run or the layout run that covers each finding. Bench runs are
-the ``+test=`` names of ``tb/gdec_tb.sv``.
+The plan was checked before design work against the requirements and the
+plan alone. Each finding below was shown with a failing case and fixed in the
+plan. A second set of cases came later from a reading of the plan and the
+requirements, and is listed after the first. The changes made since (three
+lanes, eight scan chains a lane, the payload ring, the vectoring laser search
+and the slice-start clears) were checked again in the same way (CR), and the
+findings of the closure runs on the routed block come last (CL). The last
+column names the bench run, check or layout run that covers each finding.
+Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,21 @@ the ``+test=`` names of ``tb/gdec_tb.sv``.
      - medium
      - Sections added to the specification.
      - none needed
+   * - CL-1
+     - ``test_mode`` reached each lane reset through the bypass of the core
+       reset's synchronizer and again through the bypass of the lane's own
+       second rank, which took the first one's bypassed output. The two
+       paths reconverge, so a change of mode could pulse a lane reset.
+     - medium
+     - The second rank takes the first rank's own output, and each reset has
+       one bypass, after its last rank.
+     - ``make check-reset-bypass`` on the top's netlist, which fails on the
+       earlier structure (``tests/cases/checks/reset_bypass_two_paths``)
+   * - CL-2
+     - One busy lane drew 39.7% of full load against at most 40%, because
+       the merger's 936 flops and the registers' counters were clocked on
+       every edge while any lane was busy (run 005).
+     - medium
+     - Gates on each merger lane port, the playback FIFO, the SRAM write
+       data, the configuration registers and each counter segment.
+     - ``make power`` on the final netlists

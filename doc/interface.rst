@@ -81,7 +81,10 @@ Top ports
      - in
      - 1
      - static
-     - 0 in functional mode, 1 in scan shift
+     - 0 in functional mode, 1 in scan shift. ``test_mode`` takes each reset
+       from its pin in place of its synchronizer, through one multiplexer a
+       reset, so it may change while the block runs, although the resets
+       then follow the pins
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``8 LANES + 5``

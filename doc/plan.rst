@@ -486,10 +486,98 @@ active, because the flops behind it use a synchronous reset. Only the reset
 synchronizers, the crossing synchronizers, the gate-enable registers and the
 ring's forwarding stage run ungated.
 
+Below the unit gates the top has finer gates on register banks that load
+rarely. Their enables are the banks' own load conditions, taken straight from
+flops, so a bank sees exactly the edges on which it can change. The merger's
+lane ports follow their lane's gate and stay open until they have drained, so
+with one lane busy the ports of the other two are stopped.
+
+Every top gate is closed within a fixed number of ``core_clk`` (or
+``ring_clk``) edges after the last cycle of its request, as below. "Edges"
+counts the edges that the gate still passes after that cycle, so 0 means that
+the gate passes only edges that follow a cycle with its request set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 50 10
+
+   * - Gate
+     - Below
+     - Request
+     - Edges
+   * - block
+     - root
+     - wake flop, slice in flight, points pending, ring access, a crossing
+       handshake not at rest, status differing from the shadows
+     - 1
+   * - distributor
+     - block
+     - wake flop, input words held or being taken, header drop, assignment
+     - 1
+   * - merger
+     - block
+     - merger not empty, any lane busy, a retired or dropped slice pending,
+       a lane port ready, a drop or a sent slice in the last cycle
+     - 1
+   * - snapshot
+     - block
+     - status sender in its lead or segment states
+     - 1
+   * - lane ``j``
+     - block
+     - lane ``j`` busy or assigned, calibration window
+     - 1
+   * - ring unit
+     - ``ring_clk``
+     - ring byte in or being forwarded, write or status crossing busy, core
+       reset seen in the ring domain
+     - 1
+   * - merger lane port ``j``
+     - merger
+     - lane ``j``'s gate enable, port not empty, port ready
+     - 0
+   * - playback FIFO
+     - merger
+     - SRAM read data valid
+     - 0
+   * - SRAM write data
+     - merger
+     - merger copying a slice into the buffer
+     - 0
+   * - configuration
+     - block
+     - ring write applied, calibration window
+     - 0
+   * - counter segment
+     - block
+     - a non-zero step (lowest segment) or a carry in
+     - 0
+
+Every gate is open while its domain's reset is active and in ``test_mode``.
+A design assertion checks in every bench run that a shut lane port holds no
+point and is not ready, and the ``idle`` and ``one_lane`` runs measure what
+the gates save (see the power section). The bench cannot see a gate that is
+held open, since no port shows it.
+
+Inside a lane, each unit has its own gate. The arithmetic decoder, the
+occupancy decoder, the node queue and the lane controller share one enable,
+because every node of a slice passes through all four within a few cycles,
+so separate enables would close them only for a cycle or two at a time and
+would cost more in enable logic and tree branches than they save. The context
+unit's gate also opens for calibration writes, the direct decoder's only for
+direct-coded nodes and the slice port's only while the lane takes words. The
+requirement of unit-level gating is met in that sense: no unit is clocked
+while its lane is idle, and the units with a different duty have their own
+enables.
+
 Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
 mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled through
-its test pin, and ``test_mode`` bypasses the reset synchronizers. Each chain
+its test pin, and ``test_mode`` bypasses the reset synchronizers. Each reset
+has one bypass multiplexer, after its last synchronizer rank: a second rank
+takes the first rank's own output, never the bypassed one, so that a change
+of ``test_mode`` cannot pulse a lane or unit reset through two reconverging
+paths. ``make check-reset-bypass`` traces this in the top's netlist. Each chain
 stays in one clock domain and holds at most 750 flops. A lane has 4,518
 flops, more than four chains can hold (six would hold at most 4,500), so each
 lane has eight chains of 564 or 565 flops, which leaves room for growth
@@ -646,8 +734,13 @@ about 10%. We therefore budget idle at 9%: the ungated part of the core tree
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``e6ed1d8``, after the whole sign-off of both
-levels had run on it. The outline that 66% flat utilization gives at 1.6:1 from
+The RTL was frozen at commit ``e6ed1d8``, after the whole sign-off of both
+levels had run on it. The lane's RTL is unchanged since. The top's changed
+twice after the freeze, each with its reason: the reset bypass moved behind
+the last synchronizer rank (a mode change could pulse a lane reset), and the
+finer gates of the merger and the registers were added (run 005 measured one
+busy lane at 39.7% of full load, with the top drawing 3.5 mW of its 3.9 mW at
+full load). The outline that 66% flat utilization gives at 1.6:1 from
 the measured content (34,258 um2) is a die of 181.224 by 289.440 um, 52,453
 um2, standing upright. Later RTL changes need a reason from a report, a review
 or a failing test.

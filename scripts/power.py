@@ -341,6 +341,16 @@ def summary(options):
             test, "block", block["clock"], block["sequential"], block["combinational"], block["leakage"],
             totals[test], block["macro"]))
         lines.append("")
+    # The top by unit, since its share decides the one-lane ratio
+    top_units = sorted({unit for (test, instance), report in reports.items() if instance == "top"
+                        for unit in report.get("units", {})})
+    if top_units:
+        lines.append("Top by unit (mW)")
+        lines.append("%-18s" % "unit" + "".join("%11s" % test for test in tests))
+        for unit in top_units:
+            lines.append("%-18s" % unit + "".join("%11.3f" % (reports[(test, "top")].get("units", {}).get(unit, 0.0) * 1e3)
+                                                  for test in tests))
+        lines.append("")
     lines.append("The total is clock, sequential and combinational cells, whose leakage is shown apart as well.")
     lines.append("SRAM power is the macros' own Liberty figure and is not part of the total.")
     lines.append("")

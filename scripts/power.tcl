@@ -88,6 +88,9 @@ foreach group {clock sequential combinational macro} {
 }
 set number {[-+0-9.e]+}
 set row [string map [list N $number] {^\s*(N)\s+(N)\s+(N)\s+(N)\s+(\S+)\s*$}]
+# Units by the first part of an instance's name, which flops and the RTL's
+# own cells keep from the hierarchy. Tree and repair cells have none.
+set units [dict create]
 foreach {- internal switching leakage total name} [regexp -all -inline -line $row $instances] {
   set cell [get_cells $name]
   if {[dict exists $clock_cells $name] || [get_property $cell is_clock_gate]} {
@@ -102,6 +105,18 @@ foreach {- internal switching leakage total name} [regexp -all -inline -line $ro
   }
   foreach kind {internal switching leakage total} {
     dict set groups $group $kind [expr {[dict get $groups $group $kind] + [set $kind]}]
+  }
+  if {$group ne "macro"} {
+    if {[regexp {^\\?(u_[a-z_]+|g_lane\[\d+\])[./]} $name - unit]} {
+    } elseif {$group eq "clock"} {
+      set unit "clock tree"
+    } else {
+      set unit "other logic"
+    }
+    if {![dict exists $units $unit]} {
+      dict set units $unit 0.0
+    }
+    dict set units $unit [expr {[dict get $units $unit] + $total}]
   }
 }
 
@@ -136,7 +151,9 @@ puts $handle [format {"test": "%s", "instance": "%s", "level": "%s", "parasitics
   $::env(POWER_TEST) $::env(POWER_INSTANCE) $level $parasitics]
 puts $handle [format {"pins": %d, "annotated_pins": %d, "clock_cells": %d,} \
   $pins [expr {$pins - $unannotated}] [dict size $clock_cells]]
-puts $handle "\"groups\": \{\n[join $lines ",\n"]\n\}\n\}"
+puts $handle "\"groups\": \{\n[join $lines ",\n"]\n\},"
+set lines [lmap unit [lsort [dict keys $units]] { format {  "%s": %.6e} $unit [dict get $units $unit] }]
+puts $handle "\"units\": \{\n[join $lines ",\n"]\n\}\n\}"
 close $handle
 
 puts "$::env(POWER_TEST) $::env(POWER_INSTANCE): [expr {$pins - $unannotated}] of $pins pins annotated"

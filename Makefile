@@ -5,8 +5,9 @@
 BUILD ?= build
 include tools/tools.mk
 
-LANE_RTL ?= $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
-TOP_RTL ?= $(LANE_RTL)
+# The lane's sources alone, so that a change of the top leaves the lane as it is
+LANE_RTL ?= rtl/gdec_lane.sv $(sort $(wildcard rtl/lane/*.sv rtl/lib/gdec_clock_gate.sv rtl/lib/gdec_sram_*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 
 # FLOW_<NAME>=value words that override a setting of the layout scripts
 LANE_SETTINGS ?=
@@ -27,7 +28,7 @@ VERSIONS := $(TOOL_VERSIONS)
 .PHONY: early check-floorplan pictures signoff FORCE
 .DELETE_ON_ERROR:
 
-# Both levels through detailed routing, the top on the routed lane's views
+# Both levels through detailed routing and the ECO, the top on the lane's views
 ci-flow: route-lane abstract-lane route-top check-floorplan early
 
 # $(call stamp,SUM,FILES,WORDS)
@@ -42,13 +43,6 @@ $(LANE)/synth/synth.v: $(LANE)/sums/synth.sum
 	$(call run_synthesis,gdec_lane,constraints/gdec_lane.func.sdc,$(LANE)/synth,$(LANE_RTL))
 $(LANE)/sums/synth.sum: FORCE
 	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/gdec_lane.func.sdc,$(VERSIONS))
-
-# The top's first netlist, with the lanes as black boxes, gives the lane its
-# share of the block's outline before the lane's views exist.
-$(TOP)/trial/synth.v: $(TOP)/sums/trial.sum
-	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(TOP)/trial,$(TOP_RTL),gdec_lane)
-$(TOP)/sums/trial.sum: FORCE
-	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc,$(VERSIONS))
 
 $(TOP)/synth/synth.v: $(TOP)/sums/synth.sum
 	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(TOP)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib)
@@ -78,13 +72,19 @@ $(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_pla
 $(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl flow/$(1)/clock.tcl,$(2))
 $(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
 $(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
+$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl flow/$(1)/route.tcl,$(2))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/9_detail_place.odb flow/write_def.tcl
 	$$(call run_layout,$(1),flow/write_def.tcl,$(BUILD)/$(1)/logs/write_def.log,$(2))
 
-# The detailed route writes the final DEF beside its database.
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/12_detail_route.odb
-	@test -f $$@
+# The ECO writes the final DEF and SPEF beside its database, and its log
+# says what it changed.
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/13_eco.odb
+	@test -f $(BUILD)/$(1)/final.def && test -f $(BUILD)/$(1)/final.spef
+
+$(BUILD)/$(1)/reports/eco.txt: $(BUILD)/$(1)/13_eco.odb
+	grep '^ECO ' $(BUILD)/$(1)/logs/13_eco.log > $$@ || { echo "$(BUILD)/$(1)/logs/13_eco.log says nothing of the ECO"; exit 1; }
+	@cat $$@
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/write_gds.py $(4)
 	klayout -zz -r flow/write_gds.py -rd def=$$< -rd out=$$@ -rd technology=$(KIT)/KLayout/asap7.lyt \
@@ -97,23 +97,23 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(KIT)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call level,gdec_lane,$(LANE_SETTINGS),,,$(TOP)/trial/synth.v))
-$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane.content $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
+$(eval $(call level,gdec_lane,$(LANE_SETTINGS)))
+$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
 
 place-lane: $(LANE)/placed.def
 place-top: $(TOP)/placed.def
-route-lane: $(LANE)/final.def
-route-top: $(TOP)/final.def
+route-lane: $(LANE)/final.def $(LANE)/reports/eco.txt
+route-top: $(TOP)/final.def $(TOP)/reports/eco.txt
 gds-lane: $(LANE)/final.gds
 gds-top: $(TOP)/final.gds
 gds: gds-lane gds-top
 
-# Lane views for the top from the routed lane, one corner a session. The
-# content that the top's outline counts is the placed lane's, so that the
-# outline stays as it was drawn while the lane is routed again.
+# Lane views for the top from the lane after its ECO, one corner a session.
+# The floorplan check counts each lane at the top as the placed lane's
+# content, not as its outline.
 abstract-lane: $(foreach corner,$(CORNERS),$(LANE_VIEWS)/gdec_lane_$(corner).lib) $(LANE_VIEWS)/gdec_lane.content
 
-$(LANE_VIEWS)/gdec_lane_%.lib: $(LANE)/12_detail_route.odb $(LANE)/sums/abstract.sum
+$(LANE_VIEWS)/gdec_lane_%.lib: $(LANE)/13_eco.odb $(LANE)/sums/abstract.sum
 	$(call run_layout,gdec_lane,flow/abstract.tcl,$(LANE)/logs/abstract_$*.log,FLOW_CORNER=$* $(LANE_SETTINGS))
 $(LANE_VIEWS)/gdec_lane.lef: $(LANE_VIEWS)/gdec_lane_SS.lib
 	@test -f $@
@@ -137,10 +137,13 @@ signoff: gds
 	  top=$$?; \
 	  exit $$((lane || top))
 
-check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
+# The lane content that the top's utilization counts
+FLOORPLAN_LANE_CONTENT ?= $(LANE_VIEWS)/gdec_lane.content
+
+check-floorplan: $(LANE)/placed.def $(TOP)/placed.def $(FLOORPLAN_LANE_CONTENT)
 	env BUILD=$(BUILD) LEVEL=gdec_lane $(LANE_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(LANE)/reports/floorplan_check.txt 2>&1 \
 	  || { grep -v '^\[INFO' $(LANE)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
-	env BUILD=$(BUILD) LEVEL=gdec $(TOP_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(TOP)/reports/floorplan_check.txt 2>&1 \
+	env BUILD=$(BUILD) LEVEL=gdec LANE_CONTENT=$(FLOORPLAN_LANE_CONTENT) $(TOP_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(TOP)/reports/floorplan_check.txt 2>&1 \
 	  || { grep -v '^\[INFO' $(TOP)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
 	@tail -n 1 $(LANE)/reports/floorplan_check.txt $(TOP)/reports/floorplan_check.txt
 
@@ -174,8 +177,8 @@ ci: model-test function ci-flow checks equivalence
 # netlist or report that its variable names, so that it runs on the placed
 # levels now and on the final ones later.
 CHECKS := $(BUILD)/checks
-CHECK_LANE_DB ?= $(LANE)/12_detail_route.odb
-CHECK_TOP_DB ?= $(TOP)/12_detail_route.odb
+CHECK_LANE_DB ?= $(LANE)/13_eco.odb
+CHECK_TOP_DB ?= $(TOP)/13_eco.odb
 CHECK_LANE_CHAINS ?= $(LANE)/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
 CHECK_LANE_NETLIST ?=
@@ -190,9 +193,9 @@ SCAN_INPUTS := $(foreach vt,R L SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_2201
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,--lef $(KIT)/lef/$(macro).lef) \
   $(foreach model,$(SRAM_MODELS),--model $(model)) --cells $(KIT)/verilog/stdcell --bench scripts/scan_shift_tb.sv
 
-.PHONY: checks check-gating check-slvt check-utilization check-scan check-scan-lane check-scan-top check-reset
+.PHONY: checks check-gating check-slvt check-utilization check-scan check-scan-lane check-scan-top check-reset check-reset-bypass
 
-checks: check-gating check-slvt check-utilization check-scan check-reset
+checks: check-gating check-slvt check-utilization check-scan check-reset check-reset-bypass
 
 # The lane first, then the top, which takes the lane's figures from its report
 check-gating check-slvt check-utilization: check-%:
@@ -224,6 +227,13 @@ check-scan-lane:
 check-scan-top: check-scan-lane
 	$(call write_netlist,gdec,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST))
 	$(call scan_shift,scan_top,gdec,$(TOP_NETLIST) $(LANE_NETLIST),gdec=$(CHECK_TOP_CHAINS) gdec_lane=$(CHECK_LANE_CHAINS))
+
+# test_mode reaches every lane reset and every asynchronous reset of the top
+# through one bypass cell, so that a change of mode cannot pulse a reset
+check-reset-bypass:
+	$(call write_netlist,gdec,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST))
+	python3 scripts/check_reset_bypass.py --top gdec --netlist $(TOP_NETLIST) \
+	  $(addprefix --lef ,$(KIT_LEFS) $(LANE_VIEWS)/gdec_lane.lef)
 
 # Four-state reset of the RTL top: no control output unknown after both resets
 check-reset:
@@ -329,8 +339,8 @@ $(POWER)/summary.txt: $(POWER_REPORTS) FORCE
 # black boxes, compared at their pins. scan_en is held low, and the scan
 # outputs are taken off both sides, since the RTL has no chains to drive them.
 EQUIVALENCE_RUNS ?= $(BUILD)/equivalence
-EQUIVALENCE_LANE_DB ?= $(LANE)/12_detail_route.odb
-EQUIVALENCE_TOP_DB ?= $(TOP)/12_detail_route.odb
+EQUIVALENCE_LANE_DB ?= $(LANE)/13_eco.odb
+EQUIVALENCE_TOP_DB ?= $(TOP)/13_eco.odb
 EQUIVALENCE_LANE_NETLIST ?=
 EQUIVALENCE_TOP_NETLIST ?=
 EQUIVALENCE_LANE_STAGES ?= $(LANE)/synth/stages
@@ -379,7 +389,7 @@ FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/gdec.full
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_SIGNOFF)/layout/final.v
 FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef
-FLAT_TOP_DB ?= $(TOP)/12_detail_route.odb
+FLAT_TOP_DB ?= $(TOP)/13_eco.odb
 FLAT_TOP_NETLIST ?=
 FLAT_TOP_SPEF_SS ?= $(TOP)/final.spef
 FLAT_TOP_SPEF_FF ?= $(TOP)/final.spef

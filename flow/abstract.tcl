@@ -1,10 +1,10 @@
-# Lane views for the top from the routed lane: LEF, and Liberty for one corner a session
+# Lane views for the top from the final lane: LEF, and Liberty for one corner a session
 
 source flow/common.tcl
 set corner $::env(FLOW_CORNER)
 file mkdir $lane_views
 
-read_db $results/12_detail_route.odb
+read_db $results/13_eco.odb
 read_timing_views $corner
 
 # A driving cell in the SDC would be counted into every arc of the model, so

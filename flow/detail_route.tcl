@@ -1,4 +1,4 @@
-# Detailed route, fill, the final database and DEF, then extracted timing
+# Detailed route and fill, then extracted timing of the routed database
 
 source flow/common.tcl
 source flow/$design/clock.tcl
@@ -21,16 +21,16 @@ detailed_route -output_drc $report -bottom_routing_layer [lindex [split $signal_
 check_antennas -report_file $results/reports/antenna.rpt
 check_wiring
 
-# The database and DEF go out ahead of extraction, which drops the router's
-# patches from the wires.
 save_stage 12_detail_route
-write_def $results/final.def
 
-# Extracted timing at both corners
+# Extracted timing at both corners, each reading the parasitics for itself.
+# The final DEF and SPEF come from the ECO stage that follows.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-set report $results/reports/routed_timing.rpt
+write_spef $results/12_detail_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/12_detail_route.spef
+}
+set report $results/reports/detail_route.rpt
 with_output_to_variable skew { report_clock_skew -digits 1 }
 set file [open $report w]
 puts $file $skew

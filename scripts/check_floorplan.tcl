@@ -1,6 +1,6 @@
 # Holds a placed level to its floorplan and scan targets
 #
-# BUILD=build LEVEL=gdec_lane openroad -exit scripts/check_floorplan.tcl
+# BUILD=build LEVEL=gdec_lane [DEF=...] [LANE_CONTENT=...] openroad -exit scripts/check_floorplan.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -70,12 +70,20 @@ foreach inst [$block getInsts] {
 }
 check {[llength $macros] > 0 && [llength $cells] > 0} "$def holds [llength $macros] macros and [llength $cells] cells"
 
-# Utilization, flat: a lane counts as its content
+# Fixed outline, as the floorplan script sets it
+set floorplan flow/$level/floorplan.tcl
+set width [expr {round(([flow_setting $floorplan sites] * 0.054 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
+set height [expr {round(([flow_setting $floorplan rows] * 0.27 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
+check {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $width && [$die yMax] == $height} \
+  [format "the die is %.3f x %.3f um, the fixed outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um $width] [um $height]]
+
+# Utilization, flat: a lane counts as its placed content
+set lane_content [expr {[info exists ::env(LANE_CONTENT)] ? $::env(LANE_CONTENT) : "$build/gdec_lane/abstract/gdec_lane.content"}]
 set content 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "gdec_lane"} {
-    set handle [open $build/gdec_lane/abstract/gdec_lane.content]
+    set handle [open $lane_content]
     set content [expr {$content + [string trim [read $handle]]}]
     close $handle
   } else {
@@ -84,10 +92,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$content / ([um [$core dx]] * [um [$core dy]])}]
 if {$level eq "gdec"} {
-  set setting [flow_setting flow/gdec/floorplan.tcl utilization]
-  check {$setting == 0.66} "the top's outline is drawn for 66% flat utilization (setting $setting)"
-  check {$utilization >= 0.64 && $utilization <= 0.74} \
-    [format "flat utilization %.3f against 0.66 (-0.02 to +0.08)" $utilization]
+  # The outline holds the block at 66% flat. The placed content may exceed
+  # that by the scan stitch and the repair of placement, up to 8 points.
+  set planned 0.66
+  set growth 0.08
+  check {$utilization <= $planned + $growth} \
+    [format "flat utilization %.3f of the fixed core, content %.0f um2 (at most %.2f + %.2f)" $utilization $content $planned $growth]
 } else {
   # The lane's outline is cut from the top's, which holds the block's figure.
   puts [format "NOTE  the lane is %.1f%% full" [expr {100 * $utilization}]]

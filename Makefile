@@ -130,10 +130,13 @@ early: $(LANE)/placed.def $(TOP)/placed.def
 
 # The whole sign-off of both levels on their GDS, the lane first, since the
 # top's run reads the lane's verdict. The top runs whatever the lane gave.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/gdec_lane; \
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_lane; \
 	  lane=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/gdec; \
+	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec; \
 	  top=$$?; \
 	  exit $$((lane || top))
 
@@ -469,3 +472,6 @@ ir-map-lane:
 
 ir-map-top:
 	python3 scripts/ir_map.py --level gdec --ir $(IR_TOP_SIGNOFF)/ir --def $(IR_TOP_SIGNOFF)/layout/final.def --out $(FLAT)/ir
+
+# Hand-off views, which use the rules and variables above
+include views.mk

@@ -2,66 +2,366 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``gdec`` on the die. The
-specification and the interface description give the function and the
-register map.
+``gdec`` reaches the chip as one hard block. It is built with ``LANES = 3``
+and ``RING_ID = 0x21``, and every view below is for those values. Inside it,
+three copies of the hardened lane ``gdec_lane`` stand in a column on the west
+side, and an east column holds the spine and the point merger with its two
+SRAMs. A strip along the south edge holds the slice distributor, the ring node
+and the registers. The function and the register map are in the design
+specification and the interface description.
 
-Instance and parameters
-=======================
+Another lane count changes the outline, the SRAM count and the width of the
+scan ports, so it needs a new layout run and new views.
 
-The block is the module ``gdec`` with ``LANES = 3`` and ``RING_ID = 0x21``.
-The hand-off views are built for these values. Another lane count changes the
-outline, the SRAM count and the width of the scan ports (``8 LANES + 5``), so
-it needs a new layout run.
-
-Clocks and resets
-=================
-
-``core_clk`` must be the 1.2 GHz command clock of the memory subsystem, so
-that points reach the memory fabric without a crossing. It enters at the
-middle of the north edge. ``ring_clk`` is a 100 MHz clock from the register
-ring, asynchronous to ``core_clk``, on the south edge. In scan shift both run
-at 100 MHz.
-
-``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be
-asserted in any order and at any time. Each resets only its own domain. A
-core reset keeps the calibration table in the lanes' SRAMs but clears
-``CTRL.run``, which must be set again.
-
-Power
-=====
-
-The block takes VDD and VSS from bumps at a 50 um pitch over its area,
-alternating, landing on its M9 mesh. M8 and M9 carry only power. Signals use
-M2 to M7. The IR-drop limit of the block (1.9% for the top level and 0.5%
-inside a lane, at the sustained workload's power) leaves the remainder of the
-chip's 3% budget to the package and the chip's own grid above the bumps.
-
-Ports and timing
+Outline and pins
 ================
 
-``s_axis`` sits on the west edge and ``m_axis`` on the east edge, with the
-budgets of the specification's Top port budgets section: 333 ps on
-``s_axis``, 415 ps on ``m_axis`` (its consumer is across the die), and 4.5 ns
-on the ring ports. Every top port is registered at the boundary, and the
-budgets count from the mean clock arrival at those registers. The chip's
-timing must use the block's Liberty views at the corner it signs off.
+The outline is an upright rectangle of 181.224 by 289.440 um (52,453 um2),
+fixed at RTL freeze (design specification, RTL freeze). Each lane is 141.26 by
+86.94 um, and the east column is 38.6 um wide (run 004). Signals use M2 to
+M7. M8 and M9 carry the supply mesh over the whole block, so the LEF abstract
+blocks M1 to M9 over the whole outline and the chip routes nothing across the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position
+   * - ``s_axis_*``
+     - west
+     - M4, M6
+     - beside the distributor, in the south strip below the lanes
+   * - ``m_axis_*``
+     - east
+     - M6, four tracks apart
+     - centred on the merger SRAMs, level with lane 1
+   * - ``ring_*``, clock and reset included
+     - south
+     - M5, M7
+     - under the ring node in the middle of the south strip
+   * - ``core_clk``
+     - north
+     - M5
+     - over the middle of the east column
+   * - ``core_rst_n``, ``scan_*``, ``test_mode``
+     - north
+     - M5, M7
+     - over the east column
+
+The lanes leave no tracks for the top above them, which is why every north
+pin stands over the east column. The exact pin shapes are in the LEF.
+
+Clocks
+======
+
+``core_clk`` must be the 1.2 GHz command clock of the LPDDR5X-9600 memory
+subsystem, so that points reach the memory fabric without a crossing.
+``ring_clk`` is the 100 MHz clock of the register ring and is asynchronous to
+``core_clk``. The block crosses between them itself, through handshakes with
+two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 833.3 ps
+     - 10 ns
+     - 25 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Each clock has its own tree inside the block. In run 004 the core tree
+reached the top's registers between 237 and 499 ps after the pin, and the
+lane's own tree adds about 170 ps behind the lane's clock pin. The
+Liberty views carry the insertion delay of each clock as its clock tree path,
+so the chip's tree can balance the block's clock pins against it.
+
+Port budgets
+============
+
+Every top port is registered at the boundary. The budgets below are the share
+of the cycle that the chip may spend outside the block. They count from the
+mean clock arrival at the top's registers, not from the clock pin, so a chip
+register that talks to the block should be clocked at that same time. For
+example, an ``s_axis`` word launched by a chip register clocked with the
+block's port registers must reach the block's pin within 333 ps, clock to
+output included. The minimum delays are 0, because the block keeps its hold
+margins inside. The chip's data need only not change before the reference
+edge, and the block's outputs do not change before it either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``s_axis_*``
+     - west
+     - ``core_clk``
+     - 333 ps
+     - 4.0 ns
+   * - ``m_axis_*``
+     - east
+     - ``core_clk``
+     - 415 ps
+     - 4.0 ns
+   * - ``ring_*``
+     - south
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out`` of the 28 ``core_clk`` chains
+     - north
+     - ``core_clk``
+     - 416 ps
+     - 4.0 ns
+   * - ``scan_in[28]``, ``scan_out[28]`` (the ``ring_clk`` chain)
+     - north
+     - ``ring_clk``
+     - 5.0 ns
+     - 4.5 ns
+
+The block was signed off with every input driven by ``BUFx4_ASAP7_75t_R`` and
+5 fF on every output. The resets are asynchronous and have no budget. Their
+wire from the pin is bounded to 1.6 ns, and their assertion reaches
+``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` without a
+clock.
+
+The mean arrival moves with the corner and with every layout run. Each
+Liberty view states it for its corner in its library comment, and the SDC
+views name the register that stands for it.
+
+.. list-table:: Mean clock arrival at the top's registers (release run)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``ring_clk``
+   * - SS
+     - *release run*
+     - *release run*
+   * - TT
+     - *release run*
+     - *release run*
+   * - FF
+     - *release run*
+     - *release run*
+
+The Liberty arcs count from the clock pins. The setup and hold checks at the
+inputs already hold the block's 5% OCV derate. The clock to output arcs are
+nominal, so the chip's own 5% derate must be applied to them, as it is to any
+cell. Reset pins have no hold check, as in the block's constraints.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own clock
+domain, and the two may be asserted in any order and at any time. A reset of
+one domain alone resets only that domain (interface description, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While it is low
+     - After it rises
+   * - ``core_rst_n``
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0, slices in flight are
+       lost and the core registers return to their reset values. Ring
+       accesses get response 0x03. The ring keeps forwarding.
+     - ``s_axis_tready`` rises within 16 ``core_clk`` cycles and ring
+       accesses are served again within 10 ``ring_clk`` cycles. ``CTRL.run``
+       is clear and must be set again. The calibration table and the lanes'
+       SRAMs keep their contents.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is 0, and ring bytes are neither forwarded nor
+       served. The core keeps its configuration and goes on decoding.
+     - Forwarding resumes within three ``ring_clk`` cycles, and reads get
+       0x03 until the shadows are refreshed, within 10 ``ring_clk`` cycles.
+
+A ring write that is still crossing to the core can be lost in either
+reset, and none is replayed (interface description, Resets).
+
+Scan and test mode
+==================
+
+The block has 29 scan chains, and each stays in one clock domain. Bits ``8j``
+to ``8j+7`` of ``scan_in`` and ``scan_out`` belong to lane ``j``, bits 24 to
+27 to the top's ``core_clk`` flops and bit 28 to its ``ring_clk`` flops. No
+chain holds more than 750 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 23, eight a lane
+     - ``core_clk``
+     - 564 or 565 each
+   * - 24 to 27
+     - ``core_clk``
+     - *release run*
+   * - 28
+     - ``ring_clk``
+     - *release run*
+
+To shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
+100 MHz. ``test_mode`` enables every clock gate through its test pin and lets
+the reset pins drive the flops past their synchronizers, so both resets must
+be held inactive while the chains shift. The scan flops are mux-D flops with
+an inverted output only, so a chain may invert from ``scan_in`` to
+``scan_out``. ``make check-scan`` shifts a pattern through every chain of the
+final netlists and prints each chain's length and whether it inverts.
+``scan_out`` is 0 while ``scan_en`` is 0. In functional mode ``scan_en`` and
+``test_mode`` must be tied to 0, as the constraints of mode ``func`` assume.
+
+Power hookup
+============
+
+The supply comes from bumps over the block, 50 um apart from (25, 25) um in
+the block's frame, in four columns and six rows. VDD and VSS alternate in a
+checkerboard with VDD at (25, 25). The bumps land on a mesh of 2 um straps on
+M9 (vertical) and M8 (horizontal), VDD and VSS alternating every 5 um, so
+every 16 um bump pad covers two straps of its own net, or one in the east
+column. The M8 mesh lands on the M7 supply straps of the lanes, and the top's
+own rows take M5 to M7 straps of their own. In the LEF the M9 and M8 straps
+are the shapes of the ``VDD`` and ``VSS`` pins.
+
+The requirements allow 3% of static drop per rail at 1.25 times full-load
+power, so the sustained workload's own power may drop 2.4%. We share that as
+1.9% for the top (bumps to the lane pins and the top's cells) and 0.5% inside
+a lane, since the drops add. The drop in the package and the bumps lies
+outside the block and belongs to the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 004
+     - Release run
+   * - drop of the top, VDD and VSS, at the workload
+     - 1.9%
+     - 1.25%, 1.22%
+     - *release run*
+   * - drop inside a lane, at the workload
+     - 0.5%
+     - 0.42%
+     - *release run*
+   * - power of the sustained run, SRAM estimates included
+     -
+     - 130.2 mW (estimate)
+     - *release run*
+
+Sign-off counts each SRAM at 1.6 mW (256x128), 1.0 mW (256x64) or 0.6 mW
+(128x64) when active, which are estimates.
+
+Views
+=====
+
+``make views`` builds the hand-off views into ``build/views/`` from the final
+routed database of each level, and fails if any view cannot be built. The
+Liberty views are written one corner a session, from a copy of the
+constraints without the driving cell and without case analysis, so that the
+driver is not counted into the arcs and one view serves both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corners
+   * - ``gdec.gds``
+     - layout of the block with the lanes' layout merged in. The SRAMs are
+       empty cells, since the kit has no layouts of them.
+     -
+   * - ``gdec.lef``
+     - abstract with the signal pins, the M8 and M9 supply straps as pins,
+       and obstructions on every layer over the outline
+     -
+   * - ``gdec_SS.lib``, ``gdec_TT.lib``, ``gdec_FF.lib``
+     - timing model of the extracted block, one cell ``gdec``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - ``gdec.v``, ``gdec_lane.v``
+     - final netlists without fill, taps or supplies, for simulation and
+       timing. ``gdec`` instantiates ``gdec_lane`` three times.
+     -
+   * - ``gdec.physical.v``, ``gdec_lane.physical.v``
+     - the same with fill, taps and supply connections, for layout checks
+     -
+   * - ``gdec.spef``, ``gdec_lane.spef``
+     - parasitics of each level. A lane's SPEF serves each of its three
+       instances (``g_lane[0..2].u_lane``).
+     - the kit's single extraction corner
+   * - ``gdec.func.SS.sdc`` and the like, one for each mode and corner
+     - the block's constraints of each mode as signed off, with the port
+       budgets tied to the register nearest the mean clock arrival at that
+       corner
+     - SS, TT, FF
+   * - ``gdec_lane.lef``, ``gdec_lane_*.lib``
+     - the lane's own abstract and timing views, as the top was built and
+       signed off with them
+     - SS, TT, FF
+
+The kit has one set of extraction rules, so each SPEF serves every timing
+corner. The block can be timed at the chip level either flat, from both
+netlists and both SPEFs, or as one cell from its Liberty views.
+
+In mode ``shift``, ``test_mode`` holds every clock gate open. Some timers,
+OpenSTA among them, then pass no rising edge through the gates and leave every
+register behind a gate untimed. The reference registers of the shift mode's SDC
+views sit behind gates too, so such a timer also leaves the shift budgets of the
+ports without a reference. Sign-off times these registers, and the chip's
+timer must do the same for the shift mode to mean anything.
+
+Known limits
+============
+
+The block has three lanes and 20 SRAMs, where the requirements plan four lanes
+and 26. The first synthesis gave 22,995 cells a lane against the planned
+17,000, and the size rule of the specification sets the lane count whose
+total comes nearest 78,000 cells, which is three (run 001, and the design
+specification, Levels and units). Throughput scales with the count, so the
+block retires 120 million nodes a second at the node budget.
+
+The kit ships no layouts of its SRAMs (``fakeram_256x128``,
+``fakeram_256x64``, ``fakeram7_128x64``), so they are empty cells in the GDS,
+and DRC and LVS treat them as black boxes. The chip must merge real memory
+layouts before its own checks. The kit has no simulation model of
+``fakeram7_128x64`` either, and ``sim/`` holds ours, with the pins of its LEF.
+
+The SRAMs have typical timing views only. Their arcs carry a 10% derate each
+way, and every figure that rests on them is an estimate: timing through the
+SRAMs (the lane's context loop among them), SRAM power, the full-load power
+and the IR drop that follows from it.
+
+The block is not signed off yet. The lane passes its whole sign-off, and the
+top fails only its mutant bar and its figure record (run 004, and the pending
+list in ``signoff/``). One lane busy draws 39.7% of full-load power against
+the limit of 40% (run 005).
 
 Bring-up
 ========
 
-After both resets, the host clears ``CTRL.run`` (it resets clear), writes
-``CAL_INDEX`` as 0, writes the 128 calibration rows through ``CAL_ELEV``,
-``CAL_MIX`` and ``CAL_OFFSET`` with the packets at least 12 ``ring_clk``
-cycles apart, reads ``CAL_CHECKSUM`` to confirm the upload, writes
-``PROFILE``, and then sets ``CTRL.run``. Slices offered before ``run`` is set
-wait in the input stage with ``s_axis_tready`` low.
-
-Hand-off views
-==============
-
-``make`` builds the views under ``build/``. The first pass through routing
-is not complete yet, so today ``make ci-flow`` gives the placed DEF of both
-levels and the lane's LEF and Liberty from its placed database. The routed
-database, GDS, netlists, SPEF, LEF, Liberty and SDC of the top follow from the
-routed flow.
+After both resets, the host writes ``CAL_INDEX`` as 0, writes the 128
+calibration rows through ``CAL_ELEV``, ``CAL_MIX`` and ``CAL_OFFSET`` with
+the packets at least 12 ``ring_clk`` cycles apart, reads ``CAL_CHECKSUM`` to
+confirm the upload, writes ``PROFILE`` and then sets ``CTRL.run``. Slices
+offered before ``run`` is set wait in the input stage with ``s_axis_tready``
+low.

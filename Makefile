@@ -451,7 +451,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Arrival of core_clk at every register of every level, and at the registers
 # on either side of each lane's edge
 CLOCK_LEVELS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock/$(corner).txt)
-CLOCK_LEVEL_SECTIONS := inputs registers "lane edges" "lane edge skew"
+CLOCK_LEVEL_SECTIONS := inputs registers gates "lane edges" "lane edge skew"
 
 clock-levels: $(CLOCK_LEVELS)
 	grep -h -e '^[A-Z]*: [0-9]* registers' $(CLOCK_LEVELS:.txt=.log) > $(FLAT)/clock/summary.txt
@@ -463,6 +463,18 @@ $(FLAT)/clock/%.txt: $(FLAT_WRITTEN) scripts/clock_levels.tcl scripts/flat_desig
 	@rm -f $@ && $(call flat_inputs,$*)
 	$(call flat_run,scripts/clock_levels.tcl,$(FLAT)/clock/$*.log,$*,$@)
 	@$(call sections,$@,$(CLOCK_LEVEL_SECTIONS))
+
+# Arrival by gate level in the top's database, the lanes through their views
+CLOCK_TREE_DB ?= $(TOP)/13_eco.odb
+CLOCK_TREE_PARASITICS ?= $(TOP)/final.spef
+
+.PHONY: clock-tree-levels
+
+clock-tree-levels:
+	@$(call require,CLOCK_TREE_DB,$(CLOCK_TREE_DB))
+	$(foreach corner,$(FLAT_CORNERS),$(call run_layout,gdec,scripts/clock_tree_levels.tcl,$(FLAT)/clock/tree_$(corner).log, \
+	  CHECK_DB=$(CLOCK_TREE_DB) CLOCK_CORNER=$(corner) CLOCK_REPORT=$(FLAT)/clock/tree_$(corner).txt \
+	  CLOCK_PARASITICS=$(CLOCK_TREE_PARASITICS) $(TOP_SETTINGS)) && cat $(FLAT)/clock/tree_$(corner).txt &&) true
 
 # Static drop of each level, from the sign-off's voltage files
 ir-map: ir-map-lane ir-map-top

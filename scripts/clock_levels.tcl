@@ -1,6 +1,7 @@
 # core_clk insertion delay and skew across the levels, flat, at one corner
 
 source [file dirname [info script]]/flat_design.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 set corner [flat_input FLAT_CORNER]
 set report [flat_input FLAT_REPORT]
@@ -36,6 +37,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     continue
   }
   dict set arrival [get_full_name [get_cells -of_objects $pin]] [expr {($early + $late) / 2.0}]
+  dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
 }
 if {[dict size $arrival] == 0} {
   error "no register of core_clk has a propagated arrival"
@@ -81,6 +83,37 @@ foreach level [concat top $flat_lane_names] {
 }
 puts $handle "The block's mean is what the top's port budgets count from in a flat run;\
   the top's sign-off counts from the top's own mean."
+
+# Registers by the gate above them. A lane's registers count under the gate
+# of the lane's clock pin, whatever gates the lane holds inside.
+flat_section $handle gates
+puts $handle [format "%-5s %-30s %9s %8s %8s %8s %8s %8s" level gate registers "clk pin" mean min max spread]
+set lane_gates {}
+foreach lane $flat_lane_names {
+  dict set lane_gates $lane [gate_above [get_pins $lane/core_clk]]
+}
+set by_gate {}
+dict for {cell time} $arrival {
+  set level [flat_level $cell]
+  set gate [expr {$level eq "top" ? [gate_above [dict get $clock_pin $cell]] : [dict get $lane_gates $level]}]
+  dict lappend by_gate $gate $time
+}
+foreach gate [tree_order [dict keys $by_gate]] {
+  set depth [expr {[llength [gate_path $gate]] - 1}]
+  set label [string repeat "  " $depth][gate_label $gate]
+  set at ""
+  if {$depth} {
+    set clk [get_pins $gate/CLK]
+    set at [format %.1f [expr {([get_property $clk arrival_min_rise] + [get_property $clk arrival_max_rise]) / 2.0}]]
+  }
+  if {[dict exists $by_gate $gate]} {
+    lassign [statistics [dict get $by_gate $gate]] count mean low high
+    puts $handle [format "%-5s %-30s %9d %8s %8.1f %8.1f %8.1f %8.1f" $depth $label $count $at $mean $low $high [expr {$high - $low}]]
+  } else {
+    puts $handle [format "%-5s %-30s %9d %8s" $depth $label 0 $at]
+  }
+}
+puts $handle "A lane gate's row holds the registers of its lane."
 
 # Registers on the paths through each lane's edge, on either side
 proc registers_of {pins} {

@@ -6,3 +6,30 @@ setting max_skew 30
 
 setting setup_margin 10
 setting hold_margin 5
+
+# SRAMs ahead of their registers
+# The stage hangs each SRAM on a copy of its nearest leaf buffer, level with
+# its registers. Here the copy is driven from sram_levels buffers further up,
+# about 30 ps earlier at SS each, but never from above a clock gate. After
+# the tree of run 004 the paths into the merger SRAMs had over 400 ps of setup
+# at SS and down to -15 ps of hold at FF against the macros' 50 ps, and the
+# paths out of them 338 ps of setup and 215 ps of hold.
+setting sram_levels 1
+
+proc after_sram_clocks {} {
+  global sram_levels
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set level 0
+    while {$level < $sram_levels} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      incr level
+    }
+    puts "[$inst getName] driven from [[$input getNet] getName], $level levels above its leaf"
+  }
+}

@@ -312,6 +312,111 @@ three ``ring_clk`` cycles after ``ring_rst_n`` rises, and reads get 0x03
 until the shadows have been refreshed from the core, within 10 ``ring_clk``
 cycles.
 
+Ring timing
+===========
+
+The core half of each crossing runs at 1.2 GHz and answers a request or an
+acknowledge within ten ``core_clk`` cycles, inside one ``ring_clk`` cycle.
+The timing seen on the ring is therefore fixed to the edge, apart from one
+edge after a core reset. Edges below are rising edges of ``ring_clk``, and a
+packet starts at edge ``P`` when the block takes its byte 0 at ``P``. Its
+response byte is formed at ``P + 3`` from the state before that edge.
+
+A write answered 0x01 holds the write crossing until edge ``P + 9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ring half, at the edge
+     - Core half, in the cycle after it
+   * - ``P + 4``
+     - request raised
+     - request synchronized and taken, acknowledge raised
+   * - ``P + 6``
+     - acknowledge seen through its synchronizer
+     -
+   * - ``P + 7``
+     - request dropped
+     - request seen low, acknowledge dropped
+   * - ``P + 9``
+     - acknowledge seen low, crossing free
+     -
+
+So a write whose packet starts at ``P + 4`` to ``P + 6`` is refused with 0x02,
+and one that starts at ``P + 7`` or later is taken. Back-to-back write packets
+are taken every other packet, and writes seven or more cycles apart are all
+taken once the first cycles after a reset, given below, have passed.
+
+The shadows load a status word on the edge after the synchronized request is
+seen, and hold the acknowledge until the request is seen low again. For a load
+at edge ``A`` the request is seen low at ``A + 2`` at the earliest, the
+acknowledge drops at ``A + 3``, the core half raises the next request within
+that cycle, and it is seen at ``A + 5``. Two refreshes of the shadows are
+therefore at least six cycles apart, so among reads four cycles apart no three
+in a row can each show a new value. A load also waits while a read of the
+block is between its value byte and its response.
+
+After a reset the responses depend on the edge at which the packet starts,
+edge 1 being the first rising edge after the reset pin rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet starts at
+     - Read after ``ring_rst_n``
+     - Write after ``ring_rst_n``
+     - Read after ``core_rst_n``
+     - Write after ``core_rst_n``
+   * - edge 1
+     - not forwarded
+     - not forwarded
+     - 0x03
+     - 0x03
+   * - edge 2
+     - not forwarded
+     - not forwarded
+     - 0x03
+     - 0x03 or 0x02
+   * - edge 3
+     - 0x03
+     - 0x01
+     - 0x03 or 0x01
+     - 0x02
+   * - edge 4
+     - 0x03
+     - 0x01
+     - 0x01
+     - 0x02
+   * - edge 5
+     - 0x03
+     - 0x01
+     - 0x01
+     - 0x02 or 0x01
+   * - edge 6
+     - 0x03
+     - 0x01
+     - 0x01
+     - 0x01
+   * - edge 7 on
+     - 0x01
+     - 0x01
+     - 0x01
+     - 0x01
+
+The ring reset releases its synchronizer at edge 2, so the byte taken at edge
+3 is the first one forwarded. The core half of the write crossing drops its
+acknowledge within the cycle after that, so writes are taken at once. Reads
+wait for the core's first status word after the reset, which the shadows load
+at edge 8. After a core reset the ring sees the release through its
+synchronizer and two more flops, and reads are served from the reset values
+from edge 3. Writes are refused until the core half has seen the ring's echo
+of the reset and dropped its acknowledge. When edge 1 comes before the second
+``core_clk`` edge after the rise, the ring takes the release one edge later,
+and every entry with two codes gives the first. None of these figures depends
+on whether the lanes are decoding, and the testbench checks each of them in its
+ring and reset runs.
+
 Lane ports
 ==========
 

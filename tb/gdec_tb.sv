@@ -13,6 +13,12 @@ module gdec_tb;
   // A word every 250 cycles brings fewer bits than the decoder takes
   localparam int TRICKLE_GAP = 250;
 
+  // Packets at each of the first edges after a reset
+  localparam int RELEASE_EDGES = 7;
+
+  // The first slices of case lanes, lone and scattered points that are coded directly
+  localparam int DIRECT_SLICES = 5;
+
   // Longest wait for a word in or a point out while a case streams
   localparam longint PROGRESS_LIMIT = 200_000;
   localparam realtime RING_PERIOD = 10.0;
@@ -624,6 +630,20 @@ module gdec_tb;
     counts_note = "the last slice of case lanes was left out";
     end_checks(1'b1);
 
+    // The directly coded slices on every lane again, the copy on lane 2 trickling in, so that its
+    // bypass runs stall on payload bits at any point of a node
+    stop_block();
+    setup_case("lanes");
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.repeat_slices(LANES, 1'b1);
+    stream.space_words(TRICKLE_GAP, LANES - 1);
+    stream.start(DIRECT_SLICES);
+    arm_watchdog("direct slices trickling into lane 2", case_budget(LANES) + real'(stream.input_count * TRICKLE_GAP) * period_ns);
+    wait_finished();
+    expect_done += LANES * DIRECT_SLICES - int'(stream.meta[4]);
+    counts_note = "only the directly coded slices of case lanes were sent";
+    end_checks(1'b1);
+
     // A core reset in the middle of a slice, then the same slice again on lane 0
     stop_block();
     setup_case("lanes");
@@ -793,6 +813,71 @@ module gdec_tb;
     counts_known = 1'b0;
     counts_note = "the counters restart at every core reset";
     end_checks(1'b1);
+    core_release_timing();
+  endtask
+
+  // Responses by the ring edge at which a packet starts, edge 1 being the first after core_rst_n rises.
+  // The ring takes the release one edge late when edge 1 comes before the second core edge after it.
+  function automatic logic [7:0] core_release_response(input bit write, input int edge_number, input bit late);
+    if (write) begin
+      return (edge_number <= 1 + int'(late)) ? RESP_RESET : (edge_number <= 4 + int'(late)) ? RESP_BUSY : RESP_DONE;
+    end
+    return (edge_number <= 2 + int'(late)) ? RESP_RESET : RESP_DONE;
+  endfunction
+
+  // Core edges between a reset release and the next ring edge
+  int release_core_edges;
+  bit release_counting;
+
+  always @(posedge core_clk) begin
+    if (release_counting) begin
+      release_core_edges++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    release_counting = 1'b0;
+  end
+
+  // One short core reset for each packet, released about 6 ns and then about 1 ns before a ring edge
+  task automatic core_release_timing();
+    logic [7:0] response;
+    logic [7:0] value;
+    logic [7:0] expected;
+    longint release_edge;
+    int edge_number;
+    bit write;
+    bit late;
+    string mark;
+    string responses;
+    arm_watchdog("ring timing after core resets", 80_000.0);
+    for (int step = 0; step < 4 * RELEASE_EDGES; step++) begin
+      write = (step / RELEASE_EDGES) % 2 == 1;
+      ring.idle(20);
+      @(negedge ring_clk);
+      core_rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      #(RING_PERIOD - ((step < 2 * RELEASE_EDGES) ? 6.0 : 1.2));
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_core_edges = 0;
+      release_counting = 1'b1;
+      release_edge = ring.edge_count;
+      ring.packet_at(write ? OP_WRITE : OP_READ, write ? REG_CTRL : REG_STATUS, 8'h00,
+                     release_edge + 1 + longint'(step % RELEASE_EDGES), response, value);
+      edge_number = int'(ring.packet_first_edge - release_edge);
+      late = release_core_edges < 2;
+      expected = core_release_response(write, edge_number, late);
+      mark = late ? "+" : "";
+      responses = {responses, $sformatf(" %s%0d%s:%02x", write ? "w" : "r", edge_number, mark, response)};
+      if (response !== expected) begin
+        fail($sformatf("%s starting at ring edge %0d after the core reset answered 0x%02x, expected 0x%02x (%0d core edges before ring edge 1)",
+                       write ? "write" : "read", edge_number, response, expected, release_core_edges));
+      end
+    end
+    $display("responses by ring edge after the core release, + where the ring takes it an edge late:%s", responses);
+    ring.idle(REFRESH_WAIT);
+    check_reset_values(8'h00);
   endtask
 
   // Ring reset in mid-traffic with a ring write in flight; the core goes on decoding
@@ -876,6 +961,59 @@ module gdec_tb;
     wait_finished();
     end_checks(1'b1);
     idle_ring_reset(seed == 2 ? 77 : 16);
+    ring_release_timing();
+  endtask
+
+  // Responses by the ring edge at which a packet starts, edge 1 being the first after ring_rst_n rises:
+  // nothing before edge 3, then writes are taken at once and reads wait for the shadows.
+  function automatic bit ring_release_response(input bit write, input int edge_number, input logic [7:0] response);
+    if (edge_number <= 2) begin
+      return response === RESP_NONE;
+    end
+    if (write) begin
+      return response === RESP_DONE;
+    end
+    return (edge_number <= 6) ? response === RESP_RESET : response === RESP_DONE;
+  endfunction
+
+  // One short ring reset for each packet, with the lanes decoding
+  task automatic ring_release_timing();
+    logic [7:0] response;
+    logic [7:0] value;
+    longint release_edge;
+    int edge_number;
+    bit write;
+    string responses;
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.start(stream.input_slices);
+    arm_watchdog("ring timing after ring resets", 40_000.0);
+    for (int step = 0; step < 2 * (RELEASE_EDGES + 1); step++) begin
+      write = step > RELEASE_EDGES;
+      ring.idle(20);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (2) @(negedge ring_clk);
+
+      // Edge 1 takes a byte put at the release itself
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          release_edge = ring.edge_count;
+        end
+        ring.packet_at(write ? OP_WRITE : OP_READ, write ? REG_CTRL : REG_STATUS, CTRL_RUN,
+                       ring.edge_count + 2 + longint'(step % (RELEASE_EDGES + 1)), response, value);
+      join
+      edge_number = int'(ring.packet_first_edge - release_edge);
+      responses = {responses, $sformatf(" %s%0d:%02x", write ? "w" : "r", edge_number, response)};
+      if (!ring_release_response(write, edge_number, response)) begin
+        fail($sformatf("%s starting at ring edge %0d after the ring reset answered 0x%02x", write ? "write" : "read",
+                       edge_number, response));
+      end
+    end
+    $display("responses by ring edge after the ring release:%s", responses);
+    arm_watchdog("decoding after the ring timing", case_budget(1));
+    wait_finished();
   endtask
 
   // Ring reset while the core is idle with its gate closed, after an odd number of writes taken
@@ -949,9 +1087,11 @@ module gdec_tb;
     logic [7:0] address;
     logic [7:0] data;
     logic [7:0] response;
+    logic [7:0] expected;
     int choice;
     int accepted;
     int refused;
+    int last_taken;
 
     index = 7'(random_below(128));
     elevation_low = 8'(random_below(256));
@@ -979,14 +1119,21 @@ module gdec_tb;
 
     accepted = 0;
     refused = 0;
+    last_taken = 0;
     for (int p = 0; p < ring.burst_count; p++) begin
       response = ring.burst_response[p];
       address = ring.burst_register[p];
       data = ring.burst_data[p];
+      expected = (p == 0 || (p - last_taken) * (4 + gap) >= WRITE_FREE) ? RESP_DONE : RESP_BUSY;
+      if (response !== expected) begin
+        fail($sformatf("write %0d of a burst with gap %0d answered 0x%02x, expected 0x%02x %0d cycles after the last write taken",
+                       p, gap, response, expected, (p - last_taken) * (4 + gap)));
+      end
       if (response == RESP_BUSY && p > 0) begin
         refused++;
       end else if (response == RESP_DONE) begin
         accepted++;
+        last_taken = p;
         case (address)
           REG_CAL_INDEX: begin
             index = data[6:0];
@@ -1010,6 +1157,45 @@ module gdec_tb;
     ring.read_expect(REG_PROFILE, {5'b0, profile});
     check_checksum(checksum);
     $display("burst of 24 writes %0d cycles apart: %0d applied, %0d refused", 4 + gap, accepted, refused);
+  endtask
+
+  // Back-to-back reads of the BINS low byte while the lanes decode. A refresh of the shadows takes at
+  // least six ring cycles, so of reads four cycles apart no three in a row can each show a new value.
+  task automatic refresh_spacing();
+    int changes;
+    int run;
+    int longest;
+    ring.burst_clear();
+    for (int p = 0; p < REFRESH_READS; p++) begin
+      ring.burst_add({OP_READ, RING_ID}, REG_BINS, 8'h00);
+    end
+    ring.burst_send(0);
+    changes = 0;
+    run = 0;
+    longest = 0;
+    for (int p = 0; p < ring.burst_count; p++) begin
+      if (ring.burst_response[p] !== RESP_DONE) begin
+        fail($sformatf("read %0d of BINS in a run of reads answered 0x%02x", p, ring.burst_response[p]));
+      end
+      if (p > 0 && ring.burst_value[p] != ring.burst_value[p - 1]) begin
+        changes++;
+        run++;
+      end else begin
+        run = 0;
+      end
+      if (run > longest) begin
+        longest = run;
+      end
+    end
+    $display("%0d reads of BINS four ring cycles apart: %0d changes, at most %0d in a row", ring.burst_count, changes,
+             longest);
+    if (longest > REFRESH_RUN) begin
+      fail($sformatf("BINS changed in %0d reads in a row four ring cycles apart, the shadows refresh at most once in %0d cycles",
+                     longest, REFRESH_SPACING));
+    end
+    if (changes < REFRESH_READS / 4) begin
+      fail($sformatf("BINS changed only %0d times in %0d reads while the lanes decode", changes, ring.burst_count));
+    end
   endtask
 
   task automatic test_ring();
@@ -1099,6 +1285,7 @@ module gdec_tb;
     write_burst(0);
     write_burst(0);
     write_burst(1);
+    write_burst(2);
     write_burst(3);
     write_burst(6);
 
@@ -1111,6 +1298,7 @@ module gdec_tb;
     while (stream.sent_slices < 2) begin
       @(posedge core_clk);
     end
+    refresh_spacing();
 
     // The low byte latches the others
     ring.read_wide(REG_BINS, 4, first_read);

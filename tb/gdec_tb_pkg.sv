@@ -42,8 +42,18 @@ package gdec_tb_pkg;
   // Write packets at this spacing are always accepted
   localparam int WRITE_SPACING = 12;
 
+  // Past the first cycles after a reset, a write is refused exactly when its packet starts fewer than
+  // this many ring cycles after the last write taken
+  localparam int WRITE_FREE = 7;
+
   // Shadow refresh bound, plus a margin for the core's own latency
   localparam int REFRESH_WAIT = 24;
+
+  // Two refreshes of the shadows are at least this many ring cycles apart, so reads four cycles apart
+  // show at most two new values in a row
+  localparam int REFRESH_SPACING = 6;
+  localparam int REFRESH_RUN = 2;
+  localparam int REFRESH_READS = 48;
 
   // Case storage
   localparam int INPUT_MAX = 16384;

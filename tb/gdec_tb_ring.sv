@@ -51,6 +51,7 @@ module gdec_tb_ring (
   logic [7:0] burst_register [64];
   logic [7:0] burst_data [64];
   logic [7:0] burst_response [64];
+  logic [7:0] burst_value [64];
 
   initial begin
     int seed;
@@ -71,6 +72,7 @@ module gdec_tb_ring (
     last_write_edge = -1000;
     writes_done = 0;
     packet_first_edge = -1;
+    request_edge = 0;
     packets_sent = 0;
     burst_count = 0;
     for (int i = 0; i < 256; i++) begin
@@ -244,6 +246,7 @@ module gdec_tb_ring (
   int request_kind;
   int request_check;
   bit request_spacing;
+  longint request_edge;
   logic [7:0] request_head;
   logic [7:0] request_register;
   logic [7:0] request_data;
@@ -314,9 +317,16 @@ module gdec_tb_ring (
   // One packet in the first cycle, without the write spacing
   task automatic packet_now(input logic [1:0] op, input logic [7:0] address, input logic [7:0] data,
                             output logic [7:0] response, output logic [7:0] value);
+    packet_at(op, address, data, 0, response, value);
+  endtask
+
+  // One packet whose first byte the block takes at the given edge, or at the first one free
+  task automatic packet_at(input logic [1:0] op, input logic [7:0] address, input logic [7:0] data, input longint first_edge,
+                           output logic [7:0] response, output logic [7:0] value);
     request_kind = KIND_PACKET;
     request_check = CHECK_NONE;
     request_spacing = 1'b0;
+    request_edge = first_edge;
     request_head = {op, RING_ID};
     request_register = address;
     request_data = data;
@@ -449,6 +459,10 @@ module gdec_tb_ring (
     if (request_spacing) begin
       do_spacing();
     end
+    while (next_edge() < request_edge) begin
+      put(1'b0, 8'h00);
+    end
+    request_edge = 0;
     send_packet(request_head, request_register, request_data, first_edge);
     finish_packets(first_edge);
     lookup(first_edge, result_response, result_value);
@@ -490,8 +504,7 @@ module gdec_tb_ring (
     end
     finish_packets(first_edges[burst_count - 1]);
     for (int p = 0; p < burst_count; p++) begin
-      logic [7:0] value;
-      lookup(first_edges[p], burst_response[p], value);
+      lookup(first_edges[p], burst_response[p], burst_value[p]);
     end
   endtask
 

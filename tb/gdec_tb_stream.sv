@@ -50,6 +50,7 @@ module gdec_tb_stream (
   int tail_wait;
   int tail_count;
   int word_gap;
+  int gap_copy;
   int gap_count;
   bit offered;
   longint first_header_cycle;
@@ -108,6 +109,7 @@ module gdec_tb_stream (
     tail_wait = 0;
     tail_count = 0;
     word_gap = 0;
+    gap_copy = 0;
     gap_count = 0;
     offered = 1'b0;
     first_header_cycle = -1;
@@ -258,6 +260,7 @@ module gdec_tb_stream (
     copies = 1;
     tail_wait = 0;
     word_gap = 0;
+    gap_copy = 0;
   endfunction
 
   // Each slice is sent count times in a row. Grouped, its first copy waits until every slice sent
@@ -272,9 +275,10 @@ module gdec_tb_stream (
     tail_wait = cycles;
   endfunction
 
-  // At least this many idle cycles before every word
-  function automatic void space_words(input int cycles);
+  // At least this many idle cycles before every word, of every copy from first_copy on
+  function automatic void space_words(input int cycles, input int first_copy = 0);
     word_gap = cycles;
+    gap_copy = first_copy;
   endfunction
 
   function automatic void start(input int slices);
@@ -517,7 +521,7 @@ module gdec_tb_stream (
       tail_count++;
       start_allowed = 1'b0;
     end
-    if (start_allowed && gap_count < word_gap) begin
+    if (start_allowed && source_copy >= gap_copy && gap_count < word_gap) begin
       gap_count++;
       start_allowed = 1'b0;
     end

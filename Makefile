@@ -387,8 +387,8 @@ FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
-FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/gdec_lane.full
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/gdec.full
+FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/gdec_lane
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/gdec
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_SIGNOFF)/layout/final.v
 FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef

@@ -1,6 +1,7 @@
 # Timing repair on the extracted routed database, then the final database, DEF and SPEF
 
 source flow/common.tcl
+set route_hold_options {}
 source flow/$design/route.tcl
 set clock_tree_built 1
 open_corners 12_detail_route
@@ -126,7 +127,7 @@ if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$route_hold_options
 }
 
 # New, resized and moved cells take legal places among the others, which stay put

@@ -1,6 +1,8 @@
 # Global route, and repair of timing on the routes
 
 source flow/common.tcl
+set route_hold_options {}
+set route_hold_margin {}
 source flow/$design/clock.tcl
 source flow/$design/route.tcl
 set clock_tree_built 1
@@ -33,7 +35,10 @@ unset_case_analysis $held_ports
 repair_design
 set_case_analysis 0 $held_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$route_hold_margin eq ""} {
+  set route_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/congestion.rpt
 

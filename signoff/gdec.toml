@@ -75,15 +75,15 @@ reason = "status snapshot, held by the core half until the acknowledge returns a
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
-to = ["u_clock_reset.u_ring_reset_sync.meta", "u_clock_reset.u_ring_reset_sync.held_n", "u_clock_reset.u_ring_reset_core_sync.meta", "u_clock_reset.u_ring_reset_core_sync.held_n"]
-reason = "ring reset pin, asserted at once and released through its two-flop synchronizer in ring_clk and, for the core's view of it, a second one in core_clk"
+to = ["u_clock_reset.u_ring_reset_sync.meta", "u_clock_reset.u_ring_reset_sync.held_n"]
+reason = "ring reset pin, asserted at once and released through its two-flop synchronizer in ring_clk"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "u_clock_reset.u_core_reset_sync.held_n", "u_clock_reset.u_ring_reset_sync.held_n"]
-to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_block_reset_sync.*", "u_clock_reset.u_dist_reset_sync.*", "u_clock_reset.u_merge_reset_sync.*", "u_clock_reset.g_lane_reset*", "u_clock_reset.u_core_reset_ring_sync.*", "u_clock_reset.u_ring_reset_core_sync.*"]
-reason = "core reset pin into its two-flop synchronizer and the second rank of unit, lane and port synchronizers behind it, and each domain's synchronized reset into the synchronizer of its view in the other clock"
+to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_reset_ring_sync.*", "u_clock_reset.u_ring_reset_core_sync.*"]
+reason = "core reset pin into its two-flop synchronizer, and each domain's synchronized reset into the synchronizer of its view in the other clock; the second rank of unit, lane and port synchronizers takes the core's synchronized reset in its own clock and crosses nothing"
 
 [[crossing]]
 scheme = "other"

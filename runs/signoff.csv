@@ -1,4 +1,22 @@
 name,figure,value
+gdec,bench_cycles,169110
+gdec,bench_cycles_per_bin,2.26
+gdec,bench_cycles_per_node,22.23
+gdec,bench_window_end_ns,139541
+gdec,bench_window_start_ns,47471.4
+gdec,cell_area_um2,1578.98
+gdec,core_area_um2,51946.3
+gdec,die_area_um2,52453.5
+gdec,excepted_endpoints,5722
+gdec,exceptions,18
+gdec,hold_slack_ns,0.008298
+gdec,max_delays_ns,1.6
+gdec,period_ns,0.8333
+gdec,power_mw,11.7185
+gdec,setup_slack_ns,0.007379
+gdec,synth_cells,8326
+gdec,timed_endpoints,9877
+gdec,wire_length_um,118361
 gdec_lane,bench_cycles,169110
 gdec_lane,bench_cycles_per_bin,2.26
 gdec_lane,bench_cycles_per_node,22.23

@@ -19,14 +19,22 @@ The picture is the routed top of run 004, drawn by
 
 ## Status
 
-The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF
-PASS, run 004). The top fails two items of its whole run, both listed in
-`signoff/pending`: the mutant bar (22 of 30 caught, with the eight survivors
-explained there) and the figure record, which waits for a run without
-failures. Every layout, timing, logic and deck check of the top passes. The
-RTL is frozen at commit `e6ed1d8`. The figures below come from commit
-`bceebe0` and the runs named in each row (records in
-[runs/](runs/runs.rst)).
+The block is **not signed off**. Figures of this section come from commit
+`b0f8b20`. The lane passes its whole sign-off on that commit's flow (SIGNOFF
+PASS, setup +26.6 ps, hold +8.9 ps at FF). The top's whole run with
+`--record` passes 27 checks (setup +7.4 ps, hold +8.3 ps, outline goal 52,453
+um2 of 52,454, crossings, gatesim, power, IR, DRC, LVS) and is open on the
+mutant bar (24 of 30 caught) and on `levels`, because the lane's GDS was
+written again after the lane's run. Both stand in `signoff/pending`. Since
+run 005 the top has finer clock gates, one reset bypass a reset, fixed
+outlines, an ECO stage after the detailed route, a clock-tree fix for the
+merger SRAMs (run 006) and hold repair only at ends that miss their margin.
+With the finer gates one lane busy draws 36.4% of full load and idle 1.7%
+(`make power` on the final routed netlists at TT). `make checks` passes on
+the final databases (gating 99.60%, SLVT 6.21%, flat utilization 67.81%,
+scan shift through 29 chains, reset and reset bypass). Hand-off views come
+from `make views`. The table below still holds run 004's figures where no
+newer run is named; the release run is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +49,7 @@ RTL is frozen at commit `e6ed1d8`. The figures below come from commit
 | Flat utilization | 66% | 66.2% placed, 67.9% routed (taps, tree and repair) | 004, `make checks` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds: every SRAM wrapper asserts it in every run | bench |
 | Idle power | <= 15% of full load | 1.7% (routed, TT, with parasitics) | 005 |
-| One lane busy | <= 40% of full load | 39.7% (routed, TT, with parasitics) | 005 |
+| One lane busy | <= 40% of full load | 36.4% (routed, TT, with parasitics) | `make power` on `b0f8b20` |
 | Placed cells | about 78,000 | 80,645 over both levels (three lanes) | 004 |
 
 The lane came out at 24,138 cells against the planned 17,000, so the size

@@ -250,8 +250,8 @@ check-reset:
 # Standard-cell power of the full-load, one-lane and idle runs at TT. Each run
 # goes once through the bench on the netlists for its window, then again with
 # activity recorded over that window, which every level then reads. The
-# databases, netlists and parasitics are variables, so that the same target
-# runs on the placed levels now and on the routed ones later. With -j3 the
+# databases, netlists and parasitics are variables, by default the final
+# routed databases after the ECO with their extracted parasitics. With -j3 the
 # three runs simulate side by side, one thread each.
 POWER := $(BUILD)/power
 POWER_RUNS := sustained one_lane idle
@@ -262,12 +262,12 @@ POWER_MIN_ANNOTATED ?= 95
 
 # Inputs, and the indices of the top's lane instances (g_lane[N].u_lane)
 POWER_LANES ?= 0 1 2
-POWER_LANE_DB ?= $(LANE)/9_detail_place.odb
-POWER_TOP_DB ?= $(TOP)/9_detail_place.odb
+POWER_LANE_DB ?= $(LANE)/13_eco.odb
+POWER_TOP_DB ?= $(TOP)/13_eco.odb
 POWER_LANE_NETLIST ?=
 POWER_TOP_NETLIST ?=
-POWER_LANE_SPEF ?=
-POWER_TOP_SPEF ?=
+POWER_LANE_SPEF ?= $(LANE)/final.spef
+POWER_TOP_SPEF ?= $(TOP)/final.spef
 POWER_LANE_LIB ?= $(LANE_VIEWS)/gdec_lane_TT.lib
 
 POWER_INPUTS := $(POWER_LANE_DB) $(POWER_TOP_DB) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) \

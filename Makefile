@@ -432,7 +432,7 @@ $(FLAT)/gdec/netlist.v: FORCE
 # Setup and hold of each mode at each corner, one session each. A negative
 # slack is reported as a miss with its paths, and fails no target.
 FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing/$(mode)_$(corner).txt))
-FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "failing paths"
+FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "worst paths" "failing paths"
 
 flat-timing: $(FLAT_TIMING)
 	grep -h -e '^[a-z]* [A-Z]*: setup' $(FLAT_TIMING:.txt=.log) > $(FLAT)/timing/summary.txt

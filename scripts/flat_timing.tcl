@@ -21,12 +21,28 @@ puts $handle [format "core_clk mean      %.1f over the registers of every level,
 # several groups, so each counts once, with its worst.
 set levels [concat top $flat_lane_names]
 set totals {}
+# The worst path of each check, and the worst that is no scan path: one that
+# neither starts at a scan_in port nor ends at a scan flop's SI pin
+set worst_paths {}
+proc scan_path {start pin} {
+  expr {[string match {scan_in*} $start] || [string match */SI $pin]}
+}
 foreach {check delay} {setup max hold min} {
   set worst {}
+  dict set worst_paths $check {all {} functional {}}
   foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
     set pin [get_full_name [get_property $end endpoint]]
     set start [get_full_name [get_property $end startpoint]]
     set slack [get_property $end slack]
+    foreach kind {all functional} {
+      if {$kind eq "functional" && [scan_path $start $pin]} {
+        continue
+      }
+      set kept [dict get $worst_paths $check $kind]
+      if {$kept eq "" || $slack < [lindex $kept 0]} {
+        dict set worst_paths $check $kind [list $slack $start $pin]
+      }
+    }
     if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
       # Ports are the only names without a hierarchy divider
       dict set worst $pin [list $slack [expr {[string first / $start] < 0 || [string first / $pin] < 0}]]
@@ -50,6 +66,14 @@ foreach {check delay} {setup max hold min} {
       dict set totals $check $key $figures
     }
   }
+}
+
+# A start or end point by name: a port has no hierarchy divider
+proc flat_point {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
 }
 
 proc figure {value} {
@@ -118,6 +142,32 @@ dict for {name directions} $boundary {
       puts $handle $text
     }
   }
+}
+
+# The worst path beside the worst functional one, in full
+flat_section $handle "worst paths"
+foreach {check delay} {setup max hold min} {
+  foreach kind {all functional} {
+    set kept [dict get $worst_paths $check $kind]
+    if {$kept eq ""} {
+      puts $handle "$check $kind: none"
+      continue
+    }
+    lassign $kept slack start pin
+    puts $handle [format "%s %s: %.1f from %s to %s" $check $kind $slack $start $pin]
+  }
+}
+foreach {check delay} {setup max hold min} {
+  lassign [dict get $worst_paths $check functional] slack start pin
+  if {$start eq ""} {
+    continue
+  }
+  puts $handle "\n# worst functional $check path"
+  with_output_to_variable text {
+    report_checks -from [flat_point $start] -to [flat_point $pin] -path_delay $delay \
+      -format full_clock_expanded -digits 1
+  }
+  puts $handle $text
 }
 
 # Misses are reported with their paths, and are no error of this script.

@@ -476,14 +476,20 @@ clock-tree-levels:
 	  CHECK_DB=$(CLOCK_TREE_DB) CLOCK_CORNER=$(corner) CLOCK_REPORT=$(FLAT)/clock/tree_$(corner).txt \
 	  CLOCK_PARASITICS=$(CLOCK_TREE_PARASITICS) $(TOP_SETTINGS)) && cat $(FLAT)/clock/tree_$(corner).txt &&) true
 
-# Static drop of each level, from the sign-off's voltage files
+# Static drop of each level, from the sign-off's voltage files at the
+# workload's power, drawn at IR_LOAD times that power: the requirements judge
+# the drop at 1.25 times full load.
+IR_LOAD ?= 1.25
+
 ir-map: ir-map-lane ir-map-top
 
 ir-map-lane:
-	python3 scripts/ir_map.py --level gdec_lane --ir $(IR_LANE_SIGNOFF)/ir --def $(IR_LANE_SIGNOFF)/layout/final.def --out $(FLAT)/ir
+	python3 scripts/ir_map.py --level gdec_lane --ir $(IR_LANE_SIGNOFF)/ir --def $(IR_LANE_SIGNOFF)/layout/final.def \
+	  --load $(IR_LOAD) --out $(FLAT)/ir
 
 ir-map-top:
-	python3 scripts/ir_map.py --level gdec --ir $(IR_TOP_SIGNOFF)/ir --def $(IR_TOP_SIGNOFF)/layout/final.def --out $(FLAT)/ir
+	python3 scripts/ir_map.py --level gdec --ir $(IR_TOP_SIGNOFF)/ir --def $(IR_TOP_SIGNOFF)/layout/final.def \
+	  --load $(IR_LOAD) --out $(FLAT)/ir
 
 # Hand-off views, which use the rules and variables above
 include views.mk

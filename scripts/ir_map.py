@@ -157,14 +157,16 @@ def read_voltages(path):
     return points
 
 
-def draw(level, net, points, supply, reference, die, out):
+def draw(level, net, points, supply, reference, die, out, load):
     x0, y0, x1, y1 = die
     scale = min(MAP_WIDTH / (x1 - x0), MAP_HEIGHT / (y1 - y0))
     columns = max(1, int((x1 - x0) * scale) // BIN)
     rows = max(1, int((y1 - y0) * scale) // BIN)
 
-    # Drop at each point: below the supply on a supply net, above zero on a ground net
-    drops = [(name, x, y, abs(supply - volts)) for name, x, y, volts in points]
+    # Drop at each point: below the supply on a supply net, above zero on a
+    # ground net. A static drop is linear in the currents, so a load of the
+    # workload's power times LOAD drops LOAD times as much.
+    drops = [(name, x, y, load * abs(supply - volts)) for name, x, y, volts in points]
     # Of equal drops, a cell with logic names the spot better than fill
     worst = max(drops, key=lambda point: (point[3], not point[0].startswith(PHYSICAL)))
     grid = [[None] * columns for _ in range(rows)]
@@ -174,17 +176,23 @@ def draw(level, net, points, supply, reference, die, out):
         if grid[row][column] is None or drop > grid[row][column]:
             grid[row][column] = drop
 
-    title_height = 2 * 10 * SCALE + 6
+    millivolts = 1000.0 * worst[3]
+    percent = 100.0 * worst[3] / reference
+    # Two title lines where the map is wide enough, else four, which set the
+    # picture's width
+    title = [f"{level} {net} at {load:g} x load: worst static drop {millivolts:.2f} mV ({percent:.2f} %)",
+             f"at ({worst[1]:.1f}, {worst[2]:.1f}) um ({worst[0]}), supply {reference:.2f} V"]
+    if max(len(line) for line in title) * 6 * SCALE > columns * BIN:
+        title = [f"{level} {net} at {load:g} x load", f"worst static drop {millivolts:.2f} mV ({percent:.2f} %)",
+                 f"at ({worst[1]:.1f}, {worst[2]:.1f}) um, supply {reference:.2f} V", worst[0]]
+    title_height = len(title) * 10 * SCALE + 6
     bar_height = 14
-    width = columns * BIN + 2 * MARGIN
+    width = max(columns * BIN, max(len(line) for line in title) * 6 * SCALE) + 2 * MARGIN
     height = MARGIN + title_height + rows * BIN + 12 + bar_height + 6 + 9 * SCALE + MARGIN
     picture = Picture(width, height)
 
-    millivolts = 1000.0 * worst[3]
-    percent = 100.0 * worst[3] / reference
-    picture.text(MARGIN, MARGIN, f"{level} {net}: worst static drop {millivolts:.2f} mV ({percent:.2f} %)")
-    picture.text(MARGIN, MARGIN + 10 * SCALE + 2,
-                 f"at ({worst[1]:.1f}, {worst[2]:.1f}) um ({worst[0]}), supply {reference:.2f} V")
+    for number, line in enumerate(title):
+        picture.text(MARGIN, MARGIN + number * (10 * SCALE + 2), line)
 
     top = MARGIN + title_height
     full = worst[3] if worst[3] > 0 else 1.0
@@ -220,8 +228,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, type=Path, help="the level's DEF, for the die")
     parser.add_argument("--supply", default="VDD", help="the supply net, whose log gives the voltage")
     parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--load", type=float, default=1.0,
+                        help="the load as a multiple of the workload's power, which the sign-off's files hold")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
+    if not arguments.load > 0:
+        fail(f"a load of {arguments.load} times the workload is not a load")
 
     if not arguments.def_path.is_file():
         fail(f"cannot read {arguments.def_path}")
@@ -231,15 +243,15 @@ def main():
         fail(f"{arguments.supply} has a supply of {reference} V")
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    lines = [f"Static IR drop of {arguments.level} from {arguments.ir}",
+    lines = [f"Static IR drop of {arguments.level} from {arguments.ir}, at {arguments.load:g} times the workload's power",
              f"die {die[0]:.2f} {die[1]:.2f} {die[2]:.2f} {die[3]:.2f} um, supply {reference:.3f} V", "",
              f"{'net':<6} {'points':>8} {'worst_mv':>9} {'worst_pct':>9} {'x_um':>8} {'y_um':>8}  instance"]
     for net, nominal in ((arguments.supply, reference), (arguments.ground, 0.0)):
         points = read_voltages(arguments.ir / f"{net}.voltage.csv")
         picture = arguments.out / f"{arguments.level}.{net}.png"
-        worst, millivolts, percent = draw(arguments.level, net, points, nominal, reference, die, picture)
+        worst, millivolts, percent = draw(arguments.level, net, points, nominal, reference, die, picture, arguments.load)
         lines.append(f"{net:<6} {len(points):>8} {millivolts:>9.3f} {percent:>9.3f} {worst[1]:>8.2f} {worst[2]:>8.2f}  {worst[0]}")
-        print(f"{arguments.level} {net}: worst {millivolts:.2f} mV ({percent:.2f} %) at "
+        print(f"{arguments.level} {net} at {arguments.load:g} x load: worst {millivolts:.2f} mV ({percent:.2f} %) at "
               f"({worst[1]:.1f}, {worst[2]:.1f}) um, {picture}")
     (arguments.out / f"{arguments.level}.txt").write_text("\n".join(lines) + "\n")
 

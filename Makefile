@@ -380,9 +380,8 @@ equivalence-top:
 	$(call prove,gdec,$(EQUIVALENCE_TOP_DB),$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_TOP_STAGES),$(TOP_RTL),core_clk ring_clk,gdec_lane)
 
 # Flat timing, clock arrival across the levels, and pictures of the IR drop.
-# Every input is a variable, so that the same targets run on the top as it is
-# routed now and on its final database. The lane is read as its sign-off wrote
-# it, and the top from the router until its own sign-off has run.
+# Every input is a variable. The lane is read as its sign-off wrote it, and the
+# top from its final database with the extraction of its ECO stage.
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF

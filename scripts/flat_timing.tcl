@@ -34,11 +34,11 @@ foreach {check delay} {setup max hold min} {
     set pin [get_full_name [get_property $end endpoint]]
     set start [get_full_name [get_property $end startpoint]]
     set slack [get_property $end slack]
-    foreach kind {all functional} {
-      if {$kind eq "functional" && [scan_path $start $pin]} {
+    foreach kind [list all functional [list functional [flat_level $pin]]] {
+      if {$kind ne "all" && [scan_path $start $pin]} {
         continue
       }
-      set kept [dict get $worst_paths $check $kind]
+      set kept [expr {[dict exists $worst_paths $check $kind] ? [dict get $worst_paths $check $kind] : ""}]
       if {$kept eq "" || $slack < [lindex $kept 0]} {
         dict set worst_paths $check $kind [list $slack $start $pin]
       }
@@ -144,30 +144,34 @@ dict for {name directions} $boundary {
   }
 }
 
-# The worst path beside the worst functional one, in full
+# The worst path beside the worst functional one, overall and by the level
+# of its endpoint, and in full the worst functional ones overall and at the top
 flat_section $handle "worst paths"
 foreach {check delay} {setup max hold min} {
-  foreach kind {all functional} {
-    set kept [dict get $worst_paths $check $kind]
+  foreach kind [concat all functional [lmap level $levels { list functional $level }]] {
+    set kept [expr {[dict exists $worst_paths $check $kind] ? [dict get $worst_paths $check $kind] : ""}]
     if {$kept eq ""} {
-      puts $handle "$check $kind: none"
+      puts $handle "$check [join $kind]: none"
       continue
     }
     lassign $kept slack start pin
-    puts $handle [format "%s %s: %.1f from %s to %s" $check $kind $slack $start $pin]
+    puts $handle [format "%s %s: %.1f from %s to %s" $check [join $kind] $slack $start $pin]
   }
 }
 foreach {check delay} {setup max hold min} {
-  lassign [dict get $worst_paths $check functional] slack start pin
-  if {$start eq ""} {
-    continue
+  foreach {kind title} {functional "worst functional" {functional top} "worst functional at the top's endpoints"} {
+    set kept [expr {[dict exists $worst_paths $check $kind] ? [dict get $worst_paths $check $kind] : ""}]
+    if {$kept eq ""} {
+      continue
+    }
+    lassign $kept slack start pin
+    puts $handle "\n# $title, $check"
+    with_output_to_variable text {
+      report_checks -from [flat_point $start] -to [flat_point $pin] -path_delay $delay \
+        -format full_clock_expanded -digits 1
+    }
+    puts $handle $text
   }
-  puts $handle "\n# worst functional $check path"
-  with_output_to_variable text {
-    report_checks -from [flat_point $start] -to [flat_point $pin] -path_delay $delay \
-      -format full_clock_expanded -digits 1
-  }
-  puts $handle $text
 }
 
 # Misses are reported with their paths, and are no error of this script.

@@ -98,3 +98,39 @@ beside this file gives the paths, the cause and the fix.
      - 
      - 
      - idle 1.7%, one lane 39.7%
+   * - 006
+     - top
+     - clock tree to ECO on run 004's netlist (SRAM clocks one buffer up)
+     - +34.7 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - 0
+     - 0
+     - 52,453 (die)
+   * - 007
+     - lane
+     - sign-off (fixed outline, ECO stage)
+     - +26.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,281 (die)
+   * - 007
+     - top
+     - sign-off (finer gates, one reset bypass, ECO stage)
+     - +7.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 52,453 (die)
+   * - 008
+     - block
+     - power and IR of the final layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 1.7%, one lane 36.4%

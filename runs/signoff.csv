@@ -12,7 +12,7 @@ gdec,exceptions,18
 gdec,hold_slack_ns,0.008298
 gdec,max_delays_ns,1.6
 gdec,period_ns,0.8333
-gdec,power_mw,11.7185
+gdec,power_mw,129.243
 gdec,setup_slack_ns,0.007379
 gdec,synth_cells,8326
 gdec,timed_endpoints,9877
@@ -22,15 +22,15 @@ gdec_lane,bench_cycles_per_bin,2.26
 gdec_lane,bench_cycles_per_node,22.23
 gdec_lane,bench_window_end_ns,139541
 gdec_lane,bench_window_start_ns,47471.4
-gdec_lane,cell_area_um2,3982.59
+gdec_lane,cell_area_um2,3982.34
 gdec_lane,core_area_um2,12036.2
 gdec_lane,die_area_um2,12281.5
 gdec_lane,excepted_endpoints,0
 gdec_lane,exceptions,4
-gdec_lane,hold_slack_ns,0.008654
+gdec_lane,hold_slack_ns,0.008884
 gdec_lane,period_ns,0.8333
-gdec_lane,power_mw,39.1735
-gdec_lane,setup_slack_ns,0.025159
+gdec_lane,power_mw,39.1748
+gdec_lane,setup_slack_ns,0.026646
 gdec_lane,synth_cells,24132
 gdec_lane,timed_endpoints,19622
-gdec_lane,wire_length_um,193807
+gdec_lane,wire_length_um,193760

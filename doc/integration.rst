@@ -82,9 +82,12 @@ two-flop synchronizers.
      - 300 ps
      - 8 ps
 
-Each clock has its own tree inside the block. In run 004 the core tree
-reached the top's registers between 237 and 499 ps after the pin, and the
-lane's own tree adds about 170 ps behind the lane's clock pin. The
+Each clock has its own tree inside the block. In run 007 the core tree
+reaches the top's registers 457 to 485 ps after the pin at SS (241 to 265 ps
+at FF), and the lanes' registers 451 to 499 ps through the lane views, whose
+own tree adds about 240 ps at SS behind the lane's clock pin
+(``make clock-tree-levels``). ``ring_clk`` reaches its registers 139 to 144 ps
+after the pin at SS. The
 Liberty views carry the insertion delay of each clock as its clock tree path,
 so the chip's tree can balance the block's clock pins against it.
 
@@ -145,21 +148,21 @@ The mean arrival moves with the corner and with every layout run. Each
 Liberty view states it for its corner in its library comment, and the SDC
 views name the register that stands for it.
 
-.. list-table:: Mean clock arrival at the top's registers (release run)
+.. list-table:: Mean clock arrival at the top's registers after the clock pins (views of run 007)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``
      - ``ring_clk``
    * - SS
-     - *release run*
-     - *release run*
+     - 444.3 ps
+     - 117.4 ps
    * - TT
-     - *release run*
-     - *release run*
+     - 320.0 ps
+     - 86.0 ps
    * - FF
-     - *release run*
-     - *release run*
+     - 248.3 ps
+     - 68.3 ps
 
 The Liberty arcs count from the clock pins. The setup and hold checks at the
 inputs already hold the block's 5% OCV derate. The clock to output arcs are
@@ -216,10 +219,10 @@ chain holds more than 750 flops.
      - 564 or 565 each
    * - 24 to 27
      - ``core_clk``
-     - *release run*
+     - 459 each
    * - 28
      - ``ring_clk``
-     - *release run*
+     - 306
 
 To shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
 100 MHz. ``test_mode`` enables every clock gate through its test pin and lets
@@ -255,19 +258,19 @@ outside the block and belongs to the chip's budget.
    * - Figure
      - Limit
      - Run 004
-     - Release run
+     - Run 007
    * - drop of the top, VDD and VSS, at the workload
      - 1.9%
      - 1.25%, 1.22%
-     - *release run*
-   * - drop inside a lane, at the workload
+     - 1.24%, 1.19%
+   * - drop inside a lane, VDD and VSS, at the workload
      - 0.5%
      - 0.42%
-     - *release run*
+     - 0.42%, 0.38%
    * - power of the sustained run, SRAM estimates included
      -
      - 130.2 mW (estimate)
-     - *release run*
+     - 129.2 mW (estimate: the top's 11.7 mW and three times lane 0's 39.2 mW)
 
 Sign-off counts each SRAM at 1.6 mW (256x128), 1.0 mW (256x64) or 0.6 mW
 (128x64) when active, which are estimates.
@@ -351,10 +354,11 @@ way, and every figure that rests on them is an estimate: timing through the
 SRAMs (the lane's context loop among them), SRAM power, the full-load power
 and the IR drop that follows from it.
 
-The block is not signed off yet. The lane passes its whole sign-off, and the
-top fails only its mutant bar and its figure record (run 004, and the pending
-list in ``signoff/``). One lane busy draws 39.7% of full-load power against
-the limit of 40% (run 005).
+The block is not signed off. The lane passes its whole sign-off, and the
+top's is open only on its mutant bar, 24 of 30 mutants caught against 26
+(run 007, and the pending list in ``signoff/``). No port shows the six
+survivors, but the bar is unmet. One lane busy draws 36.4% of full-load power against the limit of 40%, and
+idle 1.7% (run 008).
 
 Bring-up
 ========

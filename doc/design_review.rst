@@ -183,7 +183,7 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
      - Idle is budgeted at 9% in the specification, to be measured on the
        placed netlist.
      - run 005: idle 1.7% and one lane 39.7% of full load on the routed
-       netlists
+       netlists; run 008, after CL-2: idle 1.7% and one lane 36.4%
    * - CR-5
      - A core reset clears ``run``, so no slice can be taken within 16 cycles
        of the reset's end.
@@ -229,4 +229,5 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
      - medium
      - Gates on each merger lane port, the playback FIFO, the SRAM write
        data, the configuration registers and each counter segment.
-     - ``make power`` on the final netlists
+     - ``make power`` on the final netlists: one lane 36.4% of full load
+       (run 008)

@@ -269,6 +269,15 @@ its inputs. The previous run failed the same way, which was then put down to
 the lane's GDS being written again. Run from the project with ``build/`` as a
 link, ``levels`` passes.
 
+``make signoff SIGNOFF_FLAGS=--release`` on commit ``5d53563``, which
+changes only reports and documents after ``18ee0f2``, read the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS gdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  mutants      1 of 2 items passed, 1474 s
+   SIGNOFF FAIL gdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
 The own checks on the same databases: ``make checks`` (gating 99.60%, SLVT
 6.21%, flat utilization 67.81%, scan shift through 8 chains of the lane and
 29 of the block, the four-state reset check, one bypass for each lane reset),

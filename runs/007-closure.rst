@@ -1,7 +1,7 @@
 Closure of both levels
 ======================
 
-This run took the top RTL with finer clock gates and one reset bypass a
+This run took the top RTL with finer clock gates and one bypass for each
 reset through the fixed outlines, the new hold repair and the ECO stage, and
 ran the whole sign-off of both levels on one build of commit ``18ee0f2``.
 Every figure below comes from that build unless a row names another run.
@@ -203,15 +203,17 @@ draw is at 16 of 20, against 14. Three attempts were made on the survivors:
    seeds and the edge sweeps with no port difference. From the RTL: lane 2's
    ``occupied`` and ``select_slot`` are loaded before the next node reads
    them; ``current_tag`` reaches only the slice bus, whose tag the lanes read
-   only with a valid word, and is loaded with the first assignment; the
-   receiver's side of the write crossing ends the request on its own
-   acknowledge. The sign-off's proofs of these four stayed undecided, so
-   they stay survivors.
+   only with a valid word, and is loaded with the first assignment; in a
+   core reset the receiver's acknowledge resets high and in a ring reset the
+   sender's synchronizer of it does, so the request falls in either reset
+   without ``clear``. The sign-off's proofs of these four stayed undecided,
+   so they stay survivors.
 3. The gates held open: 28 (lane 0's gate through its test pin) and 29 (the
    block gate through ``handshake_busy``). The closing rule of every top gate
    is now in the design specification, but the bench may not reach inside
-   the block, and no port shows a gate that passes extra edges: every
-   register behind these gates holds its value by its own load condition.
+   the block, and no port showed the extra edges in any run: the registers
+   behind these gates load on their own conditions, which the extra edges
+   do not change.
 
 The row ``gdec:mutants:all`` in ``signoff/pending`` gives the figure and these
 causes.

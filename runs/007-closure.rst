@@ -286,6 +286,9 @@ The own checks on the same databases: ``make checks`` (gating 99.60%, SLVT
 ``make flat-timing`` (no miss in either mode at SS or FF),
 ``make clock-levels`` (above), ``make power`` and ``make ir-map`` (run 008).
 
+Continuous integration (``.ci/run`` on a clean clone of ``18d7562`` with an
+empty home folder and an empty build folder) passed in 15 min 24 s.
+
 Not checked
 -----------
 

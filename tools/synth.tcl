@@ -1,8 +1,9 @@
 # Synthesis of one level, flat, at the slow corner
 #
 # gatesyn tools/synth.tcl top NAME sdc FILE out DIR files {RTL..} [blackbox MODULE] [macro_libs {LIB..}]
+#   [defines {NAME=VALUE..}]
 
-set options [dict merge {blackbox {} macro_libs {}} $argv]
+set options [dict merge {blackbox {} macro_libs {} defines {}} $argv]
 foreach key {top sdc out files} {
   if {![dict exists $options $key]} { error "synth.tcl: missing $key" }
 }
@@ -43,11 +44,14 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Design
-set boxes {}
+set rtl_options {}
 foreach module [dict get $options blackbox] {
-  lappend boxes -blackbox $module
+  lappend rtl_options -blackbox $module
 }
-read_rtl -top $top {*}$boxes -ignore_assertions {*}[dict get $options files]
+foreach define [dict get $options defines] {
+  lappend rtl_options -define $define
+}
+read_rtl -top $top {*}$rtl_options -ignore_assertions {*}[dict get $options files]
 
 # Registers stay as written so that sign-off can pair them with the RTL.
 set_register_policy keep

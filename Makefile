@@ -20,24 +20,35 @@ SIGNOFF_JOBS ?= 8
 
 LANE := $(BUILD)/gdec_lane
 TOP := $(BUILD)/gdec
+X4 := $(BUILD)/gdec_x4
+
+# The four-lane derivative: the same RTL with the lane count that its design
+# file defines, on the top's constraints
+X4_DEFINES := GDEC_LANES=4
+X4_SETTINGS ?=
+CONSTRAINTS_gdec_x4 := gdec
+constraints_of = $(or $(CONSTRAINTS_$(1)),$(1))
 LANE_VIEWS := $(LANE)/abstract
 CORNERS := SS TT FF
 VERSIONS := $(TOOL_VERSIONS)
 
 .PHONY: ci-flow synth-lane place-lane route-lane gds-lane abstract-lane synth-top place-top route-top gds-top gds
+.PHONY: synth-x4 place-x4 route-x4 gds-x4
 .PHONY: early check-floorplan pictures signoff FORCE
 .DELETE_ON_ERROR:
 
-# Both levels through detailed routing and the ECO, the top on the lane's views
-ci-flow: route-lane abstract-lane route-top check-floorplan early
+# Every level through detailed routing and the ECO, the tops on the lane's views
+ci-flow: route-lane abstract-lane route-top route-x4 check-floorplan early
 
-# $(call stamp,SUM,FILES,WORDS)
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new \
+# $(call stamp,SUM,FILES,WORDS): the sum holds the files' content alone, not
+# their paths, so that a checkout or build folder elsewhere reuses what is built
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | cut -d ' ' -f 1 && echo '$(3)'; } | sha256sum > $(1).new \
   && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 # Synthesis
 synth-lane: $(LANE)/synth/synth.v
 synth-top: $(TOP)/synth/synth.v
+synth-x4: $(X4)/synth/synth.v
 
 $(LANE)/synth/synth.v: $(LANE)/sums/synth.sum
 	$(call run_synthesis,gdec_lane,constraints/gdec_lane.func.sdc,$(LANE)/synth,$(LANE_RTL))
@@ -49,13 +60,18 @@ $(TOP)/synth/synth.v: $(TOP)/sums/synth.sum
 $(TOP)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
 	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(VERSIONS))
 
+$(X4)/synth/synth.v: $(X4)/sums/synth.sum
+	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(X4)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES))
+$(X4)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
+	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES) $(VERSIONS))
+
 # Layout stages
 # $(call stage,LEVEL,STAGE,PREVIOUS,SCRIPTS,SETTINGS[,INPUTS])
 define stage
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/sums/$(2).sum $(3)
 	$$(call run_layout,$(1),$(firstword $(4)),$(BUILD)/$(1)/logs/$(2).log,$(5))
 $(BUILD)/$(1)/sums/$(2).sum: FORCE $(if $(6),| $(6))
-	@$$(call stamp,$$@,$(4) $(6) flow/common.tcl constraints/$(1).func.sdc,$(5) $$(VERSIONS))
+	@$$(call stamp,$$@,$(4) $(6) flow/common.tcl constraints/$(call constraints_of,$(1)).func.sdc,$(5) $$(VERSIONS))
 endef
 
 # $(call level,LEVEL,SETTINGS,BLOCK_LEFS,BLOCK_GDS[,INPUTS])
@@ -99,14 +115,18 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call level,gdec_lane,$(LANE_SETTINGS)))
 $(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
+$(eval $(call level,gdec_x4,$(X4_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
 
 place-lane: $(LANE)/placed.def
 place-top: $(TOP)/placed.def
+place-x4: $(X4)/placed.def
 route-lane: $(LANE)/final.def $(LANE)/reports/eco.txt
 route-top: $(TOP)/final.def $(TOP)/reports/eco.txt
+route-x4: $(X4)/final.def $(X4)/reports/eco.txt
 gds-lane: $(LANE)/final.gds
 gds-top: $(TOP)/final.gds
-gds: gds-lane gds-top
+gds-x4: $(X4)/final.gds
+gds: gds-lane gds-top gds-x4
 
 # Lane views for the top from the lane after its ECO, one corner a session.
 # The floorplan check counts each lane at the top as the placed lane's
@@ -124,12 +144,13 @@ $(LANE_VIEWS)/gdec_lane.content: $(LANE)/9_detail_place.odb flow/content.tcl
 	$(call run_layout,gdec_lane,flow/content.tcl,$(LANE)/logs/content.log,$(LANE_SETTINGS))
 
 # Checks on the placed levels
-early: $(LANE)/placed.def $(TOP)/placed.def
+early: $(LANE)/placed.def $(TOP)/placed.def $(X4)/placed.def
 	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(LANE)/placed.def --out $(BUILD)/signoff/gdec_lane.early
 	signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(TOP)/placed.def --out $(BUILD)/signoff/gdec.early
+	signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(X4)/placed.def --out $(BUILD)/signoff/gdec_x4.early
 
-# The whole sign-off of both levels on their GDS, the lane first, since the
-# top's run reads the lane's verdict. The top runs whatever the lane gave.
+# The whole sign-off of every level on its GDS, the lane first, since the
+# tops' runs read the lane's verdict. The tops run whatever the lane gave.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
@@ -138,7 +159,9 @@ signoff: gds views
 	  lane=$$?; \
 	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec; \
 	  top=$$?; \
-	  exit $$((lane || top))
+	  signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_x4; \
+	  x4=$$?; \
+	  exit $$((lane || top || x4))
 
 # The lane content that the top's utilization counts
 FLOORPLAN_LANE_CONTENT ?= $(LANE_VIEWS)/gdec_lane.content
@@ -172,6 +195,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/gdec_lane.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec_lane.function
 	signoff run signoff/gdec.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec.function
+	signoff run signoff/gdec_x4.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec_x4.function
 
 # Everything that continuous integration runs
 ci: model-test function ci-flow checks equivalence

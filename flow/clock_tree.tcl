@@ -102,7 +102,7 @@ run_hook after_sram_clocks
 
 # Port budgets from the tree
 set clock_tree_built 1
-read_sdc constraints/$design.func.sdc
+read_sdc constraints/$constraints.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -28,6 +28,11 @@ proc setting {name value} {
 set kit_macros {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set lane_views $root/gdec_lane/abstract
 
+# Levels that hold lanes. The four-lane derivative shares the top's
+# constraints, which find the lanes, chains and ports by query.
+set lane_levels {gdec gdec_x4}
+set constraints [expr {$design eq "gdec_x4" ? "gdec" : $design}]
+
 # Views
 proc read_views {corner} {
   read_physical
@@ -35,7 +40,7 @@ proc read_views {corner} {
 }
 
 proc read_physical {} {
-  global platform design kit_macros lane_views
+  global platform design kit_macros lane_views lane_levels
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -43,13 +48,13 @@ proc read_physical {} {
   foreach macro $kit_macros {
     read_lef $platform/lef/$macro.lef
   }
-  if {$design eq "gdec"} {
+  if {$design in $lane_levels} {
     read_lef $lane_views/gdec_lane.lef
   }
 }
 
 proc read_timing_views {corner {scene ""}} {
-  global platform design kit_macros lane_views
+  global platform design kit_macros lane_views lane_levels
   set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
   foreach vt {RVT LVT SLVT} {
@@ -61,7 +66,7 @@ proc read_timing_views {corner {scene ""}} {
   foreach macro $kit_macros {
     read_liberty {*}$option $platform/lib/NLDM/$macro.lib
   }
-  if {$design eq "gdec"} {
+  if {$design in $lane_levels} {
     read_liberty {*}$option $lane_views/gdec_lane_$corner.lib
   }
 }
@@ -72,8 +77,8 @@ proc read_timing_views {corner {scene ""}} {
 set clock_tree_built 0
 
 proc read_timing {} {
-  global platform design clock_tree_built
-  read_sdc constraints/$design.func.sdc
+  global platform constraints clock_tree_built
+  read_sdc constraints/$constraints.func.sdc
   if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

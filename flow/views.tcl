@@ -28,7 +28,7 @@ write_verilog -remove_cells $physical $views/$design.v
 # Abstract of the block. The bumps land on the M9 straps, which are the
 # supply pins already. The M8 straps under them join the pins as well, so
 # that the abstract shows the whole mesh that the chip connects to.
-if {$design eq "gdec"} {
+if {$design in $lane_levels} {
   foreach name {VDD VSS} {
     set bpin [odb::dbBPin_create [$block findBTerm $name]]
     $bpin setPlacementStatus FIRM

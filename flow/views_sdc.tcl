@@ -13,7 +13,7 @@ read_db $results/$stage.odb
 read_timing_views $corner
 read_spef $views/$design.spef
 set clock_tree_built 1
-set sdc constraints/$design.$mode.sdc
+set sdc constraints/$constraints.$mode.sdc
 read_sdc $sdc
 
 # The constraints take the reference from the sign-off helper, which the chip

@@ -11,7 +11,7 @@ read_timing_views $corner
 # As for the lane's views, the driving cell would be counted into every arc,
 # and the case analysis would drop the scan arcs that shift mode needs, so
 # both are left out of a copy of the SDC.
-set file [open constraints/$design.func.sdc]
+set file [open constraints/$constraints.func.sdc]
 set text [read $file]
 close $file
 set copy [open $views/work/${design}_$corner.sdc w]

@@ -1,6 +1,13 @@
 // Octree geometry decoder top: distributor, lanes, merger and register ring.
+
+// Lane count: three in the released block; a design file may define
+// GDEC_LANES for a derivative (four in gdec_x4).
+`ifndef GDEC_LANES
+`define GDEC_LANES 3
+`endif
+
 module gdec #(
-  parameter int LANES = 3,
+  parameter int LANES = `GDEC_LANES,
   parameter logic [5:0] RING_ID = 6'h21,
   localparam int SCAN_CHAINS = 8 * LANES + 5
 ) (

@@ -1,8 +1,13 @@
 `timescale 1ns / 1ps
 // Register map and shared constants of the gdec testbench
+`ifndef GDEC_LANES
+`define GDEC_LANES 3
+`endif
+
 package gdec_tb_pkg;
 
-  localparam int LANES = 3;
+  // Lane count of the design under test, from the same define as the RTL
+  localparam int LANES = `GDEC_LANES;
   localparam logic [5:0] RING_ID = 6'h21;
 
   // Ring operations

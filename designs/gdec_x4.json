@@ -1,0 +1,119 @@
+{
+  "top": "gdec",
+  "files": [
+    "rtl/lib/gdec_clock_gate.sv",
+    "rtl/lib/gdec_reset_sync.sv",
+    "rtl/lib/gdec_sram_128x64.sv",
+    "rtl/lib/gdec_sram_256x128.sv",
+    "rtl/lib/gdec_sram_256x64.sv",
+    "rtl/lib/gdec_sync.sv",
+    "rtl/lane/gdec_arith.sv",
+    "rtl/lane/gdec_bin_seq.sv",
+    "rtl/lane/gdec_bin_step.sv",
+    "rtl/lane/gdec_ctxunit.sv",
+    "rtl/lane/gdec_ctxunit_scale.sv",
+    "rtl/lane/gdec_direct.sv",
+    "rtl/lane/gdec_lane_ctrl.sv",
+    "rtl/lane/gdec_laser_search.sv",
+    "rtl/lane/gdec_node_copy.sv",
+    "rtl/lane/gdec_node_prep.sv",
+    "rtl/lane/gdec_occ.sv",
+    "rtl/lane/gdec_queue.sv",
+    "rtl/lane/gdec_queue_stream.sv",
+    "rtl/gdec_lane.sv",
+    "rtl/top/gdec_clock_reset.sv",
+    "rtl/top/gdec_core_regs.sv",
+    "rtl/top/gdec_counter.sv",
+    "rtl/top/gdec_distributor.sv",
+    "rtl/top/gdec_lane_tracker.sv",
+    "rtl/top/gdec_merger.sv",
+    "rtl/top/gdec_ring_node.sv",
+    "rtl/top/gdec_skid_buffer.sv",
+    "rtl/top/gdec_status_receiver.sv",
+    "rtl/top/gdec_status_sender.sv",
+    "rtl/top/gdec_write_receiver.sv",
+    "rtl/top/gdec_write_sender.sv",
+    "rtl/gdec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gdec_tb",
+    "files": [
+      "tb/gdec_tb_pkg.sv",
+      "tb/gdec_tb_stream.sv",
+      "tb/gdec_tb_ring.sv",
+      "tb/gdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=one_lane",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring",
+      "+test=reset_ring +seed=2",
+      "+test=malformed",
+      "+test=ring",
+      "+test=profiles",
+      "+test=shapes",
+      "+test=lanes"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gdec_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "gdec_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gdec.func.sdc",
+      "constraints/gdec.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_node",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "GDEC_LANES": "4"
+  }
+}

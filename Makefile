@@ -26,8 +26,11 @@ X4 := $(BUILD)/gdec_x4
 # file defines, on the top's constraints
 X4_DEFINES := GDEC_LANES=4
 X4_SETTINGS ?=
-CONSTRAINTS_gdec_x4 := gdec
-constraints_of = $(or $(CONSTRAINTS_$(1)),$(1))
+BASE_gdec_x4 := gdec
+base_of = $(or $(BASE_$(1)),$(1))
+
+# $(call level_script,LEVEL,NAME): the level's own script, else its base's
+level_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(call base_of,$(1))/$(2).tcl)
 LANE_VIEWS := $(LANE)/abstract
 CORNERS := SS TT FF
 VERSIONS := $(TOOL_VERSIONS)
@@ -71,24 +74,24 @@ define stage
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/sums/$(2).sum $(3)
 	$$(call run_layout,$(1),$(firstword $(4)),$(BUILD)/$(1)/logs/$(2).log,$(5))
 $(BUILD)/$(1)/sums/$(2).sum: FORCE $(if $(6),| $(6))
-	@$$(call stamp,$$@,$(4) $(6) flow/common.tcl constraints/$(call constraints_of,$(1)).func.sdc,$(5) $$(VERSIONS))
+	@$$(call stamp,$$@,$(4) $(6) flow/common.tcl constraints/$(call base_of,$(1)).func.sdc,$(5) $$(VERSIONS))
 endef
 
 # $(call level,LEVEL,SETTINGS,BLOCK_LEFS,BLOCK_GDS[,INPUTS])
 define level
-$(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/synth.v,flow/$(1)/floorplan.tcl,$(2),$(5))
+$(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/synth.v,$(call level_script,$(1),floorplan),$(2),$(5))
 $(call stage,$(1),2_scan_swap,$(BUILD)/$(1)/1_floorplan.odb,flow/scan_swap.tcl,$(2))
-$(call stage,$(1),3_macros,$(BUILD)/$(1)/2_scan_swap.odb,flow/$(1)/macros.tcl,$(2))
-$(call stage,$(1),4_pins,$(BUILD)/$(1)/3_macros.odb,flow/$(1)/pins.tcl,$(2))
+$(call stage,$(1),3_macros,$(BUILD)/$(1)/2_scan_swap.odb,$(call level_script,$(1),macros),$(2))
+$(call stage,$(1),4_pins,$(BUILD)/$(1)/3_macros.odb,$(call level_script,$(1),pins),$(2))
 $(call stage,$(1),5_taps,$(BUILD)/$(1)/4_pins.odb,flow/taps.tcl,$(2))
-$(call stage,$(1),6_grid,$(BUILD)/$(1)/5_taps.odb,flow/$(1)/grid.tcl,$(2))
-$(call stage,$(1),7_global_place,$(BUILD)/$(1)/6_grid.odb,flow/global_place.tcl flow/$(1)/place.tcl,$(2))
-$(call stage,$(1),8_scan_stitch,$(BUILD)/$(1)/7_global_place.odb,flow/scan_stitch.tcl flow/$(1)/place.tcl,$(2))
-$(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_place.tcl flow/$(1)/place.tcl,$(2))
-$(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl flow/$(1)/clock.tcl,$(2))
-$(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
-$(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl,$(2))
-$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl flow/$(1)/route.tcl,$(2))
+$(call stage,$(1),6_grid,$(BUILD)/$(1)/5_taps.odb,$(call level_script,$(1),grid),$(2))
+$(call stage,$(1),7_global_place,$(BUILD)/$(1)/6_grid.odb,flow/global_place.tcl $(call level_script,$(1),place),$(2))
+$(call stage,$(1),8_scan_stitch,$(BUILD)/$(1)/7_global_place.odb,flow/scan_stitch.tcl $(call level_script,$(1),place),$(2))
+$(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_place.tcl $(call level_script,$(1),place),$(2))
+$(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl $(call level_script,$(1),clock),$(2))
+$(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
+$(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
+$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl $(call level_script,$(1),route),$(2))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/9_detail_place.odb flow/write_def.tcl
 	$$(call run_layout,$(1),flow/write_def.tcl,$(BUILD)/$(1)/logs/write_def.log,$(2))
@@ -115,7 +118,7 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call level,gdec_lane,$(LANE_SETTINGS)))
 $(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
-$(eval $(call level,gdec_x4,$(X4_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
+$(eval $(call level,gdec_x4,$(X4_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib $(LANE_VIEWS)/gdec_lane.content))
 
 place-lane: $(LANE)/placed.def
 place-top: $(TOP)/placed.def

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set clock_tree_options {}
-source flow/$design/clock.tcl
+source [level_script clock]
 open_corners 9_detail_place
 
 set block [ord::get_db_block]

@@ -28,10 +28,22 @@ proc setting {name value} {
 set kit_macros {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set lane_views $root/gdec_lane/abstract
 
-# Levels that hold lanes. The four-lane derivative shares the top's
-# constraints, which find the lanes, chains and ports by query.
+# Levels that hold lanes. The four-lane derivative takes the top's
+# constraints, which find the lanes, chains and ports by query, and the top's
+# settings where it has no script of its own.
 set lane_levels {gdec gdec_x4}
-set constraints [expr {$design eq "gdec_x4" ? "gdec" : $design}]
+set base_level [expr {$design eq "gdec_x4" ? "gdec" : $design}]
+set constraints $base_level
+
+proc level_script {name} {
+  global design base_level
+  foreach level [list $design $base_level] {
+    if {[file exists flow/$level/$name.tcl]} {
+      return flow/$level/$name.tcl
+    }
+  }
+  error "neither flow/$design nor flow/$base_level has $name.tcl"
+}
 
 # Views
 proc read_views {corner} {

@@ -1,7 +1,7 @@
 # Repair, legal placement and placed timing at the slow corner
 
 source flow/common.tcl
-source flow/$design/place.tcl
+source [level_script place]
 open_stage 8_scan_stitch
 
 # Slew, load and fanout first, which also buffers scan_en, then setup under

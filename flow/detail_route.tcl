@@ -1,8 +1,8 @@
 # Detailed route and fill, then extracted timing of the routed database
 
 source flow/common.tcl
-source flow/$design/clock.tcl
-source flow/$design/route.tcl
+source [level_script clock]
+source [level_script route]
 set clock_tree_built 1
 open_corners 11_global_route
 set_thread_count $route_threads

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set route_hold_options {}
-source flow/$design/route.tcl
+source [level_script route]
 set clock_tree_built 1
 open_corners 12_detail_route
 set_thread_count $route_threads

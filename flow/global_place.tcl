@@ -1,7 +1,7 @@
 # Global placement, timed at the slow corner
 
 source flow/common.tcl
-source flow/$design/place.tcl
+source [level_script place]
 open_stage 6_grid
 
 global_placement -timing_driven -routability_driven -density $place_density

@@ -3,8 +3,8 @@
 source flow/common.tcl
 set route_hold_options {}
 set route_hold_margin {}
-source flow/$design/clock.tcl
-source flow/$design/route.tcl
+source [level_script clock]
+source [level_script route]
 set clock_tree_built 1
 open_corners 10_clock_tree
 

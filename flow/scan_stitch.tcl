@@ -1,7 +1,7 @@
 # Scan chains stitched by location after the first global placement
 
 source flow/common.tcl
-source flow/$design/place.tcl
+source [level_script place]
 open_stage 7_global_place
 
 set block [ord::get_db_block]

@@ -33,6 +33,16 @@ proc flow_setting {file name} {
   return $value
 }
 
+# The derivative takes the top's scripts where it has none of its own.
+proc level_script {level name} {
+  foreach folder [list $level [expr {$level eq "gdec_x4" ? "gdec" : $level}]] {
+    if {[file exists flow/$folder/$name.tcl]} {
+      return flow/$folder/$name.tcl
+    }
+  }
+  error "no $name.tcl for $level"
+}
+
 # Views and layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -41,7 +51,7 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-if {$level eq "gdec"} {
+if {$level in {gdec gdec_x4}} {
   read_lef $build/gdec_lane/abstract/gdec_lane.lef
 }
 if {![file readable $def]} {
@@ -70,12 +80,21 @@ foreach inst [$block getInsts] {
 }
 check {[llength $macros] > 0 && [llength $cells] > 0} "$def holds [llength $macros] macros and [llength $cells] cells"
 
-# Fixed outline, as the floorplan script sets it
+# Fixed outline, as the floorplan script sets it. The derivative's outline
+# follows its content up to the specification's goal of 68,700 um2.
 set floorplan flow/$level/floorplan.tcl
-set width [expr {round(([flow_setting $floorplan sites] * 0.054 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
-set height [expr {round(([flow_setting $floorplan rows] * 0.27 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
-check {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $width && [$die yMax] == $height} \
-  [format "the die is %.3f x %.3f um, the fixed outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um $width] [um $height]]
+set floorplan_macros [level_script $level macros]
+if {$level eq "gdec_x4"} {
+  set die_goal 68700.0
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  check {[$die xMin] == 0 && [$die yMin] == 0 && $die_area <= $die_goal} \
+    [format "the die is %.3f x %.3f um = %.0f um2 (at most %.0f)" [um [$die dx]] [um [$die dy]] $die_area $die_goal]
+} else {
+  set width [expr {round(([flow_setting $floorplan sites] * 0.054 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
+  set height [expr {round(([flow_setting $floorplan rows] * 0.27 + 2 * [flow_setting $floorplan core_margin]) * $units)}]
+  check {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $width && [$die yMax] == $height} \
+    [format "the die is %.3f x %.3f um, the fixed outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um $width] [um $height]]
+}
 
 # Utilization, flat: a lane counts as its placed content
 set lane_content [expr {[info exists ::env(LANE_CONTENT)] ? $::env(LANE_CONTENT) : "$build/gdec_lane/abstract/gdec_lane.content"}]
@@ -91,7 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$content / ([um [$core dx]] * [um [$core dy]])}]
-if {$level eq "gdec"} {
+if {$level in {gdec gdec_x4}} {
   # The outline holds the block at 66% flat. The placed content may exceed
   # that by the scan stitch and the repair of placement, up to 8 points.
   set planned 0.66
@@ -150,10 +169,54 @@ if {$level eq "gdec"} {
   }
 }
 
+# Derivative arrangement: lanes 2 x 2 around the spine, the west lanes R0 or
+# MX with their pins east, the east lanes MY or R180 with their pins west,
+# the north lanes at the north edge, the south strip under the south lanes
+# and the merger SRAMs in the spine
+if {$level eq "gdec_x4"} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "gdec_lane" && [regexp {g_lane\\?\[(\d+)\\?\]\.u_lane$} [$inst getName] -> index]} {
+      set lane($index) $inst
+    }
+  }
+  check {[lsort [array names lane]] eq {0 1 2 3}} "lanes 0 to 3 are placed"
+  set aspect [expr {double([$core dx]) / [$core dy]}]
+  check {abs($aspect - 1.6) <= 0.016} [format "the core is a landscape %.3f:1 rectangle (1.6 within 1%%)" $aspect]
+  if {[array size lane] == 4} {
+    foreach index {0 1 2 3} {
+      set lane_box($index) [$lane($index) getBBox]
+    }
+    foreach index {0 2} {
+      check {[$lane($index) getOrient] in {R0 MX}} "lane $index is [$lane($index) getOrient], with its pins east"
+    }
+    foreach index {1 3} {
+      check {[$lane($index) getOrient] in {MY R180}} "lane $index is [$lane($index) getOrient], with its pins west"
+    }
+    check {[$lane_box(0) xMin] == [$lane_box(2) xMin] && [$lane_box(0) xMin] - [$core xMin] < $units
+      && [$lane_box(1) xMin] == [$lane_box(3) xMin] && [$core xMax] - [$lane_box(1) xMax] < $units} \
+      "lanes 0 and 2 stand on the west edge, lanes 1 and 3 on the east edge"
+    check {[$lane_box(0) yMin] >= [$lane_box(2) yMax] && [$lane_box(1) yMin] >= [$lane_box(3) yMax]
+      && [$core yMax] - [$lane_box(0) yMax] < 3 * $units && [$core yMax] - [$lane_box(1) yMax] < 3 * $units} \
+      "lanes 0 and 1 stand at the north edge, lanes 2 and 3 below them"
+    set spine [expr {[$lane_box(1) xMin] - [$lane_box(0) xMax]}]
+    set least_spine [flow_setting $floorplan_macros least_spine]
+    check {[um $spine] >= $least_spine} [format "the spine is %.1f um wide (at least %.1f)" [um $spine] $least_spine]
+    set strip [expr {min([$lane_box(2) yMin], [$lane_box(3) yMin]) - [$core yMin]}]
+    set least_south_strip [flow_setting $floorplan_macros least_south_strip]
+    check {[um $strip] >= $least_south_strip} [format "the south strip is %.1f um tall (at least %.1f)" [um $strip] $least_south_strip]
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq "gdec_lane"} continue
+      set sram [$inst getBBox]
+      check {[$sram xMin] >= [$lane_box(0) xMax] && [$sram xMax] <= [$lane_box(1) xMin] && [$sram yMin] >= [$lane_box(2) yMin]} \
+        "[$inst getName] stands in the spine"
+    }
+  }
+}
+
 # Pin faces: the pins of every SRAM and lane look into a strip at least as
 # wide as the setting, and every narrower gap between macros is a hard
 # blockage.
-set least_strip [flow_setting flow/$level/macros.tcl least_strip]
+set least_strip [flow_setting $floorplan_macros least_strip]
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -245,6 +308,8 @@ proc edge_of {bterm} {
 }
 if {$level eq "gdec_lane"} {
   set sides {* right}
+} elseif {$level eq "gdec_x4"} {
+  set sides {s_axis_* left m_axis_* right ring_* bottom core_clk top core_rst_n top scan_en top test_mode top}
 } else {
   set sides {s_axis_* left m_axis_* right ring_* bottom core_clk top core_rst_n top scan_* top test_mode top}
 }
@@ -316,6 +381,47 @@ if {$level eq "gdec" && [array size lane] == 3} {
     }
   }
   check {[llength $outside] == 0} "north pins over the east column, s_axis beside the south strip, ring pins under the ring, points beside the merger [lrange $outside 0 5]"
+}
+
+# Derivative pins where the lanes leave them room: the clock and test pins
+# and the north lanes' scan ports at the spine's north end, the scan ports of
+# the south lanes and of the top at its south end, the bitstream and the
+# points beside the south strip, and the ring pins under the ring's region
+if {$level eq "gdec_x4" && [array size lane] == 4} {
+  set ring [$block findRegion ring]
+  set ring_box [expr {$ring eq "NULL" ? "" : [lindex [$ring getBoundaries] 0]}]
+  check {$ring_box ne ""} "the ring's region is drawn"
+  set strip_top [expr {min([$lane_box(2) yMin], [$lane_box(3) yMin])}]
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set name [$bterm getName]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set in_spine [expr {[$pin xMin] >= [$lane_box(0) xMax] && [$pin xMax] <= [$lane_box(1) xMin]}]
+    set south_chain [expr {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 2 * 8}]
+    switch -- [edge_of $bterm] {
+      top {
+        set inside [expr {$in_spine && !$south_chain}]
+      }
+      bottom {
+        if {[string match scan_* $name]} {
+          set inside [expr {$in_spine && $south_chain}]
+        } else {
+          set inside [expr {$ring_box ne "" && [$pin xMin] >= [$ring_box xMin] && [$pin xMax] <= [$ring_box xMax]}]
+        }
+      }
+      left - right {
+        set inside [expr {[$pin yMax] <= $strip_top}]
+      }
+      default {
+        set inside 0
+      }
+    }
+    if {!$inside} {
+      lappend outside $name
+    }
+  }
+  check {[llength $outside] == 0} "north and south pins at the spine's ends, s_axis and m_axis beside the south strip, ring pins under the ring [lrange $outside 0 5]"
 }
 
 # Routing layers
@@ -397,10 +503,10 @@ proc reached {net {kind pins}} {
 }
 # The specification's limit holds whatever the flow's setting says.
 set scan_limit 750
-set setting [flow_setting flow/$level/place.tcl scan_limit]
+set setting [flow_setting [level_script $level place] scan_limit]
 check {$setting <= $scan_limit} "the flow's chain limit $setting is within $scan_limit"
 proc planned_chains {level} {
-  set handle [open flow/$level/place.tcl]
+  set handle [open [level_script $level place]]
   regexp {set scan_chains \{([^\}]*)\}} [read $handle] -> planned
   close $handle
   set total 0
@@ -463,7 +569,7 @@ foreach inst $cells {
 }
 check {$chains > 0 && $chained == $scan_flops} "$chained of $scan_flops scan flops lie on the level's $chains chains"
 check {$chains == $own_chains} "the level has $chains chains of its own, $own_chains planned"
-if {$level eq "gdec"} {
+if {$level in {gdec gdec_x4}} {
   set lanes 0
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "gdec_lane"} {

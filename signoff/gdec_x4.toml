@@ -92,11 +92,11 @@ from = ["core_rst_n", "ring_rst_n"]
 reason = "assertion of a reset: the pin clears its synchronizer at once, and the flops and lane ports behind it, whose resets are synchronous, take it at their next edge and hold it for at least two; release comes through the synchronizer"
 
 # Power of the sustained run, fed at the bumps: 50 um apart from (25, 25),
-# four columns by six rows over the upright die, VDD and VSS alternating. A
-# bump is taken as a 16 um pad over the 2 um M9 straps of its own net whose
-# middle lies within 8 um of it, two for every bump but those of the east
-# column, whose second strap would lie outside the die. It feeds each strap
-# at five points 4 um apart.
+# seven columns by four rows over the landscape die, VDD and VSS alternating.
+# A bump is taken as a 16 um pad over the 2 um M9 straps of its own net whose
+# middle lies within 8 um of it, two for every bump but the VDD bumps of the
+# east column, whose second strap would lie outside the core. It feeds each
+# strap at five points 4 um apart.
 [power]
 workload = "test=sustained"
 from_ns = "window_start_ns"
@@ -104,51 +104,60 @@ to_ns = "window_end_ns"
 sources.VDD = [
   ["M9", 22.5, 17.0], ["M9", 22.5, 21.0], ["M9", 22.5, 25.0], ["M9", 22.5, 29.0], ["M9", 22.5, 33.0],
   ["M9", 22.5, 117.0], ["M9", 22.5, 121.0], ["M9", 22.5, 125.0], ["M9", 22.5, 129.0], ["M9", 22.5, 133.0],
-  ["M9", 22.5, 217.0], ["M9", 22.5, 221.0], ["M9", 22.5, 225.0], ["M9", 22.5, 229.0], ["M9", 22.5, 233.0],
   ["M9", 32.5, 17.0], ["M9", 32.5, 21.0], ["M9", 32.5, 25.0], ["M9", 32.5, 29.0], ["M9", 32.5, 33.0],
   ["M9", 32.5, 117.0], ["M9", 32.5, 121.0], ["M9", 32.5, 125.0], ["M9", 32.5, 129.0], ["M9", 32.5, 133.0],
-  ["M9", 32.5, 217.0], ["M9", 32.5, 221.0], ["M9", 32.5, 225.0], ["M9", 32.5, 229.0], ["M9", 32.5, 233.0],
   ["M9", 72.5, 67.0], ["M9", 72.5, 71.0], ["M9", 72.5, 75.0], ["M9", 72.5, 79.0], ["M9", 72.5, 83.0],
   ["M9", 72.5, 167.0], ["M9", 72.5, 171.0], ["M9", 72.5, 175.0], ["M9", 72.5, 179.0], ["M9", 72.5, 183.0],
-  ["M9", 72.5, 267.0], ["M9", 72.5, 271.0], ["M9", 72.5, 275.0], ["M9", 72.5, 279.0], ["M9", 72.5, 283.0],
   ["M9", 82.5, 67.0], ["M9", 82.5, 71.0], ["M9", 82.5, 75.0], ["M9", 82.5, 79.0], ["M9", 82.5, 83.0],
   ["M9", 82.5, 167.0], ["M9", 82.5, 171.0], ["M9", 82.5, 175.0], ["M9", 82.5, 179.0], ["M9", 82.5, 183.0],
-  ["M9", 82.5, 267.0], ["M9", 82.5, 271.0], ["M9", 82.5, 275.0], ["M9", 82.5, 279.0], ["M9", 82.5, 283.0],
   ["M9", 122.5, 17.0], ["M9", 122.5, 21.0], ["M9", 122.5, 25.0], ["M9", 122.5, 29.0], ["M9", 122.5, 33.0],
   ["M9", 122.5, 117.0], ["M9", 122.5, 121.0], ["M9", 122.5, 125.0], ["M9", 122.5, 129.0], ["M9", 122.5, 133.0],
-  ["M9", 122.5, 217.0], ["M9", 122.5, 221.0], ["M9", 122.5, 225.0], ["M9", 122.5, 229.0], ["M9", 122.5, 233.0],
   ["M9", 132.5, 17.0], ["M9", 132.5, 21.0], ["M9", 132.5, 25.0], ["M9", 132.5, 29.0], ["M9", 132.5, 33.0],
   ["M9", 132.5, 117.0], ["M9", 132.5, 121.0], ["M9", 132.5, 125.0], ["M9", 132.5, 129.0], ["M9", 132.5, 133.0],
-  ["M9", 132.5, 217.0], ["M9", 132.5, 221.0], ["M9", 132.5, 225.0], ["M9", 132.5, 229.0], ["M9", 132.5, 233.0],
   ["M9", 172.5, 67.0], ["M9", 172.5, 71.0], ["M9", 172.5, 75.0], ["M9", 172.5, 79.0], ["M9", 172.5, 83.0],
   ["M9", 172.5, 167.0], ["M9", 172.5, 171.0], ["M9", 172.5, 175.0], ["M9", 172.5, 179.0], ["M9", 172.5, 183.0],
-  ["M9", 172.5, 267.0], ["M9", 172.5, 271.0], ["M9", 172.5, 275.0], ["M9", 172.5, 279.0], ["M9", 172.5, 283.0],
+  ["M9", 182.5, 67.0], ["M9", 182.5, 71.0], ["M9", 182.5, 75.0], ["M9", 182.5, 79.0], ["M9", 182.5, 83.0],
+  ["M9", 182.5, 167.0], ["M9", 182.5, 171.0], ["M9", 182.5, 175.0], ["M9", 182.5, 179.0], ["M9", 182.5, 183.0],
+  ["M9", 222.5, 17.0], ["M9", 222.5, 21.0], ["M9", 222.5, 25.0], ["M9", 222.5, 29.0], ["M9", 222.5, 33.0],
+  ["M9", 222.5, 117.0], ["M9", 222.5, 121.0], ["M9", 222.5, 125.0], ["M9", 222.5, 129.0], ["M9", 222.5, 133.0],
+  ["M9", 232.5, 17.0], ["M9", 232.5, 21.0], ["M9", 232.5, 25.0], ["M9", 232.5, 29.0], ["M9", 232.5, 33.0],
+  ["M9", 232.5, 117.0], ["M9", 232.5, 121.0], ["M9", 232.5, 125.0], ["M9", 232.5, 129.0], ["M9", 232.5, 133.0],
+  ["M9", 272.5, 67.0], ["M9", 272.5, 71.0], ["M9", 272.5, 75.0], ["M9", 272.5, 79.0], ["M9", 272.5, 83.0],
+  ["M9", 272.5, 167.0], ["M9", 272.5, 171.0], ["M9", 272.5, 175.0], ["M9", 272.5, 179.0], ["M9", 272.5, 183.0],
+  ["M9", 282.5, 67.0], ["M9", 282.5, 71.0], ["M9", 282.5, 75.0], ["M9", 282.5, 79.0], ["M9", 282.5, 83.0],
+  ["M9", 282.5, 167.0], ["M9", 282.5, 171.0], ["M9", 282.5, 175.0], ["M9", 282.5, 179.0], ["M9", 282.5, 183.0],
+  ["M9", 322.5, 17.0], ["M9", 322.5, 21.0], ["M9", 322.5, 25.0], ["M9", 322.5, 29.0], ["M9", 322.5, 33.0],
+  ["M9", 322.5, 117.0], ["M9", 322.5, 121.0], ["M9", 322.5, 125.0], ["M9", 322.5, 129.0], ["M9", 322.5, 133.0],
 ]
 sources.VSS = [
   ["M9", 17.5, 67.0], ["M9", 17.5, 71.0], ["M9", 17.5, 75.0], ["M9", 17.5, 79.0], ["M9", 17.5, 83.0],
   ["M9", 17.5, 167.0], ["M9", 17.5, 171.0], ["M9", 17.5, 175.0], ["M9", 17.5, 179.0], ["M9", 17.5, 183.0],
-  ["M9", 17.5, 267.0], ["M9", 17.5, 271.0], ["M9", 17.5, 275.0], ["M9", 17.5, 279.0], ["M9", 17.5, 283.0],
   ["M9", 27.5, 67.0], ["M9", 27.5, 71.0], ["M9", 27.5, 75.0], ["M9", 27.5, 79.0], ["M9", 27.5, 83.0],
   ["M9", 27.5, 167.0], ["M9", 27.5, 171.0], ["M9", 27.5, 175.0], ["M9", 27.5, 179.0], ["M9", 27.5, 183.0],
-  ["M9", 27.5, 267.0], ["M9", 27.5, 271.0], ["M9", 27.5, 275.0], ["M9", 27.5, 279.0], ["M9", 27.5, 283.0],
   ["M9", 67.5, 17.0], ["M9", 67.5, 21.0], ["M9", 67.5, 25.0], ["M9", 67.5, 29.0], ["M9", 67.5, 33.0],
   ["M9", 67.5, 117.0], ["M9", 67.5, 121.0], ["M9", 67.5, 125.0], ["M9", 67.5, 129.0], ["M9", 67.5, 133.0],
-  ["M9", 67.5, 217.0], ["M9", 67.5, 221.0], ["M9", 67.5, 225.0], ["M9", 67.5, 229.0], ["M9", 67.5, 233.0],
   ["M9", 77.5, 17.0], ["M9", 77.5, 21.0], ["M9", 77.5, 25.0], ["M9", 77.5, 29.0], ["M9", 77.5, 33.0],
   ["M9", 77.5, 117.0], ["M9", 77.5, 121.0], ["M9", 77.5, 125.0], ["M9", 77.5, 129.0], ["M9", 77.5, 133.0],
-  ["M9", 77.5, 217.0], ["M9", 77.5, 221.0], ["M9", 77.5, 225.0], ["M9", 77.5, 229.0], ["M9", 77.5, 233.0],
   ["M9", 117.5, 67.0], ["M9", 117.5, 71.0], ["M9", 117.5, 75.0], ["M9", 117.5, 79.0], ["M9", 117.5, 83.0],
   ["M9", 117.5, 167.0], ["M9", 117.5, 171.0], ["M9", 117.5, 175.0], ["M9", 117.5, 179.0], ["M9", 117.5, 183.0],
-  ["M9", 117.5, 267.0], ["M9", 117.5, 271.0], ["M9", 117.5, 275.0], ["M9", 117.5, 279.0], ["M9", 117.5, 283.0],
   ["M9", 127.5, 67.0], ["M9", 127.5, 71.0], ["M9", 127.5, 75.0], ["M9", 127.5, 79.0], ["M9", 127.5, 83.0],
   ["M9", 127.5, 167.0], ["M9", 127.5, 171.0], ["M9", 127.5, 175.0], ["M9", 127.5, 179.0], ["M9", 127.5, 183.0],
-  ["M9", 127.5, 267.0], ["M9", 127.5, 271.0], ["M9", 127.5, 275.0], ["M9", 127.5, 279.0], ["M9", 127.5, 283.0],
   ["M9", 167.5, 17.0], ["M9", 167.5, 21.0], ["M9", 167.5, 25.0], ["M9", 167.5, 29.0], ["M9", 167.5, 33.0],
   ["M9", 167.5, 117.0], ["M9", 167.5, 121.0], ["M9", 167.5, 125.0], ["M9", 167.5, 129.0], ["M9", 167.5, 133.0],
-  ["M9", 167.5, 217.0], ["M9", 167.5, 221.0], ["M9", 167.5, 225.0], ["M9", 167.5, 229.0], ["M9", 167.5, 233.0],
   ["M9", 177.5, 17.0], ["M9", 177.5, 21.0], ["M9", 177.5, 25.0], ["M9", 177.5, 29.0], ["M9", 177.5, 33.0],
   ["M9", 177.5, 117.0], ["M9", 177.5, 121.0], ["M9", 177.5, 125.0], ["M9", 177.5, 129.0], ["M9", 177.5, 133.0],
-  ["M9", 177.5, 217.0], ["M9", 177.5, 221.0], ["M9", 177.5, 225.0], ["M9", 177.5, 229.0], ["M9", 177.5, 233.0],
+  ["M9", 217.5, 67.0], ["M9", 217.5, 71.0], ["M9", 217.5, 75.0], ["M9", 217.5, 79.0], ["M9", 217.5, 83.0],
+  ["M9", 217.5, 167.0], ["M9", 217.5, 171.0], ["M9", 217.5, 175.0], ["M9", 217.5, 179.0], ["M9", 217.5, 183.0],
+  ["M9", 227.5, 67.0], ["M9", 227.5, 71.0], ["M9", 227.5, 75.0], ["M9", 227.5, 79.0], ["M9", 227.5, 83.0],
+  ["M9", 227.5, 167.0], ["M9", 227.5, 171.0], ["M9", 227.5, 175.0], ["M9", 227.5, 179.0], ["M9", 227.5, 183.0],
+  ["M9", 267.5, 17.0], ["M9", 267.5, 21.0], ["M9", 267.5, 25.0], ["M9", 267.5, 29.0], ["M9", 267.5, 33.0],
+  ["M9", 267.5, 117.0], ["M9", 267.5, 121.0], ["M9", 267.5, 125.0], ["M9", 267.5, 129.0], ["M9", 267.5, 133.0],
+  ["M9", 277.5, 17.0], ["M9", 277.5, 21.0], ["M9", 277.5, 25.0], ["M9", 277.5, 29.0], ["M9", 277.5, 33.0],
+  ["M9", 277.5, 117.0], ["M9", 277.5, 121.0], ["M9", 277.5, 125.0], ["M9", 277.5, 129.0], ["M9", 277.5, 133.0],
+  ["M9", 317.5, 67.0], ["M9", 317.5, 71.0], ["M9", 317.5, 75.0], ["M9", 317.5, 79.0], ["M9", 317.5, 83.0],
+  ["M9", 317.5, 167.0], ["M9", 317.5, 171.0], ["M9", 317.5, 175.0], ["M9", 317.5, 179.0], ["M9", 317.5, 183.0],
+  ["M9", 327.5, 67.0], ["M9", 327.5, 71.0], ["M9", 327.5, 75.0], ["M9", 327.5, 79.0], ["M9", 327.5, 83.0],
+  ["M9", 327.5, 167.0], ["M9", 327.5, 171.0], ["M9", 327.5, 175.0], ["M9", 327.5, 179.0], ["M9", 327.5, 183.0],
 ]
 
 # Scan ports carry no data in func, where scan_en holds every chain; half a

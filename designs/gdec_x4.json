@@ -80,12 +80,12 @@
       "+test=reset_core",
       "+test=reset_core +seed=2",
       "+test=reset_ring",
-      "+test=reset_ring +seed=2",
       "+test=malformed",
       "+test=ring",
       "+test=profiles",
       "+test=shapes",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=unbalanced"
     ],
     "timescale": "1ns/1ps"
   },

@@ -481,6 +481,27 @@ def many_case(cal):
     return 7, slices
 
 
+def unbalanced_case(cal):
+    """One long slice ahead of short ones, so that the lanes behind it finish first and wait."""
+    scene = sc.Scene(13)
+    points = scene.slice_points(0, 300, lasers=range(20, 68))
+    slices = [encode(points, 0, 18, 7, cal, "long, sensor 0 step 300, lasers 20 to 67")]
+
+    # Short slices of about half the long one's nodes
+    for sensor in (1, 2, 3):
+        step = 200 + 300 * sensor
+        points = scene.slice_points(sensor, step, steps=2, lasers=range(40, 85))
+        slices.append(encode(points, sensor, 18, 7, cal, "short, sensor %d step %d, lasers 40 to 84" % (sensor, step)))
+
+    # At four lanes the first of these takes the lane that the merger buffer frees, and the second
+    # waits for the long slice
+    for sensor in (4, 5):
+        step = 200 + 300 * sensor
+        points = scene.slice_points(sensor, step, steps=1, lasers=range(40, 85))
+        slices.append(encode(points, sensor, 18, 7, cal, "extra, sensor %d step %d, lasers 40 to 84" % (sensor, step)))
+    return 7, slices
+
+
 def profile_case(profile):
     return lambda cal: profile_slices(cal, profile)
 
@@ -503,6 +524,7 @@ CASES = [
     ("tails", tails_case, None),
     ("adjoin", adjoin_case, None),
     ("many", many_case, None),
+    ("unbalanced", unbalanced_case, None),
 ]
 
 

@@ -264,6 +264,7 @@ module gdec_tb;
       "profiles": test_profiles();
       "shapes": test_cases_in_turn('{"depths", "dense", "aborts", "", ""}, 3);
       "lanes": test_lanes();
+      "unbalanced": test_unbalanced();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -630,15 +631,17 @@ module gdec_tb;
     counts_note = "the last slice of case lanes was left out";
     end_checks(1'b1);
 
-    // The directly coded slices on every lane again, the copy on lane 2 trickling in, so that its
-    // bypass runs stall on payload bits at any point of a node
+    // The directly coded slices on every lane again, the copy on the highest lane trickling in, so
+    // that its bypass runs stall on payload bits at any point of a node
     stop_block();
     setup_case("lanes");
     stream.configure(100, 90, 0, 0, 1'b0);
     stream.repeat_slices(LANES, 1'b1);
     stream.space_words(TRICKLE_GAP, LANES - 1);
     stream.start(DIRECT_SLICES);
-    arm_watchdog("direct slices trickling into lane 2", case_budget(LANES) + real'(stream.input_count * TRICKLE_GAP) * period_ns);
+    $display("directly coded slices on lanes 0 to %0d, the copy on lane %0d trickling in", LANES - 1, LANES - 1);
+    arm_watchdog($sformatf("direct slices trickling into lane %0d", LANES - 1),
+                 case_budget(LANES) + real'(stream.input_count * TRICKLE_GAP) * period_ns);
     wait_finished();
     expect_done += LANES * DIRECT_SLICES - int'(stream.meta[4]);
     counts_note = "only the directly coded slices of case lanes were sent";
@@ -648,6 +651,70 @@ module gdec_tb;
     stop_block();
     setup_case("lanes");
     reset_mid_slice(7);
+  endtask
+
+  // One long slice ahead of short ones. The first short slice to finish fills the merger buffer and
+  // frees its lane, the others finish and wait with their points until the long one is out.
+  task automatic test_unbalanced();
+    longint first_cycle;
+    longint long_end;
+    longint freed_in;
+    longint blocked_in;
+    longint window;
+    logic [31:0] nodes_before;
+    real cycles_per_node;
+
+    // The long slice, one short slice a lane, and two more
+    setup_case("unbalanced");
+    if (stream.input_slices < LANES + 2) begin
+      fail($sformatf("case unbalanced holds %0d slices, %0d lanes need %0d", stream.input_slices, LANES, LANES + 2));
+      finish_bench();
+    end
+    stream_case(90, 80, 0, 0, 1'b0);
+    end_checks(1'b1);
+    nodes_before = final_nodes;
+
+    // A slice's last word goes in only once it has a lane. Slice LANES takes the lane that the buffer
+    // freed, and the next one finds every lane and the buffer taken until the long slice is out.
+    first_cycle = stream.first_header_cycle;
+    long_end = stream.slice_end_cycle[0];
+    freed_in = stream.slice_in_cycle[LANES];
+    blocked_in = stream.slice_in_cycle[LANES + 1];
+    $display("long slice out at cycle %0d, slice %0d in at %0d, slice %0d in at %0d, the last point at %0d",
+             long_end - first_cycle, LANES, freed_in - first_cycle, LANES + 1, blocked_in - first_cycle, stream.last_point_cycle - first_cycle);
+    if (freed_in < 0 || freed_in >= long_end) begin
+      fail($sformatf("slice %0d went in only after the long slice's last point: no lane was freed through the merger buffer",
+                     LANES));
+    end
+    if (blocked_in <= long_end) begin
+      fail($sformatf("slice %0d went in before the long slice's last point, while %0d lanes and the merger buffer held slices",
+                     LANES + 1, LANES));
+    end
+
+    // The long slice and one short slice for every other lane, without backpressure, for the node rate
+    stop_block();
+    setup_case("unbalanced");
+    stream.configure(100, 100, 0, 0, 1'b0);
+    stream.start(LANES);
+    arm_watchdog("decoding case unbalanced, one slice a lane", case_budget(1));
+    wait_finished();
+    expect_done += LANES - int'(stream.meta[4]);
+    counts_known = 1'b0;
+    counts_note = $sformatf("only the first %0d slices of case unbalanced were sent", LANES);
+    end_checks(1'b1);
+    first_cycle = stream.first_header_cycle;
+    window = stream.last_point_cycle - first_cycle;
+    for (int k = 0; k < LANES; k++) begin
+      $display("slice %0d in at cycle %0d, its last point out at %0d", k, stream.slice_in_cycle[k] - first_cycle,
+               stream.slice_end_cycle[k] - first_cycle);
+    end
+    if (final_nodes == nodes_before) begin
+      fail("no nodes counted in the unbalanced window, so no node rate");
+    end else begin
+      cycles_per_node = real'(LANES) * real'(window) / real'(final_nodes - nodes_before);
+      $display("unbalanced slices: %0.2f cycles a node in each lane, %0d nodes over %0d cycles, one long slice ahead of %0d short ones",
+               cycles_per_node, final_nodes - nodes_before, window, LANES - 1);
+    end
   endtask
 
   // Each slice goes in once the block reports idle, so that lane 0 takes it

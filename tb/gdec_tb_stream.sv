@@ -55,6 +55,7 @@ module gdec_tb_stream (
   bit offered;
   longint first_header_cycle;
   realtime first_header_time;
+  longint slice_in_cycle [SLICE_MAX];
 
   // Sink
   int expect_index;
@@ -67,6 +68,7 @@ module gdec_tb_stream (
   int stall_left;
   longint last_point_cycle;
   realtime last_point_time;
+  longint slice_end_cycle [SLICE_MAX];
   bit point_held;
   logic [64:0] held_point;
 
@@ -296,6 +298,8 @@ module gdec_tb_stream (
     completed_at_reset = 0;
     first_header_cycle = -1;
     last_point_cycle = -1;
+    foreach (slice_in_cycle[i]) slice_in_cycle[i] = -1;
+    foreach (slice_end_cycle[i]) slice_end_cycle[i] = -1;
     active = 1'b1;
   endfunction
 
@@ -404,6 +408,7 @@ module gdec_tb_stream (
         offered = 1'b0;
         last_activity_cycle = cycle;
         if (s_axis_tlast === 1'b1) begin
+          slice_in_cycle[source_slice] = cycle;
           if (source_copy + 1 < copies) begin
             source_copy++;
             send_index = input_slice_start[source_slice];
@@ -464,6 +469,7 @@ module gdec_tb_stream (
     last_activity_cycle = cycle;
     last_point_time = $realtime;
     if (expected[64]) begin
+      slice_end_cycle[sink_slice] = cycle;
       completed_slices++;
       if (sink_copy + 1 < copies) begin
         sink_copy++;

@@ -26,24 +26,26 @@ run_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 run_check = mkdir -p $(dir $(2)) && { env $(3) $(LAYOUT) -exit -threads 1 -no_splash $(1) > $(2) 2>&1; \
   status=$$?; grep -v -e '^read ' -e '^wrote ' -e '^generated-by' $(2); exit $$status; }
 
-# $(call run_cell_simulation,FILE_LIST,TOP,SEED): RTL or netlists with the
-# kit's cell models, in four states and without timing
+# $(call run_cell_simulation,FILE_LIST,TOP,SEED[,DEFINES]): RTL or netlists
+# with the kit's cell models, in four states and without timing. DEFINES is a
+# list of NAME=VALUE.
 run_cell_simulation = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
-  -f $(1) --top $(2) --seed $(3)
+  $(addprefix -D ,$(4)) -f $(1) --top $(2) --seed $(3)
 
-# $(call run_power_simulation,FILE_LIST,TOPS,SEED[,SAIF,SCOPE,FROM_PS]): a
-# cell-level run as above on one thread, since recording activity gains
+# $(call run_power_simulation,FILE_LIST,TOPS,SEED[,SAIF,SCOPE,FROM_PS,DEFINES]):
+# a cell-level run as above on one thread, since recording activity gains
 # nothing from more. With a SAIF it records the activity of every net below
 # SCOPE from FROM_PS (in ps) to the end of the run.
 run_power_simulation = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 \
-  -f $(1) $(addprefix --top ,$(2)) --seed $(3) $(if $(4),--activity $(4) --activity-scope $(5) --activity-from $(6))
+  $(addprefix -D ,$(7)) -f $(1) $(addprefix --top ,$(2)) --seed $(3) \
+  $(if $(4),--activity $(4) --activity-scope $(5) --activity-from $(6))
 
-# $(call write_reference,TOP,OUT,FILES,LIBS[,BLACKBOXES,REMOVED_OUTPUTS]): the
-# RTL as one flat module of word-level cells, the golden side of a proof.
+# $(call write_reference,TOP,OUT,FILES,LIBS[,BLACKBOXES,REMOVED_OUTPUTS,DEFINES]):
+# the RTL as one flat module of word-level cells, the golden side of a proof.
 # Black boxes keep their ports in OUT.boxes, and the findings (x, undriven
 # nets, boxes) go to OUT.findings.
 write_reference = mkdir -p $(dir $(2)) && $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(4)) \
-  $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(6)) --ignore-assertions --threads 4 \
+  $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(6)) $(addprefix -D ,$(7)) --ignore-assertions --threads 4 \
   --findings $(2).findings -o $(2) $(3) > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 

@@ -169,15 +169,17 @@ signoff: gds views
 # The lane content that the top's utilization counts
 FLOORPLAN_LANE_CONTENT ?= $(LANE_VIEWS)/gdec_lane.content
 
-check-floorplan: $(LANE)/placed.def $(TOP)/placed.def $(FLOORPLAN_LANE_CONTENT)
+check-floorplan: $(LANE)/placed.def $(TOP)/placed.def $(X4)/placed.def $(FLOORPLAN_LANE_CONTENT)
 	env BUILD=$(BUILD) LEVEL=gdec_lane $(LANE_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(LANE)/reports/floorplan_check.txt 2>&1 \
 	  || { grep -v '^\[INFO' $(LANE)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
 	env BUILD=$(BUILD) LEVEL=gdec LANE_CONTENT=$(FLOORPLAN_LANE_CONTENT) $(TOP_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(TOP)/reports/floorplan_check.txt 2>&1 \
 	  || { grep -v '^\[INFO' $(TOP)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
-	@tail -n 1 $(LANE)/reports/floorplan_check.txt $(TOP)/reports/floorplan_check.txt
+	env BUILD=$(BUILD) LEVEL=gdec_x4 LANE_CONTENT=$(FLOORPLAN_LANE_CONTENT) $(X4_SETTINGS) openroad -exit -no_splash scripts/check_floorplan.tcl > $(X4)/reports/floorplan_check.txt 2>&1 \
+	  || { grep -v '^\[INFO' $(X4)/reports/floorplan_check.txt | grep -v '^PASS'; exit 1; }
+	@tail -n 1 $(LANE)/reports/floorplan_check.txt $(TOP)/reports/floorplan_check.txt $(X4)/reports/floorplan_check.txt
 
 # Pictures of the routed levels, and of the placed ones on request
-pictures: $(LANE)/final.png $(TOP)/final.png
+pictures: $(LANE)/final.png $(TOP)/final.png $(X4)/final.png
 
 $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) LEVEL=$(notdir $(*D)) DEF=$< PICTURE=$@ openroad -exit -no_splash scripts/layout_picture.tcl \
@@ -203,83 +205,132 @@ function:
 # Everything that continuous integration runs
 ci: model-test function ci-flow checks equivalence
 
+# Levels that hold the lanes, and what sets them apart: the short name of
+# their targets (check-scan-top, check-scan-x4) and of their variables
+# (CHECK_TOP_DB, CHECK_X4_DB), the lane count with the defines that give it,
+# and the scan chains, eight a lane and five of the top's own. Both are the
+# RTL module gdec.
+TOPS := gdec gdec_x4
+SHORT_gdec := top
+SHORT_gdec_x4 := x4
+KEY_gdec := TOP
+KEY_gdec_x4 := X4
+LANES_gdec := 3
+LANES_gdec_x4 := 4
+DEFINES_gdec :=
+DEFINES_gdec_x4 := $(X4_DEFINES)
+SETTINGS_gdec = $(TOP_SETTINGS)
+SETTINGS_gdec_x4 = $(X4_SETTINGS)
+CHAINS_gdec := 29
+CHAINS_gdec_x4 := 37
+
+# $(call each_top,NAME): the target NAME of every top, as NAME-top NAME-x4
+each_top = $(foreach level,$(TOPS),$(1)-$(SHORT_$(level)))
+
+# $(call lane_indices,LEVEL): 0 1 2 for three lanes
+lane_indices = $(wordlist 1,$(LANES_$(1)),0 1 2 3 4 5 6 7)
+
 # Checks of our own that sign-off does not make. Each reads the database,
 # netlist or report that its variable names, so that it runs on the placed
 # levels now and on the final ones later.
 CHECKS := $(BUILD)/checks
 CHECK_LANE_DB ?= $(LANE)/13_eco.odb
 CHECK_TOP_DB ?= $(TOP)/13_eco.odb
+CHECK_X4_DB ?= $(X4)/13_eco.odb
 CHECK_LANE_CHAINS ?= $(LANE)/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
+CHECK_X4_CHAINS ?= $(X4)/reports/scan_chains.txt
 CHECK_LANE_NETLIST ?=
 CHECK_TOP_NETLIST ?=
+CHECK_X4_NETLIST ?=
 CHECK_LANE_REPORT ?=
 RESET_RTL ?= $(TOP_RTL)
 
 SRAM_MODELS := $(sort $(wildcard sim/*.sv))
 LANE_NETLIST := $(or $(CHECK_LANE_NETLIST),$(CHECKS)/gdec_lane/netlist.v)
-TOP_NETLIST := $(or $(CHECK_TOP_NETLIST),$(CHECKS)/gdec/netlist.v)
 SCAN_INPUTS := $(foreach vt,R L SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,--lef $(KIT)/lef/$(macro).lef) \
   $(foreach model,$(SRAM_MODELS),--model $(model)) --cells $(KIT)/verilog/stdcell --bench scripts/scan_shift_tb.sv
 
-.PHONY: checks check-gating check-slvt check-utilization check-scan check-scan-lane check-scan-top check-reset check-reset-bypass
+# Folders of the reset simulation
+RESET_CHECK_gdec := $(CHECKS)/reset
+RESET_CHECK_gdec_x4 := $(CHECKS)/reset_x4
 
-checks: check-gating check-slvt check-utilization check-scan check-reset check-reset-bypass
+CHECK_KINDS := gating slvt utilization
 
-# The lane first, then the top, which takes the lane's figures from its report
-check-gating check-slvt check-utilization: check-%:
-	$(call run_check,scripts/check_$*.tcl,$(CHECKS)/gdec_lane/$*.txt,CHECK_DB=$(CHECK_LANE_DB))
-	$(call run_check,scripts/check_$*.tcl,$(CHECKS)/gdec/$*.txt,CHECK_DB=$(CHECK_TOP_DB) \
-	  CHECK_LANE_REPORT=$(or $(CHECK_LANE_REPORT),$(CHECKS)/gdec_lane/$*.txt))
+.PHONY: checks check-scan check-scan-lane check-reset check-reset-bypass
+.PHONY: $(foreach kind,$(CHECK_KINDS),check-$(kind) check-$(kind)-lane $(call each_top,check-$(kind)))
+.PHONY: $(call each_top,check-scan) $(call each_top,check-reset) $(call each_top,check-reset-bypass)
+
+checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass
+
+# The lane first, then each top, which takes the lane's figures from its report
+$(CHECK_KINDS:%=check-%): check-%: check-%-lane $(call each_top,check-%)
+
+$(CHECK_KINDS:%=check-%-lane): check-%-lane:
+	$(call run_check,scripts/check_$*.tcl,$(CHECKS)/gdec_lane/$*.txt,CHECK_LEVEL=gdec_lane CHECK_DB=$(CHECK_LANE_DB))
 
 # $(call write_netlist,LEVEL,DATABASE,GIVEN): the level's netlist, unless one is given
 write_netlist = $(if $(3),,$(call run_check,scripts/write_netlist.tcl,$(CHECKS)/$(1)/netlist.log,CHECK_DB=$(2) CHECK_NETLIST=$(CHECKS)/$(1)/netlist.v))
 
-# $(call scan_shift,NAME,TOP,NETLISTS,REPORTS): chains traced, then shifted
+# $(call scan_shift,NAME,TOP,NETLISTS,REPORTS[,CHAINS]): chains traced, then shifted
 define scan_shift
 python3 scripts/scan_shift.py --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
-  $(foreach report,$(4),--chains $(report)) $(SCAN_INPUTS) --out $(CHECKS)/$(1)
+  $(foreach report,$(4),--chains $(report)) $(SCAN_INPUTS) $(if $(5),--expect-chains $(5)) --out $(CHECKS)/$(1)
 $(call run_cell_simulation,$(CHECKS)/$(1)/files.f,scan_shift_tb,1) > $(CHECKS)/$(1)/simulation.log 2>&1 \
   || { tail -40 $(CHECKS)/$(1)/simulation.log; exit 1; }
 grep -e '^chain' $(CHECKS)/$(1)/simulation.log
 grep '^SCAN SHIFT PASS' $(CHECKS)/$(1)/simulation.log
 endef
 
-# Scan shift through every chain of the lane alone, then of the top with the
+# Scan shift through every chain of the lane alone, then of each top with the
 # lanes linked in as their netlists
-check-scan: check-scan-lane check-scan-top
+check-scan: check-scan-lane $(call each_top,check-scan)
 
 check-scan-lane:
 	$(call write_netlist,gdec_lane,$(CHECK_LANE_DB),$(CHECK_LANE_NETLIST))
 	$(call scan_shift,scan_lane,gdec_lane,$(LANE_NETLIST),gdec_lane=$(CHECK_LANE_CHAINS))
 
-check-scan-top: check-scan-lane
-	$(call write_netlist,gdec,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST))
-	$(call scan_shift,scan_top,gdec,$(TOP_NETLIST) $(LANE_NETLIST),gdec=$(CHECK_TOP_CHAINS) gdec_lane=$(CHECK_LANE_CHAINS))
-
-# test_mode reaches every lane reset and every asynchronous reset of the top
+# test_mode reaches every lane reset and every asynchronous reset of a top
 # through one bypass cell, so that a change of mode cannot pulse a reset
-check-reset-bypass:
-	$(call write_netlist,gdec,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST))
-	python3 scripts/check_reset_bypass.py --top gdec --netlist $(TOP_NETLIST) \
-	  $(addprefix --lef ,$(KIT_LEFS) $(LANE_VIEWS)/gdec_lane.lef)
+check-reset-bypass: $(call each_top,check-reset-bypass)
 
-# Four-state reset of the RTL top: no control output unknown after both resets
-check-reset:
-	mkdir -p $(CHECKS)/reset
-	printf '%s\n' $(RESET_RTL) $(SRAM_MODELS) $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  tb/gdec_tb_pkg.sv scripts/reset_check_tb.sv > $(CHECKS)/reset/files.f
-	$(call run_cell_simulation,$(CHECKS)/reset/files.f,reset_check_tb,1) > $(CHECKS)/reset/simulation.log 2>&1 \
-	  || { tail -20 $(CHECKS)/reset/simulation.log; exit 1; }
-	grep '^RESET CHECK PASS' $(CHECKS)/reset/simulation.log
+# Four-state reset of the RTL top at each lane count: no control output
+# unknown after both resets
+check-reset: $(call each_top,check-reset)
 
-# Standard-cell power of the full-load, one-lane and idle runs at TT. Each run
-# goes once through the bench on the netlists for its window, then again with
-# activity recorded over that window, which every level then reads. The
-# databases, netlists and parasitics are variables, by default the final
-# routed databases after the ECO with their extracted parasitics. With -j3 the
-# three runs simulate side by side, one thread each.
+# $(call top_checks,LEVEL,SHORT,KEY)
+define top_checks
+$(CHECK_KINDS:%=check-%-$(2)): check-%-$(2): check-%-lane
+	$$(call run_check,scripts/check_$$*.tcl,$(CHECKS)/$(1)/$$*.txt,CHECK_LEVEL=$(1) CHECK_DB=$$(CHECK_$(3)_DB) \
+	  CHECK_LANE_REPORT=$$(or $$(CHECK_LANE_REPORT),$(CHECKS)/gdec_lane/$$*.txt))
+
+check-scan-$(2): check-scan-lane
+	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
+	$$(call scan_shift,scan_$(2),gdec,$$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) $$(LANE_NETLIST), \
+	  gdec=$$(CHECK_$(3)_CHAINS) gdec_lane=$$(CHECK_LANE_CHAINS),$(CHAINS_$(1)))
+
+check-reset-bypass-$(2):
+	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
+	python3 scripts/check_reset_bypass.py --top gdec --netlist $$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) \
+	  $$(addprefix --lef ,$$(KIT_LEFS) $$(LANE_VIEWS)/gdec_lane.lef)
+
+check-reset-$(2):
+	mkdir -p $(RESET_CHECK_$(1))
+	printf '%s\n' $$(RESET_RTL) $$(SRAM_MODELS) $$(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/gdec_tb_pkg.sv scripts/reset_check_tb.sv > $(RESET_CHECK_$(1))/files.f
+	$$(call run_cell_simulation,$(RESET_CHECK_$(1))/files.f,reset_check_tb,1,$(DEFINES_$(1))) > $(RESET_CHECK_$(1))/simulation.log 2>&1 \
+	  || { tail -20 $(RESET_CHECK_$(1))/simulation.log; exit 1; }
+	grep '^RESET CHECK PASS' $(RESET_CHECK_$(1))/simulation.log
+endef
+$(foreach level,$(TOPS),$(eval $(call top_checks,$(level),$(SHORT_$(level)),$(KEY_$(level)))))
+
+# Standard-cell power of the full-load, one-lane and idle runs at TT, at each
+# top. Each run goes once through the bench on the netlists for its window,
+# then again with activity recorded over that window, which every level then
+# reads. The databases, netlists and parasitics are variables, by default the
+# final routed databases after the ECO with their extracted parasitics. With
+# -j3 the three runs of a top simulate side by side, one thread each.
 POWER := $(BUILD)/power
 POWER_RUNS := sustained one_lane idle
 
@@ -287,94 +338,125 @@ POWER_RUNS := sustained one_lane idle
 # from the run (%)
 POWER_MIN_ANNOTATED ?= 95
 
-# Inputs, and the indices of the top's lane instances (g_lane[N].u_lane)
-POWER_LANES ?= 0 1 2
+# Inputs, and the indices of each top's lane instances (g_lane[N].u_lane).
+# POWER_LANES names those of gdec.
+POWER_LANES ?= $(call lane_indices,gdec)
+POWER_X4_LANES ?= $(call lane_indices,gdec_x4)
 POWER_LANE_DB ?= $(LANE)/13_eco.odb
 POWER_TOP_DB ?= $(TOP)/13_eco.odb
+POWER_X4_DB ?= $(X4)/13_eco.odb
 POWER_LANE_NETLIST ?=
 POWER_TOP_NETLIST ?=
+POWER_X4_NETLIST ?=
 POWER_LANE_SPEF ?= $(LANE)/final.spef
 POWER_TOP_SPEF ?= $(TOP)/final.spef
+POWER_X4_SPEF ?= $(X4)/final.spef
 POWER_LANE_LIB ?= $(LANE_VIEWS)/gdec_lane_TT.lib
+POWER_TOP_LANES = $(POWER_LANES)
 
-POWER_INPUTS := $(POWER_LANE_DB) $(POWER_TOP_DB) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) \
-  $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) $(POWER_LANE_LIB)
-POWER_NETLISTS := $(or $(POWER_TOP_NETLIST),$(POWER)/gdec/netlist.v) $(or $(POWER_LANE_NETLIST),$(POWER)/gdec_lane/netlist.v)
+# Folder of each top's runs and summary
+POWER_gdec := $(POWER)
+POWER_gdec_x4 := $(POWER)/gdec_x4
+
+POWER_LANE_INPUTS := $(POWER_LANE_DB) $(POWER_LANE_NETLIST) $(POWER_LANE_SPEF) $(POWER_LANE_LIB)
 POWER_BENCH := tb/gdec_tb_pkg.sv tb/gdec_tb_stream.sv tb/gdec_tb_ring.sv tb/gdec_tb.sv scripts/power_window.sv
 POWER_CASES := $(wildcard tests/cases/*/*.hex)
-POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/top.json $(foreach lane,$(POWER_LANES),$(POWER)/$(run)/lane$(lane).json))
 
-.PHONY: power
-.NOTINTERMEDIATE: $(POWER)/%/window.txt $(POWER)/%/activity.saif $(POWER)/%/pins.saif
+.PHONY: power $(call each_top,power)
 
-power: $(POWER)/summary.txt
+power: $(call each_top,power)
+
+$(POWER)/sums/lane.sum: FORCE
+	@for file in $(POWER_LANE_INPUTS); do test -f $$file || { echo "power: input $$file does not exist"; exit 1; }; done
+	@$(call stamp,$@,$(POWER_LANE_INPUTS),$(VERSIONS))
+
+# The lane's netlist of its database, unless one is given
+$(POWER)/gdec_lane/netlist.v: $(POWER)/sums/lane.sum scripts/write_netlist.tcl
+	$(call run_check,scripts/write_netlist.tcl,$(POWER)/gdec_lane/netlist.log,CHECK_DB=$(POWER_LANE_DB) CHECK_NETLIST=$@)
+
+# $(call power_top,LEVEL,SHORT,KEY,FOLDER)
+define power_top
+POWER_INPUTS_$(1) := $(POWER_LANE_INPUTS) $(POWER_$(3)_DB) $(POWER_$(3)_NETLIST) $(POWER_$(3)_SPEF)
+POWER_NETLISTS_$(1) := $(or $(POWER_$(3)_NETLIST),$(POWER)/$(1)/netlist.v) $(or $(POWER_LANE_NETLIST),$(POWER)/gdec_lane/netlist.v)
+POWER_REPORTS_$(1) := $(foreach run,$(POWER_RUNS),$(4)/$(run)/top.json $(foreach lane,$(POWER_$(3)_LANES),$(4)/$(run)/lane$(lane).json))
+
+power-$(2): $(4)/summary.txt
 
 # Every input must exist, and parasitics come for both levels or for neither
-$(POWER)/sums/inputs.sum: FORCE
-	@for file in $(POWER_INPUTS); do test -f $$file || { echo "power: input $$file does not exist"; exit 1; }; done
-	@test "$(if $(POWER_LANE_SPEF),1)" = "$(if $(POWER_TOP_SPEF),1)" \
-	  || { echo "power: POWER_LANE_SPEF and POWER_TOP_SPEF must be given together"; exit 1; }
-	@$(call stamp,$@,$(POWER_INPUTS),$(POWER_LANES) $(VERSIONS))
+$(4)/sums/inputs.sum: FORCE
+	@for file in $$(POWER_INPUTS_$(1)); do test -f $$$$file || { echo "power: input $$$$file does not exist"; exit 1; }; done
+	@test "$(if $(POWER_LANE_SPEF),1)" = "$(if $(POWER_$(3)_SPEF),1)" \
+	  || { echo "power: POWER_LANE_SPEF and POWER_$(3)_SPEF must be given together"; exit 1; }
+	@$$(call stamp,$$@,$$(POWER_INPUTS_$(1)),$(POWER_$(3)_LANES) $(DEFINES_$(1)) $$(VERSIONS))
 
-# Netlists of the databases, unless they are given
-$(POWER)/gdec_lane/netlist.v: $(POWER)/sums/inputs.sum scripts/write_netlist.tcl
-	$(call run_check,scripts/write_netlist.tcl,$(POWER)/gdec_lane/netlist.log,CHECK_DB=$(POWER_LANE_DB) CHECK_NETLIST=$@)
-$(POWER)/gdec/netlist.v: $(POWER)/sums/inputs.sum scripts/write_netlist.tcl
-	$(call run_check,scripts/write_netlist.tcl,$(POWER)/gdec/netlist.log,CHECK_DB=$(POWER_TOP_DB) CHECK_NETLIST=$@)
+# The top's netlist of its database, unless one is given
+$(POWER)/$(1)/netlist.v: $(4)/sums/inputs.sum scripts/write_netlist.tcl
+	$$(call run_check,scripts/write_netlist.tcl,$(POWER)/$(1)/netlist.log,CHECK_DB=$(POWER_$(3)_DB) CHECK_NETLIST=$$@)
 
-$(POWER)/files.f: $(POWER)/sums/inputs.sum $(POWER_NETLISTS) $(POWER_BENCH) $(SRAM_MODELS) scripts/power.py scripts/scan_shift.py
-	python3 scripts/power.py files --top gdec $(addprefix --netlist ,$(POWER_NETLISTS)) --cells $(KIT)/verilog/stdcell \
-	  $(addprefix --model ,$(SRAM_MODELS)) $(addprefix --bench ,$(POWER_BENCH)) --out $(POWER)
+$(4)/files.f: $(4)/sums/inputs.sum $$(POWER_NETLISTS_$(1)) $(POWER_BENCH) $(SRAM_MODELS) scripts/power.py scripts/scan_shift.py
+	python3 scripts/power.py files --top gdec $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --cells $(KIT)/verilog/stdcell \
+	  $(addprefix --model ,$(SRAM_MODELS)) $(addprefix --bench ,$(POWER_BENCH)) --out $(4)
 
+$(4)/summary.txt: $$(POWER_REPORTS_$(1)) FORCE
+	python3 scripts/power.py summary --level $(1) $$(addprefix --report ,$$(POWER_REPORTS_$(1))) \
+	  $(addprefix --activity ,$(foreach run,$(POWER_RUNS),$(4)/$(run)/pins.saif.json)) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --out $$@
+endef
+
+# $(call power_run,LEVEL,KEY,FOLDER,RUN)
+define power_run
 # The whole run, which must pass, gives the window
-$(POWER)/%/window.txt: $(POWER)/files.f $(POWER_CASES)
-	mkdir -p $(dir $@)
-	$(call run_power_simulation,$<,gdec_tb,1) +test=$* > $(POWER)/$*/full.log 2>&1 \
-	  || { grep -v warning $(POWER)/$*/full.log | tail -20; exit 1; }
-	python3 scripts/power.py window --log $(POWER)/$*/full.log --out $@
+$(3)/$(4)/window.txt: $(3)/files.f $(POWER_CASES)
+	mkdir -p $$(@D)
+	$$(call run_power_simulation,$$<,gdec_tb,1,,,,$(DEFINES_$(1))) +test=$(4) > $(3)/$(4)/full.log 2>&1 \
+	  || { grep -v warning $(3)/$(4)/full.log | tail -20; exit 1; }
+	python3 scripts/power.py window --log $(3)/$(4)/full.log --out $$@
 
 # The same run again with the activity of the window, then each cell pin
 # takes the activity of its net
-$(POWER)/%/activity.saif: $(POWER)/%/window.txt
-	set -- $$(cat $<) && $(call run_power_simulation,$(POWER)/files.f,gdec_tb power_window,1,$@,gdec_tb.dut,$$1) \
-	  +test=$* +power_start_ps=$$1 +power_end_ps=$$2 > $(POWER)/$*/activity.log 2>&1 \
-	  || { grep -v warning $(POWER)/$*/activity.log | tail -20; exit 1; }
+$(3)/$(4)/activity.saif: $(3)/$(4)/window.txt
+	set -- $$$$(cat $$<) && $$(call run_power_simulation,$(3)/files.f,gdec_tb power_window,1,$$@,gdec_tb.dut,$$$$1,$(DEFINES_$(1))) \
+	  +test=$(4) +power_start_ps=$$$$1 +power_end_ps=$$$$2 > $(3)/$(4)/activity.log 2>&1 \
+	  || { grep -v warning $(3)/$(4)/activity.log | tail -20; exit 1; }
 
-$(POWER)/%/pins.saif: $(POWER)/%/activity.saif
-	python3 scripts/power.py activity --test $* --window $(POWER)/$*/window.txt --log $(POWER)/$*/activity.log \
-	  --saif $< --scope gdec_tb/dut --top gdec $(addprefix --netlist ,$(POWER_NETLISTS)) --out $@
+$(3)/$(4)/pins.saif: $(3)/$(4)/activity.saif
+	python3 scripts/power.py activity --test $(4) --window $(3)/$(4)/window.txt --log $(3)/$(4)/activity.log \
+	  --saif $$< --scope gdec_tb/dut --top gdec $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --out $$@
 
 # Power of each level
-$(POWER)/%/top.json: $(POWER)/%/pins.saif scripts/power.tcl
-	$(call run_check,scripts/power.tcl,$(POWER)/$*/top.log,CHECK_DB=$(POWER_TOP_DB) POWER_SAIF=$< \
-	  POWER_SCOPE=gdec_tb/dut POWER_TEST=$* POWER_INSTANCE=top POWER_REPORT=$@ \
-	  POWER_LANE_LIB=$(POWER_LANE_LIB) POWER_SPEF=$(POWER_TOP_SPEF))
-
-define power_lane
-$(POWER)/%/lane$(1).json: $(POWER)/%/pins.saif scripts/power.tcl
-	$$(call run_check,scripts/power.tcl,$(POWER)/$$*/lane$(1).log,CHECK_DB=$(POWER_LANE_DB) POWER_SAIF=$$< \
-	  POWER_SCOPE='gdec_tb/dut/g_lane[$(1)].u_lane' POWER_TEST=$$* POWER_INSTANCE='g_lane[$(1)].u_lane' \
-	  POWER_REPORT=$$@ POWER_SPEF=$(POWER_LANE_SPEF))
+$(3)/$(4)/top.json: $(3)/$(4)/pins.saif scripts/power.tcl
+	$$(call run_check,scripts/power.tcl,$(3)/$(4)/top.log,CHECK_DB=$(POWER_$(2)_DB) POWER_SAIF=$$< \
+	  POWER_SCOPE=gdec_tb/dut POWER_TEST=$(4) POWER_INSTANCE=top POWER_REPORT=$$@ \
+	  POWER_SDC=constraints/$(call base_of,$(1)).func.sdc POWER_LANE_LIB=$(POWER_LANE_LIB) POWER_SPEF=$(POWER_$(2)_SPEF))
 endef
-$(foreach lane,$(POWER_LANES),$(eval $(call power_lane,$(lane))))
 
-$(POWER)/summary.txt: $(POWER_REPORTS) FORCE
-	python3 scripts/power.py summary $(addprefix --report ,$(POWER_REPORTS)) \
-	  $(addprefix --activity ,$(foreach run,$(POWER_RUNS),$(POWER)/$(run)/pins.saif.json)) \
-	  --min-annotated $(POWER_MIN_ANNOTATED) --out $@
+# $(call power_lane,LEVEL,FOLDER,RUN,LANE)
+define power_lane
+$(2)/$(3)/lane$(4).json: $(2)/$(3)/pins.saif scripts/power.tcl
+	$$(call run_check,scripts/power.tcl,$(2)/$(3)/lane$(4).log,CHECK_DB=$(POWER_LANE_DB) POWER_SAIF=$$< \
+	  POWER_SCOPE='gdec_tb/dut/g_lane[$(4)].u_lane' POWER_TEST=$(3) POWER_INSTANCE='g_lane[$(4)].u_lane' \
+	  POWER_SDC=constraints/gdec_lane.func.sdc POWER_REPORT=$$@ POWER_SPEF=$(POWER_LANE_SPEF))
+endef
+
+$(foreach level,$(TOPS),$(eval $(call power_top,$(level),$(SHORT_$(level)),$(KEY_$(level)),$(POWER_$(level)))) \
+  $(foreach run,$(POWER_RUNS),$(eval $(call power_run,$(level),$(KEY_$(level)),$(POWER_$(level)),$(run))) \
+    $(foreach lane,$(POWER_$(KEY_$(level))_LANES),$(eval $(call power_lane,$(level),$(POWER_$(level)),$(run),$(lane))))))
 
 # Equivalence of the last netlist of each level with its RTL. The databases
 # are the last stage that ci-flow reaches at each level, and a netlist given
-# in place of a database is compared as it stands. The top keeps the lanes as
+# in place of a database is compared as it stands. A top keeps the lanes as
 # black boxes, compared at their pins. scan_en is held low, and the scan
 # outputs are taken off both sides, since the RTL has no chains to drive them.
 EQUIVALENCE_RUNS ?= $(BUILD)/equivalence
 EQUIVALENCE_LANE_DB ?= $(LANE)/13_eco.odb
 EQUIVALENCE_TOP_DB ?= $(TOP)/13_eco.odb
+EQUIVALENCE_X4_DB ?= $(X4)/13_eco.odb
 EQUIVALENCE_LANE_NETLIST ?=
 EQUIVALENCE_TOP_NETLIST ?=
+EQUIVALENCE_X4_NETLIST ?=
 EQUIVALENCE_LANE_STAGES ?= $(LANE)/synth/stages
 EQUIVALENCE_TOP_STAGES ?= $(TOP)/synth/stages
+EQUIVALENCE_X4_STAGES ?= $(X4)/synth/stages
 
 # The slow-corner libraries that synthesis maps to, by their real paths
 KIT_SLOW_LIBS := $(realpath $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -382,55 +464,92 @@ KIT_SLOW_LIBS := $(realpath $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_S
   SEQ_$(vt)_SS_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(KIT)/lib/NLDM/$(macro).lib))
 
-.PHONY: equivalence equivalence-lane equivalence-top
+.PHONY: equivalence equivalence-lane $(call each_top,equivalence)
 .NOTPARALLEL: equivalence
 
-equivalence: equivalence-lane equivalence-top
+equivalence: equivalence-lane $(call each_top,equivalence)
 
-# $(call prove,LEVEL,DATABASE,NETLIST,STAGES,FILES,CLOCKS[,BLACKBOX])
+# $(call prove,LEVEL,MODULE,DATABASE,NETLIST,STAGES,FILES,CLOCKS[,BLACKBOX,DEFINES])
 define prove
-@test -n "$(3)" || test -f $(2) || { echo "equivalence: database $(2) does not exist"; exit 1; }
-@test -d $(4) || { echo "equivalence: synthesis stages $(4) do not exist"; exit 1; }
+@test -n "$(4)" || test -f $(3) || { echo "equivalence: database $(3) does not exist"; exit 1; }
+@test -d $(5) || { echo "equivalence: synthesis stages $(5) do not exist"; exit 1; }
 rm -rf $(EQUIVALENCE_RUNS)/$(1)
 mkdir -p $(EQUIVALENCE_RUNS)/$(1)/inputs
-$(if $(3),cp $(3) $(EQUIVALENCE_RUNS)/$(1)/netlist.v,$(call run_check,scripts/write_netlist.tcl,$(EQUIVALENCE_RUNS)/$(1)/netlist.log,CHECK_DB=$(2) CHECK_NETLIST=$(EQUIVALENCE_RUNS)/$(1)/netlist.v))
+$(if $(4),cp $(4) $(EQUIVALENCE_RUNS)/$(1)/netlist.v,$(call run_check,scripts/write_netlist.tcl,$(EQUIVALENCE_RUNS)/$(1)/netlist.log,CHECK_DB=$(3) CHECK_NETLIST=$(EQUIVALENCE_RUNS)/$(1)/netlist.v))
 python3 scripts/strip_netlist.py --remove-output scan_out $(EQUIVALENCE_RUNS)/$(1)/netlist.v $(EQUIVALENCE_RUNS)/$(1)/inputs/netlist.v
-cp -r $(4) $(EQUIVALENCE_RUNS)/$(1)/inputs/stages
-$(call write_reference,$(1),$(EQUIVALENCE_RUNS)/$(1)/inputs/reference.v,$(5),$(KIT_SLOW_LIBS),$(7),scan_out)
-$(call run_equivalence,$(EQUIVALENCE_RUNS)/$(1),$(1),$(6),scan_en=0,$(KIT_SLOW_LIBS))
+cp -r $(5) $(EQUIVALENCE_RUNS)/$(1)/inputs/stages
+$(call write_reference,$(2),$(EQUIVALENCE_RUNS)/$(1)/inputs/reference.v,$(6),$(KIT_SLOW_LIBS),$(8),scan_out,$(9))
+@echo "$(1): proof of the module $(2)"
+$(call run_equivalence,$(EQUIVALENCE_RUNS)/$(1),$(2),$(7),scan_en=0,$(KIT_SLOW_LIBS))
 endef
 
 equivalence-lane:
-	$(call prove,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk)
+	$(call prove,gdec_lane,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk)
 
-equivalence-top:
-	$(call prove,gdec,$(EQUIVALENCE_TOP_DB),$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_TOP_STAGES),$(TOP_RTL),core_clk ring_clk,gdec_lane)
+# $(call equivalence_top,LEVEL,SHORT,KEY)
+define equivalence_top
+equivalence-$(2):
+	$$(call prove,$(1),gdec,$$(EQUIVALENCE_$(3)_DB),$$(EQUIVALENCE_$(3)_NETLIST),$$(EQUIVALENCE_$(3)_STAGES),$$(TOP_RTL), \
+	  core_clk ring_clk,gdec_lane,$(DEFINES_$(1)))
+endef
+$(foreach level,$(TOPS),$(eval $(call equivalence_top,$(level),$(SHORT_$(level)),$(KEY_$(level)))))
 
-# Flat timing, clock arrival across the levels, and pictures of the IR drop.
-# Every input is a variable. The lane is read as its sign-off wrote it, and the
-# top from its final database with the extraction of its ECO stage.
+# Flat timing, clock arrival across the levels, and pictures of the IR drop,
+# at each top. Every input is a variable. The lane is read as its sign-off
+# wrote it, and a top from its final database with the extraction of its ECO
+# stage. The results of gdec go to $(FLAT), those of gdec_x4 to $(FLAT)/gdec_x4.
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
 FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/gdec_lane
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/gdec
+FLAT_X4_SIGNOFF ?= $(BUILD)/signoff/gdec_x4
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_SIGNOFF)/layout/final.v
 FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef
 FLAT_TOP_DB ?= $(TOP)/13_eco.odb
+FLAT_X4_DB ?= $(X4)/13_eco.odb
 FLAT_TOP_NETLIST ?=
+FLAT_X4_NETLIST ?=
 FLAT_TOP_SPEF_SS ?= $(TOP)/final.spef
 FLAT_TOP_SPEF_FF ?= $(TOP)/final.spef
+FLAT_X4_SPEF_SS ?= $(X4)/final.spef
+FLAT_X4_SPEF_FF ?= $(X4)/final.spef
 
 # Sign-off folders whose ir/ and layout/final.def the pictures read
 IR_LANE_SIGNOFF ?= $(FLAT_LANE_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(FLAT_TOP_SIGNOFF)
+IR_X4_SIGNOFF ?= $(FLAT_X4_SIGNOFF)
 
-FLAT_NETLIST := $(or $(FLAT_TOP_NETLIST),$(FLAT)/gdec/netlist.v)
-FLAT_WRITTEN := $(if $(FLAT_TOP_NETLIST),,$(FLAT)/gdec/netlist.v)
+# Arrival by gate level in a top's database, the lanes through their views.
+# CLOCK_TREE_DB and CLOCK_TREE_PARASITICS name those of gdec.
+CLOCK_TREE_DB ?= $(TOP)/13_eco.odb
+CLOCK_TREE_PARASITICS ?= $(TOP)/final.spef
+CLOCK_TREE_X4_DB ?= $(X4)/13_eco.odb
+CLOCK_TREE_X4_PARASITICS ?= $(X4)/final.spef
+CLOCK_TREE_TOP_DB = $(CLOCK_TREE_DB)
+CLOCK_TREE_TOP_PARASITICS = $(CLOCK_TREE_PARASITICS)
 
-.PHONY: flat-timing clock-levels ir-map ir-map-lane ir-map-top
+FLAT_gdec := $(FLAT)
+FLAT_gdec_x4 := $(FLAT)/gdec_x4
+
+FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "worst paths" "failing paths"
+CLOCK_LEVEL_SECTIONS := inputs registers gates "lane edges" "lane edge skew"
+
+# Static drop of each level, from the sign-off's voltage files at the
+# workload's power, drawn at IR_LOAD times that power: the requirements judge
+# the drop at 1.25 times full load, 3% over a top and its lanes together.
+IR_LOAD ?= 1.25
+IR_LIMIT := 3
+
+.PHONY: flat-timing clock-levels clock-tree-levels ir-map ir-map-lane
+.PHONY: $(foreach target,flat-timing clock-levels clock-tree-levels ir-map,$(call each_top,$(target)))
+
+flat-timing: $(call each_top,flat-timing)
+clock-levels: $(call each_top,clock-levels)
+clock-tree-levels: $(call each_top,clock-tree-levels)
+ir-map: ir-map-lane $(call each_top,ir-map)
 
 # $(call require,NAME,FILE): the file that a variable names must exist
 require = test -n "$(2)" -a -f "$(2)" || { echo "$(1): '$(2)' does not exist"; exit 1; }
@@ -439,83 +558,74 @@ require = test -n "$(2)" -a -f "$(2)" || { echo "$(1): '$(2)' does not exist"; e
 sections = for section in $(2); do grep -qx "\#\# $$section" $(1) \
   || { echo "$(1): section '$$section' is missing"; exit 1; }; done
 
-# $(call flat_inputs,CORNER): the netlists and parasitics of a session
-flat_inputs = $(call require,FLAT_TOP_NETLIST,$(FLAT_NETLIST)) \
+# The top's netlist that flat runs read: the one given, else its database's
+flat_netlist = $(or $(FLAT_$(KEY_$(1))_NETLIST),$(FLAT)/$(1)/netlist.v)
+
+# $(call flat_inputs,LEVEL,CORNER): the netlists and parasitics of a session
+flat_inputs = $(call require,FLAT_$(KEY_$(1))_NETLIST,$(call flat_netlist,$(1))) \
   && $(call require,FLAT_LANE_NETLIST,$(FLAT_LANE_NETLIST)) \
-  && $(call require,FLAT_TOP_SPEF_$(1),$(FLAT_TOP_SPEF_$(1))) \
-  && $(call require,FLAT_LANE_SPEF_$(1),$(FLAT_LANE_SPEF_$(1)))
+  && $(call require,FLAT_$(KEY_$(1))_SPEF_$(2),$(FLAT_$(KEY_$(1))_SPEF_$(2))) \
+  && $(call require,FLAT_LANE_SPEF_$(2),$(FLAT_LANE_SPEF_$(2)))
 
-# $(call flat_run,SCRIPT,LOG,CORNER,REPORT[,MODE])
-flat_run = $(call run_check,$(1),$(2),FLAT_CORNER=$(3) FLAT_MODE=$(5) FLAT_REPORT=$(4) \
-  FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
-  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(3)))
-
-# The top's netlist from its database, unless one is given
-$(FLAT)/gdec/netlist.v: FORCE
-	@$(call require,FLAT_TOP_DB,$(FLAT_TOP_DB))
-	$(call run_check,scripts/flat_netlist.tcl,$(FLAT)/gdec/netlist.log,CHECK_DB=$(FLAT_TOP_DB) FLAT_NETLIST=$@)
-
-# Setup and hold of each mode at each corner, one session each. A negative
-# slack is reported as a miss with its paths, and fails no target.
-FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing/$(mode)_$(corner).txt))
-FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "worst paths" "failing paths"
-
-flat-timing: $(FLAT_TIMING)
-	grep -h -e '^[a-z]* [A-Z]*: setup' $(FLAT_TIMING:.txt=.log) > $(FLAT)/timing/summary.txt
-	@test $$(wc -l < $(FLAT)/timing/summary.txt) -eq $(words $(FLAT_TIMING)) \
-	  || { echo "flat-timing: a session gave no figures"; exit 1; }
-	@cat $(FLAT)/timing/summary.txt
-
-define flat_timing
-$(FLAT)/timing/$(1)_$(2).txt: $(FLAT_WRITTEN) scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
-	@rm -f $$@ && $$(call flat_inputs,$(2))
-	$$(call flat_run,scripts/flat_timing.tcl,$(FLAT)/timing/$(1)_$(2).log,$(2),$$@,$(1))
-	@$$(call sections,$$@,$(FLAT_TIMING_SECTIONS))
-endef
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
-
-# Arrival of core_clk at every register of every level, and at the registers
-# on either side of each lane's edge
-CLOCK_LEVELS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock/$(corner).txt)
-CLOCK_LEVEL_SECTIONS := inputs registers gates "lane edges" "lane edge skew"
-
-clock-levels: $(CLOCK_LEVELS)
-	grep -h -e '^[A-Z]*: [0-9]* registers' $(CLOCK_LEVELS:.txt=.log) > $(FLAT)/clock/summary.txt
-	@test $$(wc -l < $(FLAT)/clock/summary.txt) -eq $(words $(CLOCK_LEVELS)) \
-	  || { echo "clock-levels: a session gave no figures"; exit 1; }
-	@cat $(FLAT)/clock/summary.txt
-
-$(FLAT)/clock/%.txt: $(FLAT_WRITTEN) scripts/clock_levels.tcl scripts/flat_design.tcl FORCE
-	@rm -f $@ && $(call flat_inputs,$*)
-	$(call flat_run,scripts/clock_levels.tcl,$(FLAT)/clock/$*.log,$*,$@)
-	@$(call sections,$@,$(CLOCK_LEVEL_SECTIONS))
-
-# Arrival by gate level in the top's database, the lanes through their views
-CLOCK_TREE_DB ?= $(TOP)/13_eco.odb
-CLOCK_TREE_PARASITICS ?= $(TOP)/final.spef
-
-.PHONY: clock-tree-levels
-
-clock-tree-levels:
-	@$(call require,CLOCK_TREE_DB,$(CLOCK_TREE_DB))
-	$(foreach corner,$(FLAT_CORNERS),$(call run_layout,gdec,scripts/clock_tree_levels.tcl,$(FLAT)/clock/tree_$(corner).log, \
-	  CHECK_DB=$(CLOCK_TREE_DB) CLOCK_CORNER=$(corner) CLOCK_REPORT=$(FLAT)/clock/tree_$(corner).txt \
-	  CLOCK_PARASITICS=$(CLOCK_TREE_PARASITICS) $(TOP_SETTINGS)) && cat $(FLAT)/clock/tree_$(corner).txt &&) true
-
-# Static drop of each level, from the sign-off's voltage files at the
-# workload's power, drawn at IR_LOAD times that power: the requirements judge
-# the drop at 1.25 times full load.
-IR_LOAD ?= 1.25
-
-ir-map: ir-map-lane ir-map-top
+# $(call flat_run,LEVEL,SCRIPT,LOG,CORNER,REPORT[,MODE])
+flat_run = $(call run_check,$(2),$(3),FLAT_LEVEL=$(1) FLAT_MODULE=gdec FLAT_CONSTRAINTS=$(call base_of,$(1)) \
+  FLAT_LANES=$(LANES_$(1)) FLAT_CORNER=$(4) FLAT_MODE=$(6) FLAT_REPORT=$(5) \
+  FLAT_TOP_NETLIST=$(call flat_netlist,$(1)) FLAT_TOP_SPEF=$(FLAT_$(KEY_$(1))_SPEF_$(4)) \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(4)))
 
 ir-map-lane:
 	python3 scripts/ir_map.py --level gdec_lane --ir $(IR_LANE_SIGNOFF)/ir --def $(IR_LANE_SIGNOFF)/layout/final.def \
 	  --load $(IR_LOAD) --out $(FLAT)/ir
 
-ir-map-top:
-	python3 scripts/ir_map.py --level gdec --ir $(IR_TOP_SIGNOFF)/ir --def $(IR_TOP_SIGNOFF)/layout/final.def \
-	  --load $(IR_LOAD) --out $(FLAT)/ir
+# $(call flat_top,LEVEL,SHORT,KEY,FOLDER)
+define flat_top
+FLAT_TIMING_$(1) := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(4)/timing/$(mode)_$(corner).txt))
+CLOCK_LEVELS_$(1) := $(foreach corner,$(FLAT_CORNERS),$(4)/clock/$(corner).txt)
+
+# The top's netlist from its database, unless one is given
+$(FLAT)/$(1)/netlist.v: FORCE
+	@$$(call require,FLAT_$(3)_DB,$$(FLAT_$(3)_DB))
+	$$(call run_check,scripts/flat_netlist.tcl,$(FLAT)/$(1)/netlist.log,CHECK_DB=$$(FLAT_$(3)_DB) FLAT_NETLIST=$$@)
+
+# Setup and hold of each mode at each corner, one session each. A negative
+# slack is reported as a miss with its paths, and fails no target.
+flat-timing-$(2): $$(FLAT_TIMING_$(1))
+	grep -h -e '^[a-z]* [A-Z]*: setup' $$(FLAT_TIMING_$(1):.txt=.log) > $(4)/timing/summary.txt
+	@test $$$$(wc -l < $(4)/timing/summary.txt) -eq $$(words $$(FLAT_TIMING_$(1))) \
+	  || { echo "flat-timing: a session of $(1) gave no figures"; exit 1; }
+	@cat $(4)/timing/summary.txt
+
+# Arrival of core_clk at every register of every level, and at the registers
+# on either side of each lane's edge
+clock-levels-$(2): $$(CLOCK_LEVELS_$(1))
+	grep -h -e '^[A-Z]*: [0-9]* registers' $$(CLOCK_LEVELS_$(1):.txt=.log) > $(4)/clock/summary.txt
+	@test $$$$(wc -l < $(4)/clock/summary.txt) -eq $$(words $$(CLOCK_LEVELS_$(1))) \
+	  || { echo "clock-levels: a session of $(1) gave no figures"; exit 1; }
+	@cat $(4)/clock/summary.txt
+
+clock-tree-levels-$(2):
+	@$$(call require,CLOCK_TREE_$(3)_DB,$$(CLOCK_TREE_$(3)_DB))
+	$$(foreach corner,$(FLAT_CORNERS),$$(call run_layout,$(1),scripts/clock_tree_levels.tcl,$(4)/clock/tree_$$(corner).log, \
+	  CHECK_DB=$$(CLOCK_TREE_$(3)_DB) CLOCK_CORNER=$$(corner) CLOCK_REPORT=$(4)/clock/tree_$$(corner).txt \
+	  CLOCK_PARASITICS=$$(CLOCK_TREE_$(3)_PARASITICS) CLOCK_LANES=$(LANES_$(1)) $$(SETTINGS_$(1))) && cat $(4)/clock/tree_$$(corner).txt &&) true
+
+# The top's drop, then added to the lane's at a lane cell
+ir-map-$(2): ir-map-lane
+	python3 scripts/ir_map.py --level $(1) --ir $$(IR_$(3)_SIGNOFF)/ir --def $$(IR_$(3)_SIGNOFF)/layout/final.def \
+	  --load $$(IR_LOAD) --out $(FLAT)/ir --partition $(FLAT)/ir/gdec_lane.txt --limit $(IR_LIMIT)
+endef
+
+# $(call flat_session,LEVEL,FOLDER,SCRIPT,REPORT,CORNER,SECTIONS[,MODE])
+define flat_session
+$(4): $(if $(FLAT_$(KEY_$(1))_NETLIST),,$(FLAT)/$(1)/netlist.v) scripts/$(3).tcl scripts/flat_design.tcl FORCE
+	@rm -f $$@ && $$(call flat_inputs,$(1),$(5))
+	$$(call flat_run,$(1),scripts/$(3).tcl,$(4:.txt=.log),$(5),$$@,$(7))
+	@$$(call sections,$$@,$(6))
+endef
+
+$(foreach level,$(TOPS),$(eval $(call flat_top,$(level),$(SHORT_$(level)),$(KEY_$(level)),$(FLAT_$(level)))) \
+  $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(level),$(FLAT_$(level)),clock_levels,$(FLAT_$(level))/clock/$(corner).txt,$(corner),$(CLOCK_LEVEL_SECTIONS))) \
+    $(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(level),$(FLAT_$(level)),flat_timing,$(FLAT_$(level))/timing/$(mode)_$(corner).txt,$(corner),$(FLAT_TIMING_SECTIONS),$(mode))))))
 
 # Hand-off views, which use the rules and variables above
 include views.mk

@@ -1,25 +1,30 @@
-# Hand-off views of the block gdec for chip integration, built into $(VIEWS)
-# from the final routed database of each level. Included at the end of the
-# Makefile, whose layout rules, kit files and lane views these use.
+# Hand-off views of the block's levels for chip integration, built into
+# $(VIEWS) from the final routed database of each level. Included at the end
+# of the Makefile, whose layout rules, kit files, lane views and list of tops
+# these use.
 
 VIEWS_STAGE ?= 13_eco
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 KIT_SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 
-.PHONY: views
-
-views: $(VIEWS)/gdec.gds $(VIEWS)/gdec.lef \
-  $(foreach corner,$(CORNERS),$(VIEWS)/gdec_$(corner).lib) \
-  $(foreach level,gdec gdec_lane,$(VIEWS)/$(level).v $(VIEWS)/$(level).physical.v $(VIEWS)/$(level).spef) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/gdec.$(mode).$(corner).sdc)) \
+# $(call top_views,LEVEL): the files of a top
+top_views = $(VIEWS)/$(1).gds $(VIEWS)/$(1).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(1)_$(corner).lib) \
+  $(VIEWS)/$(1).v $(VIEWS)/$(1).physical.v $(VIEWS)/$(1).spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(1).$(mode).$(corner).sdc))
+LANE_VIEW_FILES := $(VIEWS)/gdec_lane.v $(VIEWS)/gdec_lane.physical.v $(VIEWS)/gdec_lane.spef \
   $(VIEWS)/gdec_lane.lef $(foreach corner,$(CORNERS),$(VIEWS)/gdec_lane_$(corner).lib)
+
+.PHONY: views $(call each_top,views)
+
+views: $(LANE_VIEW_FILES) $(foreach level,$(TOPS),$(call top_views,$(level)))
+$(foreach level,$(TOPS),$(eval views-$(SHORT_$(level)): $(LANE_VIEW_FILES) $(call top_views,$(level))))
 
 # $(call view_run,LEVEL,SCRIPT,LOG,ENVIRONMENT,SETTINGS)
 view_run = $(call run_layout,$(1),$(2),$(VIEWS)/logs/$(3).log,FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_STAGE=$(VIEWS_STAGE) $(4) $(5))
 
-# Netlists, SPEF, the DEF for the GDS and, at the top, the LEF, in one
-# session on the level's final database
+# Netlists, SPEF, the DEF for the GDS and, at a top, the LEF, in one session
+# on the level's final database
 # $(call view_level,LEVEL,SETTINGS[,INPUTS])
 define view_level
 $(VIEWS)/$(1).spef: $(BUILD)/$(1)/$(VIEWS_STAGE).odb $(VIEWS)/sums/$(1).sum $(3)
@@ -27,34 +32,16 @@ $(VIEWS)/$(1).spef: $(BUILD)/$(1)/$(VIEWS_STAGE).odb $(VIEWS)/sums/$(1).sum $(3)
 $(VIEWS)/$(1).v $(VIEWS)/$(1).physical.v $(VIEWS)/work/$(1).def: $(VIEWS)/$(1).spef
 	@test -f $$@
 $(VIEWS)/sums/$(1).sum: FORCE
-	@$$(call stamp,$$@,flow/views.tcl flow/common.tcl constraints/$(1).func.sdc,$(VIEWS_STAGE) $(2) $$(VERSIONS))
+	@$$(call stamp,$$@,flow/views.tcl flow/common.tcl constraints/$(call base_of,$(1)).func.sdc,$(VIEWS_STAGE) $(2) $$(VERSIONS))
 endef
 $(eval $(call view_level,gdec_lane,$(LANE_SETTINGS)))
-$(eval $(call view_level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane_SS.lib))
+$(foreach level,$(TOPS),$(eval $(call view_level,$(level),$(SETTINGS_$(level)),$(LANE_VIEWS)/gdec_lane_SS.lib)))
 
-$(VIEWS)/gdec.lef: $(VIEWS)/gdec.spef
-	@test -f $@
-
-# Liberty of the top, one corner a session, with the lanes by their own views
-define view_liberty
-$(VIEWS)/gdec_$(1).lib: $(VIEWS)/gdec.spef $(LANE_VIEWS)/gdec_lane_$(1).lib flow/views_timing.tcl flow/common.tcl constraints/gdec.func.sdc
-	$$(call view_run,gdec,flow/views_timing.tcl,gdec_$(1).lib,FLOW_CORNER=$(1),$(TOP_SETTINGS))
-endef
-$(foreach corner,$(CORNERS),$(eval $(call view_liberty,$(corner))))
-
-# SDC of each mode at each corner, its budgets tied to the registers of this
-# layout that stand nearest the mean clock arrival there
-define view_sdc
-$(VIEWS)/gdec.$(1).$(2).sdc: constraints/gdec.$(1).sdc $(VIEWS)/gdec.spef $(LANE_VIEWS)/gdec_lane_$(2).lib flow/views_sdc.tcl flow/common.tcl
-	$$(call view_run,gdec,flow/views_sdc.tcl,gdec.$(1).$(2).sdc,FLOW_MODE=$(1) FLOW_CORNER=$(2),$(TOP_SETTINGS))
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
-
-# The lane's LEF and Liberty as the top read them
+# The lane's LEF and Liberty as the tops read them
 $(addprefix $(VIEWS)/,gdec_lane.lef $(foreach corner,$(CORNERS),gdec_lane_$(corner).lib)): $(VIEWS)/%: $(LANE_VIEWS)/%
 	mkdir -p $(@D) && cp $< $@
 
-# GDS of each level with the kit's cells, and at the top the lane's GDS,
+# GDS of each level with the kit's cells, and at a top the lane's GDS,
 # merged in. The kit has no layouts of its SRAMs, so they stay empty cells,
 # and any other empty cell fails the view.
 # $(call view_gds,DEF,GDS,LOG,LEFS,LAYOUTS,BLOCKS)
@@ -70,5 +57,32 @@ endef
 $(VIEWS)/work/gdec_lane.gds: $(VIEWS)/work/gdec_lane.def flow/write_gds.py
 	$(call view_gds,$<,$@,$(VIEWS)/logs/gdec_lane.gds.log)
 
-$(VIEWS)/gdec.gds: $(VIEWS)/work/gdec.def $(VIEWS)/work/gdec_lane.gds $(LANE_VIEWS)/gdec_lane.lef flow/write_gds.py
-	$(call view_gds,$<,$@,$(VIEWS)/logs/gdec.gds.log,$(LANE_VIEWS)/gdec_lane.lef,$(VIEWS)/work/gdec_lane.gds,gdec_lane)
+# $(call view_top,LEVEL,SETTINGS)
+define view_top
+$(VIEWS)/$(1).lef: $(VIEWS)/$(1).spef
+	@test -f $$@
+
+$(VIEWS)/$(1).gds: $(VIEWS)/work/$(1).def $(VIEWS)/work/gdec_lane.gds $(LANE_VIEWS)/gdec_lane.lef flow/write_gds.py
+	$$(call view_gds,$$<,$$@,$(VIEWS)/logs/$(1).gds.log,$(LANE_VIEWS)/gdec_lane.lef,$(VIEWS)/work/gdec_lane.gds,gdec_lane)
+endef
+
+# Liberty of a top, one corner a session, with the lanes by their own views
+# $(call view_liberty,LEVEL,SETTINGS,CORNER)
+define view_liberty
+$(VIEWS)/$(1)_$(3).lib: $(VIEWS)/$(1).spef $(LANE_VIEWS)/gdec_lane_$(3).lib flow/views_timing.tcl flow/common.tcl \
+  constraints/$(call base_of,$(1)).func.sdc
+	$$(call view_run,$(1),flow/views_timing.tcl,$(1)_$(3).lib,FLOW_CORNER=$(3),$(2))
+endef
+
+# SDC of each mode at each corner, its budgets tied to the registers of this
+# layout that stand nearest the mean clock arrival there
+# $(call view_sdc,LEVEL,SETTINGS,MODE,CORNER)
+define view_sdc
+$(VIEWS)/$(1).$(3).$(4).sdc: constraints/$(call base_of,$(1)).$(3).sdc $(VIEWS)/$(1).spef $(LANE_VIEWS)/gdec_lane_$(4).lib \
+  flow/views_sdc.tcl flow/common.tcl
+	$$(call view_run,$(1),flow/views_sdc.tcl,$(1).$(3).$(4).sdc,FLOW_MODE=$(3) FLOW_CORNER=$(4),$(2))
+endef
+
+$(foreach level,$(TOPS),$(eval $(call view_top,$(level),$(SETTINGS_$(level)))) \
+  $(foreach corner,$(CORNERS),$(eval $(call view_liberty,$(level),$(SETTINGS_$(level)),$(corner))) \
+    $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(level),$(SETTINGS_$(level)),$(mode),$(corner))))))

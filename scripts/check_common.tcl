@@ -52,3 +52,12 @@ proc partition_figures {name pattern} {
 proc percent {part whole} {
   expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}
 }
+
+# Name of the level in the reports: CHECK_LEVEL, else the design's own name,
+# which both tops share
+proc level_name {block} {
+  if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne ""} {
+    return $::env(CHECK_LEVEL)
+  }
+  return [$block getName]
+}

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/check_common.tcl
 set block [open_level]
-set level [$block getName]
+set level [level_name $block]
 set least 92.0
 
 # Walk a clock net back through buffers and inverters. Gives the clock gate

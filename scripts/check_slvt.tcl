@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/check_common.tcl
 set block [open_level]
-set level [$block getName]
+set level [level_name $block]
 set most 35.0
 
 # Standard cells by threshold voltage. Taps, fill and decaps are left out,

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/check_common.tcl
 set block [open_level]
-set level [$block getName]
+set level [level_name $block]
 set target 66.0
 
 set units [$block getDbUnitsPerMicron]

@@ -63,7 +63,7 @@ dict for {cell time} $arrival {
 set block_mean [lindex [statistics [dict values $arrival]] 1]
 
 set handle [open $report.part w]
-puts $handle "core_clk across the levels of gdec, flat, corner $corner (ps)"
+puts $handle "core_clk across the levels of [flat_input FLAT_LEVEL], flat, corner $corner (ps)"
 
 flat_section $handle inputs
 flat_inputs $handle

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source [file dirname [info script]]/clock_gates.tcl
 
-foreach name {CHECK_DB CLOCK_CORNER CLOCK_REPORT CLOCK_PARASITICS} {
+foreach name {CHECK_DB CLOCK_CORNER CLOCK_REPORT CLOCK_PARASITICS CLOCK_LANES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name must be set"
   }
@@ -130,6 +130,9 @@ foreach clock {core_clk ring_clk} {
   }
   if {[dict size $groups] == 0} {
     error "no register of $clock has a propagated arrival"
+  }
+  if {$clock eq "core_clk" && [llength [concat {*}[dict values $lanes]]] != $::env(CLOCK_LANES)} {
+    error "core_clk reaches [llength [concat {*}[dict values $lanes]]] lane clock pins in $design, $::env(CLOCK_LANES) expected"
   }
   # A sink on a gate's or a port's own net has no tree buffer above it. A
   # few are normal after the tree; most of them mean that there is no tree.

@@ -67,11 +67,12 @@ proc flat_link {} {
   flat_views $corner
   read_verilog [flat_file FLAT_LANE_NETLIST]
   read_verilog [flat_file FLAT_TOP_NETLIST]
-  link_design gdec
+  link_design [flat_input FLAT_MODULE]
 
   set lanes [flat_lanes]
-  if {[llength $lanes] == 0} {
-    error "the top netlist holds no instance of gdec_lane"
+  set expected [flat_input FLAT_LANES]
+  if {[llength $lanes] != $expected} {
+    error "the top netlist holds [llength $lanes] instances of gdec_lane, but [flat_input FLAT_LEVEL] has $expected"
   }
   set flat_lane_names [lsort [lmap lane $lanes { get_full_name $lane }]]
   foreach lane $lanes {
@@ -121,7 +122,7 @@ proc flat_check_annotation {} {
 proc flat_constraints {mode} {
   global flat_macros
   set ::clock_tree_built 1
-  set sdc constraints/gdec.$mode.sdc
+  set sdc constraints/[flat_input FLAT_CONSTRAINTS].$mode.sdc
   if {![file isfile $sdc]} {
     error "no constraints for mode $mode ($sdc)"
   }

@@ -9,7 +9,7 @@ flat_link
 flat_constraints $mode
 
 set handle [open $report.part w]
-puts $handle "Flat timing of gdec, mode $mode, corner $corner (ps)"
+puts $handle "Flat timing of [flat_input FLAT_LEVEL], mode $mode, corner $corner (ps)"
 
 flat_section $handle inputs
 flat_inputs $handle

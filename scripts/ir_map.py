@@ -221,6 +221,21 @@ def draw(level, net, points, supply, reference, die, out, load):
     return worst, millivolts, percent
 
 
+def read_partition(path, load):
+    """Name and worst drop (%) of each net from a partition's report, which must be at the same load."""
+    if not path.is_file():
+        fail(f"cannot read {path}")
+    text = path.read_text()
+    match = re.match(r"Static IR drop of (\S+) from \S+, at (\S+) times the workload's power", text)
+    if not match:
+        fail(f"{path} is not a report of this script")
+    if float(match.group(2)) != load:
+        fail(f"{path} is at {match.group(2)} times the workload's power, not {load:g}")
+    drops = {net: float(percent) for net, percent in
+             re.findall(r"^(\S+)\s+\d+\s+[0-9.]+\s+([0-9.]+)\s", text, re.M)}
+    return match.group(1), drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -231,7 +246,12 @@ def main():
     parser.add_argument("--load", type=float, default=1.0,
                         help="the load as a multiple of the workload's power, which the sign-off's files hold")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--partition", type=Path,
+                        help="report of this script on a partition of the level, whose drop adds to the level's")
+    parser.add_argument("--limit", type=float, help="the largest drop of both levels together (%%)")
     arguments = parser.parse_args()
+    if (arguments.partition is None) != (arguments.limit is None):
+        fail("--partition and --limit go together")
     if not arguments.load > 0:
         fail(f"a load of {arguments.load} times the workload is not a load")
 
@@ -242,10 +262,13 @@ def main():
     if reference <= 0:
         fail(f"{arguments.supply} has a supply of {reference} V")
 
+    partition = read_partition(arguments.partition, arguments.load) if arguments.partition else None
+
     arguments.out.mkdir(parents=True, exist_ok=True)
     lines = [f"Static IR drop of {arguments.level} from {arguments.ir}, at {arguments.load:g} times the workload's power",
              f"die {die[0]:.2f} {die[1]:.2f} {die[2]:.2f} {die[3]:.2f} um, supply {reference:.3f} V", "",
              f"{'net':<6} {'points':>8} {'worst_mv':>9} {'worst_pct':>9} {'x_um':>8} {'y_um':>8}  instance"]
+    worst_percent = {}
     for net, nominal in ((arguments.supply, reference), (arguments.ground, 0.0)):
         points = read_voltages(arguments.ir / f"{net}.voltage.csv")
         picture = arguments.out / f"{arguments.level}.{net}.png"
@@ -253,7 +276,28 @@ def main():
         lines.append(f"{net:<6} {len(points):>8} {millivolts:>9.3f} {percent:>9.3f} {worst[1]:>8.2f} {worst[2]:>8.2f}  {worst[0]}")
         print(f"{arguments.level} {net} at {arguments.load:g} x load: worst {millivolts:.2f} mV ({percent:.2f} %) at "
               f"({worst[1]:.1f}, {worst[2]:.1f}) um, {picture}")
+        worst_percent[net] = percent
+
+    # A partition's cells see the level's drop at its pins and their own on
+    # top, so the sum of both worst drops bounds the drop at any cell.
+    misses = []
+    if partition:
+        name, drops = partition
+        lines.append("")
+        for net in (arguments.supply, arguments.ground):
+            if net not in drops:
+                fail(f"{arguments.partition} gives no drop on {net}")
+            total = worst_percent[net] + drops[net]
+            verdict = "met" if total <= arguments.limit else "MISSED"
+            if total > arguments.limit:
+                misses.append(net)
+            line = (f"{net} at a {name} cell: at most {worst_percent[net]:.2f} % + {drops[net]:.2f} % = {total:.2f} %, "
+                    f"limit {arguments.limit:g} %, {verdict}")
+            lines.append(line)
+            print(line)
     (arguments.out / f"{arguments.level}.txt").write_text("\n".join(lines) + "\n")
+    if misses:
+        fail(f"the drop of {arguments.level} and its partition passes {arguments.limit:g} % on {', '.join(misses)}")
 
 
 if __name__ == "__main__":

@@ -16,7 +16,8 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-if {$level eq "gdec"} {
+# Every level but the lane holds lanes
+if {$level ne "gdec_lane"} {
   read_lef $build/gdec_lane/abstract/gdec_lane.lef
 }
 if {![file readable $def]} {

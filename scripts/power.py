@@ -306,7 +306,7 @@ def summary(options):
     instances = sorted({instance for _, instance in reports}, key=lambda name: (name != "top", name))
     parasitics = sorted({report["parasitics"] for report in reports.values()})
 
-    lines = ["Standard-cell power at TT, parasitics %s" % " and ".join(parasitics), ""]
+    lines = ["Standard-cell power of %s at TT, parasitics %s" % (options.level, " and ".join(parasitics)), ""]
     for test in tests:
         if test in windows:
             start, end = windows[test]["window_ps"]
@@ -407,6 +407,7 @@ def main(argv):
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("summary", help="the three runs against full load")
+    command.add_argument("--level", required=True, help="the level whose runs these are")
     command.add_argument("--report", action="append", required=True, help="power report of a level in a run")
     command.add_argument("--activity", action="append", default=[], help="activity record of a run")
     command.add_argument("--min-annotated", type=float, required=True)

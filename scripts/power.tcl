@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/check_common.tcl
 
-foreach name {POWER_SAIF POWER_SCOPE POWER_TEST POWER_INSTANCE POWER_REPORT} {
+foreach name {POWER_SAIF POWER_SCOPE POWER_TEST POWER_INSTANCE POWER_REPORT POWER_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name must be set"
   }
@@ -33,7 +33,7 @@ if {[dict size $partition_masters] > 0} {
   }
   read_liberty $::env(POWER_LANE_LIB)
 }
-read_sdc constraints/$level.func.sdc
+read_sdc $::env(POWER_SDC)
 
 # Parasitics
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]

@@ -140,8 +140,8 @@ module reset_check_tb;
     end else if (unknown > 0) begin
       $error("RESET CHECK FAIL: control outputs unknown at %0d of %0d clock edges after reset", unknown, checks);
     end else begin
-      $display("RESET CHECK PASS: control outputs known at all %0d clock edges from %0d ring cycles after reset",
-               checks, SETTLE_CYCLES);
+      $display("RESET CHECK PASS: control outputs known at all %0d clock edges from %0d ring cycles after reset, %0d lanes",
+               checks, SETTLE_CYCLES, LANES);
     end
     $finish;
   end

@@ -414,6 +414,7 @@ def main(argv):
     parser.add_argument("--bench", required=True, help="the shift bench")
     parser.add_argument("--out", required=True, help="folder for the generated files and the file list")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--expect-chains", type=int, help="number of chains that the top must hold")
     options = parser.parse_args(argv)
 
     reports = {}
@@ -430,6 +431,9 @@ def main(argv):
     top = modules[options.top]
     if top.directions.get("scan_in") != "input":
         raise CheckError("%s has no scan_in port" % top.name)
+    width = len(top.bits("scan_in"))
+    if options.expect_chains is not None and width != options.expect_chains:
+        raise CheckError("%s has %d scan chains, %d expected" % (top.name, width, options.expect_chains))
     for name in reports:
         if name != top.name and name not in {master for master, _, _ in top.instances}:
             raise CheckError("a report of %s was given, but %s holds no instance of it" % (name, top.name))

@@ -8,7 +8,8 @@ plan. A second set of cases came later from a reading of the plan and the
 requirements, and is listed after the first. The changes made since (three
 lanes, eight scan chains a lane, the payload ring, the vectoring laser search
 and the slice-start clears) were checked again in the same way (CR), and the
-findings of the closure runs on the routed block come last (CL). The last
+findings of the closure runs on the routed block come last (CL). The four-lane
+derivative was checked against the plan before its layout (DX). The last
 column names the bench run, check or layout run that covers each finding.
 Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
 
@@ -231,3 +232,39 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
        data, the configuration registers and each counter segment.
      - ``make power`` on the final netlists: one lane 36.4% of full load
        (run 008)
+   * - DX-1
+     - Four slices go to lanes 0 to 3, one about twice as long as the others.
+       The second finishes and fills the merger buffer, the third and fourth
+       finish and wait with their points, and two lanes stand until the long
+       slice drains. Over that window four lanes reach about 40 cycles a node
+       against 30, and the gain over three lanes is about 1.2, not 4/3.
+     - medium
+     - The derivative's node rate is that of its own sustained run, which must
+       meet 30 cycles a node; the plan claims no more than 4/3.
+     - ``sustained`` at four lanes: 28.25 cycles a node and 2.26 a bin;
+       ``unbalanced``: one slice of 624 nodes ahead of three of about 320,
+       point order checked, 35.09 cycles a node over the first four slices
+   * - DX-2
+     - Four lanes of 24,132 cells and a top of about 9,500 hold about 106,000
+       cells, near what one sign-off level can hold.
+     - medium
+     - None needed. The lanes are their own level, so the derivative's level
+       holds only its own cells, and flat timing is the project's own script.
+     - sign-off ``size`` of ``gdec_x4`` (9,025 cells of its own); ``make
+       flat-timing`` through the four lanes (105,510 cells over both levels)
+   * - DX-3
+     - The derivative runs the frozen RTL, so its outline can be fixed before
+       any placement.
+     - low
+     - The outline follows from the content at 66% and 1.6:1 and must stay
+       within 68,700 um2, a goal of the derivative's limits.
+     - sign-off ``goals`` (68,674 um2) and the floorplan check's
+       utilization (66.1% placed)
+   * - DX-4
+     - The lane port list gave four scan chains a lane, so the shift check
+       would find ports with no chain behind them.
+     - low
+     - None needed. The released lane has eight chains, and the
+       specification says so.
+     - ``make check-scan`` through all 37 chains of ``gdec_x4`` (eight a lane
+       and five of the top)

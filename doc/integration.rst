@@ -11,7 +11,9 @@ and the registers. The function and the register map are in the design
 specification and the interface description.
 
 Another lane count changes the outline, the SRAM count and the width of the
-scan ports, so it needs a new layout run and new views.
+scan ports, so it needs a new layout run and new views. The four-lane
+derivative ``gdec_x4`` has its own layout and views, and its own section near
+the end of these notes.
 
 Outline and pins
 ================
@@ -333,6 +335,75 @@ views sit behind gates too, so such a timer also leaves the shift budgets of the
 ports without a reference. Sign-off times these registers, and the chip's
 timer must do the same for the shift mode to mean anything.
 
+Four-lane derivative
+====================
+
+``gdec_x4`` is ``gdec`` built with ``GDEC_LANES`` defined as 4: four lanes,
+26 SRAMs and the same ports, except that ``scan_in`` and ``scan_out`` are 37
+bits wide. Its clocks, modes, port budgets, uncertainty and register map are
+those of ``gdec``, so everything above holds for it except the outline, the
+pins' places, the chain count and the bumps. Its views carry the module name
+``gdec``. Its cell in the GDS is therefore ``gdec`` too, and a chip that
+holds both blocks must rename one.
+
+The outline is a landscape rectangle of 331.182 by 207.360 um (68,674 um2).
+The four lanes stand two by two around a spine 47.1 um wide in the middle,
+and a south strip 31.9 um tall runs under them (design specification,
+Four-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``s_axis_*``
+     - west
+     - beside the south strip
+   * - ``m_axis_*``
+     - east
+     - beside the south strip
+   * - ``ring_*``, clock and reset included
+     - south
+     - under the ring node, below lane 2
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_*[0]`` to ``[15]``
+     - north
+     - over the spine
+   * - ``scan_*[16]`` to ``[36]``
+     - south
+     - under the spine
+
+Bits ``8j`` to ``8j+7`` of ``scan_in`` and ``scan_out`` belong to lane ``j``
+(chains of 564 or 565 flops), bits 32 to 35 to the top's ``core_clk`` flops
+(500 or 501 each) and bit 36 to its ``ring_clk`` flops (306).
+
+The bumps stand on the same 50 um grid from (25, 25) um, seven columns by
+four rows, VDD at (25, 25), and land on the same M8 and M9 mesh. VDD bumps in
+the east column cover one strap, since their second would lie outside the
+core. The drop shares of 1.9% for the top and 0.5% for a lane hold as for
+``gdec``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 009
+   * - drop of the top at the workload
+     - 1.9%
+     - 0.89%
+   * - drop over both levels at 1.25 x full load, VDD and VSS
+     - 3%
+     - 1.55%, 1.59%
+   * - power of the sustained run, SRAM estimates included
+     -
+     - 168.5 mW (estimate: the top's 11.8 mW and four times lane 0's 39.2 mW)
+
+``make views`` writes the derivative's GDS with the lanes merged in, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes at each corner
+as ``gdec_x4.*`` beside those of ``gdec``.
+
 Known limits
 ============
 
@@ -341,7 +412,9 @@ and 26. The first synthesis gave 22,995 cells a lane against the planned
 17,000, and the size rule of the specification sets the lane count whose
 total comes nearest 78,000 cells, which is three (run 001, and the design
 specification, Levels and units). Throughput scales with the count, so the
-block retires 120 million nodes a second at the node budget.
+block retires 120 million nodes a second at the node budget. The derivative
+``gdec_x4`` has the planned four lanes and 26 SRAMs, and retires about 170
+million nodes a second in its sustained run.
 
 The kit ships no layouts of its SRAMs (``fakeram_256x128``,
 ``fakeram_256x64``, ``fakeram7_128x64``), so they are empty cells in the GDS,
@@ -356,7 +429,8 @@ and the IR drop that follows from it.
 
 The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
-(run 007, and the pending list in ``signoff/``). No port shows the six
+(runs 007 and 009, and the pending list in ``signoff/``). The derivative's
+sign-off is open on the same bar with the same six survivors (run 009). No port shows the six
 survivors, but the bar is unmet. One lane busy draws 36.4% of full-load power against the limit of 40%, and
 idle 1.7% (run 008).
 

@@ -37,7 +37,8 @@ clock gates above the lanes and the reset synchronizers.
      - 10,000 planned, 8,900 at the first synthesis
      - 3 lanes, 2 of 256x64
 
-The lane count is the parameter ``LANES`` (2 to 5). The requirements plan four
+The lane count is the parameter ``LANES`` (2 to 5), whose default comes from
+the define ``GDEC_LANES`` (3 when it is not given). The requirements plan four
 lanes of 17,000 cells and 10,000 shared cells, about 78,000 in all, and let
 the count follow the first synthesis: it is the value whose total comes
 nearest 78,000. The first synthesis gave 22,995 cells a lane (4,399 flops) and
@@ -744,3 +745,92 @@ full load). The outline that 66% flat utilization gives at 1.6:1 from
 the measured content (34,258 um2) is a die of 181.224 by 289.440 um, 52,453
 um2, standing upright. Later RTL changes need a reason from a report, a review
 or a failing test.
+
+Four-lane derivative
+====================
+
+The derivative ``gdec_x4`` is the same RTL built with ``GDEC_LANES`` set to 4
+by its design file: four copies of the released lane and 26 SRAMs (six in
+each lane and the two merger SRAMs). The lane is reused as released, with its
+database, GDS, LEF and Liberty views unchanged. Clocks, modes, port budgets,
+uncertainty, the drop shares and the throughput goals are those of ``gdec``,
+and it reads the top's constraints, which find the lanes, the chains and the
+ports by query. The top level holds 9,025 cells of its own at synthesis, so
+the two levels hold about 105,500 cells.
+
+Outline
+-------
+
+The outline is derived in ``flow/gdec_x4/floorplan.tcl`` from the netlist.
+Four lanes count as four times the placed lane's content (10,486 um2). The
+top's own cells grow from synthesis to placement by scan flops, taps and
+repair, by a factor of 1.28 in the released top (1,189 um2 in its netlist,
+1,521 um2 placed), so the derivative's 1,287 um2 count as 1,647. With the
+merger SRAMs (1,404 um2) the content is 44,995 um2. At 66% and 1.6:1 that asks
+for a die of 68,755 um2, just over the goal of 68,700 um2, so the script takes
+the largest 1.6:1 core whose die meets the goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 330.102 x 206.280 um (6,113 sites, 764 rows)
+   * - die
+     - 331.182 x 207.360 um, 68,674 um2
+   * - content at placement
+     - 44,996 um2, 66.1% of the core
+   * - spine
+     - 47.1 um (core width less two lane widths)
+   * - south strip
+     - 31.9 um (core height less two lane heights and the rows that put
+       the lanes on the top's tracks)
+
+Floorplan
+---------
+
+The lanes stand two by two with their pins facing the spine: lanes 0 and 2 on
+the west side (MX and R0), lanes 1 and 3 on the east side (R180 and MY). The
+point buses had the least slack of the lane ports in the released block, so
+the north lanes are flipped to bring their point pins to the middle of the
+spine, where the south lanes' point pins also end. The merger SRAMs stand one
+over the other in the middle of the spine beside the south lanes, R0 with
+their pins to the west, which leaves channels of 15.6 and 14.8 um to the lane
+pins on either side. The distributor, the ring node and the registers sit in
+the south strip, the ring node in a region over the ring pins under lane 2.
+
+``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en`` and the scan ports of
+the north lanes' chains (0 to 15) enter at the spine's north end. The scan
+ports of the south lanes' chains (16 to 31) and of the top's own chains (32
+to 36) enter at its south end. With every scan port at the north end, as
+first planned, ``scan_in[17]`` into lane 2 was the worst path after global
+route at +15 ps, and +30 ps once those ports moved south (run 009).
+``s_axis`` enters on the west edge and ``m_axis`` leaves on the east edge,
+both beside the south strip, and the ring pins lie on the south edge.
+
+The grid is the top's: M5 to M7 straps over the top's rows and the M8 and M9
+mesh at a 50 um bump pitch over the whole die, joined to each lane's M7
+supply pins. The outline holds 28 bumps, seven columns by four rows. The core
+tree is built as at the top, balanced against the lanes' clock pins, whose
+views carry the lane's own insertion delay.
+
+Power and rate
+--------------
+
+With four lanes one busy lane draws about a quarter of the lanes' power, so
+the plan expected its share of full load to fall from 36.4% to about 28%. The
+measured share is 34.6% (13.428 of 38.796 mW at TT) and idle is 1.7% (run
+009). The share stays high because the sustained case was written for three
+lanes: at four lanes three of its lanes draw about 8 mW against 11.3 mW for
+the busiest, so full load reads low. Static drop at the sustained workload is
+0.89% at the top (limit 1.9%), and 1.55% for VDD and 1.59% for VSS over both
+levels at 1.25 times full load (limit 3%).
+
+The sustained run gives 28.25 cycles a node and 2.26 a bin at four lanes,
+within 30 and 3, which is 4 x 1.2 GHz / 28.25 = 170 million nodes a second.
+The sustained case was written for three lanes, so at four lanes its last
+slices run with one lane busy, and the figure is not 4/3 of the release. One
+long slice ahead of shorter ones holds lanes while the merger waits for it:
+the ``unbalanced`` run gives 35.09 cycles a node over its first four slices
+(32.97 with three lanes), against 30.

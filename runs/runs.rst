@@ -134,3 +134,21 @@ beside this file gives the paths, the cause and the fix.
      - 
      - 
      - idle 1.7%, one lane 36.4%
+   * - 009
+     - four-lane top
+     - global route (all scan ports at the north end)
+     - +15.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 
+     - 68,674 (die)
+   * - 009
+     - four-lane top
+     - sign-off (south lanes' scan ports at the south end)
+     - +45.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 68,674 (die)

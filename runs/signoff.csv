@@ -34,3 +34,21 @@ gdec_lane,setup_slack_ns,0.026646
 gdec_lane,synth_cells,24132
 gdec_lane,timed_endpoints,19622
 gdec_lane,wire_length_um,193760
+gdec_x4,bench_cycles,163923
+gdec_x4,bench_cycles_per_bin,2.26
+gdec_x4,bench_cycles_per_node,28.25
+gdec_x4,bench_window_end_ns,135222
+gdec_x4,bench_window_start_ns,47471.4
+gdec_x4,cell_area_um2,1728.34
+gdec_x4,core_area_um2,68093.4
+gdec_x4,die_area_um2,68673.9
+gdec_x4,excepted_endpoints,6062
+gdec_x4,exceptions,18
+gdec_x4,hold_slack_ns,0.006692
+gdec_x4,max_delays_ns,1.6
+gdec_x4,period_ns,0.8333
+gdec_x4,power_mw,168.507
+gdec_x4,setup_slack_ns,0.045426
+gdec_x4,synth_cells,9025
+gdec_x4,timed_endpoints,10795
+gdec_x4,wire_length_um,124777

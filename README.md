@@ -10,81 +10,93 @@ Each lane holds a context-adaptive binary arithmetic decoder, a planar and
 angular context unit, an occupancy decoder with six-neighbor contexts, a
 direct decoder for isolated points and breadth-first node queues. The block is
 built in ASAP7 for 1.2 GHz and timed for sign-off at SS, 0.63 V, 100 C. The lane
-`gdec_lane` is hardened once and placed three times under the top `gdec`.
+`gdec_lane` is hardened once and placed three times under the top `gdec`, and
+four times under the derivative `gdec_x4`, the same RTL with four lanes and 26
+SRAMs.
 
 ![Routed top: the three lanes stacked in the west, the spine and the merger SRAMs in the east column, the distributor and ring node in the south strip](doc/images/gdec_routed.png)
+![Routed four-lane derivative: the lanes two by two around the spine, the merger SRAMs in the spine, the south strip under the lanes](doc/images/gdec_x4_routed.png)
 ![Routed lane: the SRAMs in columns, the logic between them](doc/images/gdec_lane_routed.png)
 
-The pictures are the routed top and lane of run 007, drawn by
-`scripts/layout_picture.tcl`.
+The pictures are the routed top and lane of run 007 and the routed
+derivative of run 009, drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The block is **not signed off**: the top's sign-off is open on its mutant
-bar. Figures of this section come from one build of commit `18ee0f2`
-(run 007), made from an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record`, unless a row names another source.
+Neither top is **signed off**: both are open on the mutant bar alone. The
+figures of this section come from one build of commit `072dd6d` (run 009),
+made from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, and
+from the project's checks on that build at commit `3a25e37`, unless a row
+names another source.
 
 - `gdec_lane`: **SIGNOFF PASS** (27 checks pass, the rest not applicable).
-- `gdec`: **SIGNOFF OPEN**. 28 checks pass, among them `levels` on the lane's
-  run and the outline goal. `mutants` is open at 24 of 30 caught against 26
-  (the control draw passes at 16 of 20), and stands in `signoff/pending` with
-  its causes.
-- The release runs (`make signoff SIGNOFF_FLAGS=--release` on commit
-  `5d53563`, the same build) give SIGNOFF PASS for `gdec_lane` (28 checks)
-  and SIGNOFF FAIL for `gdec`: 29 checks pass and `mutants` fails, since a
-  release allows nothing open.
+- `gdec`: **SIGNOFF OPEN**, as in release 1.0. 28 checks pass, among them
+  `levels` on the lane's run and the outline goal. `mutants` is open at 24 of
+  30 caught against 26 (the control draw passes at 16 of 20).
+- `gdec_x4`: **SIGNOFF OPEN**. 28 checks pass, among them `levels`, `size`
+  and the goals (outline, cycles a node and a bin). `mutants` is open at 24 of
+  30, with the same six survivors (the control draw passes at 17 of 20).
+- Both mutant rows stand in `signoff/pending` with their causes.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS with 5% OCV | >= 0 | lane +26.6 ps, top +7.4 ps (`scan_in[21]` into lane 2 in `func`; the top's own registers close at +41.2 ps flat); flat +11.7 ps, worst functional flat +24.5 ps (inside lane 1) | sign-off, `make flat-timing` |
-| Hold at SS and FF | >= 0 | lane +8.9 ps, top +8.3 ps, both at FF; flat +8.1 ps | sign-off, `make flat-timing` |
-| Router and DRC violations, LVS | none | 0 and 0 at both levels, LVS clean | sign-off |
-| Static IR drop at 1.25 x full load | <= 3% | top 1.55% (VDD), 1.48% (VSS); lane 0.52%, 0.47%; so at most 2.07% at a lane cell (limits 2.4% and 0.6% at 1.25 x) | `make ir-map` on the sign-off runs (run 008) |
-| Cycles per context bin | <= 3 | 2.26 | bench `sustained` |
-| Cycles per node | <= 30 | 22.23 | bench `sustained` |
-| Flops behind clock gates | >= 92% | 99.60% of the block (lane 98.89%, top 97.09%) | `make checks` |
-| SLVT share of cells | <= 35% | 6.21% of the block (lane 6.20%, top 6.29%) | `make checks` |
-| Flat utilization | 66% | 67.81% routed (taps, tree and repair included) | `make checks` |
-| Die of the top (goal) | <= 52,454 um2 | 52,453 um2, 181.224 x 289.440 um | sign-off `goals` |
-| SRAM enabled only with an access | `sustained`, `one_lane` | holds: every SRAM wrapper asserts it in every run | bench |
-| Idle power | <= 15% of full load | 1.7% (0.629 of 36.591 mW) | `make power` (run 008) |
-| One lane busy | <= 40% of full load | 36.4% (13.324 of 36.591 mW) | `make power` (run 008) |
-| Placed cells | about 78,000 | 80,688 logic cells over both levels with three lanes (24,123 a lane, 8,319 at the top) | sign-off `all_levels_cells` |
+| Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV | >= 0 | lane +26.6 ps; top +7.4 ps (`scan_in[21]` into lane 2 in `func`); flat +11.7 ps, worst functional +24.5 ps | top +45.4 ps; flat +24.5 ps (laser search in each lane), the top's registers +50.7 ps | sign-off, `make flat-timing` |
+| Hold at SS and FF | >= 0 | lane +8.9 ps, top +8.3 ps, both at FF; flat +8.1 ps | top +6.7 ps at FF; flat +4.0 ps at SS (`s_axis_tvalid` into the wake flop) | sign-off, `make flat-timing` |
+| Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
+| Static IR drop at 1.25 x full load | <= 3% | top 1.55% (VDD), 1.48% (VSS); with the lane 2.07%, 1.96% | top 1.03%, 1.11%; with the lane 1.55%, 1.59% | `make ir-map` on the sign-off runs |
+| Cycles per context bin | <= 3 | 2.26 | 2.26 | bench `sustained` |
+| Cycles per node | <= 30 | 22.23 | 28.25 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
+| Flops behind clock gates | >= 92% | 99.60% of the block | 99.67% | `make checks` |
+| SLVT share of cells | <= 35% | 6.21% | 5.93% | `make checks` |
+| Flat utilization | 66% | 67.81% routed | 67.71% routed | `make checks` |
+| Die (goal) | 52,454 and 68,700 um2 | 52,453 um2, 181.224 x 289.440 um | 68,674 um2, 331.182 x 207.360 um | sign-off `goals` |
+| SRAM enabled only with an access | `sustained`, `one_lane` | holds | holds | bench (every SRAM wrapper asserts it) |
+| Idle power | <= 15% of full load | 1.7% (0.629 of 36.591 mW) | 1.7% (0.650 of 38.796 mW) | `make power` |
+| One lane busy | <= 40% of full load | 36.4% (13.324 mW) | 34.6% (13.428 mW) | `make power` |
+| Placed cells | about 78,000 | 80,688 over both levels (24,123 a lane) | 105,510 | sign-off `all_levels_cells` |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. The lane came out at 24,132 cells against the planned
-17,000, so the size rule of the specification set three lanes and 20 SRAMs
-instead of four lanes and 26 (`runs/001-first-synthesis.rst`). Three lanes
-in two rows could not route at 66% and 1.6:1, so the top stands upright with
-the lanes stacked (`runs/004-portrait-floorplan.rst`).
+17,000, so the size rule of the specification set three lanes and 20 SRAMs for
+the released block (`runs/001-first-synthesis.rst`). Three lanes in two rows
+could not route at 66% and 1.6:1, so that top stands upright with the lanes
+stacked (`runs/004-portrait-floorplan.rst`). The derivative has the planned
+four lanes two by two around a spine (`runs/009-four-lanes.rst`). Its
+sustained case was written for three lanes, so its cycles a node include a
+tail with one lane busy and its one-lane share reads high.
 
 Closed: the specification, interface description and review table; the
-reference model and its cases; the RTL of both levels (the lane unchanged
-since the freeze at `e6ed1d8`, the top changed twice after it, for the reasons
-in the design specification, RTL freeze); the testbench with twelve runs,
-99.6% line and 98.9% branch coverage; both levels through the ECO stage and
-the GDS; the lane's whole and release sign-off runs; every check of the top's
-sign-off but the mutant bar; the project's own checks of flat timing, clock
-arrival across levels, scan shift through all 29 chains, four-state reset, the
-reset bypass, gating, SLVT, utilization, power and IR maps; the hand-off
-views; equivalence of both routed netlists with the RTL.
+reference model and its cases; the RTL (the lane unchanged since the freeze at
+`e6ed1d8`, the top changed for the reasons in the design specification, RTL
+freeze, and since release 1.0 only in the source of its lane count); the
+testbench with twelve runs a level; every level through the ECO stage and the
+GDS; the lane's whole sign-off; every check of both tops' sign-off but the
+mutant bar; the project's own checks of flat timing, clock arrival across
+levels, scan shift through all chains (29 and 37), four-state reset, the reset
+bypass, gating, SLVT, utilization, power and IR maps at both tops; the
+hand-off views; equivalence of every routed netlist with the RTL.
 
 Open:
 
-- The top's mutant bar: 24 of 30 caught. Mutants 28 and 29 only hold a clock
-  gate open, and 16, 18, 24 and 25 change values that are loaded again before
-  use; no port shows any of them, and the sign-off's proofs of the last four
-  were undecided (`runs/007-closure.rst`).
+- The mutant bar of both tops: 24 of 30 caught. Mutants 28 and 29 only hold a
+  clock gate open, and the other four (lane 2's occupied and select_slot, the
+  distributor's tag reset, the write sender's clear) change values that are
+  loaded again before use; no port shows any of them, and the sign-off's
+  proofs were undecided (`runs/007-closure.rst`, `runs/009-four-lanes.rst`).
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
+- The derivative's views carry the module name `gdec`, as the released
+  block's do, so a chip that holds both must rename one.
 
 ## Hand-off views
 
 `make views` builds into `build/views/`, from the final routed database of
-each level, what chip integration takes for the block `gdec`, and `make
-signoff` builds them first. A view that cannot be built fails the target.
+each level, what chip integration takes for the block `gdec` and for the
+derivative `gdec_x4`, and `make signoff` builds them first. A view that cannot
+be built fails the target. The derivative's files are named `gdec_x4` in place
+of `gdec` (`gdec_x4.gds`, `gdec_x4_SS.lib` and so on), and hold the module
+`gdec`.
 
 | View | Files | Corners |
 |---|---|---|
@@ -101,6 +113,17 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.1
+
+Release 1.1 adds the four-lane derivative `gdec_x4` beside the released block:
+the frozen RTL at four lanes, four copies of the released lane (its database,
+GDS, LEF and Liberty views unchanged), 26 SRAMs and its own outline, with its
+layout flow, sign-off configuration and locked limits, bench runs at four
+lanes, project checks and hand-off views. The three-lane block stays the
+default build and its figures stand. It was built from an empty build folder
+and recorded as run 009 (see Status). Neither top is signed off: both are open
+on the mutant bar alone.
 
 ## Release 1.0
 
@@ -135,26 +158,30 @@ The test command, which continuous integration runs, is:
 
 It runs the model's tests and checks every case, runs the sign-off groups that
 need only the sources (`lock`, `design`, `bench`, `coverage`, `mutants`) at
-both levels, takes both levels through synthesis, placement, clock trees and
-routing at full size, checks the floorplan and scan targets, runs the early
-sign-off on both levels, runs the project's own checks on the routed
-databases, and proves both routed netlists equal to the RTL.
+all three levels, takes every level through synthesis, placement, clock trees
+and routing at full size, checks the floorplan and scan targets, runs the
+early sign-off on every level, runs the project's own checks on the routed
+databases, and proves every routed netlist equal to the RTL.
 
-`make signoff` builds both levels to GDS and the hand-off views, and runs
-the whole sign-off, lane first; `SIGNOFF_FLAGS=--record` writes
-`runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
-Run it from the project's root with `build/` inside the project (a folder or
-a link): the top's `levels` check finds the lane's run there, and a lane run
-whose build lies outside the project names no GDS among its inputs.
+`make signoff` builds every level to GDS and the hand-off views, and runs
+the whole sign-off of `gdec_lane`, `gdec` and `gdec_x4` in turn;
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` and
+`SIGNOFF_FLAGS=--release` applies the release bars. Run it from the project's
+root with `build/` inside the project (a folder or a link): the tops' `levels`
+check finds the lane's run there, and a lane run whose build lies outside the
+project names no GDS among its inputs. The stage sums hold the content of
+their inputs and not their paths, so a second checkout with the same build
+folder reuses what is built.
 
 Other targets: `make cases` regenerates the test cases; `make checks` runs
 the gating, SLVT, utilization, scan shift, reset and reset bypass checks on
 the final databases; `make power` runs the three power workloads on the
 final netlists with their parasitics (about seven minutes with `-j3`);
 `make flat-timing`, `make clock-levels` and `make ir-map` read the folders of
-the last `make signoff`; `make clock-tree-levels` reports the top's clock
+the last `make signoff`; `make clock-tree-levels` reports the tops' clock
 arrival by gate; `make views` builds the hand-off views; `make pictures`
-draws the routed levels. Everything is built under `build/`, which is never
+draws the routed levels. Each of these covers both tops; a target ending in
+`-top` or `-x4` (for example `make power-x4`) runs one of them. Everything is built under `build/`, which is never
 committed.
 
 The project needs the machine's `signoff` command (the sign-off), the

@@ -378,6 +378,13 @@ Bits ``8j`` to ``8j+7`` of ``scan_in`` and ``scan_out`` belong to lane ``j``
 (chains of 564 or 565 flops), bits 32 to 35 to the top's ``core_clk`` flops
 (500 or 501 each) and bit 36 to its ``ring_clk`` flops (306).
 
+The core tree is balanced against the lanes' own insertion delay, as in
+``gdec``. At SS the top's 2,027 ``core_clk`` registers see a mean arrival of
+449.8 ps within 26.1 ps, the four lanes' registers are centred at 453.5 to
+456.3 ps, and the 20,099 registers of both levels lie within 33.8 ps (run
+009). The Liberty views state the mean arrival that the port budgets count
+from, as for ``gdec``.
+
 The bumps stand on the same 50 um grid from (25, 25) um, seven columns by
 four rows, VDD at (25, 25), and land on the same M8 and M9 mesh. VDD bumps in
 the east column cover one strap, since their second would lie outside the

@@ -121,9 +121,18 @@ the frozen RTL at four lanes, four copies of the released lane (its database,
 GDS, LEF and Liberty views unchanged), 26 SRAMs and its own outline, with its
 layout flow, sign-off configuration and locked limits, bench runs at four
 lanes, project checks and hand-off views. The three-lane block stays the
-default build and its figures stand. It was built from an empty build folder
-and recorded as run 009 (see Status). Neither top is signed off: both are open
-on the mutant bar alone.
+default build and its figures stand.
+
+Release 1.1 is commit `4b8e059`, tagged `v1.1`. It was built from an empty
+build folder; `make signoff SIGNOFF_FLAGS=--record` ran on commit `072dd6d`
+(run 009), the project's checks on commit `3a25e37`, and the release runs
+(`make signoff SIGNOFF_FLAGS=--release`) on `4b8e059`, all on the same build.
+The commits between them change only the project's checks, the tools'
+command lines, the records and the documents. **Neither top is signed off**:
+the lane passes its release run (28 checks), and `gdec` and `gdec_x4` each
+fail theirs on the mutant bar alone (29 checks pass, 24 of 30 mutants caught
+against 26). Continuous integration passed on a clean clone of `3a25e37` in
+18 minutes 41 seconds.
 
 ## Release 1.0
 

@@ -147,6 +147,11 @@ FF). The worst setup path is the laser search inside each lane (+24.5 ps), and
 the top's own registers close at +50.7 ps (``s_axis_tvalid`` into the
 distributor).
 
+The release runs on commit ``4b8e059`` read the same build: the lane passes
+(28 checks), and both tops fail on the mutant bar alone (29 checks pass each).
+Continuous integration passed on a clean clone of ``3a25e37`` in 18 minutes
+41 seconds, against 15 minutes 24 seconds before the derivative.
+
 Mutants
 -------
 

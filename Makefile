@@ -24,7 +24,7 @@ X4 := $(BUILD)/gdec_x4
 
 # The four-lane derivative: the same RTL with the lane count that its design
 # file defines, on the top's constraints
-X4_DEFINES := GDEC_LANES=4
+X4_DEFINES := GDEC_LANES=4 GDEC_TOP=gdec_x4
 X4_SETTINGS ?=
 BASE_gdec_x4 := gdec
 base_of = $(or $(BASE_$(1)),$(1))
@@ -64,7 +64,7 @@ $(TOP)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
 	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(VERSIONS))
 
 $(X4)/synth/synth.v: $(X4)/sums/synth.sum
-	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(X4)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES))
+	$(call run_synthesis,gdec_x4,constraints/gdec.func.sdc,$(X4)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES))
 $(X4)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
 	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES) $(VERSIONS))
 
@@ -208,8 +208,8 @@ ci: model-test function ci-flow checks equivalence
 # Levels that hold the lanes, and what sets them apart: the short name of
 # their targets (check-scan-top, check-scan-x4) and of their variables
 # (CHECK_TOP_DB, CHECK_X4_DB), the lane count with the defines that give it,
-# and the scan chains, eight a lane and five of the top's own. Both are the
-# RTL module gdec.
+# and the scan chains, eight a lane and five of the top's own. Both are built
+# from the RTL module of gdec, which the defines of gdec_x4 rename.
 TOPS := gdec gdec_x4
 SHORT_gdec := top
 SHORT_gdec_x4 := x4
@@ -307,12 +307,12 @@ $(CHECK_KINDS:%=check-%-$(2)): check-%-$(2): check-%-lane
 
 check-scan-$(2): check-scan-lane
 	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
-	$$(call scan_shift,scan_$(2),gdec,$$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) $$(LANE_NETLIST), \
-	  gdec=$$(CHECK_$(3)_CHAINS) gdec_lane=$$(CHECK_LANE_CHAINS),$(CHAINS_$(1)))
+	$$(call scan_shift,scan_$(2),$(1),$$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) $$(LANE_NETLIST), \
+	  $(1)=$$(CHECK_$(3)_CHAINS) gdec_lane=$$(CHECK_LANE_CHAINS),$(CHAINS_$(1)))
 
 check-reset-bypass-$(2):
 	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
-	python3 scripts/check_reset_bypass.py --top gdec --netlist $$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) \
+	python3 scripts/check_reset_bypass.py --top $(1) --netlist $$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) \
 	  $$(addprefix --lef ,$$(KIT_LEFS) $$(LANE_VIEWS)/gdec_lane.lef)
 
 check-reset-$(2):
@@ -394,7 +394,7 @@ $(POWER)/$(1)/netlist.v: $(4)/sums/inputs.sum scripts/write_netlist.tcl
 	$$(call run_check,scripts/write_netlist.tcl,$(POWER)/$(1)/netlist.log,CHECK_DB=$(POWER_$(3)_DB) CHECK_NETLIST=$$@)
 
 $(4)/files.f: $(4)/sums/inputs.sum $$(POWER_NETLISTS_$(1)) $(POWER_BENCH) $(SRAM_MODELS) scripts/power.py scripts/scan_shift.py
-	python3 scripts/power.py files --top gdec $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --cells $(KIT)/verilog/stdcell \
+	python3 scripts/power.py files --top $(1) $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --cells $(KIT)/verilog/stdcell \
 	  $(addprefix --model ,$(SRAM_MODELS)) $(addprefix --bench ,$(POWER_BENCH)) --out $(4)
 
 $(4)/summary.txt: $$(POWER_REPORTS_$(1)) FORCE
@@ -421,7 +421,7 @@ $(3)/$(4)/activity.saif: $(3)/$(4)/window.txt
 
 $(3)/$(4)/pins.saif: $(3)/$(4)/activity.saif
 	python3 scripts/power.py activity --test $(4) --window $(3)/$(4)/window.txt --log $(3)/$(4)/activity.log \
-	  --saif $$< --scope gdec_tb/dut --top gdec $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --out $$@
+	  --saif $$< --scope gdec_tb/dut --top $(1) $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --out $$@
 
 # Power of each level
 $(3)/$(4)/top.json: $(3)/$(4)/pins.saif scripts/power.tcl
@@ -489,7 +489,7 @@ equivalence-lane:
 # $(call equivalence_top,LEVEL,SHORT,KEY)
 define equivalence_top
 equivalence-$(2):
-	$$(call prove,$(1),gdec,$$(EQUIVALENCE_$(3)_DB),$$(EQUIVALENCE_$(3)_NETLIST),$$(EQUIVALENCE_$(3)_STAGES),$$(TOP_RTL), \
+	$$(call prove,$(1),$(1),$$(EQUIVALENCE_$(3)_DB),$$(EQUIVALENCE_$(3)_NETLIST),$$(EQUIVALENCE_$(3)_STAGES),$$(TOP_RTL), \
 	  core_clk ring_clk,gdec_lane,$(DEFINES_$(1)))
 endef
 $(foreach level,$(TOPS),$(eval $(call equivalence_top,$(level),$(SHORT_$(level)),$(KEY_$(level)))))
@@ -568,7 +568,7 @@ flat_inputs = $(call require,FLAT_$(KEY_$(1))_NETLIST,$(call flat_netlist,$(1)))
   && $(call require,FLAT_LANE_SPEF_$(2),$(FLAT_LANE_SPEF_$(2)))
 
 # $(call flat_run,LEVEL,SCRIPT,LOG,CORNER,REPORT[,MODE])
-flat_run = $(call run_check,$(2),$(3),FLAT_LEVEL=$(1) FLAT_MODULE=gdec FLAT_CONSTRAINTS=$(call base_of,$(1)) \
+flat_run = $(call run_check,$(2),$(3),FLAT_LEVEL=$(1) FLAT_MODULE=$(1) FLAT_CONSTRAINTS=$(call base_of,$(1)) \
   FLAT_LANES=$(LANES_$(1)) FLAT_CORNER=$(4) FLAT_MODE=$(6) FLAT_REPORT=$(5) \
   FLAT_TOP_NETLIST=$(call flat_netlist,$(1)) FLAT_TOP_SPEF=$(FLAT_$(KEY_$(1))_SPEF_$(4)) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(4)))

@@ -17,8 +17,25 @@ LANE_VIEW_FILES := $(VIEWS)/gdec_lane.v $(VIEWS)/gdec_lane.physical.v $(VIEWS)/g
 
 .PHONY: views $(call each_top,views)
 
-views: $(LANE_VIEW_FILES) $(foreach level,$(TOPS),$(call top_views,$(level)))
-$(foreach level,$(TOPS),$(eval views-$(SHORT_$(level)): $(LANE_VIEW_FILES) $(call top_views,$(level))))
+views: $(VIEWS)/gdec_lane.names $(foreach level,$(TOPS),$(VIEWS)/$(level).names)
+$(foreach level,$(TOPS),$(eval views-$(SHORT_$(level)): $(VIEWS)/gdec_lane.names $(VIEWS)/$(level).names))
+
+# Each view of a level must carry the level's name, so that a chip library
+# can hold both tops. VIEW_NAME_FILES replaces the lane's or a top's list
+# (VIEW_NAME_LEVEL names which), to show the check failing on a given file.
+VIEW_NAME_LEVEL ?=
+VIEW_NAME_FILES ?=
+
+# $(call view_names,LEVEL,FILES)
+define view_names
+$(VIEWS)/$(1).names: $(2) scripts/check_view_names.py FORCE
+	rm -f $$@ && klayout -zz -r scripts/check_view_names.py -rd name=$(1) \
+	  -rd views="$$(if $$(and $$(VIEW_NAME_FILES),$$(filter $(1),$$(VIEW_NAME_LEVEL))),$$(VIEW_NAME_FILES),$(2))" \
+	  > $$@.log 2>&1; status=$$$$?; cat $$@.log; \
+	  test $$$$status -eq 0 && grep -q '^VIEW NAMES PASS' $$@.log && mv $$@.log $$@
+endef
+$(eval $(call view_names,gdec_lane,$(LANE_VIEW_FILES)))
+$(foreach level,$(TOPS),$(eval $(call view_names,$(level),$(call top_views,$(level)))))
 
 # $(call view_run,LEVEL,SCRIPT,LOG,ENVIRONMENT,SETTINGS)
 view_run = $(call run_layout,$(1),$(2),$(VIEWS)/logs/$(3).log,FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_STAGE=$(VIEWS_STAGE) $(4) $(5))

@@ -1,5 +1,5 @@
 {
-  "top": "gdec",
+  "top": "gdec_x4",
   "files": [
     "rtl/lib/gdec_clock_gate.sv",
     "rtl/lib/gdec_reset_sync.sv",
@@ -114,6 +114,7 @@
     "documents": []
   },
   "defines": {
-    "GDEC_LANES": "4"
+    "GDEC_LANES": "4",
+    "GDEC_TOP": "gdec_x4"
   }
 }

@@ -41,6 +41,7 @@ set file [open $views/$design.$mode.$corner.sdc w]
 puts $file "# Written by flow/views_sdc.tcl from $sdc for the routed"
 puts $file "# block at $corner. The port budgets count from the registers named below, the"
 puts $file "# nearest to the mean clock arrival at this corner."
+puts $file "current_design $design"
 puts -nonewline $file $text
 puts $file ""
 puts $file "# The block is routed, so its clocks are propagated."

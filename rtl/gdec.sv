@@ -1,12 +1,16 @@
 // Octree geometry decoder top: distributor, lanes, merger and register ring.
 
-// Lane count: three in the released block; a design file may define
-// GDEC_LANES for a derivative (four in gdec_x4).
+// Lane count and module name: three lanes under the name gdec in the released
+// block. The four-lane derivative's design file defines GDEC_LANES=4 and
+// GDEC_TOP=gdec_x4, so that its netlist and views carry a name of their own.
 `ifndef GDEC_LANES
 `define GDEC_LANES 3
 `endif
+`ifndef GDEC_TOP
+`define GDEC_TOP gdec
+`endif
 
-module gdec #(
+module `GDEC_TOP #(
   parameter int LANES = `GDEC_LANES,
   parameter logic [5:0] RING_ID = 6'h21,
   localparam int SCAN_CHAINS = 8 * LANES + 5

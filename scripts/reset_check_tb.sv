@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 // No control output of gdec is unknown once both resets have been released
+`ifndef GDEC_TOP
+`define GDEC_TOP gdec
+`endif
+
 module reset_check_tb;
 
   import gdec_tb_pkg::LANES;
@@ -39,7 +43,7 @@ module reset_check_tb;
   int checks;
   int unknown;
 
-  gdec dut (
+  `GDEC_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 // Self-checking top-level testbench of gdec, one test per run (+test=NAME)
+`ifndef GDEC_TOP
+`define GDEC_TOP gdec
+`endif
+
 module gdec_tb;
 
   import gdec_tb_pkg::*;
@@ -47,7 +51,7 @@ module gdec_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  gdec dut (
+  `GDEC_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),

@@ -9,7 +9,7 @@ setting die_goal 68700
 
 read_views SS
 read_verilog $results/synth/synth.v
-link_design gdec
+link_design $design
 read_timing
 
 # Content

@@ -24,7 +24,7 @@ X4 := $(BUILD)/gdec_x4
 
 # The four-lane derivative: the same RTL with the lane count that its design
 # file defines, on the top's constraints
-X4_DEFINES := GDEC_LANES=4 GDEC_TOP=gdec_x4
+X4_DEFINES := GDEC_LANES=4 GDEC_X4=1
 X4_SETTINGS ?=
 BASE_gdec_x4 := gdec
 base_of = $(or $(BASE_$(1)),$(1))

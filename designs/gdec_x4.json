@@ -115,6 +115,6 @@
   },
   "defines": {
     "GDEC_LANES": "4",
-    "GDEC_TOP": "gdec_x4"
+    "GDEC_X4": "1"
   }
 }

@@ -2,15 +2,18 @@
 
 // Lane count and module name: three lanes under the name gdec in the released
 // block. The four-lane derivative's design file defines GDEC_LANES=4 and
-// GDEC_TOP=gdec_x4, so that its netlist and views carry a name of their own.
+// GDEC_X4, so that its netlist and views carry a name of their own. Each name
+// is spelled out, because sign-off finds the top module by its name in the
+// source.
 `ifndef GDEC_LANES
 `define GDEC_LANES 3
 `endif
-`ifndef GDEC_TOP
-`define GDEC_TOP gdec
-`endif
 
-module `GDEC_TOP #(
+`ifdef GDEC_X4
+module gdec_x4 #(
+`else
+module gdec #(
+`endif
   parameter int LANES = `GDEC_LANES,
   parameter logic [5:0] RING_ID = 6'h21,
   localparam int SCAN_CHAINS = 8 * LANES + 5

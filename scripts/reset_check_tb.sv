@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 // No control output of gdec is unknown once both resets have been released
-`ifndef GDEC_TOP
+`ifdef GDEC_X4
+`define GDEC_TOP gdec_x4
+`else
 `define GDEC_TOP gdec
 `endif
 

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 // Self-checking top-level testbench of gdec, one test per run (+test=NAME)
-`ifndef GDEC_TOP
+`ifdef GDEC_X4
+`define GDEC_TOP gdec_x4
+`else
 `define GDEC_TOP gdec
 `endif
 

@@ -338,13 +338,15 @@ timer must do the same for the shift mode to mean anything.
 Four-lane derivative
 ====================
 
-``gdec_x4`` is ``gdec`` built with ``GDEC_LANES`` defined as 4: four lanes,
-26 SRAMs and the same ports, except that ``scan_in`` and ``scan_out`` are 37
-bits wide. Its clocks, modes, port budgets, uncertainty and register map are
-those of ``gdec``, so everything above holds for it except the outline, the
-pins' places, the chain count and the bumps. Its views carry the module name
-``gdec``. Its cell in the GDS is therefore ``gdec`` too, and a chip that
-holds both blocks must rename one.
+``gdec_x4`` is the RTL of ``gdec`` built with ``GDEC_LANES`` defined as 4
+and ``GDEC_X4`` defined: four lanes, 26 SRAMs and the same ports, except that
+``scan_in`` and ``scan_out`` are 37 bits wide. Its clocks, modes, port
+budgets, uncertainty and register map are those of ``gdec``, so everything
+above holds for it except the outline, the pins' places, the chain count and
+the bumps. ``GDEC_X4`` names the top module ``gdec_x4``, so the netlists, LEF
+macro, Liberty cell, GDS top cell, SPEF design and the SDC's current design
+are all ``gdec_x4``, and a chip library can hold both blocks. The lane inside
+is the same hard cell ``gdec_lane`` in both.
 
 The outline is a landscape rectangle of 331.182 by 207.360 um (68,674 um2).
 The four lanes stand two by two around a spine 47.1 um wide in the middle,
@@ -409,7 +411,8 @@ core. The drop shares of 1.9% for the top and 0.5% for a lane hold as for
 
 ``make views`` writes the derivative's GDS with the lanes merged in, LEF,
 Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes at each corner
-as ``gdec_x4.*`` beside those of ``gdec``.
+as ``gdec_x4.*`` beside those of ``gdec``, and fails if any view of a level
+carries a name other than the level's own.
 
 Known limits
 ============

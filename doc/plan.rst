@@ -750,8 +750,10 @@ Four-lane derivative
 ====================
 
 The derivative ``gdec_x4`` is the same RTL built with ``GDEC_LANES`` set to 4
-by its design file: four copies of the released lane and 26 SRAMs (six in
-each lane and the two merger SRAMs). The lane is reused as released, with its
+and ``GDEC_X4`` defined by its design file: four copies of the released lane
+and 26 SRAMs (six in each lane and the two merger SRAMs). ``GDEC_X4`` selects
+the module name ``gdec_x4`` in ``gdec.sv``, so every netlist and view of the
+derivative is ``gdec_x4``, and a chip library tells it from ``gdec``. The lane is reused as released, with its
 database, GDS, LEF and Liberty views unchanged. Clocks, modes, port budgets,
 uncertainty, the drop shares and the throughput goals are those of ``gdec``,
 and it reads the top's constraints, which find the lanes, the chains and the

@@ -94,9 +94,11 @@ Open:
 `make views` builds into `build/views/`, from the final routed database of
 each level, what chip integration takes for the block `gdec` and for the
 derivative `gdec_x4`, and `make signoff` builds them first. A view that cannot
-be built fails the target. The derivative's files are named `gdec_x4` in place
-of `gdec` (`gdec_x4.gds`, `gdec_x4_SS.lib` and so on), and hold the module
-`gdec`.
+be built fails the target, and so does a view whose top (netlist module, LEF
+macro, Liberty cell, GDS top cell, SPEF design or SDC current design) is not
+the level's own name. The derivative's files are named `gdec_x4` in place of
+`gdec` (`gdec_x4.gds`, `gdec_x4_SS.lib` and so on), and hold the module
+`gdec_x4`, which the define `GDEC_X4` of its design file selects.
 
 | View | Files | Corners |
 |---|---|---|

@@ -202,6 +202,22 @@ function:
 	signoff run signoff/gdec.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec.function
 	signoff run signoff/gdec_x4.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gdec_x4.function
 
+# One bench run on the RTL of a top, by hand or with a bad input in place of
+# its case, for example BENCH_LEVEL=gdec_x4 BENCH_ARGS="+test=sustained
+# +case=sustained_3". The run must end with BENCH PASS.
+BENCH_LEVEL ?= gdec
+BENCH_ARGS ?= +test=sustained
+BENCH_RUN := $(BUILD)/bench/$(BENCH_LEVEL)
+
+.PHONY: bench-run
+bench-run:
+	mkdir -p $(BENCH_RUN)
+	printf '%s\n' $(TOP_RTL) $(SRAM_MODELS) $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/gdec_tb_pkg.sv tb/gdec_tb_stream.sv tb/gdec_tb_ring.sv tb/gdec_tb.sv > $(BENCH_RUN)/files.f
+	$(call run_cell_simulation,$(BENCH_RUN)/files.f,gdec_tb,1,$(DEFINES_$(BENCH_LEVEL))) $(BENCH_ARGS) \
+	  > $(BENCH_RUN)/simulation.log 2>&1; status=$$?; grep -e '^FIGURE' -e '^ERROR' -e '^BENCH' $(BENCH_RUN)/simulation.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_RUN)/simulation.log
+
 # Everything that continuous integration runs
 ci: model-test function ci-flow checks equivalence
 

@@ -454,17 +454,33 @@ laser search, planar read) is done for the next node while the current one
 decodes. A node here is a non-terminal entry that is decoded; copying a
 terminal entry forward is not counted.
 
+We measure the rate in the ``sustained`` run. Its window runs from the first
+header taken on ``s_axis`` to the last point sent on ``m_axis``, and the same
+window gives the full-load activity for power and IR drop. The run's case
+follows the lane count: ``sustained_3`` holds nine street slices and
+``sustained_4`` twelve, three for each lane, chosen so that the lanes finish
+close together. Every lane then holds a slice from the start of the window
+nearly to its end, which is what full load means here. The nine slices at four
+lanes would run as two rounds of four and then one slice alone, and that
+window would not be full load.
+
 The testbench prints ``FIGURE cycles_per_bin``, the decoder-busy cycles over
 the bins decoded (both counters are status registers), and ``FIGURE
-cycles_per_node``, ``LANES`` times the cycles of the measured window over the
-nodes that all lanes retired in it. The specification holds them to at most 3
-and 30.
+cycles_per_node``, ``LANES`` times the cycles of the window over the nodes that
+all lanes retired in it. The specification holds them to at most 3 and 30.
+
+The testbench also prints ``FIGURE busy_share``, the decoder-busy cycles over
+``LANES`` times the cycles of the window, in percent, and fails the run below
+75%. A lane that decodes without a break has a bin in progress in about 83% of
+its cycles, the rest being node set-up between bins, so 83% is the highest
+share. The floor is 90% of that, so the lanes must decode through at least
+nine tenths of the window on average.
 
 The distributor stays with a slice until its last word is in the lane's
 payload ring, so a slice longer than the ring holds the input while its lane
 decodes the first 256 words. Three lanes stay busy as long as slices are at
-most about 384 words, and the street slices of the sustained workload are 139
-to 189 words.
+most about 384 words, and the street slices of the sustained workload are 138
+to 174 words with their headers.
 
 Clocks, resets, gating and scan
 ===============================

@@ -71,16 +71,24 @@ def flip(words, bit):
 
 # Cases
 
-def sustained_case(cal):
-    scene = sc.Scene(1)
-    slices = []
-    # Nine slices, three for each lane, so that every lane is busy to the end
-    starts = [0, 212, 437, 668, 900, 1124, 1352, 1580, 1710]
-    for index, start in enumerate(starts):
-        sensor = index % 8
-        step, points = full_window(scene, sensor, start)
-        slices.append(encode(points, sensor, 18, 7, cal, "street sensor %d step %d" % (sensor, step)))
-    return 7, slices
+# Three street slices for each lane, chosen so that the lanes finish close
+# together and every lane is busy to the end of the window
+SUSTAINED_STARTS = {
+    3: [0, 212, 437, 668, 900, 1124, 1352, 1580, 1710],
+    4: [0, 212, 437, 668, 900, 1124, 1352, 1580, 1710, 800, 1100, 1600],
+}
+
+
+def sustained_case(lanes):
+    def build(cal):
+        scene = sc.Scene(1)
+        slices = []
+        for index, start in enumerate(SUSTAINED_STARTS[lanes]):
+            sensor = index % 8
+            step, points = full_window(scene, sensor, start)
+            slices.append(encode(points, sensor, 18, 7, cal, "street sensor %d step %d" % (sensor, step)))
+        return 7, slices
+    return build
 
 
 def one_lane_case(cal):
@@ -502,12 +510,22 @@ def unbalanced_case(cal):
     return 7, slices
 
 
+def unbalanced_drop_case(cal):
+    """The unbalanced case with a header drop as its fifth slice. The drop needs
+    no lane, so slice LANES + 1 goes in while the long slice still decodes, and
+    the unbalanced run must fail on it."""
+    profile, slices = unbalanced_case(cal)
+    dropped = with_header(slices[4], "bad header D 0, dropped without a lane", depth=0)
+    return profile, slices[:4] + [dropped] + slices[4:]
+
+
 def profile_case(profile):
     return lambda cal: profile_slices(cal, profile)
 
 
 CASES = [
-    ("sustained", sustained_case, None),
+    ("sustained_3", sustained_case(3), None),
+    ("sustained_4", sustained_case(4), None),
     ("one_lane", one_lane_case, None),
     ("small", small_case, None),
     ("malformed", malformed_case, None),
@@ -525,6 +543,7 @@ CASES = [
     ("adjoin", adjoin_case, None),
     ("many", many_case, None),
     ("unbalanced", unbalanced_case, None),
+    ("unbalanced_drop", unbalanced_drop_case, None),
 ]
 
 

@@ -25,6 +25,12 @@ module gdec_tb;
   // The first slices of case lanes, lone and scattered points that are coded directly
   localparam int DIRECT_SLICES = 5;
 
+  // NODES carries into its third byte here
+  localparam int NODES_PAST = 65_536;
+
+  // Busy share of the sustained window, in percent
+  localparam real BUSY_SHARE_FLOOR = 75.0;
+
   // Longest wait for a word in or a point out while a case streams
   localparam longint PROGRESS_LIMIT = 200_000;
   localparam realtime RING_PERIOD = 10.0;
@@ -318,6 +324,15 @@ module gdec_tb;
     watch_progress = 1'b0;
   endtask
 
+  // A run's own case, or the one that +case=NAME names in its place
+  function automatic string run_case(input string name);
+    string given;
+    if ($value$plusargs("case=%s", given)) begin
+      return given;
+    end
+    return name;
+  endfunction
+
   // Case set-up: calibration, PROFILE and run
   task automatic load_case(input string name);
     bit ok;
@@ -507,8 +522,9 @@ module gdec_tb;
   task automatic test_sustained();
     real cycles_per_bin;
     real cycles_per_node;
+    real busy_share;
     longint window;
-    setup_case("sustained");
+    setup_case(run_case($sformatf("sustained_%0d", LANES)));
     stream_case(100, 95, 0, 0, 1'b0);
     print_window();
     end_checks(1'b1);
@@ -518,9 +534,15 @@ module gdec_tb;
     end else begin
       cycles_per_bin = real'(final_busy) / real'(final_bins);
       cycles_per_node = real'(LANES) * real'(window) / real'(final_nodes);
+      busy_share = 100.0 * real'(final_busy) / (real'(LANES) * real'(window));
       $display("FIGURE cycles_per_bin %0.2f", cycles_per_bin);
       $display("FIGURE cycles_per_node %0.2f", cycles_per_node);
+      $display("FIGURE busy_share %0.1f", busy_share);
       $display("window of %0d cycles from the first header to the last point", window);
+      if (busy_share < BUSY_SHARE_FLOOR) begin
+        fail($sformatf("the lanes decode in %0.1f%% of the window, below %0.0f%%, so the window is not full load", busy_share,
+                       BUSY_SHARE_FLOOR));
+      end
       if (cycles_per_bin > 3.0) begin
         fail($sformatf("%0.2f busy cycles a bin, the lanes must decode a bin every 3 cycles", cycles_per_bin));
       end
@@ -669,11 +691,13 @@ module gdec_tb;
     longint window;
     logic [31:0] nodes_before;
     real cycles_per_node;
+    string name;
 
     // The long slice, one short slice a lane, and two more
-    setup_case("unbalanced");
+    name = run_case("unbalanced");
+    setup_case(name);
     if (stream.input_slices < LANES + 2) begin
-      fail($sformatf("case unbalanced holds %0d slices, %0d lanes need %0d", stream.input_slices, LANES, LANES + 2));
+      fail($sformatf("case %s holds %0d slices, %0d lanes need %0d", name, stream.input_slices, LANES, LANES + 2));
       finish_bench();
     end
     stream_case(90, 80, 0, 0, 1'b0);
@@ -699,14 +723,15 @@ module gdec_tb;
 
     // The long slice and one short slice for every other lane, without backpressure, for the node rate
     stop_block();
-    setup_case("unbalanced");
+    setup_case(name);
     stream.configure(100, 100, 0, 0, 1'b0);
     stream.start(LANES);
-    arm_watchdog("decoding case unbalanced, one slice a lane", case_budget(1));
+    arm_watchdog({"decoding case ", name, ", one slice a lane"}, case_budget(1));
     wait_finished();
     expect_done += LANES - int'(stream.meta[4]);
+    expect_dropped -= int'(stream.meta[5]);
     counts_known = 1'b0;
-    counts_note = $sformatf("only the first %0d slices of case unbalanced were sent", LANES);
+    counts_note = $sformatf("only the first %0d slices of case %s were sent", LANES, name);
     end_checks(1'b1);
     first_cycle = stream.first_header_cycle;
     window = stream.last_point_cycle - first_cycle;
@@ -1283,6 +1308,8 @@ module gdec_tb;
     longint write_cycle;
     int slices_before;
     bit lanes_busy;
+    int repeats;
+    int passes;
 
     load_case("small");
     arm_watchdog("register checks", 60_000.0);
@@ -1455,6 +1482,22 @@ module gdec_tb;
     wait_finished();
     check_parked_latch(REG_NODES);
     end_checks(1'b1);
+
+    // Past 65,536 nodes, the sustained slices sent as often as that takes
+    stop_block();
+    setup_case($sformatf("sustained_%0d", LANES));
+    repeats = (NODES_PAST - int'(expect_nodes)) / int'(stream.meta[7]) + 1;
+    add_case_counts(repeats);
+    passes = repeats + 1;
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.repeat_slices(passes, 1'b0);
+    stream.start(stream.input_slices);
+    arm_watchdog($sformatf("decoding case %s %0d times", stream.case_name, passes), case_budget(passes));
+    wait_finished();
+    end_checks(1'b1);
+    if (final_nodes < 32'(NODES_PAST)) begin
+      fail($sformatf("NODES reads %0d, short of the %0d that the run must pass", final_nodes, NODES_PAST));
+    end
   endtask
 
   // Wide registers at rest, read whole, and the ring left at the low byte of one of them

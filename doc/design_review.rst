@@ -9,7 +9,9 @@ requirements, and is listed after the first. The changes made since (three
 lanes, eight scan chains a lane, the payload ring, the vectoring laser search
 and the slice-start clears) were checked again in the same way (CR), and the
 findings of the closure runs on the routed block come last (CL). The four-lane
-derivative was checked against the plan before its layout (DX). The last
+derivative was checked against the plan before its layout (DX-1 to DX-4), and
+its first release was read again as an integrator would read it (DX-5 to
+DX-7). The last
 column names the bench run, check or layout run that covers each finding.
 Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
 
@@ -241,9 +243,10 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
      - medium
      - The derivative's node rate is that of its own sustained run, which must
        meet 30 cycles a node; the plan claims no more than 4/3.
-     - ``sustained`` at four lanes: 28.25 cycles a node and 2.26 a bin;
-       ``unbalanced``: one slice of 624 nodes ahead of three of about 320,
-       point order checked, 35.09 cycles a node over the first four slices
+     - ``sustained`` at four lanes: 22.71 cycles a node and 2.27 a bin
+       (DX-5); ``unbalanced``: one slice of 624 nodes ahead of three of about
+       320, point order checked, 35.09 cycles a node over the first four
+       slices
    * - DX-2
      - Four lanes of 24,132 cells and a top of about 9,500 hold about 106,000
        cells, near what one sign-off level can hold.
@@ -268,3 +271,42 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
        specification says so.
      - ``make check-scan`` through all 37 chains of ``gdec_x4`` (eight a lane
        and five of the top)
+   * - DX-5
+     - The sustained case holds nine slices, three for each of three lanes.
+       At four lanes they run as two rounds of four and one slice alone, so
+       the lanes decode in 62.4% of the window. Full-load power then reads
+       38.8 mW where a fourth lane should add about a third to 36.6 mW, the
+       one-lane and idle shares are taken against too small a full load, the
+       IR drop at 1.25 times full load is optimistic, and the node rate
+       includes a tail with one lane busy.
+     - medium
+     - The sustained run takes a case written for its lane count, three
+       street slices a lane, and fails when the lanes decode in less than 75%
+       of the window (nine tenths of the 83% that a lane decoding without a
+       break reaches).
+     - ``sustained``: 77.5% at four lanes and 79.3% at three; with the
+       nine-slice case at four lanes it fails at 62.4% (``make bench-run``,
+       ``tests/cases/sustained_3``)
+   * - DX-6
+     - The derivative's netlists, LEF macro, Liberty cell and GDS top cell
+       were named ``gdec``, as the released block's are, with other content.
+       A chip library cannot hold both, and a GDS merge would take one
+       block's layout for the other's.
+     - high
+     - ``GDEC_X4`` selects the module name ``gdec_x4`` in the design file of
+       the derivative, and ``make views`` fails when a view's top is not the
+       level's name.
+     - ``make views``: 14 views of ``gdec_x4`` named ``gdec_x4``; it fails
+       on release 1.1's views and on
+       ``tests/cases/checks/view_named_gdec.lef``
+   * - DX-7
+     - Two checks were never seen to fail: that slice ``LANES`` + 1 of
+       ``unbalanced`` waits for the long slice, and the ``NODES`` counter
+       past 16 bits, where control mutant 106 (a stuck bit in the third
+       byte's adder) survived at both tops.
+     - low
+     - The ``ring`` run sends the sustained slices until ``NODES`` passes
+       65,536. A case with a header drop as slice 4 lets the next slice in
+       early.
+     - ``ring`` (catches mutant 106); ``unbalanced`` fails on
+       ``tests/cases/unbalanced_drop`` at three and four lanes

@@ -398,16 +398,20 @@ core. The drop shares of 1.9% for the top and 0.5% for a lane hold as for
 
    * - Figure
      - Limit
-     - Run 009
+     - Run 010
    * - drop of the top at the workload
      - 1.9%
-     - 0.89%
+     - 0.90%
    * - drop over both levels at 1.25 x full load, VDD and VSS
      - 3%
      - 1.55%, 1.59%
    * - power of the sustained run, SRAM estimates included
      -
-     - 168.5 mW (estimate: the top's 11.8 mW and four times lane 0's 39.2 mW)
+     - 168.8 mW (estimate: the top's own cells and SRAMs, and four times the
+       lane's 39.2 mW)
+   * - standard-cell power at TT: full load, one lane, idle
+     - one lane 40%, idle 15%
+     - 47.288 mW, 13.428 mW (28.4%), 0.650 mW (1.4%)
 
 ``make views`` writes the derivative's GDS with the lanes merged in, LEF,
 Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes at each corner
@@ -423,8 +427,8 @@ and 26. The first synthesis gave 22,995 cells a lane against the planned
 total comes nearest 78,000 cells, which is three (run 001, and the design
 specification, Levels and units). Throughput scales with the count, so the
 block retires 120 million nodes a second at the node budget. The derivative
-``gdec_x4`` has the planned four lanes and 26 SRAMs, and retires about 170
-million nodes a second in its sustained run.
+``gdec_x4`` has the planned four lanes and 26 SRAMs, and retires about 211
+million nodes a second in its sustained run (run 010).
 
 The kit ships no layouts of its SRAMs (``fakeram_256x128``,
 ``fakeram_256x64``, ``fakeram7_128x64``), so they are empty cells in the GDS,
@@ -439,9 +443,9 @@ and the IR drop that follows from it.
 
 The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
-(runs 007 and 009, and the pending list in ``signoff/``). The derivative's
-sign-off is open on the same bar with the same six survivors (run 009). No port shows the six
-survivors, but the bar is unmet. One lane busy draws 36.4% of full-load power against the limit of 40%, and
+(runs 007 and 010, and the pending list in ``signoff/``). The derivative's
+sign-off is open on the same bar with the same six survivors (run 010). No
+port shows the six survivors, but the bar is unmet. One lane busy draws 36.4% of full-load power against the limit of 40%, and
 idle 1.7% (run 008).
 
 Bring-up

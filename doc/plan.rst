@@ -837,18 +837,15 @@ Power and rate
 --------------
 
 With four lanes one busy lane draws about a quarter of the lanes' power, so
-the plan expected its share of full load to fall from 36.4% to about 28%. The
-measured share is 34.6% (13.428 of 38.796 mW at TT) and idle is 1.7% (run
-009). The share stays high because the sustained case was written for three
-lanes: at four lanes three of its lanes draw about 8 mW against 11.3 mW for
-the busiest, so full load reads low. Static drop at the sustained workload is
-0.89% at the top (limit 1.9%), and 1.55% for VDD and 1.59% for VSS over both
-levels at 1.25 times full load (limit 3%).
+we expected its share of full load to fall from 36.4% to about 28%. With the
+four-lane sustained case it is 28.4% (13.428 of 47.288 mW at TT), and idle is
+1.4% (run 010). Static drop at the sustained workload is 0.90% at the top
+(limit 1.9%), and 1.55% for VDD and 1.59% for VSS over both levels at 1.25
+times full load (limit 3%).
 
-The sustained run gives 28.25 cycles a node and 2.26 a bin at four lanes,
-within 30 and 3, which is 4 x 1.2 GHz / 28.25 = 170 million nodes a second.
-The sustained case was written for three lanes, so at four lanes its last
-slices run with one lane busy, and the figure is not 4/3 of the release. One
-long slice ahead of shorter ones holds lanes while the merger waits for it:
-the ``unbalanced`` run gives 35.09 cycles a node over its first four slices
-(32.97 with three lanes), against 30.
+The sustained run gives 22.71 cycles a node and 2.27 a bin at four lanes, with
+the lanes decoding in 77.5% of the window. That is 4 x 1.2 GHz / 22.71 = 211
+million nodes a second, 1.31 times the three-lane block's 162 million, where
+4/3 would be the most. One long slice ahead of shorter ones holds lanes while
+the merger waits for it: the ``unbalanced`` run gives 35.09 cycles a node over
+its first four slices (32.97 with three lanes), against 30.

@@ -152,3 +152,12 @@ beside this file gives the paths, the cause and the fix.
      - 0
      - 0
      - 68,674 (die)
+   * - 010
+     - lane, both tops
+     - sign-off (four-lane full-load case, derivative named ``gdec_x4``)
+     - +26.6, +7.4, +45.4
+     - 0
+     - +8.9, +8.3, +6.7 (FF)
+     - 0
+     - 0
+     - 68,674 (die of ``gdec_x4``)

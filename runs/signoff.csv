@@ -1,4 +1,5 @@
 name,figure,value
+gdec,bench_busy_share,79.3
 gdec,bench_cycles,169110
 gdec,bench_cycles_per_bin,2.26
 gdec,bench_cycles_per_node,22.23
@@ -17,6 +18,7 @@ gdec,setup_slack_ns,0.007379
 gdec,synth_cells,8326
 gdec,timed_endpoints,9877
 gdec,wire_length_um,118361
+gdec_lane,bench_busy_share,79.3
 gdec_lane,bench_cycles,169110
 gdec_lane,bench_cycles_per_bin,2.26
 gdec_lane,bench_cycles_per_node,22.23
@@ -34,10 +36,11 @@ gdec_lane,setup_slack_ns,0.026646
 gdec_lane,synth_cells,24132
 gdec_lane,timed_endpoints,19622
 gdec_lane,wire_length_um,193760
-gdec_x4,bench_cycles,163923
-gdec_x4,bench_cycles_per_bin,2.26
-gdec_x4,bench_cycles_per_node,28.25
-gdec_x4,bench_window_end_ns,135222
+gdec_x4,bench_busy_share,77.5
+gdec_x4,bench_cycles,170622
+gdec_x4,bench_cycles_per_bin,2.27
+gdec_x4,bench_cycles_per_node,22.71
+gdec_x4,bench_window_end_ns,140800
 gdec_x4,bench_window_start_ns,47471.4
 gdec_x4,cell_area_um2,1728.34
 gdec_x4,core_area_um2,68093.4
@@ -47,7 +50,7 @@ gdec_x4,exceptions,18
 gdec_x4,hold_slack_ns,0.006692
 gdec_x4,max_delays_ns,1.6
 gdec_x4,period_ns,0.8333
-gdec_x4,power_mw,168.507
+gdec_x4,power_mw,168.788
 gdec_x4,setup_slack_ns,0.045426
 gdec_x4,synth_cells,9025
 gdec_x4,timed_endpoints,10795

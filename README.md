@@ -24,18 +24,18 @@ derivative of run 009, drawn by `scripts/layout_picture.tcl`.
 ## Status
 
 Neither top is **signed off**: both are open on the mutant bar alone. The
-figures of this section come from one build of commit `072dd6d` (run 009),
-made from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, and
-from the project's checks on that build at commit `3a25e37`, unless a row
-names another source.
+figures of this section come from one build of commit `0f839c1` (run 010,
+release 1.2), made from an empty build folder by `make signoff
+SIGNOFF_FLAGS=--record`, and from the project's checks on that build, unless
+a row names another source.
 
 - `gdec_lane`: **SIGNOFF PASS** (27 checks pass, the rest not applicable).
 - `gdec`: **SIGNOFF OPEN**, as in release 1.0. 28 checks pass, among them
   `levels` on the lane's run and the outline goal. `mutants` is open at 24 of
-  30 caught against 26 (the control draw passes at 16 of 20).
+  30 caught against 26 (the control draw passes at 17 of 20).
 - `gdec_x4`: **SIGNOFF OPEN**. 28 checks pass, among them `levels`, `size`
   and the goals (outline, cycles a node and a bin). `mutants` is open at 24 of
-  30, with the same six survivors (the control draw passes at 17 of 20).
+  30, with the same six survivors (the control draw passes at 18 of 20).
 - Both mutant rows stand in `signoff/pending` with their causes.
 
 | Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
@@ -43,38 +43,42 @@ names another source.
 | Setup at SS with 5% OCV | >= 0 | lane +26.6 ps; top +7.4 ps (`scan_in[21]` into lane 2 in `func`); flat +11.7 ps, worst functional +24.5 ps | top +45.4 ps; flat +24.5 ps (laser search in each lane), the top's registers +50.7 ps | sign-off, `make flat-timing` |
 | Hold at SS and FF | >= 0 | lane +8.9 ps, top +8.3 ps, both at FF; flat +8.1 ps | top +6.7 ps at FF; flat +4.0 ps at SS (`s_axis_tvalid` into the wake flop) | sign-off, `make flat-timing` |
 | Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
-| Static IR drop at 1.25 x full load | <= 3% | top 1.55% (VDD), 1.48% (VSS); with the lane 2.07%, 1.96% | top 1.03%, 1.11%; with the lane 1.55%, 1.59% | `make ir-map` on the sign-off runs |
-| Cycles per context bin | <= 3 | 2.26 | 2.26 | bench `sustained` |
-| Cycles per node | <= 30 | 22.23 | 28.25 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
+| Static IR drop at 1.25 x full load | <= 3% | top 1.55% (VDD), 1.48% (VSS); with the lane 2.07%, 1.96% | top 1.03%, 1.12%; with the lane 1.55%, 1.59% | `make ir-map` on the sign-off runs |
+| Cycles per context bin | <= 3 | 2.26 | 2.27 | bench `sustained` |
+| Cycles per node | <= 30 | 22.23 | 22.71 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
+| Lanes decoding in the full-load window | >= 75% | 79.3% | 77.5% | bench `sustained` (`busy_share`) |
 | Flops behind clock gates | >= 92% | 99.60% of the block | 99.67% | `make checks` |
 | SLVT share of cells | <= 35% | 6.21% | 5.93% | `make checks` |
 | Flat utilization | 66% | 67.81% routed | 67.71% routed | `make checks` |
 | Die (goal) | 52,454 and 68,700 um2 | 52,453 um2, 181.224 x 289.440 um | 68,674 um2, 331.182 x 207.360 um | sign-off `goals` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds | holds | bench (every SRAM wrapper asserts it) |
-| Idle power | <= 15% of full load | 1.7% (0.629 of 36.591 mW) | 1.7% (0.650 of 38.796 mW) | `make power` |
-| One lane busy | <= 40% of full load | 36.4% (13.324 mW) | 34.6% (13.428 mW) | `make power` |
+| Idle power | <= 15% of full load | 1.7% (0.629 of 36.591 mW) | 1.4% (0.650 of 47.288 mW) | `make power` |
+| One lane busy | <= 40% of full load | 36.4% (13.324 mW) | 28.4% (13.428 mW) | `make power` |
 | Placed cells | about 78,000 | 80,688 over both levels (24,123 a lane) | 105,510 | sign-off `all_levels_cells` |
 
 Power is standard-cell power at TT on the final routed netlists with their
-extracted parasitics. The lane came out at 24,132 cells against the planned
-17,000, so the size rule of the specification set three lanes and 20 SRAMs for
-the released block (`runs/001-first-synthesis.rst`). Three lanes in two rows
-could not route at 66% and 1.6:1, so that top stands upright with the lanes
-stacked (`runs/004-portrait-floorplan.rst`). The derivative has the planned
-four lanes two by two around a spine (`runs/009-four-lanes.rst`). Its
-sustained case was written for three lanes, so its cycles a node include a
-tail with one lane busy and its one-lane share reads high.
+extracted parasitics. Full load is the `sustained` run, whose case holds three
+street slices for each lane, so that every lane decodes through the window
+(design specification, Throughput). The lane came out at 24,132 cells
+against the planned 17,000, so the size rule of the specification set three
+lanes and 20 SRAMs for the released block (`runs/001-first-synthesis.rst`).
+Three lanes in two rows could not route at 66% and 1.6:1, so that top stands
+upright with the lanes stacked (`runs/004-portrait-floorplan.rst`). The
+derivative has the planned four lanes two by two around a spine
+(`runs/009-four-lanes.rst`), and its full-load figures come from its own
+four-lane case (`runs/010-full-load.rst`).
 
 Closed: the specification, interface description and review table; the
 reference model and its cases; the RTL (the lane unchanged since the freeze at
 `e6ed1d8`, the top changed for the reasons in the design specification, RTL
-freeze, and since release 1.0 only in the source of its lane count); the
-testbench with twelve runs a level; every level through the ECO stage and the
-GDS; the lane's whole sign-off; every check of both tops' sign-off but the
-mutant bar; the project's own checks of flat timing, clock arrival across
-levels, scan shift through all chains (29 and 37), four-state reset, the reset
-bypass, gating, SLVT, utilization, power and IR maps at both tops; the
-hand-off views; equivalence of every routed netlist with the RTL.
+freeze, and since release 1.0 only in the source of its lane count and its
+module name); the testbench with twelve runs a level; every level through the
+ECO stage and the GDS; the lane's whole sign-off; every check of both tops'
+sign-off but the mutant bar; the project's own checks of flat timing, clock
+arrival across levels, scan shift through all chains (29 and 37), four-state
+reset, the reset bypass, gating, SLVT, utilization, power and IR maps at both
+tops; the hand-off views, each named after its level; equivalence of every
+routed netlist with the RTL.
 
 Open:
 
@@ -83,11 +87,13 @@ Open:
   distributor's tag reset, the write sender's clear) change values that are
   loaded again before use; no port shows any of them, and the sign-off's
   proofs were undecided (`runs/007-closure.rst`, `runs/009-four-lanes.rst`).
+- Two mutants of the control draw survive at both tops although the draw
+  passes: 101 loads a value that is already 0, and 93 changes `m_axis_tlast`
+  only while `m_axis_tvalid` is low, which AXI4-Stream leaves free
+  (`runs/010-full-load.rst`).
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
-- The derivative's views carry the module name `gdec`, as the released
-  block's do, so a chip that holds both must rename one.
 
 ## Hand-off views
 
@@ -115,6 +121,26 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.2
+
+Release 1.2 measures the four-lane derivative at full load and gives it its
+own name. The sustained run takes a case written for the lane count and fails
+when the lanes decode in less than 75% of its window, so the derivative's
+full-load power, its idle and one-lane shares, the IR drop and the node rate
+come from a window in which every lane is busy. The derivative's netlists and
+views are named `gdec_x4`, and `make views` checks every view's name. The
+`unbalanced` run's second check and the `NODES` counter past 16 bits were seen
+to fail on bad inputs. No logic, floorplan or flow setting changed, and the
+three-lane block's figures stand (`runs/010-full-load.rst`).
+
+Release 1.2 is commit `0f839c1`, tagged `v1.2`. It was built from an empty
+build folder, and `make signoff SIGNOFF_FLAGS=--record` and the project's
+checks ran on that commit (run 010). **Neither top is signed off**: the lane
+passes (27 checks), and `gdec` and `gdec_x4` are open on the mutant bar alone
+(28 checks pass each, 24 of 30 mutants caught against 26). Continuous
+integration passed on a clean clone of `0f839c1` in 20 minutes 26 seconds.
+The release bars (`SIGNOFF_FLAGS=--release`) were not run for this release.
 
 ## Release 1.1
 
@@ -187,13 +213,16 @@ folder reuses what is built.
 Other targets: `make cases` regenerates the test cases; `make checks` runs
 the gating, SLVT, utilization, scan shift, reset and reset bypass checks on
 the final databases; `make power` runs the three power workloads on the
-final netlists with their parasitics (about seven minutes with `-j3`);
+final netlists with their parasitics (about five minutes with `-j6`);
 `make flat-timing`, `make clock-levels` and `make ir-map` read the folders of
 the last `make signoff`; `make clock-tree-levels` reports the tops' clock
-arrival by gate; `make views` builds the hand-off views; `make pictures`
-draws the routed levels. Each of these covers both tops; a target ending in
-`-top` or `-x4` (for example `make power-x4`) runs one of them. Everything is built under `build/`, which is never
-committed.
+arrival by gate; `make views` builds the hand-off views and checks their
+names; `make pictures` draws the routed levels. Each of these covers both
+tops; a target ending in `-top` or `-x4` (for example `make power-x4`) runs
+one of them. `make bench-run BENCH_LEVEL=gdec_x4 BENCH_ARGS="+test=sustained"`
+runs one bench test on a top's RTL in the simulator, and `+case=NAME` in
+`BENCH_ARGS` gives it another case. Everything is built under `build/`, which
+is never committed.
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools described in

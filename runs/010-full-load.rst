@@ -220,7 +220,14 @@ netlist pass, and flat timing and clock arrival across the levels give the
 figures of run 009 (``gdec_x4`` flat: setup +24.5 ps and hold +4.0 ps at SS,
 hold +8.4 ps at FF). Every view of the three levels carries its level's name.
 Continuous integration passed on a clean clone of ``0f839c1`` in 20 minutes
-26 seconds, run at low priority beside the sign-off.
+26 seconds, run at low priority beside the sign-off. The release runs
+(``SIGNOFF_FLAGS=--release``) on ``0f839c1`` then read the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS gdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL gdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL gdec_x4 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 Not checked
 -----------

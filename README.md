@@ -140,7 +140,9 @@ checks ran on that commit (run 010). **Neither top is signed off**: the lane
 passes (27 checks), and `gdec` and `gdec_x4` are open on the mutant bar alone
 (28 checks pass each, 24 of 30 mutants caught against 26). Continuous
 integration passed on a clean clone of `0f839c1` in 20 minutes 26 seconds.
-The release bars (`SIGNOFF_FLAGS=--release`) were not run for this release.
+The release runs (`make signoff SIGNOFF_FLAGS=--release`) on `0f839c1` read
+the same build: the lane passes (28 checks), and `gdec` and `gdec_x4` each
+fail on the mutant bar alone (29 checks pass each).
 
 ## Release 1.1
 

@@ -8,9 +8,9 @@ EQUIVALENCE := eqcheck
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version; $(LAYOUT) --version)
 
-# $(call run_synthesis,TOP,SDC,OUT,FILES[,BLACKBOX,MACRO_LIBS,DEFINES])
+# $(call run_synthesis,TOP,SDC,OUT,FILES[,BLACKBOX,MACRO_LIBS,DEFINES,GATING])
 run_synthesis = mkdir -p $(3) && $(SYNTHESIS) tools/synth.tcl top $(1) sdc $(2) out $(3) files "$(4)" \
-  $(if $(5),blackbox $(5)) $(if $(6),macro_libs "$(6)") $(if $(7),defines "$(7)") > $(3)/synthesis.log 2>&1 \
+  $(if $(5),blackbox $(5)) $(if $(6),macro_libs "$(6)") $(if $(7),defines "$(7)") $(if $(8),gating $(8)) > $(3)/synthesis.log 2>&1 \
   || { tail -20 $(3)/synthesis.log; exit 1; }
 
 # $(call run_layout,LEVEL,SCRIPT,LOG[,ENVIRONMENT])

@@ -9,6 +9,9 @@ include tools/tools.mk
 LANE_RTL ?= rtl/gdec_lane.sv $(sort $(wildcard rtl/lane/*.sv rtl/lib/gdec_clock_gate.sv rtl/lib/gdec_sram_*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 
+# Register-bank gates that synthesis infers in the lane (banks or none)
+LANE_GATING ?= banks
+
 # FLOW_<NAME>=value words that override a setting of the layout scripts
 LANE_SETTINGS ?=
 TOP_SETTINGS ?=
@@ -54,9 +57,9 @@ synth-top: $(TOP)/synth/synth.v
 synth-x4: $(X4)/synth/synth.v
 
 $(LANE)/synth/synth.v: $(LANE)/sums/synth.sum
-	$(call run_synthesis,gdec_lane,constraints/gdec_lane.func.sdc,$(LANE)/synth,$(LANE_RTL))
+	$(call run_synthesis,gdec_lane,constraints/gdec_lane.func.sdc,$(LANE)/synth,$(LANE_RTL),,,,$(LANE_GATING))
 $(LANE)/sums/synth.sum: FORCE
-	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/gdec_lane.func.sdc,$(VERSIONS))
+	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/gdec_lane.func.sdc,$(LANE_GATING) $(VERSIONS))
 
 $(TOP)/synth/synth.v: $(TOP)/sums/synth.sum
 	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(TOP)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib)
@@ -354,6 +357,10 @@ POWER_RUNS := sustained one_lane idle
 # from the run (%)
 POWER_MIN_ANNOTATED ?= 95
 
+# Most full-load power at each top, 15% under release 1.2 (mW)
+POWER_FULL_LOAD_MAX_gdec ?= 31.10
+POWER_FULL_LOAD_MAX_gdec_x4 ?= 40.19
+
 # Inputs, and the indices of each top's lane instances (g_lane[N].u_lane).
 # POWER_LANES names those of gdec.
 POWER_LANES ?= $(call lane_indices,gdec)
@@ -416,8 +423,17 @@ $(4)/files.f: $(4)/sums/inputs.sum $$(POWER_NETLISTS_$(1)) $(POWER_BENCH) $(SRAM
 $(4)/summary.txt: $$(POWER_REPORTS_$(1)) FORCE
 	python3 scripts/power.py summary --level $(1) $$(addprefix --report ,$$(POWER_REPORTS_$(1))) \
 	  $(addprefix --activity ,$(foreach run,$(POWER_RUNS),$(4)/$(run)/pins.saif.json)) \
-	  --min-annotated $(POWER_MIN_ANNOTATED) --out $$@
+	  --min-annotated $(POWER_MIN_ANNOTATED) --full-load-max $(POWER_FULL_LOAD_MAX_$(1)) --out $$@
 endef
+
+# Load duty of the first lane's clock gates in the sustained run at gdec,
+# with the power of the flops behind each gate
+.PHONY: gate-duty
+gate-duty: $(POWER)/sustained/gate_duty.txt
+
+$(POWER)/sustained/gate_duty.txt: $(POWER)/sustained/pins.saif $(POWER)/sustained/lane0.json scripts/gate_duty.py
+	python3 scripts/gate_duty.py --netlist $(or $(POWER_LANE_NETLIST),$(POWER)/gdec_lane/netlist.v) --level gdec_lane \
+	  --saif $< --scope 'gdec_tb/dut/g_lane[0].u_lane' --report $(POWER)/sustained/lane0.json --out $@
 
 # $(call power_run,LEVEL,KEY,FOLDER,RUN)
 define power_run
@@ -485,7 +501,7 @@ KIT_SLOW_LIBS := $(realpath $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_S
 
 equivalence: equivalence-lane $(call each_top,equivalence)
 
-# $(call prove,LEVEL,MODULE,DATABASE,NETLIST,STAGES,FILES,CLOCKS[,BLACKBOX,DEFINES])
+# $(call prove,LEVEL,MODULE,DATABASE,NETLIST,STAGES,FILES,CLOCKS[,BLACKBOX,DEFINES,CONSTANTS])
 define prove
 @test -n "$(4)" || test -f $(3) || { echo "equivalence: database $(3) does not exist"; exit 1; }
 @test -d $(5) || { echo "equivalence: synthesis stages $(5) do not exist"; exit 1; }
@@ -496,11 +512,13 @@ python3 scripts/strip_netlist.py --remove-output scan_out $(EQUIVALENCE_RUNS)/$(
 cp -r $(5) $(EQUIVALENCE_RUNS)/$(1)/inputs/stages
 $(call write_reference,$(2),$(EQUIVALENCE_RUNS)/$(1)/inputs/reference.v,$(6),$(KIT_SLOW_LIBS),$(8),scan_out,$(9))
 @echo "$(1): proof of the module $(2)"
-$(call run_equivalence,$(EQUIVALENCE_RUNS)/$(1),$(2),$(7),scan_en=0,$(KIT_SLOW_LIBS))
+$(call run_equivalence,$(EQUIVALENCE_RUNS)/$(1),$(2),$(7),$(or $(10),scan_en=0),$(KIT_SLOW_LIBS))
 endef
 
+# The lane's inferred gates open on test_mode, which the RTL's registers do
+# not see, so the proof holds it low as well as scan_en.
 equivalence-lane:
-	$(call prove,gdec_lane,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk)
+	$(call prove,gdec_lane,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk,,,scan_en=0 test_mode=0)
 
 # $(call equivalence_top,LEVEL,SHORT,KEY)
 define equivalence_top

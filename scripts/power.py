@@ -341,14 +341,18 @@ def summary(options):
             test, "block", block["clock"], block["sequential"], block["combinational"], block["leakage"],
             totals[test], block["macro"]))
         lines.append("")
-    # The top by unit, since its share decides the one-lane ratio
-    top_units = sorted({unit for (test, instance), report in reports.items() if instance == "top"
+    # The top by unit, since its share decides the one-lane ratio, and the
+    # first lane by unit, since it is busy in every run but idle
+    first_lane = next((instance for instance in instances if instance != "top"), None)
+    for instance, title in (("top", "Top"), (first_lane, first_lane)):
+        units = sorted({unit for (test, name), report in reports.items() if name == instance
                         for unit in report.get("units", {})})
-    if top_units:
-        lines.append("Top by unit (mW)")
+        if not units:
+            continue
+        lines.append("%s by unit (mW)" % title)
         lines.append("%-18s" % "unit" + "".join("%11s" % test for test in tests))
-        for unit in top_units:
-            lines.append("%-18s" % unit + "".join("%11.3f" % (reports[(test, "top")].get("units", {}).get(unit, 0.0) * 1e3)
+        for unit in units:
+            lines.append("%-18s" % unit + "".join("%11.3f" % (reports[(test, instance)].get("units", {}).get(unit, 0.0) * 1e3)
                                                   for test in tests))
         lines.append("")
     lines.append("The total is clock, sequential and combinational cells, whose leakage is shown apart as well.")
@@ -358,6 +362,11 @@ def summary(options):
     misses = []
     for test in tests:
         line = "%-10s %9.3f mW" % (test, totals[test])
+        if test == "sustained" and options.full_load_max is not None:
+            met = totals[test] <= options.full_load_max
+            line += "  full load, target at most %.2f mW, %s" % (options.full_load_max, "met" if met else "MISSED")
+            if not met:
+                misses.append("full load %.3f mW" % totals[test])
         if test in TARGETS:
             ratio = 100.0 * totals[test] / totals["sustained"]
             met = ratio <= TARGETS[test]
@@ -411,6 +420,7 @@ def main(argv):
     command.add_argument("--report", action="append", required=True, help="power report of a level in a run")
     command.add_argument("--activity", action="append", default=[], help="activity record of a run")
     command.add_argument("--min-annotated", type=float, required=True)
+    command.add_argument("--full-load-max", type=float, help="most full-load power in mW")
     command.add_argument("--out", required=True)
 
     options = parser.parse_args(argv)

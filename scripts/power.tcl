@@ -91,6 +91,7 @@ set row [string map [list N $number] {^\s*(N)\s+(N)\s+(N)\s+(N)\s+(\S+)\s*$}]
 # Units by the first part of an instance's name, which flops and the RTL's
 # own cells keep from the hierarchy. Tree and repair cells have none.
 set units [dict create]
+set registers [dict create]
 foreach {- internal switching leakage total name} [regexp -all -inline -line $row $instances] {
   set cell [get_cells $name]
   if {[dict exists $clock_cells $name] || [get_property $cell is_clock_gate]} {
@@ -105,6 +106,11 @@ foreach {- internal switching leakage total name} [regexp -all -inline -line $ro
   }
   foreach kind {internal switching leakage total} {
     dict set groups $group $kind [expr {[dict get $groups $group $kind] + [set $kind]}]
+  }
+  if {$group eq "sequential"} {
+    set register [regsub {(\[\d+\])*(\$.*)?$} [string map {\\ ""} $name] ""]
+    set figures [expr {[dict exists $registers $register] ? [dict get $registers $register] : {0 0.0}}]
+    dict set registers $register [list [expr {[lindex $figures 0] + 1}] [expr {[lindex $figures 1] + $total}]]
   }
   if {$group ne "macro"} {
     if {[regexp {^\\?(u_[a-z_]+|g_lane\[\d+\])[./]} $name - unit]} {
@@ -153,7 +159,12 @@ puts $handle [format {"pins": %d, "annotated_pins": %d, "clock_cells": %d,} \
   $pins [expr {$pins - $unannotated}] [dict size $clock_cells]]
 puts $handle "\"groups\": \{\n[join $lines ",\n"]\n\},"
 set lines [lmap unit [lsort [dict keys $units]] { format {  "%s": %.6e} $unit [dict get $units $unit] }]
-puts $handle "\"units\": \{\n[join $lines ",\n"]\n\}\n\}"
+puts $handle "\"units\": \{\n[join $lines ",\n"]\n\},"
+set lines [lmap register [lsort [dict keys $registers]] {
+  lassign [dict get $registers $register] flops watts
+  format {  "%s": [%d, %.6e]} $register $flops $watts
+}]
+puts $handle "\"registers\": \{\n[join $lines ",\n"]\n\}\n\}"
 close $handle
 
 puts "$::env(POWER_TEST) $::env(POWER_INSTANCE): [expr {$pins - $unannotated}] of $pins pins annotated"

@@ -30,13 +30,14 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# The layout swaps every flop without a set or clear for a mux-D scan flop
-# and stitches the chains from scan_in to scan_out by location.
+# The layout swaps every flop without a set or clear for a mux-D scan flop,
+# stitches the chains from scan_in to scan_out by location, and ties the test
+# pins of the gates that synthesis infers to test_mode.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; scan_en holds them on their functional inputs"
+reason = "scan flops, chains and the test pins of the inferred clock gates are added after synthesis; scan_en and test_mode hold them functional"
 
 # Power of the lane at its place in the top's sustained run
 [power]

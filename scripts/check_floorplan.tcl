@@ -323,7 +323,11 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name unplaced"
     continue
   }
-  foreach {pattern side} $sides {
+  set expected $sides
+  if {$level eq "gdec" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> - chain] && $chain >= 16 && $chain < 24} {
+    set expected {* right}
+  }
+  foreach {pattern side} $expected {
     if {[string match $pattern $name]} {
       if {[edge_of $bterm] ne $side} {
         lappend misplaced "$name [edge_of $bterm]"
@@ -342,7 +346,8 @@ if {$level eq "gdec_lane"} {
 
 # Top pins where the lanes leave them room: the north pins over the east
 # column, the bitstream beside the south strip, the ring pins under the ring's
-# region and the points beside the merger SRAMs
+# region, the points beside the merger SRAMs and the scan ports of lane 2's
+# chains beside lane 2
 if {$level eq "gdec" && [array size lane] == 3} {
   set ring [$block findRegion ring]
   set ring_box [expr {$ring eq "NULL" ? "" : [lindex [$ring getBoundaries] 0]}]
@@ -370,7 +375,11 @@ if {$level eq "gdec" && [array size lane] == 3} {
         set inside [expr {$ring_box ne "" && [$box xMin] >= [$ring_box xMin] && [$box xMax] <= [$ring_box xMax]}]
       }
       right {
-        set inside [expr {[$box yMin] >= $sram_low && [$box yMax] <= $sram_high}]
+        if {[string match scan_* $name]} {
+          set inside [expr {[$box yMin] >= [$box2 yMin] && [$box yMax] <= [$box2 yMax]}]
+        } else {
+          set inside [expr {[$box yMin] >= $sram_low && [$box yMax] <= $sram_high}]
+        }
       }
       default {
         set inside 1
@@ -380,7 +389,7 @@ if {$level eq "gdec" && [array size lane] == 3} {
       lappend outside $name
     }
   }
-  check {[llength $outside] == 0} "north pins over the east column, s_axis beside the south strip, ring pins under the ring, points beside the merger [lrange $outside 0 5]"
+  check {[llength $outside] == 0} "north pins over the east column, s_axis beside the south strip, ring pins under the ring, points beside the merger, lane 2's scan ports beside it [lrange $outside 0 5]"
 }
 
 # Derivative pins where the lanes leave them room: the clock and test pins

@@ -35,9 +35,23 @@ set strip_top [microns [$lane(2) yMin]]
 
 # The lanes leave the top no tracks over them, so the north pins and the
 # clock stand over the east column, which carries them down to the lanes and
-# the south strip.
+# the south strip. The scan ports of lane 2's chains (eight a lane, from 16)
+# stand on the east edge beside lane 2 instead: from the north edge their
+# wire crossed the die, and scan_in[19] into lane 2 missed setup in
+# functional mode by 5 ps once the lane had its bank gates.
+set north_pins [ports core_rst_n scan_en test_mode]
+set lane2_scan {}
+foreach name [ports scan_in* scan_out*] {
+  regexp {\[(\d+)\]} $name -> chain
+  if {$chain >= 16 && $chain < 24} {
+    lappend lane2_scan $name
+  } else {
+    lappend north_pins $name
+  }
+}
 place_pin -pin_name core_clk -layer M5 -location [list [expr {($column_left + $die_right) / 2}] $die_top] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports core_rst_n scan_* test_mode] -region top:$column_left-$die_right
+set_io_pin_constraint -pin_names $north_pins -region top:$column_left-$die_right
+set_io_pin_constraint -pin_names $lane2_scan -region right:$strip_top-[microns [$lane(2) yMax]]
 
 # The bitstream enters on the west edge of the south strip, beside the
 # distributor.

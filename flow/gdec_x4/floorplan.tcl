@@ -1,68 +1,36 @@
-# Four-lane outline from its content
+# Four-lane outline, fixed when the derivative was frozen
 
 source flow/common.tcl
 
 set core_margin 0.54
-setting utilization 0.66
-setting aspect 1.6
-setting die_goal 68700
 
 read_views SS
 read_verilog $results/synth/synth.v
 link_design $design
 read_timing
 
-# Content
-# The lanes count as the placed lane's content. The top's own cells grow from
-# synthesis to placement by scan flops, taps and repair: in the released
-# three-lane top they went from 1,189 um2 in the netlist to 1,521 um2 placed,
-# a factor of 1.28, which we take for the derivative too.
-setting own_growth 1.28
-set file [open $lane_views/gdec_lane.content]
-set lane_content [string trim [read $file]]
-close $file
-
-set lanes 0
-set own 0.0
-set srams 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  switch -glob [$master getName] {
-    gdec_lane { incr lanes }
-    fakeram* { set srams [expr {$srams + $area}] }
-    default { set own [expr {$own + $area}] }
-  }
-}
+set lanes [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }] gdec_lane]]
 if {$lanes != 4} {
   error "the derivative holds four lanes, the netlist has $lanes"
 }
-set content [expr {$lanes * $lane_content + $own_growth * $own + $srams}]
-puts [format "Content %.0f um2: %d lanes of %.0f, own cells %.0f (%.0f placed), SRAMs %.0f" \
-  $content $lanes $lane_content $own [expr {$own_growth * $own}] $srams]
 
 # Outline
-# The core takes the content at the utilization and the aspect, in whole
-# sites and rows. Where that would take the die past the outline goal, the
-# core is the largest at the aspect whose die meets the goal.
-set core_height [expr {sqrt($content / $utilization / $aspect)}]
-set die_area [expr {($aspect * $core_height + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
-set rounding ceil
-if {$die_area > $die_goal} {
-  set rounding floor
-  set b [expr {2 * $core_margin * ($aspect + 1)}]
-  set core_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * (4 * $core_margin * $core_margin - $die_goal))) / (2 * $aspect)}]
-  puts [format "At %.0f%% the die would be %.0f um2, over the goal of %.0f" [expr {100 * $utilization}] $die_area $die_goal]
-}
-set sites [expr {int([tcl::mathfunc::$rounding [expr {$aspect * $core_height / $site_width}]])}]
-set rows [expr {int([tcl::mathfunc::$rounding [expr {$core_height / $row_height}]])}]
+# The outline was drawn from the content of release 1.1, 44,995 um2: four
+# placed lanes of 10,486 um2, the top's own cells of 1,287 um2 at 1.28 times
+# for scan flops, taps and repair, and the two merger SRAMs of 1,404 um2. At
+# 66% and 1.6:1 that asked for a die of 68,755 um2, over the goal of 68,700,
+# so the core is the largest at 1.6:1 whose die meets the goal:
+#   core width  6113 sites (330.102 um)
+#   core height 764 rows (206.280 um)
+# With the core margin that is a die of 331.182 x 207.360 um (68,674 um2).
+# Later content must fit this outline, which the floorplan check holds to.
+set sites 6113
+set rows 764
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um = %.0f um2, content at %.2f%%" \
-  $core_width $core_height $sites $rows $die_width $die_height [expr {$die_width * $die_height}] \
-  [expr {100.0 * $content / ($core_width * $core_height)}]]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -107,13 +107,13 @@ foreach inst [list {*}$lanes $buffer_lo $buffer_hi] {
 # cells, nor does the gap between the stacked SRAMs.
 foreach {upper lower x} [list 0 2 $west_x 1 3 $east_x] {
   set gap_low [expr {$lane_y($lower) + $lane_height}]
-  if {$lane_y($upper) > $gap_low} {
+  if {$lane_y($upper) - $gap_low > 0.001} {
     create_blockage -region [list $x $gap_low [expr {$x + $lane_width}] $lane_y($upper)]
   }
 }
 set gap_low [microns [[$buffer_lo getBBox] yMax]]
 set gap_high [microns [[$buffer_hi getBBox] yMin]]
-if {$gap_high > $gap_low} {
+if {$gap_high - $gap_low > 0.001} {
   create_blockage -region [list $sram_x $gap_low [expr {$sram_x + $sram_width}] $gap_high]
 }
 

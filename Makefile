@@ -281,7 +281,13 @@ CHECK_KINDS := gating slvt utilization
 .PHONY: $(foreach kind,$(CHECK_KINDS),check-$(kind) check-$(kind)-lane $(call each_top,check-$(kind)))
 .PHONY: $(call each_top,check-scan) $(call each_top,check-reset) $(call each_top,check-reset-bypass)
 
-checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass
+checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass check-gate-enables
+
+# The lane's inferred bank gates take their enables from its own registers,
+# never from a lane input through logic alone.
+.PHONY: check-gate-enables
+check-gate-enables: $(LANE)/synth/synth.v scripts/check_gate_enables.py
+	python3 scripts/check_gate_enables.py --netlist $(LANE)/synth/synth.v --level gdec_lane
 
 # The lane first, then each top, which takes the lane's figures from its report
 $(CHECK_KINDS:%=check-%): check-%: check-%-lane $(call each_top,check-%)

@@ -387,6 +387,8 @@ def summary(options):
     if short:
         raise CheckError("activity annotated on fewer than %.0f%% of the pins:\n  %s"
                          % (options.min_annotated, "\n  ".join(short)))
+    if misses:
+        raise CheckError("targets missed: %s" % ", ".join(misses))
 
 
 def main(argv):

@@ -57,4 +57,49 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Row ends beside an SRAM
+# The SRAMs' pins face west, so where rows run on east of an SRAM, the rails
+# there end against its pinless east edge and are fed from their far end
+# alone, up to the first M5 strap of each net. In run 011 a clock buffer on
+# such a stub beside the derivative's SRAM stack dropped 1.34% of VSS at 1.25
+# times full load, against 1.09% anywhere else, so no cell stands between an
+# SRAM's east edge and the first strap pair east of it. Where an SRAM stands
+# against the core's east edge, as at gdec, there are no such rows.
+set core_right [microns [$core xMax]]
+set straps {}
+foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend straps [microns [$box xMax]]
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set box [$inst getBBox]
+  set east [microns [$box xMax]]
+  if {$core_right - $east < 1.0} continue
+  set strap_end ""
+  foreach x $straps {
+    if {$x > $east + 0.54 && ($strap_end eq "" || $x < $strap_end)} {
+      set strap_end $x
+    }
+  }
+  if {$strap_end eq ""} {
+    error "no VSS strap on M5 east of [$inst getName]"
+  }
+  # The end caps of those rows stay where the taps stage put them.
+  set start $east
+  foreach cap [[ord::get_db_block] getInsts] {
+    if {![string match TAPCELL* [[$cap getMaster] getName]]} continue
+    set cap_box [$cap getBBox]
+    if {[microns [$cap_box xMin]] >= $east && [microns [$cap_box xMax]] < $strap_end
+        && [$cap_box yMin] >= [$box yMin] && [$cap_box yMax] <= [$box yMax]} {
+      set start [expr {max($start, [microns [$cap_box xMax]])}]
+    }
+  }
+  create_blockage -region [list $start [microns [$box yMin]] $strap_end [microns [$box yMax]]]
+  puts [format "%s: no cells from %.3f um, beside its east edge, to the strap at %.3f um" [$inst getName] $start $strap_end]
+}
+
 save_stage 6_grid

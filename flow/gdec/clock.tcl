@@ -33,3 +33,25 @@ proc after_sram_clocks {} {
     puts "[$inst getName] driven from [[$input getNet] getName], $level levels above its leaf"
   }
 }
+
+# Lane clock pins
+# The gated lane's views give clock tree paths of 178 to 262 ps behind its
+# clock pin at SS (207 to 278 ps before the bank gates). Balanced to them,
+# the tree clocked the lanes' registers ahead of the top's: by 23 ps at gdec
+# and by 33 ps at gdec_x4 at SS in flat timing (run 011), where the hold of
+# s_axis_tvalid into the wake flop then fell to -6.5 ps. A level may put
+# lane_clock_buffers buffers ahead of each lane's clock pin.
+setting lane_clock_buffers 0
+setting lane_clock_buffer BUFx2_ASAP7_75t_R
+
+proc after_clock_tree {} {
+  global lane_clock_buffers lane_clock_buffer
+  if {$lane_clock_buffers == 0} return
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == gdec_lane"] -filter "name == core_clk"] {
+    for {set count 0} {$count < $lane_clock_buffers} {incr count} {
+      insert_buffer -buffer_cell $lane_clock_buffer -load_pins [list $pin] -buffer_name lane_clock_delay -net_name lane_clock_delay
+    }
+    puts "[get_full_name $pin] behind $lane_clock_buffers $lane_clock_buffer"
+  }
+}
+

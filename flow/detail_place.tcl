@@ -21,6 +21,25 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
+# The input buffers, as sized here, stay through the later repairs: at the
+# derivative the repair after the tree once wired m_axis_tready straight into
+# logic, which sign-off fails. Output buffers stay free, since the repairs
+# still size those that drive the long wires to the scan outputs.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} continue
+  set inst [[lindex $pins 0] getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "$port_buffers input buffers held"
+
 # Placed timing
 estimate_parasitics -placement
 file mkdir $results/reports

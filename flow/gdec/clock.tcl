@@ -37,11 +37,11 @@ proc after_sram_clocks {} {
 # Lane clock pins
 # The gated lane's views give clock tree paths of 178 to 262 ps behind its
 # clock pin at SS (207 to 278 ps before the bank gates). Balanced to them,
-# the tree clocked the lanes' registers ahead of the top's: by 23 ps at gdec
-# and by 33 ps at gdec_x4 at SS in flat timing (run 011), where the hold of
-# s_axis_tvalid into the wake flop then fell to -6.5 ps. A level may put
-# lane_clock_buffers buffers ahead of each lane's clock pin.
-setting lane_clock_buffers 0
+# the tree clocked the lanes' registers about 33 ps ahead of the top's at SS
+# in flat timing at both tops (run 011), and the hold of the inputs into the
+# top's registers fell below 0, since the port budgets count from the mean
+# of all registers. A buffer ahead of each lane's clock pin takes most of it.
+setting lane_clock_buffers 1
 setting lane_clock_buffer BUFx2_ASAP7_75t_R
 
 proc after_clock_tree {} {

@@ -66,6 +66,7 @@ pdngen
 # SRAM's east edge and the first strap pair east of it. Where an SRAM stands
 # against the core's east edge, as at gdec, there are no such rows.
 set core_right [microns [$core xMax]]
+setting row_halo 0.54
 set straps {}
 foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
   foreach box [$swire getWires] {
@@ -98,7 +99,11 @@ foreach inst [[ord::get_db_block] getInsts] {
       set start [expr {max($start, [microns [$cap_box xMax]])}]
     }
   }
-  create_blockage -region [list $start [microns [$box yMin]] $strap_end [microns [$box yMax]]]
+  # Rows within the taps stage's halo above and below the SRAM end against it
+  # too, among them those in the gap between two stacked SRAMs.
+  set bottom [expr {[microns [$box yMin]] - $row_halo}]
+  set top [expr {[microns [$box yMax]] + $row_halo}]
+  create_blockage -region [list $start $bottom $strap_end $top]
   puts [format "%s: no cells from %.3f um, beside its east edge, to the strap at %.3f um" [$inst getName] $start $strap_end]
 }
 

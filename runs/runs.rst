@@ -161,3 +161,12 @@ beside this file gives the paths, the cause and the fix.
      - 0
      - 0
      - 68,674 (die of ``gdec_x4``)
+   * - 011
+     - lane, both tops
+     - sign-off (register-bank gates in the lane)
+     - +19.7, +25.7, +65.9
+     - 0
+     - +8.0, +8.5, +6.4 (FF)
+     - 1 track (lane, global route)
+     - 0
+     - 12,281 (lane die)

@@ -11,7 +11,8 @@ and the slice-start clears) were checked again in the same way (CR), and the
 findings of the closure runs on the routed block come last (CL). The four-lane
 derivative was checked against the plan before its layout (DX-1 to DX-4), and
 its first release was read again as an integrator would read it (DX-5 to
-DX-7). The last
+DX-7). The plan of the lane's power recovery in release 1.3 was checked the
+same way before its work began (PR-1 to PR-4). The last
 column names the bench run, check or layout run that covers each finding.
 Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
 
@@ -310,3 +311,53 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
        early.
      - ``ring`` (catches mutant 106); ``unbalanced`` fails on
        ``tests/cases/unbalanced_drop`` at three and four lanes
+   * - PR-1
+     - The top's own part at full load (2.99 mW) does not fall, so the 15%
+       target at ``gdec`` needs a busy lane at 9.37 mW, not the 9.5 mW that
+       the plan used. With the top and two idle lanes at 2.12 mW in the
+       ``one_lane`` run, a busy lane below about 4.6 mW puts one lane above
+       40% of full load (4.5 mW gives 40.2%), and nothing in the plan
+       stopped the work short of that.
+     - medium
+     - A busy lane is aimed at 4.8 to 9.3 mW at three lanes, power is
+       measured after each step, and the work stops at the first step that
+       meets both full-load targets with one lane under 40%.
+     - ``make power`` after the bank gates and in run 011: a busy lane at
+       5.4 mW, full load 19.152 and 24.470 mW, one lane 38.9% and 30.9%; the
+       RTL steps were not taken
+   * - PR-2
+     - A unit enable in RTL for node preparation: a mutant that ties its
+       pending-node term to 1 holds the gate open through the slice, the
+       registers still hold through their own load enables, every output is
+       the same and the locked bench passes, so the lane loses its mutant
+       pass.
+     - medium
+     - A unit gated in RTL has no load enable of its own on its gated
+       registers, so that the gate is their only hold. Synthesis gating
+       comes first, since it adds no mutant.
+     - No RTL enable was added, so the lane's RTL and its draw of mutants
+       are release 1.2's; the lane's mutant check passes in run 011
+   * - PR-3
+     - The context SRAM's 128-bit read bus ranks high in combinational
+       power, since it toggles in every bin slot while its products are
+       thrown away. Isolating it puts a gate in series after the 240 ps
+       access in the first cycle of the bin loop.
+     - low
+     - No isolation cell in series on a path of either loop.
+     - No bus was isolated (the specification, Lane power recovery); lane
+       setup at SS in run 011
+   * - PR-4
+     - Synthesis infers a gate for a bank whose enable comes from a lane
+       input, such as the slice word on the slice valid. The top's path then
+       ends at the gate's enable pin, whose clock arrives earlier than the
+       flops' by the gate and its leaf net, so the input budget and the
+       tops' timing, closed against a flop's D pin, lose that margin. The
+       calibration row behaves the same way.
+     - low
+     - No inferred gate on a bank whose enable comes from a lane input with
+       no register inside the lane. A trace of every inferred gate's enable
+       cone found three: the point output on ``point_ready``, the copy
+       stream's read position on ``point_ready``, and the calibration row on
+       ``cal_valid``. The slice word has no enable of its own.
+     - the specification's list of excluded banks; lane and top setup in
+       ``func`` at SS and flat timing at both tops in run 011

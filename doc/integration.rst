@@ -48,13 +48,19 @@ block.
      - north
      - M5
      - over the middle of the east column
-   * - ``core_rst_n``, ``scan_*``, ``test_mode``
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_*`` of chains 0
+       to 15 and 24 to 28
      - north
      - M5, M7
      - over the east column
+   * - ``scan_in``, ``scan_out`` of chains 16 to 23 (lane 2)
+     - east
+     - M4, M6
+     - beside lane 2, below the merger SRAMs
 
 The lanes leave no tracks for the top above them, which is why every north
-pin stands over the east column. The exact pin shapes are in the LEF.
+pin stands over the east column. The scan ports of lane 2's chains moved to
+the east edge in release 1.3 (run 011). The exact pin shapes are in the LEF.
 
 Clocks
 ======
@@ -418,6 +424,45 @@ Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes at each corner
 as ``gdec_x4.*`` beside those of ``gdec``, and fails if any view of a level
 carries a name other than the level's own.
 
+Release 1.3
+===========
+
+Release 1.3 keeps the RTL, the ports, the outlines and the names, and
+replaces the lane's layout: synthesis gave its register banks clock gates of
+their own, and the lane was laid out again in its outline with the same pins.
+For the chip this changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - lane views: clock tree paths behind the lane's clock pin at SS
+     - 207 to 278 ps
+     - 178 to 262 ps
+   * - ``gdec``: the top's registers of ``core_clk`` at SS, at FF
+     - 457 to 485 ps (mean 470), 241 to 265 ps (mean 257)
+     - 410 to 433 ps (mean 420), 228 to 239 ps (mean 234)
+   * - ``gdec_x4``: the top's registers of ``core_clk`` at SS, at FF
+     - 441 to 467 ps (mean 450), 243 to 258 ps (mean 252)
+     - 434 to 463 ps (mean 450), 240 to 256 ps (mean 251)
+   * - ``gdec``: ``scan_in`` and ``scan_out`` of chains 16 to 23
+     - north edge, over the east column
+     - east edge, beside lane 2
+   * - full-load power at TT, ``gdec`` and ``gdec_x4``
+     - 36.591 and 47.288 mW
+     - 19.152 and 24.470 mW
+   * - sign-off power of the sustained run with the SRAM estimates
+     - 129.2 and 168.8 mW
+     - 112.6 and 146.6 mW
+
+Each Liberty view states in its comment the mean clock arrival that its port
+budgets count from, so a chip that reads the views takes the new arrivals
+with them. Each lane's clock pin sits behind one ``BUFx2`` at ``gdec`` and
+two at ``gdec_x4``, which the trees of release 1.3 added so that the lanes'
+registers are clocked with the top's. The drop figures of both tops are in run 011.
+
 Known limits
 ============
 
@@ -443,10 +488,11 @@ and the IR drop that follows from it.
 
 The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
-(runs 007 and 010, and the pending list in ``signoff/``). The derivative's
-sign-off is open on the same bar with the same six survivors (run 010). No
-port shows the six survivors, but the bar is unmet. One lane busy draws 36.4% of full-load power against the limit of 40%, and
-idle 1.7% (run 008).
+(runs 007 and 011, and the pending list in ``signoff/``). The derivative's
+sign-off is open on the same bar with the same six survivors (run 011). No
+port shows the six survivors, but the bar is unmet. One lane busy draws 38.9%
+of full-load power at ``gdec`` against the limit of 40%, and idle 3.3%
+(run 011).
 
 Bring-up
 ========

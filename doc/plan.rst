@@ -587,6 +587,66 @@ requirement of unit-level gating is met in that sense: no unit is clocked
 while its lane is idle, and the units with a different duty have their own
 enables.
 
+Register-bank gates
+-------------------
+
+Most of a busy lane's flops load a new value about once a node, every 22
+cycles, but until release 1.2 they took every edge that their unit's gate
+passed, and their clock pins drew most of the lane's power. From release 1.3
+synthesis gives each bank of 8 to 32 register bits that share a load enable a
+gate of its own, the same ``ICGx2_ASAP7_75t_R`` as the RTL's gates, below the
+unit gate. The gate replaces the bank's hold multiplexers, so the RTL does not
+change and the equivalence proof follows the synthesis stages. The tool ties
+an inferred gate's test pin low, and the scan swap of the layout connects it
+to ``test_mode``, so that every gate is open in ``shift``. Smaller sets keep
+their multiplexers: the 547 bits of per-bit flags (such as the atlas row
+valid bits and the last-azimuth valid bits) and of words whose bits load
+under enables of their own.
+
+In the released lane synthesis infers 144 gates over 3,286 register bits and
+the lane loses about 3,600 hold multiplexers. In the ``sustained`` run the
+busy share of a bank's enable ranges from about 0.2% (the arithmetic decoder's
+pair and row buffers) to 82% (the context unit's held update words), against
+98.5% for the unit gates (``make gate-duty``).
+
+Two kinds of banks stay on their multiplexers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Registers
+     - Enable from
+     - Reason
+   * - ``point_data``, ``point_last``, ``point_drop``, ``point_tag``, and
+       the copy stream's ``head_index`` and ``read_pointer`` in the node
+       queue
+     - ``point_ready``
+     - The enable comes from a lane input with no register inside the lane.
+       A gate's clock pin sees the clock earlier than a flop's by the gate
+       and its leaf net, so the path from the merger would lose that margin
+       against the input budget, which was closed against a flop's D pin.
+   * - ``cal_write_addr``, ``cal_write_data``
+     - ``cal_valid``
+     - as above, for the calibration row from the top's registers
+
+The slice word needs no entry: it loads in every cycle in which the slice
+gate is open and has no load enable of its own. No bank of the bin loop or
+the planar loop is excluded. Their gates' enables come from the decoder's own
+flops, and at SS the least gating-check slack of any inferred gate is
++50.8 ps after the ECO, above the lane's worst path (+12.4 ps in the same
+extraction), so no gate takes a loop's slack.
+
+As before, 4,468 of the lane's 4,518 flops stand behind a gate (98.9%), and
+3,286 of them now behind two. The lane's tree is balanced through them. At SS its registers are
+clocked 203 to 236 ps after the lane's clock pin (267 to 289 ps in release
+1.2), and its SRAMs 234 to 282 ps after it, in the routed lane with its
+parasitics. At both tops a tree balanced to the new lane views clocked the
+lanes' registers about 30 ps ahead of the top's at SS, so each lane's clock
+pin now sits behind one ``BUFx2`` after its lane gate at ``gdec`` and two at
+``gdec_x4``, which brings every lane edge within the 41.7 ps of the clock
+arrival check (run 011).
+
 Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
 mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled through
@@ -697,8 +757,11 @@ edge. An east column about 39 um wide is the spine, running north to south,
 with the merger and its two SRAMs beside ``m_axis`` on the east edge. A south
 strip under the lanes holds the distributor near ``s_axis`` (on the west edge
 below the lanes), the ring node near the ring pins and the registers.
-``core_clk`` and the scan ports enter on the north edge above the east column.
-Signals use M2 to M7 at both levels.
+``core_clk`` and the scan ports enter on the north edge above the east column,
+except the scan ports of lane 2's chains (16 to 23), which stand on the east
+edge beside lane 2. From the north edge their wire crossed the whole die, and
+with the gated lane's earlier clock ``scan_in[19]`` into lane 2 missed setup
+in ``func`` by 5.2 ps (run 011). Signals use M2 to M7 at both levels.
 
 The outline is a portrait rectangle at 1.6:1. The plan's landscape outline
 held four lanes in two rows. With three lanes of 87 um in two rows, 66% at
@@ -748,6 +811,45 @@ one-lane power stays at most 40% of full load only if idle power is at most
 about 10%. We therefore budget idle at 9%: the ungated part of the core tree
 (root to the lane gates), the ring node and the leakage.
 
+Lane power recovery
+-------------------
+
+From release 1.3 full load is at most 31.10 mW at ``gdec`` and 40.19 mW at
+``gdec_x4``, 15% under release 1.2's 36.591 and 47.288 mW, and ``make power``
+fails above these. The top's own part at full load (about 3.0 mW) does not
+fall with the lane, so the ``gdec`` target leaves at most about 9.3 mW for a
+busy lane. In the ``one_lane`` run the top and two idle lanes draw about
+2.1 mW, so one lane stays under 40% of full load only while a busy lane draws
+at least about 4.8 mW. A busy lane was therefore aimed at 4.8 to 9.3 mW, and
+the work stopped at the first step that met both full-load targets with one
+lane under 40%.
+
+The register-bank gates were that step. A busy lane fell from 11.2 to 5.4 mW,
+most of it in the flops' clock pins (sequential power 6.2 to 2.1 mW) and in
+the leaf nets behind the new gates (clock tree 3.8 to 2.2 mW). No unit enable
+was added to the RTL and no bus was isolated: with the targets met, neither
+had a measured gain to justify an RTL change after freeze. The figures of
+run 011 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gdec``
+     - ``gdec_x4``
+   * - full load (target)
+     - 19.152 mW (31.10)
+     - 24.470 mW (40.19)
+   * - one lane busy
+     - 7.446 mW, 38.9%
+     - 7.549 mW, 30.9%
+   * - idle
+     - 0.627 mW, 3.3%
+     - 0.698 mW, 2.9%
+
+One lane busy now sits close to its 40% limit at ``gdec``, because the top's
+own part did not fall. A further cut in the lanes alone would push it over.
+
 RTL freeze
 ==========
 
@@ -779,14 +881,16 @@ the two levels hold about 105,500 cells.
 Outline
 -------
 
-The outline is derived in ``flow/gdec_x4/floorplan.tcl`` from the netlist.
-Four lanes count as four times the placed lane's content (10,486 um2). The
-top's own cells grow from synthesis to placement by scan flops, taps and
-repair, by a factor of 1.28 in the released top (1,189 um2 in its netlist,
-1,521 um2 placed), so the derivative's 1,287 um2 count as 1,647. With the
-merger SRAMs (1,404 um2) the content is 44,995 um2. At 66% and 1.6:1 that asks
-for a die of 68,755 um2, just over the goal of 68,700 um2, so the script takes
-the largest 1.6:1 core whose die meets the goal:
+The outline was derived from the netlist of release 1.1 and is fixed since,
+as the three-lane top's is. Four lanes count as four times the placed lane's
+content (10,486 um2). The top's own cells grow from synthesis to placement
+by scan flops, taps and repair, by a factor of 1.28 in the released top (1,189
+um2 in its netlist, 1,521 um2 placed), so the derivative's 1,287 um2 count as
+1,647. With the merger SRAMs (1,404 um2) the content is 44,995 um2. At 66% and 1.6:1 that asks
+for a die of 68,755 um2, just over the goal of 68,700 um2, so the outline is
+the largest 1.6:1 core whose die meets the goal. With the gated lane of
+release 1.3 (10,159 um2 placed) the content falls to about 43,700 um2, or 64%
+of the same core:
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +902,8 @@ the largest 1.6:1 core whose die meets the goal:
    * - die
      - 331.182 x 207.360 um, 68,674 um2
    * - content at placement
-     - 44,996 um2, 66.1% of the core
+     - 44,996 um2, 66.1% of the core (release 1.1); 43,665 um2, 64.1%
+       (release 1.3)
    * - spine
      - 47.1 um (core width less two lane widths)
    * - south strip
@@ -829,9 +934,17 @@ both beside the south strip, and the ring pins lie on the south edge.
 
 The grid is the top's: M5 to M7 straps over the top's rows and the M8 and M9
 mesh at a 50 um bump pitch over the whole die, joined to each lane's M7
-supply pins. The outline holds 28 bumps, seven columns by four rows. The core
-tree is built as at the top, balanced against the lanes' clock pins, whose
-views carry the lane's own insertion delay.
+supply pins. The outline holds 28 bumps, seven columns by four rows. East of
+the SRAM stack the rows end against the SRAMs' pinless edge, those in the gap
+between the two SRAMs included, so their rails are fed from the east alone up
+to the first M5 strap, and no cell stands on those 3.7 um: a clock buffer
+there took the top's VSS drop at 1.25 times full load to 1.34% (run 011). The core tree is built as at the top, balanced
+against the lanes' clock pins, whose views carry the lane's own insertion
+delay. From release 1.3 the views' clock tree paths run from 178 to 262 ps at
+SS (207 to 278 ps before), and a tree balanced to them clocked the lanes'
+registers 27 to 33 ps ahead of the top's in flat timing, at both tops. Two
+``BUFx2`` ahead of each lane's clock pin (one at ``gdec``) bring the lanes'
+edge registers within the 41.7 ps that they are held to (run 011).
 
 Power and rate
 --------------

@@ -18,21 +18,21 @@ SRAMs.
 ![Routed four-lane derivative: the lanes two by two around the spine, the merger SRAMs in the spine, the south strip under the lanes](doc/images/gdec_x4_routed.png)
 ![Routed lane: the SRAMs in columns, the logic between them](doc/images/gdec_lane_routed.png)
 
-The pictures are the routed top and lane of run 007 and the routed
-derivative of run 009, drawn by `scripts/layout_picture.tcl`.
+The pictures are the routed top, derivative and lane of run 011, drawn by
+`scripts/layout_picture.tcl`.
 
 ## Status
 
 Neither top is **signed off**: both are open on the mutant bar alone. The
-figures of this section come from one build of commit `0f839c1` (run 010,
-release 1.2), made from an empty build folder by `make signoff
+figures of this section come from one build of commit `d2f0d39` (run 011,
+release 1.3), made from an empty build folder by `make signoff
 SIGNOFF_FLAGS=--record`, and from the project's checks on that build, unless
 a row names another source.
 
 - `gdec_lane`: **SIGNOFF PASS** (27 checks pass, the rest not applicable).
-- `gdec`: **SIGNOFF OPEN**, as in release 1.0. 28 checks pass, among them
-  `levels` on the lane's run and the outline goal. `mutants` is open at 24 of
-  30 caught against 26 (the control draw passes at 17 of 20).
+- `gdec`: **SIGNOFF OPEN**. 28 checks pass, among them `levels` on the
+  lane's run and the outline goal. `mutants` is open at 24 of 30 caught
+  against 26 (the control draw passes at 17 of 20).
 - `gdec_x4`: **SIGNOFF OPEN**. 28 checks pass, among them `levels`, `size`
   and the goals (outline, cycles a node and a bin). `mutants` is open at 24 of
   30, with the same six survivors (the control draw passes at 18 of 20).
@@ -40,45 +40,48 @@ a row names another source.
 
 | Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | >= 0 | lane +26.6 ps; top +7.4 ps (`scan_in[21]` into lane 2 in `func`); flat +11.7 ps, worst functional +24.5 ps | top +45.4 ps; flat +24.5 ps (laser search in each lane), the top's registers +50.7 ps | sign-off, `make flat-timing` |
-| Hold at SS and FF | >= 0 | lane +8.9 ps, top +8.3 ps, both at FF; flat +8.1 ps | top +6.7 ps at FF; flat +4.0 ps at SS (`s_axis_tvalid` into the wake flop) | sign-off, `make flat-timing` |
+| Setup at SS with 5% OCV | >= 0 | lane +19.7 ps; top +25.7 ps; flat +18.3 ps (inside the lanes) | top +65.9 ps; flat +18.3 ps (inside the lanes) | sign-off, `make flat-timing` |
+| Hold at SS and FF | >= 0 | lane +8.0 ps, top +8.5 ps, both at FF; flat +21.4 ps at SS, +8.0 ps at FF | top +6.4 ps at FF; flat +7.3 ps at SS, +8.0 ps at FF | sign-off, `make flat-timing` |
 | Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
-| Static IR drop at 1.25 x full load | <= 3% | top 1.55% (VDD), 1.48% (VSS); with the lane 2.07%, 1.96% | top 1.03%, 1.12%; with the lane 1.55%, 1.59% | `make ir-map` on the sign-off runs |
+| Static IR drop at 1.25 x full load | <= 3% | top 1.51% (VDD), 1.46% (VSS); with the lane 1.91%, 1.83% (release 1.2: 2.07%, 1.96%) | top 1.00%, 1.08%; with the lane 1.40%, 1.45% (release 1.2: 1.55%, 1.59%) | `make ir-map` on the sign-off runs |
 | Cycles per context bin | <= 3 | 2.26 | 2.27 | bench `sustained` |
 | Cycles per node | <= 30 | 22.23 | 22.71 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
 | Lanes decoding in the full-load window | >= 75% | 79.3% | 77.5% | bench `sustained` (`busy_share`) |
-| Flops behind clock gates | >= 92% | 99.60% of the block | 99.67% | `make checks` |
-| SLVT share of cells | <= 35% | 6.21% | 5.93% | `make checks` |
-| Flat utilization | 66% | 67.81% routed | 67.71% routed | `make checks` |
+| Flops behind clock gates | >= 92% | 99.60% of the block (98.89% of the lane) | 99.67% of the block | `make checks` |
+| SLVT share of cells | <= 35% | 7.21% of the block (5.65% of the top's cells) | 7.03% of the block (3.50% of the top's cells) | `make checks` |
+| Flat utilization | 66% | 66.07% routed | 65.90% routed (listed in `signoff/pending`) | `make checks` |
 | Die (goal) | 52,454 and 68,700 um2 | 52,453 um2, 181.224 x 289.440 um | 68,674 um2, 331.182 x 207.360 um | sign-off `goals` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds | holds | bench (every SRAM wrapper asserts it) |
-| Idle power | <= 15% of full load | 1.7% (0.629 of 36.591 mW) | 1.4% (0.650 of 47.288 mW) | `make power` |
-| One lane busy | <= 40% of full load | 36.4% (13.324 mW) | 28.4% (13.428 mW) | `make power` |
-| Placed cells | about 78,000 | 80,688 over both levels (24,123 a lane) | 105,510 | sign-off `all_levels_cells` |
+| Full-load power | at most 31.10 and 40.19 mW | 19.152 mW (release 1.2: 36.591) | 24.470 mW (release 1.2: 47.288) | `make power` |
+| Idle power | <= 15% of full load | 3.3% (0.627 mW) | 2.9% (0.698 mW) | `make power` |
+| One lane busy | <= 40% of full load | 38.9% (7.446 mW) | 30.9% (7.549 mW) | `make power` |
+| Placed cells | about 78,000 | 69,771 over both levels (20,543 a lane) | 90,891 | sign-off `all_levels_cells` |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. Full load is the `sustained` run, whose case holds three
 street slices for each lane, so that every lane decodes through the window
-(design specification, Throughput). The lane came out at 24,132 cells
-against the planned 17,000, so the size rule of the specification set three
-lanes and 20 SRAMs for the released block (`runs/001-first-synthesis.rst`).
-Three lanes in two rows could not route at 66% and 1.6:1, so that top stands
-upright with the lanes stacked (`runs/004-portrait-floorplan.rst`). The
-derivative has the planned four lanes two by two around a spine
-(`runs/009-four-lanes.rst`), and its full-load figures come from its own
-four-lane case (`runs/010-full-load.rst`).
+(design specification, Throughput). The full-load targets are 15% under
+release 1.2 (design specification, Lane power recovery). The lane came out at
+24,132 cells against the planned 17,000, so the size rule of the
+specification set three lanes and 20 SRAMs for the released block
+(`runs/001-first-synthesis.rst`). Three lanes in two rows could not route at
+66% and 1.6:1, so that top stands upright with the lanes stacked
+(`runs/004-portrait-floorplan.rst`). The derivative has the planned four lanes
+two by two around a spine (`runs/009-four-lanes.rst`), and its full-load
+figures come from its own four-lane case (`runs/010-full-load.rst`).
 
 Closed: the specification, interface description and review table; the
 reference model and its cases; the RTL (the lane unchanged since the freeze at
 `e6ed1d8`, the top changed for the reasons in the design specification, RTL
 freeze, and since release 1.0 only in the source of its lane count and its
-module name); the testbench with twelve runs a level; every level through the
-ECO stage and the GDS; the lane's whole sign-off; every check of both tops'
-sign-off but the mutant bar; the project's own checks of flat timing, clock
-arrival across levels, scan shift through all chains (29 and 37), four-state
-reset, the reset bypass, gating, SLVT, utilization, power and IR maps at both
-tops; the hand-off views, each named after its level; equivalence of every
-routed netlist with the RTL.
+module name); the testbench with twelve runs a level, locked since release
+1.2; every level through the ECO stage and the GDS; the lane's register-bank
+gates; the lane's whole sign-off; every check of both tops' sign-off but the
+mutant bar; the project's own checks of flat timing, clock arrival across
+levels, scan shift through all chains (29 and 37), four-state reset, the reset
+bypass, gating, the bank gates' enables, SLVT, utilization, power and IR maps
+at both tops; the hand-off views, each named after its level; equivalence of
+every routed netlist with the RTL.
 
 Open:
 
@@ -94,6 +97,11 @@ Open:
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
+- One lane busy takes 38.9% of full load at `gdec`, one point under its
+  limit, because the top's own part did not fall with the lanes.
+- The derivative's flat utilization is 65.90% routed, under the 66% that its
+  fixed outline was drawn at, because the gated lane is smaller. It stands in
+  `signoff/pending`.
 
 ## Hand-off views
 
@@ -121,6 +129,31 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.3
+
+Release 1.3 recovers the lanes' clock power at full load with the function,
+workload, throughput, outlines and names of release 1.2. Synthesis gives each
+bank of 8 to 32 lane register bits that share a load enable a clock gate of
+its own (144 gates over 3,286 bits), and the RTL, the locked bench and its
+cases are unchanged. A busy lane falls from 11.151 to 5.387 mW at TT, and full
+load from 36.591 to 19.152 mW at `gdec` and from 47.288 to 24.470 mW
+at `gdec_x4`. Banks whose enable comes straight from a lane input keep their
+multiplexers, and `make checks` holds every inferred gate's enable to the
+lane's own registers. Closing the tops on the new lane moved the scan ports of
+lane 2's chains at `gdec` to the east edge beside lane 2, fixed the
+derivative's outline at release 1.1's, kept cells off the rail stubs east of
+its SRAM stack, held the input buffers through the repairs, and put buffers
+ahead of each lane's clock pin at both tops (`runs/011-lane-power.rst`).
+
+Release 1.3 is commit `d2f0d39`, tagged `v1.3`. It was built from an empty
+build folder, and `make signoff SIGNOFF_FLAGS=--record` and the project's
+checks ran on that commit (run 011). **Neither top is signed off**: the lane
+passes (27 checks), and `gdec` and `gdec_x4` are open on the mutant bar alone
+(28 checks pass each, 24 of 30 mutants caught against 26). Continuous
+integration passed on a clean clone of `d2f0d39` in 20 minutes 39 seconds,
+run at low priority beside the sign-off. The release runs
+(`SIGNOFF_FLAGS=--release`) were not run for this release.
 
 ## Release 1.2
 
@@ -214,8 +247,11 @@ folder reuses what is built.
 
 Other targets: `make cases` regenerates the test cases; `make checks` runs
 the gating, SLVT, utilization, scan shift, reset and reset bypass checks on
-the final databases; `make power` runs the three power workloads on the
-final netlists with their parasitics (about five minutes with `-j6`);
+the final databases and the check of the lane's inferred gates on its
+netlist; `make power` runs the three power workloads on the final netlists
+with their parasitics (about five minutes with `-j6`) and fails on a missed
+target, and `make gate-duty` then gives the load duty of each of the first
+lane's gates;
 `make flat-timing`, `make clock-levels` and `make ir-map` read the folders of
 the last `make signoff`; `make clock-tree-levels` reports the tops' clock
 arrival by gate; `make views` builds the hand-off views and checks their

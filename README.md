@@ -136,7 +136,7 @@ Release 1.3 recovers the lanes' clock power at full load with the function,
 workload, throughput, outlines and names of release 1.2. Synthesis gives each
 bank of 8 to 32 lane register bits that share a load enable a clock gate of
 its own (144 gates over 3,286 bits), and the RTL, the locked bench and its
-cases are unchanged. A busy lane falls from 11.151 to 5.387 mW at TT, and full
+cases are unchanged. A busy lane falls from 11.151 to 5.370 mW at TT, and full
 load from 36.591 to 19.152 mW at `gdec` and from 47.288 to 24.470 mW
 at `gdec_x4`. Banks whose enable comes straight from a lane input keep their
 multiplexers, and `make checks` holds every inferred gate's enable to the

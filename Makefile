@@ -149,6 +149,15 @@ $(LANE)/sums/abstract.sum: FORCE
 $(LANE_VIEWS)/gdec_lane.content: $(LANE)/9_detail_place.odb flow/content.tcl
 	$(call run_layout,gdec_lane,flow/content.tcl,$(LANE)/logs/content.log,$(LANE_SETTINGS))
 
+# Clock arrival and both sides' worst slack at each of the lane's SRAMs,
+# and the bin loop's cycles: setup at SS, hold at FF
+.PHONY: sram-timing
+sram-timing: $(LANE)/reports/sram_timing_SS.txt $(LANE)/reports/sram_timing_FF.txt
+
+$(LANE)/reports/sram_timing_%.txt: $(LANE)/13_eco.odb scripts/sram_timing.tcl
+	$(call run_layout,gdec_lane,scripts/sram_timing.tcl,$(LANE)/logs/sram_timing_$*.log,FLOW_CORNER=$* FLOW_REPORT=$@)
+	@cat $@
+
 # Checks on the placed levels
 early: $(LANE)/placed.def $(TOP)/placed.def $(X4)/placed.def
 	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(LANE)/placed.def --out $(BUILD)/signoff/gdec_lane.early
@@ -281,7 +290,7 @@ CHECK_KINDS := gating slvt utilization
 .PHONY: $(foreach kind,$(CHECK_KINDS),check-$(kind) check-$(kind)-lane $(call each_top,check-$(kind)))
 .PHONY: $(call each_top,check-scan) $(call each_top,check-reset) $(call each_top,check-reset-bypass)
 
-checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass check-gate-enables
+checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass check-gate-enables sram-timing
 
 # The lane's inferred bank gates take their enables from its own registers,
 # never from a lane input through logic alone.

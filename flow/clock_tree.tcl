@@ -5,6 +5,7 @@ set clock_tree_options {}
 source [level_script clock]
 open_corners 9_detail_place
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SRAMs off the tree
@@ -24,31 +25,42 @@ run_hook before_clock_tree
 clock_tree_synthesis -max_skew $max_skew {*}$clock_tree_options
 run_hook after_clock_tree
 
-# The leaf nets of the tree below a net: those that reach register clock pins
-# through an even count of inverters
-proc leaf_nets {net} {
-  set leaves {}
+# SRAMs back on the tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from a net
+# of its unit's tree between the unit's gate and the first bank gate or
+# register. Clocked earlier, an SRAM's read paths gain setup and lose hold,
+# and the paths into it the reverse, so the net is chosen from both sides:
+# the best of the worse setup at the slow corner, capped where setup is
+# plenty, and then the best of the worse hold at the fast corner.
+setting sram_clock_buffer BUFx6f_ASAP7_75t_SL
+setting sram_setup_enough 60
+
+# Nets of the tree below a net, through buffers and an even count of
+# inverters, each with the net above it
+proc tree_nets {net} {
+  set parents [dict create $net ""]
   set queue [list $net 0]
   while {[llength $queue]} {
     set queue [lassign $queue net inverted]
-    set registers 0
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        incr registers
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set output [$inst findITerm Y]
-        set flip [string match INV* [$master getName]]
-        lappend queue [$output getNet] [expr {$inverted ^ $flip}]
+      set master [[$pin getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]]} continue
+      set output [[$pin getInst] findITerm Y]
+      set below [$output getNet]
+      if {$below eq "NULL" || [dict exists $parents $below]} continue
+      set flip [expr {$inverted ^ [string match INV* [$master getName]]}]
+      dict set parents $below $net
+      lappend queue $below $flip
+      if {$flip} {
+        dict set inverted_nets $below 1
       }
     }
-    if {$registers && !$inverted} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  if {[info exists inverted_nets]} {
+    set parents [dict remove $parents {*}[dict keys $inverted_nets]]
+  }
+  return $parents
 }
 
 proc driver_of {net} {
@@ -60,41 +72,83 @@ proc driver_of {net} {
   return NULL
 }
 
-# SRAMs back on the register tree. Each gets a copy of the leaf buffer nearest
-# to it, driven from that leaf's own input, so that the SRAM sees the
-# registers' latency without loading a leaf that already drives its cluster.
+# Worst slack of the paths into and out of an SRAM at one corner
+proc sram_slack {inst corner delay} {
+  set name [$inst getName]
+  set inputs [get_pins $name/* -filter "direction == input && name != clk"]
+  set figures {}
+  foreach side [list [list -to $inputs] [list -from [get_pins $name/clk]]] {
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 {*}$side]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    lappend figures [expr {[string is double -strict $slack] ? $slack : 1e6}]
+  }
+  return $figures
+}
+
 set count 0
-foreach {pin net} $sram_clocks {
+foreach {pin root} $sram_clocks {
+  set inst [$pin getInst]
   lassign [$pin getAvgXY] found x y
+
+  # The nearest net of the unit's tree that reaches a register or a gate,
+  # and the nets above it up to the unit's gate
+  set parents [tree_nets $root]
   set best ""
-  foreach leaf [leaf_nets $net] {
-    lassign [[driver_of $leaf] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  dict for {net parent} $parents {
+    set sinks 0
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {![$sink isOutputSignal] && [$master isSequential] && ![$master isBlock]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no register leaf below [$net getName] for [[$pin getInst] getName]"
+    error "no register below [$root getName] for [$inst getName]"
   }
-  set leaf_buffer [[driver_of $best] getInst]
-  set master [$leaf_buffer getMaster]
-  if {![regexp {^(BUF|INV)} [$master getName]]} {
-    $pin connect $best
-    continue
+  set candidates {}
+  for {set net $best} {$net ne ""} {set net [dict get $parents $net]} {
+    lappend candidates $net
   }
+
   set name clkbuf_sram_$count
   incr count
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
   set sram_net [odb::dbNet_create $block ${name}_net]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s/clk on %s (%s), beside %s" [[$pin getInst] getName] $name [$master getName] [$leaf_buffer getName]]
+
+  set chosen ""
+  foreach net $candidates {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    lassign [sram_slack $inst slow max] setup_in setup_out
+    lassign [sram_slack $inst fast min] hold_in hold_out
+    set setup [expr {min($setup_in, $setup_out, $sram_setup_enough)}]
+    set hold [expr {min($hold_in, $hold_out)}]
+    puts [format "%s from %s: setup in %.1f out %.1f, hold in %.1f out %.1f" \
+      [$inst getName] [$net getName] $setup_in $setup_out $hold_in $hold_out]
+    if {$chosen eq "" || $setup > $chosen_setup + 1.0 || ($setup > $chosen_setup - 1.0 && $hold > $chosen_hold)} {
+      set chosen $net
+      set chosen_setup $setup
+      set chosen_hold $hold
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $chosen
+  puts "[$inst getName]/clk on $name ($sram_clock_buffer), driven from [$chosen getName]"
 }
 global_connect
 detailed_placement

@@ -35,6 +35,9 @@ base_of = $(or $(BASE_$(1)),$(1))
 # $(call level_script,LEVEL,NAME): the level's own script, else its base's
 level_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(call base_of,$(1))/$(2).tcl)
 LANE_VIEWS := $(LANE)/abstract
+# The clock arrival of the lane's boundary registers, which the tops' trees
+# are aligned to
+LANE_ARRIVALS := $(LANE_VIEWS)/gdec_lane_SS.arrival $(LANE_VIEWS)/gdec_lane_FF.arrival
 CORNERS := SS TT FF
 VERSIONS := $(TOOL_VERSIONS)
 
@@ -94,7 +97,7 @@ $(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_pla
 $(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl $(call level_script,$(1),clock),$(2))
 $(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
 $(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
-$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl $(call level_script,$(1),route),$(2))
+$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/9_detail_place.odb flow/write_def.tcl
 	$$(call run_layout,$(1),flow/write_def.tcl,$(BUILD)/$(1)/logs/write_def.log,$(2))
@@ -120,8 +123,8 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call level,gdec_lane,$(LANE_SETTINGS)))
-$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib))
-$(eval $(call level,gdec_x4,$(X4_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib $(LANE_VIEWS)/gdec_lane.content))
+$(eval $(call level,gdec,$(TOP_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib $(LANE_ARRIVALS)))
+$(eval $(call level,gdec_x4,$(X4_SETTINGS),$(LANE_VIEWS)/gdec_lane.lef,$(LANE)/final.gds,$(LANE_VIEWS)/gdec_lane.lef $(LANE_VIEWS)/gdec_lane_SS.lib $(LANE_VIEWS)/gdec_lane_FF.lib $(LANE_ARRIVALS) $(LANE_VIEWS)/gdec_lane.content))
 
 place-lane: $(LANE)/placed.def
 place-top: $(TOP)/placed.def
@@ -142,6 +145,8 @@ abstract-lane: $(foreach corner,$(CORNERS),$(LANE_VIEWS)/gdec_lane_$(corner).lib
 $(LANE_VIEWS)/gdec_lane_%.lib: $(LANE)/13_eco.odb $(LANE)/sums/abstract.sum
 	$(call run_layout,gdec_lane,flow/abstract.tcl,$(LANE)/logs/abstract_$*.log,FLOW_CORNER=$* $(LANE_SETTINGS))
 $(LANE_VIEWS)/gdec_lane.lef: $(LANE_VIEWS)/gdec_lane_SS.lib
+	@test -f $@
+$(LANE_VIEWS)/gdec_lane_%.arrival: $(LANE_VIEWS)/gdec_lane_%.lib
 	@test -f $@
 $(LANE)/sums/abstract.sum: FORCE
 	@$(call stamp,$@,flow/abstract.tcl flow/common.tcl constraints/gdec_lane.func.sdc,$(LANE_SETTINGS) $(VERSIONS))

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set route_hold_options {}
+source [level_script clock]
 source [level_script route]
 set clock_tree_built 1
 open_corners 12_detail_route
@@ -85,9 +86,18 @@ proc count_by_kind {names states} {
 }
 
 # Before
+# A level's own edits come first, on the extracted routes, and the repairs
+# are judged after them.
 read_parasitics $results/13_eco.spef
-set before [timing_figures]
 set cells_before [cell_states]
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+run_hook before_eco_repair
+set before [timing_figures]
 
 # Repair
 # Only what misses its target is repaired, since the repairs also pad ends
@@ -107,13 +117,6 @@ if {$hold_worst < $eco_hold_margin} {
   lappend repairs hold
 }
 puts "ECO repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}] (setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps)"
-
-remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # As on the global routes, the nets that the functional mode holds constant
 # are repaired for slew too, because sign-off judges every net.

@@ -1,10 +1,10 @@
 # Lane clock tree and the repair after it
 
-# The tree builder spends skew on timing unless it is bounded. At 30 ps it
-# left the bank-gated registers about 25 ps behind the ungated ones beside
-# them, which cost the laser search's paths into ungated flops 11 ps (run
-# 011). At 15 ps the tree balances the gated branches against the free ones.
-setting max_skew 15
+# The tree builder spends skew on timing unless it is bounded. Sign-off wants
+# the port registers within 30 ps of the mean arrival. A bound of 15 ps
+# gained no setup once the SRAMs had their own buffers, and cost 0.3 mW of
+# clock power a lane at full load.
+setting max_skew 30
 
 # The lane's setup target is +26.6 ps at sign-off, whose extraction reads
 # about 7 ps better than the flow's, so repair aims 25 ps over the clock.

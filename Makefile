@@ -401,6 +401,11 @@ POWER_TOP_LANES = $(POWER_LANES)
 POWER_gdec := $(POWER)
 POWER_gdec_x4 := $(POWER)/gdec_x4
 
+# Typical-corner cells, whose functions the search for the top's load enables reads
+POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz \
+  INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)_TT_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)))
+
 POWER_LANE_INPUTS := $(POWER_LANE_DB) $(POWER_LANE_NETLIST) $(POWER_LANE_SPEF) $(POWER_LANE_LIB)
 POWER_BENCH := tb/gdec_tb_pkg.sv tb/gdec_tb_stream.sv tb/gdec_tb_ring.sv tb/gdec_tb.sv scripts/power_window.sv
 POWER_CASES := $(wildcard tests/cases/*/*.hex)
@@ -436,6 +441,11 @@ $(4)/sums/inputs.sum: FORCE
 $(POWER)/$(1)/netlist.v: $(4)/sums/inputs.sum scripts/write_netlist.tcl
 	$$(call run_check,scripts/write_netlist.tcl,$(POWER)/$(1)/netlist.log,CHECK_DB=$(POWER_$(3)_DB) CHECK_NETLIST=$$@)
 
+# The top's register banks: the flops that share a load enable, with the
+# clock gate above them
+$(4)/banks.txt: $$(firstword $$(POWER_NETLISTS_$(1))) scripts/power.py
+	python3 scripts/power.py banks --top $(1) --netlist $$< $(addprefix --liberty ,$(POWER_CELL_LIBS)) --out $$@
+
 $(4)/files.f: $(4)/sums/inputs.sum $$(POWER_NETLISTS_$(1)) $(POWER_BENCH) $(SRAM_MODELS) scripts/power.py scripts/scan_shift.py
 	python3 scripts/power.py files --top $(1) $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --cells $(KIT)/verilog/stdcell \
 	  $(addprefix --model ,$(SRAM_MODELS)) $(addprefix --bench ,$(POWER_BENCH)) --out $(4)
@@ -447,13 +457,24 @@ $(4)/summary.txt: $$(POWER_REPORTS_$(1)) FORCE
 endef
 
 # Load duty of the first lane's clock gates in the sustained run at gdec,
-# with the power of the flops behind each gate
-.PHONY: gate-duty
-gate-duty: $(POWER)/sustained/gate_duty.txt
+# with the power of the flops behind each gate, and at each top that of its
+# clock gates and of its register banks
+.PHONY: gate-duty $(call each_top,gate-duty)
+gate-duty: $(POWER)/sustained/gate_duty.txt $(call each_top,gate-duty)
 
 $(POWER)/sustained/gate_duty.txt: $(POWER)/sustained/pins.saif $(POWER)/sustained/lane0.json scripts/gate_duty.py
 	python3 scripts/gate_duty.py --netlist $(or $(POWER_LANE_NETLIST),$(POWER)/gdec_lane/netlist.v) --level gdec_lane \
 	  --saif $< --scope 'gdec_tb/dut/g_lane[0].u_lane' --report $(POWER)/sustained/lane0.json --out $@
+
+# $(call gate_duty_top,LEVEL,SHORT,FOLDER)
+define gate_duty_top
+gate-duty-$(2): $(3)/sustained/top_gate_duty.txt
+
+$(3)/sustained/top_gate_duty.txt: $(3)/sustained/pins.saif $(3)/sustained/top.json $(3)/banks.txt scripts/gate_duty.py
+	python3 scripts/gate_duty.py --netlist $$(firstword $$(POWER_NETLISTS_$(1))) --level $(1) --saif $$< \
+	  --scope gdec_tb/dut --report $(3)/sustained/top.json --banks $(3)/banks.txt --out $$@
+endef
+$(foreach level,$(TOPS),$(eval $(call gate_duty_top,$(level),$(SHORT_$(level)),$(POWER_$(level)))))
 
 # $(call power_run,LEVEL,KEY,FOLDER,RUN)
 define power_run
@@ -476,9 +497,9 @@ $(3)/$(4)/pins.saif: $(3)/$(4)/activity.saif
 	  --saif $$< --scope gdec_tb/dut --top $(1) $$(addprefix --netlist ,$$(POWER_NETLISTS_$(1))) --out $$@
 
 # Power of each level
-$(3)/$(4)/top.json: $(3)/$(4)/pins.saif scripts/power.tcl
+$(3)/$(4)/top.json: $(3)/$(4)/pins.saif $(3)/banks.txt scripts/power.tcl
 	$$(call run_check,scripts/power.tcl,$(3)/$(4)/top.log,CHECK_DB=$(POWER_$(2)_DB) POWER_SAIF=$$< \
-	  POWER_SCOPE=gdec_tb/dut POWER_TEST=$(4) POWER_INSTANCE=top POWER_REPORT=$$@ \
+	  POWER_SCOPE=gdec_tb/dut POWER_TEST=$(4) POWER_INSTANCE=top POWER_REPORT=$$@ POWER_BANKS=$(3)/banks.txt \
 	  POWER_SDC=constraints/$(call base_of,$(1)).func.sdc POWER_LANE_LIB=$(POWER_LANE_LIB) POWER_SPEF=$(POWER_$(2)_SPEF))
 endef
 

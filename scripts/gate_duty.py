@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""Load duty of each clock gate of a level in one power run."""
+"""Load duty of each clock gate of a level in one power run, and of each register bank of a top."""
 
 import argparse
 import re
 import sys
 from collections import defaultdict
 
-from power import CheckError, Parser, find_scope, read_report, read_saif, unescape
+from power import CheckError, Parser, find_scope, read_banks, read_report, read_saif, unescape
 
 REGISTER = re.compile(r"(\[\d+\])*(\$.*)?$")
+
+# Least bank that the top's synthesis gates, in flops
+GATED_BANK = 8
 
 
 def register_of(name):
@@ -22,6 +25,7 @@ def main(argv):
     parser.add_argument("--saif", required=True, help="pin activity that the power flow wrote")
     parser.add_argument("--scope", required=True, help="the level's instance in the activity file")
     parser.add_argument("--report", required=True, help="the level's power report of the same run")
+    parser.add_argument("--banks", help="the top's banks file, whose load enables are then reported too")
     parser.add_argument("--out", required=True)
     options = parser.parse_args(argv)
 
@@ -85,10 +89,70 @@ def main(argv):
         lines.append("%7.2f%% %6d %9.4f  %-22s %s" % (duty, count, watts * 1e3, unescape(name), names))
     total = sum(row[2] for row in rows)
     lines += ["", "%d gates, %d flops behind them" % (len(rows), total)]
+    if options.banks:
+        duties = {name: duty for duty, name, _, _, _ in rows}
+        lines += [""] + bank_lines(read_banks(options.banks), report, scope, duration, duties)
     text = "\n".join(lines) + "\n"
     with open(options.out, "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
+
+
+def share(scope, net, active_low, duration):
+    """Share of the run in which a net is at its active level."""
+    if net not in scope.nets:
+        raise CheckError("no activity of the net %s in the activity file" % net)
+    low, high, unknown = scope.nets[net][0:3]
+    if unknown:
+        raise CheckError("the net %s is unknown for %d ps of the run" % (net, unknown))
+    return 100.0 * (low if active_low else high) / duration
+
+
+def bank_lines(found, report, scope, duration, duties):
+    """Each bank's load duty against its gate's, and what a gate of its own would save."""
+    if "banks" not in report or not report["banks"]:
+        raise CheckError("the power report gives no power by bank")
+    if set(report["banks"]) != set(found["bank"]):
+        missing = sorted(set(found["bank"]) ^ set(report["banks"]))
+        raise CheckError("the power report and the banks file list different banks (%s)" % ", ".join(missing[:5]))
+    rows = []
+    for bank, (gate, net, polarity, kind, reset) in found["bank"].items():
+        figures = report["banks"][bank]
+        if gate in duties:
+            gate_duty = duties[gate]
+        elif gate in scope.nets or gate in scope.children:
+            gate_duty = 100.0
+        else:
+            raise CheckError("the bank %s sits below %s, which is neither a gate nor a clock net" % (bank, gate))
+        if kind == "none":
+            duty = gate_duty
+        else:
+            duty = share(scope, net, polarity == "low", duration)
+            if reset:
+                duty += share(scope, reset, False, duration)
+            duty = min(duty, gate_duty)
+        watts = figures["flop_watts"] + figures["clock_watts"]
+        saving = watts * (1.0 - duty / gate_duty) if gate_duty > 0 else 0.0
+        rows.append((saving, bank, gate, kind, reset, duty, gate_duty, figures))
+    lines = ["Load duty of the register banks of the top, with the power of their flops and their share of the",
+             "leaf clock cells, and the part that a gate of their own would save (flops and clock times one less",
+             "the bank's duty over its gate's). Banks of fewer than %d flops are listed but stay ungated." % GATED_BANK, "",
+             "%8s %8s %6s %9s %9s %9s  %-5s %-28s %-30s %s" % (
+                 "duty", "gate", "flops", "flops mW", "clock mW", "saving", "found", "enable", "gate", "registers")]
+    for saving, bank, gate, kind, reset, duty, gate_duty, figures in sorted(rows, key=lambda row: (-row[0], row[1])):
+        small = figures["flops"] < GATED_BANK or kind == "none"
+        lines.append("%7.2f%% %7.2f%% %6d %9.4f %9.4f %9.4f%s %-5s %-28s %-30s %s" % (
+            duty, gate_duty, figures["flops"], figures["flop_watts"] * 1e3, figures["clock_watts"] * 1e3,
+            saving * 1e3, " " if not small else "*", kind, bank, gate.replace(".u_icg", ""), figures["registers"]))
+    candidates = [row for row in rows if row[7]["flops"] >= GATED_BANK and row[3] != "none"]
+    lines += ["",
+              "%d banks over %d flops; %d banks of at least %d flops hold %d flops, and gates of their own would save "
+              "about %.3f mW" % (len(rows), sum(row[7]["flops"] for row in rows), len(candidates), GATED_BANK,
+                                 sum(row[7]["flops"] for row in candidates), sum(row[0] for row in candidates) * 1e3),
+              "found: exact where one net is the load condition, bound where the nearest net covers more cycles",
+              "(the duty is then an upper bound), none where the flops load on every edge of their gate.",
+              "A bank marked * is smaller than %d flops or has no enable." % GATED_BANK]
+    return lines
 
 
 if __name__ == "__main__":

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Power windows, pin activity and the power summary of the idle, one-lane and full-load runs."""
+"""Power windows, pin activity, register banks and the power summary of the idle, one-lane and full-load runs."""
 
 import argparse
+import gzip
 import json
 import os
 import re
 import sys
+from collections import defaultdict
 
 from scan_shift import VT_SUFFIX, CheckError, Parser, write_cells
 
@@ -23,6 +25,16 @@ STREAM_RUNS = RUNS[:2]
 TARGETS = {"idle": 15.0, "one_lane": 40.0}
 GROUPS = ("clock", "sequential", "combinational")
 
+# Search for a flop's load enable in the logic ahead of its D pin. Buffers and
+# inverters cost no depth. A cone stops growing at these limits, and a truth
+# table then has at most 2^CONE_LEAVES entries.
+CONE_DEPTH = 4
+CONE_LEAVES = 14
+FLOP = re.compile(r"^(S?DFF|SDF[HL]|ASYNC_DFF)")
+CLOCK_PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
+GATE = re.compile(r"^ICG")
+LIBERTY_OPERATORS = {"!": "~", "*": "&", "+": "|", "^": "^", "(": "(", ")": ")"}
+
 
 def read_text(path, what):
     try:
@@ -30,6 +42,18 @@ def read_text(path, what):
             return handle.read()
     except OSError as error:
         raise CheckError("cannot read the %s %s (%s)" % (what, path, error.strerror))
+
+
+def write_if_changed(path, text):
+    """Leaves a file and its time alone when its content is unchanged, so that make runs nothing after it."""
+    try:
+        with open(path) as handle:
+            if handle.read() == text:
+                return
+    except OSError:
+        pass
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 # Files of the gate-level runs
@@ -48,9 +72,8 @@ def files(options):
     masters = {master for module in modules.values() for master, _, _ in module.instances
                if master not in modules and VT_SUFFIX.search(master)}
     write_cells(options.cells, masters, cells)
-    with open(os.path.join(options.out, "files.f"), "w") as handle:
-        for path in [cells] + options.model + options.netlist + options.bench:
-            handle.write(os.path.abspath(path) + "\n")
+    write_if_changed(os.path.join(options.out, "files.f"),
+                     "".join(os.path.abspath(path) + "\n" for path in [cells] + options.model + options.netlist + options.bench))
 
 
 # Window of a run, from the log of its full gate-level run
@@ -275,6 +298,304 @@ def activity(options):
         json.dump({"test": options.test, "window_ps": [start, end], "duration_ps": duration, "levels": summary}, handle, indent=1)
 
 
+# Register banks of a level: the flops that share a load enable, found in the
+# logic ahead of each D pin, with the clock gate above them
+
+def read_liberty(paths):
+    """Input and output pins and the output functions of every cell."""
+    cells = {}
+    header = re.compile(r'\s*(cell|pin|pg_pin|bus)\s*\(\s*"?([^")]+?)"?\s*\)')
+    for path in paths:
+        try:
+            with (gzip.open if path.endswith(".gz") else open)(path, "rt") as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise CheckError("cannot read the Liberty file %s (%s)" % (path, error.strerror))
+        cell = pin = None
+        for line in lines:
+            match = header.match(line)
+            if match:
+                kind, name = match.groups()
+                if kind == "cell":
+                    cell = cells.setdefault(name, {"inputs": [], "outputs": [], "functions": {}})
+                    pin = None
+                else:
+                    pin = name if kind == "pin" else None
+                continue
+            if cell is None or pin is None:
+                continue
+            match = re.match(r"\s*direction\s*:\s*(\w+)", line)
+            if match and match.group(1) in ("input", "output"):
+                cell[match.group(1) + "s"].append(pin)
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match:
+                cell["functions"][pin] = match.group(1)
+    if not cells:
+        raise CheckError("no cells in the Liberty files %s" % " ".join(paths))
+    for cell in cells.values():
+        cell["logic"] = {pin: compile_function(text, cell["inputs"]) for pin, text in cell["functions"].items()}
+        cell["combinational"] = bool(cell["outputs"]) and all(cell["logic"].get(pin) for pin in cell["outputs"])
+    return cells
+
+
+def compile_function(text, inputs):
+    """A function of bit-parallel truth tables, or None for one of a state (a flop's output)."""
+    code = []
+    for token in re.findall(r"[A-Za-z_]\w*|\S", text):
+        if token in LIBERTY_OPERATORS:
+            code.append(LIBERTY_OPERATORS[token])
+        elif token in inputs:
+            code.append("v[%d]" % inputs.index(token))
+        elif token in ("0", "1"):
+            code.append("0" if token == "0" else "m")
+        else:
+            return None
+    return eval("lambda v, m: (%s) & m" % " ".join(code))
+
+
+def variable_patterns(count):
+    size = 1 << count
+    patterns = []
+    for index in range(count):
+        period = 2 << index
+        pattern = ((1 << (1 << index)) - 1) << (1 << index)
+        while period < size:
+            pattern |= pattern << period
+            period *= 2
+        patterns.append(pattern)
+    return patterns, (1 << size) - 1
+
+
+class Banks:
+    def __init__(self, module, cells):
+        self.module = module
+        self.cells = cells
+        self.drivers = {}
+        self.sinks = defaultdict(list)
+        self.flops = []
+        self.gates = []
+        for master, name, pins in module.instances:
+            cell = cells.get(master, {"outputs": [], "inputs": []})
+            for pin, bits in pins.items():
+                for bit in bits:
+                    net = self.net(bit)
+                    if pin in cell["outputs"]:
+                        self.drivers[net] = (master, name, pins, pin)
+                    elif not net.startswith("'"):
+                        self.sinks[net].append((master, name, pin))
+            if FLOP.match(master):
+                self.flops.append((master, name, pins))
+            elif GATE.match(master):
+                self.gates.append((master, name, pins))
+        if not self.flops:
+            raise CheckError("%s holds no flops" % module.name)
+
+    def net(self, bit):
+        return bit if bit.startswith("'") else self.module.root(bit).lstrip("\\")
+
+    def pin_net(self, pins, pin):
+        bits = pins.get(pin, [])
+        return self.net(bits[0]) if bits else None
+
+    def clock_source(self, net):
+        """The gate or clock port above a clock net, through the tree's buffers."""
+        while net in self.drivers:
+            master, name, pins, pin = self.drivers[net]
+            if GATE.match(master):
+                return name
+            if not CLOCK_PASSING.match(master):
+                raise CheckError("the clock net %s is driven by %s (%s), not by a buffer or a gate" % (net, name, master))
+            net = self.pin_net(pins, "A")
+        return net
+
+    def root(self, net):
+        """The net that a buffer chain starts from, and whether inverters turned it over."""
+        inverted = False
+        while net in self.drivers and re.match(r"^(BUF|HB|INV)", self.drivers[net][0]):
+            master, name, pins, pin = self.drivers[net]
+            inverted ^= master.startswith("INV")
+            net = self.pin_net(pins, "A")
+        return net, inverted
+
+    def cone(self, start):
+        """Leaves and cells of the logic ahead of a net, within the limits."""
+        inside = {}
+        leaves = []
+        queue = [(start, 0)]
+        while queue:
+            net, depth = queue.pop(0)
+            if net in inside or net in leaves:
+                continue
+            driver = self.drivers.get(net)
+            cell = self.cells.get(driver[0]) if driver else None
+            passing = bool(driver) and CLOCK_PASSING.match(driver[0])
+            if net.startswith("'") or not cell or not cell["combinational"] or (depth >= CONE_DEPTH and not passing):
+                leaves.append(net)
+                continue
+            inputs = [self.pin_net(driver[2], pin) for pin in cell["inputs"]]
+            fresh = {net for net in inputs if net not in inside and net not in leaves}
+            if len(leaves) + len(queue) + len(fresh) > CONE_LEAVES:
+                leaves.append(net)
+                continue
+            inside[net] = (cell, inputs, driver[3])
+            queue.extend((net, depth + (0 if passing else 1)) for net in inputs)
+        return inside, leaves
+
+    def enable(self, pins):
+        """Load enable of one flop: (net, active low, kind, reset net), or None when it loads on every edge."""
+        state = self.pin_net(pins, "QN")
+        inverted = True
+        if state is None:
+            state, inverted = self.pin_net(pins, "Q"), False
+        inside, leaves = self.cone(self.pin_net(pins, "D"))
+        if state not in leaves:
+            return None
+        patterns, full = variable_patterns(len(leaves))
+        tables = {}
+        for net, pattern in zip(leaves, patterns):
+            tables[net] = 0 if net == "'0" else full if net == "'1" else pattern
+
+        def table(net):
+            if net not in tables:
+                cell, inputs, pin = inside[net]
+                tables[net] = cell["logic"][pin]([table(net) for net in inputs], full)
+            return tables[net]
+
+        data = table(self.pin_net(pins, "D"))
+        for net in inside:
+            table(net)
+        state_table = tables[state]
+        shift = 1 << leaves.index(state)
+        value = full ^ state_table if inverted else state_table
+        same = full ^ (data ^ value)
+        low = (same & ~state_table) & full
+        hold = low & ((same & state_table) >> shift)
+        hold |= hold << shift
+        if hold == full:
+            raise CheckError("the D pin of a flop holds its own value in every state (%s)" % self.pin_net(pins, "D"))
+        if hold == 0:
+            return None
+
+        # Candidates must not depend on the flop's own value
+        candidates = []
+        for net, candidate in tables.items():
+            if net in (state, "'0", "'1") or net == self.pin_net(pins, "D"):
+                continue
+            if ((candidate & state_table) >> shift) != (candidate & ~state_table & full):
+                continue
+            candidates.append((net, candidate))
+        resets = [(net, candidate) for net, candidate in candidates
+                  if candidate not in (0, full) and (data & candidate) in (0, candidate)]
+
+        def best(care):
+            exact = []
+            bounds = []
+            for net, candidate in candidates:
+                for active_low in (False, True):
+                    active = (full ^ candidate) if active_low else candidate
+                    if (~active & ~hold & care) & full:
+                        continue
+                    if (active & care) == (~hold & care & full):
+                        exact.append((net, active_low))
+                    else:
+                        bounds.append((bin(active & care).count("1"), net, active_low))
+            if exact:
+                return exact, "exact"
+            return ([min(bounds)[1:]], "bound") if bounds else ([], None)
+
+        found, kind = best(full)
+        reset = None
+        if kind != "exact":
+            for net, candidate in resets:
+                trial, trial_kind = best(full ^ candidate)
+                if trial_kind == "exact":
+                    found, kind, reset = trial, "exact", net
+                    break
+        if not found:
+            return None
+
+        # The same enable through different buffers of one tree is one bank
+        choices = []
+        for net, active_low in found:
+            root, inverted_root = self.root(net)
+            choices.append((-len(self.sinks.get(root, [])), root, active_low ^ inverted_root))
+        _, root, active_low = min(choices)
+        return root, active_low, kind, (self.root(reset)[0] if reset else "")
+
+    def report(self):
+        """Lines of the banks file: gates, clock cells, banks and flops."""
+        lines = []
+        for master, name, pins in sorted(self.gates, key=lambda item: item[1]):
+            lines.append("gate\t%s\t%s\t%s" % (name, self.clock_source(self.pin_net(pins, "CLK")),
+                                                 self.pin_net(pins, "ENA")))
+        clock_cells = {}
+        banks = {}
+        flops = []
+        for master, name, pins in sorted(self.flops, key=lambda item: item[1]):
+            clock = self.pin_net(pins, "CLK")
+            gate = self.clock_source(clock)
+            net = clock
+            while net in self.drivers and not GATE.match(self.drivers[net][0]):
+                clock_cells[self.drivers[net][1]] = gate
+                net = self.pin_net(self.drivers[net][2], "A")
+            enable = self.enable(pins)
+            if enable is None:
+                bank = "every edge of %s" % gate
+                banks.setdefault(bank, (gate, "", "", "none", ""))
+            else:
+                net, active_low, kind, reset = enable
+                bank = "%s%s%s" % ("!" if active_low else "", net, " or " + reset if reset else "")
+                banks.setdefault(bank, (gate, net, "low" if active_low else "high", kind, reset))
+                if banks[bank][0] != gate:
+                    bank += " below " + gate
+                    banks.setdefault(bank, (gate, net, "low" if active_low else "high", kind, reset))
+            leaf = self.drivers.get(clock)
+            flops.append("flop\t%s\t%s\t%s\t%d" % (name, bank, leaf[1] if leaf else "", len(self.sinks[clock])))
+        for gate_master, gate_name, pins in self.gates:
+            net = self.pin_net(pins, "CLK")
+            while net in self.drivers and not GATE.match(self.drivers[net][0]):
+                clock_cells.setdefault(self.drivers[net][1], self.clock_source(net))
+                net = self.pin_net(self.drivers[net][2], "A")
+        for name in sorted(clock_cells):
+            lines.append("clock\t%s\t%s" % (name, clock_cells[name]))
+        for bank in sorted(banks):
+            lines.append("bank\t%s\t%s" % (bank, "\t".join(banks[bank])))
+        return lines + flops
+
+
+def read_banks(path):
+    """The banks file of a level: gates, clock cells, banks and flops."""
+    found = {"gate": {}, "clock": {}, "bank": {}, "flop": {}}
+    widths = {"gate": 4, "clock": 3, "bank": 7, "flop": 5}
+    for number, line in enumerate(read_text(path, "banks file").splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] not in widths or len(fields) != widths[fields[0]]:
+            raise CheckError("%s:%d: unparsed line '%s'" % (path, number, line))
+        found[fields[0]][fields[1]] = fields[2:]
+    if not found["flop"] or not found["bank"]:
+        raise CheckError("%s lists no flops or no banks" % path)
+    for name, (bank, leaf, sinks) in found["flop"].items():
+        if bank not in found["bank"]:
+            raise CheckError("%s: flop %s is in bank %s, which is not listed" % (path, name, bank))
+    return found
+
+
+def banks(options):
+    modules = Parser(options.netlist).modules()
+    if options.top not in modules:
+        raise CheckError("no module %s in %s" % (options.top, options.netlist))
+    finder = Banks(modules[options.top], read_liberty(options.liberty))
+    lines = finder.report()
+    write_if_changed(options.out, "\n".join(lines) + "\n")
+    found = read_banks(options.out)
+    kinds = defaultdict(int)
+    for gate, net, polarity, kind, reset in found["bank"].values():
+        kinds[kind] += 1
+    print("%s: %d flops in %d banks (%s) below %d gates" % (
+        options.top, len(found["flop"]), len(found["bank"]),
+        ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())), len(found["gate"])))
+
+
 # Summary of the power reports
 
 def read_report(path):
@@ -286,6 +607,43 @@ def read_report(path):
     except ValueError:
         raise CheckError("%s is not the JSON that the power script writes" % path)
     return report
+
+
+def bank_table(reports, tests):
+    """The top's banks by the power of their flops and of their share of the leaf clock cells."""
+    for test in tests:
+        if not reports[(test, "top")].get("banks"):
+            raise CheckError("the top's power report of the %s run gives no power by bank" % test)
+    runs = [test for test in STREAM_RUNS if test in tests]
+    full = reports[("sustained", "top")]["banks"]
+
+    def figure(test, bank):
+        entry = reports[(test, "top")]["banks"].get(bank)
+        return (entry["flop_watts"] + entry["clock_watts"]) * 1e3 if entry else 0.0
+
+    lines = ["Top by register bank: flops and their share of the leaf clock cells (mW), most first.",
+             "A bank is the flops that share a load enable below one gate, and those of fewer than 8 flops",
+             "or without an enable stand in the last lines.", "",
+             "%-30s %6s" % ("enable", "flops") + "".join("%11s" % test for test in runs) + "  %-30s %s" % ("gate", "registers")]
+    rest = {}
+    for bank in sorted(full, key=lambda bank: (-figure("sustained", bank), bank)):
+        entry = full[bank]
+        if entry["flops"] < 8 or bank.startswith("every edge"):
+            key = "without an enable" if bank.startswith("every edge") else "fewer than 8 flops"
+            counts = rest.setdefault(key, [0, 0] + [0.0] * len(runs))
+            counts[0] += 1
+            counts[1] += entry["flops"]
+            for index, test in enumerate(runs):
+                counts[2 + index] += figure(test, bank)
+            continue
+        lines.append("%-30s %6d" % (bank, entry["flops"]) + "".join("%11.3f" % figure(test, bank) for test in runs)
+                     + "  %-30s %s" % (entry["gate"].replace(".u_icg", ""), entry["registers"]))
+    for key in sorted(rest):
+        counts = rest[key]
+        lines.append("%-30s %6d" % ("%d banks %s" % (counts[0], key), counts[1])
+                     + "".join("%11.3f" % value for value in counts[2:]))
+    lines.append("")
+    return lines
 
 
 def summary(options):
@@ -349,12 +707,14 @@ def summary(options):
                         for unit in report.get("units", {})})
         if not units:
             continue
+        width = max(18, max(len(unit) for unit in units) + 1)
         lines.append("%s by unit (mW)" % title)
-        lines.append("%-18s" % "unit" + "".join("%11s" % test for test in tests))
+        lines.append("%-*s" % (width, "unit") + "".join("%11s" % test for test in tests))
         for unit in units:
-            lines.append("%-18s" % unit + "".join("%11.3f" % (reports[(test, instance)].get("units", {}).get(unit, 0.0) * 1e3)
-                                                  for test in tests))
+            lines.append("%-*s" % (width, unit) + "".join(
+                "%11.3f" % (reports[(test, instance)].get("units", {}).get(unit, 0.0) * 1e3) for test in tests))
         lines.append("")
+    lines += bank_table(reports, tests)
     lines.append("The total is clock, sequential and combinational cells, whose leakage is shown apart as well.")
     lines.append("SRAM power is the macros' own Liberty figure and is not part of the total.")
     lines.append("")
@@ -417,6 +777,12 @@ def main(argv):
     command.add_argument("--netlist", action="append", required=True)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("banks", help="register banks, clock gates and clock cells of a level")
+    command.add_argument("--top", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--liberty", action="append", required=True, help="Liberty file whose functions the search uses")
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("summary", help="the three runs against full load")
     command.add_argument("--level", required=True, help="the level whose runs these are")
     command.add_argument("--report", action="append", required=True, help="power report of a level in a run")
@@ -426,7 +792,7 @@ def main(argv):
     command.add_argument("--out", required=True)
 
     options = parser.parse_args(argv)
-    {"files": files, "window": window, "activity": activity, "summary": summary}[options.command](options)
+    {"files": files, "window": window, "activity": activity, "banks": banks, "summary": summary}[options.command](options)
 
 
 if __name__ == "__main__":

@@ -77,6 +77,34 @@ foreach {- kind count} [regexp -all -inline -line {^\s*(\S+)\s+(\d+)\s*$} $annot
   }
 }
 
+# Register banks and clock branches of the level, when given
+set bank_of [dict create]
+set leaf_of [dict create]
+set branch_of [dict create]
+set bank_gate [dict create]
+if {[info exists ::env(POWER_BANKS)] && $::env(POWER_BANKS) ne ""} {
+  set handle [open $::env(POWER_BANKS)]
+  set number 0
+  foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+    incr number
+    set fields [split $line "\t"]
+    switch -- [lindex $fields 0]/[llength $fields] {
+      flop/5 {
+        dict set bank_of [lindex $fields 1] [lindex $fields 2]
+        dict set leaf_of [lindex $fields 1] [lrange $fields 3 4]
+      }
+      clock/3 { dict set branch_of [lindex $fields 1] [lindex $fields 2] }
+      bank/7 { dict set bank_gate [lindex $fields 1] [lindex $fields 2] }
+      gate/4 {}
+      default { error "$::env(POWER_BANKS):$number: unparsed line '$line'" }
+    }
+  }
+  close $handle
+  if {[dict size $bank_of] == 0 || [dict size $bank_gate] == 0} {
+    error "$::env(POWER_BANKS) lists no flops or no banks"
+  }
+}
+
 # Power by group
 sta::redirect_string_begin
 report_power -instances [get_cells *] -digits 6
@@ -92,8 +120,12 @@ set row [string map [list N $number] {^\s*(N)\s+(N)\s+(N)\s+(N)\s+(\S+)\s*$}]
 # own cells keep from the hierarchy. Tree and repair cells have none.
 set units [dict create]
 set registers [dict create]
+set banks [dict create]
+set cell_power [dict create]
 foreach {- internal switching leakage total name} [regexp -all -inline -line $row $instances] {
   set cell [get_cells $name]
+  set key [string map {\\ ""} $name]
+  dict set cell_power $key $total
   if {[dict exists $clock_cells $name] || [get_property $cell is_clock_gate]} {
     set group clock
   } elseif {[get_property $cell is_macro] || [get_property $cell is_memory]
@@ -111,9 +143,25 @@ foreach {- internal switching leakage total name} [regexp -all -inline -line $ro
     set register [regsub {(\[\d+\])*(\$.*)?$} [string map {\\ ""} $name] ""]
     set figures [expr {[dict exists $registers $register] ? [dict get $registers $register] : {0 0.0}}]
     dict set registers $register [list [expr {[lindex $figures 0] + 1}] [expr {[lindex $figures 1] + $total}]]
+    if {[dict size $bank_of] > 0} {
+      if {![dict exists $bank_of $key]} {
+        error "the flop $key is in no bank of $::env(POWER_BANKS)"
+      }
+      set bank [dict get $bank_of $key]
+      if {![dict exists $banks $bank]} {
+        dict set banks $bank [dict create bank_flops 0 flop_watts 0.0 clock_watts 0.0 members {}]
+      }
+      dict with banks $bank {
+        incr bank_flops
+        set flop_watts [expr {$flop_watts + $total}]
+        dict incr members $register
+      }
+    }
   }
   if {$group ne "macro"} {
     if {[regexp {^\\?(u_[a-z_]+|g_lane\[\d+\])[./]} $name - unit]} {
+    } elseif {$group eq "clock" && [dict exists $branch_of $key]} {
+      set unit "clock below [regsub {\.u_icg$} [dict get $branch_of $key] {}]"
     } elseif {$group eq "clock"} {
       set unit "clock tree"
     } else {
@@ -123,6 +171,21 @@ foreach {- internal switching leakage total name} [regexp -all -inline -line $ro
       dict set units $unit 0.0
     }
     dict set units $unit [expr {[dict get $units $unit] + $total}]
+  }
+}
+
+# Each flop's share of the clock cell that drives its clock pin, split evenly
+# over that cell's loads
+dict for {flop bank} $bank_of {
+  lassign [dict get $leaf_of $flop] driver loads
+  if {![dict exists $banks $bank]} {
+    error "the flop $flop of $::env(POWER_BANKS) has no power in the report"
+  }
+  if {$driver eq "" || ![dict exists $cell_power $driver] || $loads < 1} {
+    error "no power of the clock driver '$driver' of $flop"
+  }
+  dict with banks $bank {
+    set clock_watts [expr {$clock_watts + [dict get $cell_power $driver] / $loads}]
   }
 }
 
@@ -164,7 +227,17 @@ set lines [lmap register [lsort [dict keys $registers]] {
   lassign [dict get $registers $register] flops watts
   format {  "%s": [%d, %.6e]} $register $flops $watts
 }]
-puts $handle "\"registers\": \{\n[join $lines ",\n"]\n\}\n\}"
+puts $handle "\"registers\": \{\n[join $lines ",\n"]\n\},"
+set lines [lmap bank [lsort [dict keys $banks]] {
+  dict with banks $bank {
+    set names [lmap {register bits} [lsort -stride 2 -index 1 -integer -decreasing $members] {
+      expr {$bits > 1 ? "$register ($bits)" : $register}
+    }]
+    format {  "%s": {"gate": "%s", "flops": %d, "flop_watts": %.6e, "clock_watts": %.6e, "registers": "%s"}} \
+      $bank [dict get $bank_gate $bank] $bank_flops $flop_watts $clock_watts [join $names ", "]
+  }
+}]
+puts $handle "\"banks\": \{\n[join $lines ",\n"]\n\}\n\}"
 close $handle
 
 puts "$::env(POWER_TEST) $::env(POWER_INSTANCE): [expr {$pins - $unannotated}] of $pins pins annotated"

@@ -1,7 +1,7 @@
 # Synthesis of one level, flat, at the slow corner
 #
 # gatesyn tools/synth.tcl top NAME sdc FILE out DIR files {RTL..} [blackbox MODULE] [macro_libs {LIB..}]
-#   [defines {NAME=VALUE..}] [gating banks]
+#   [defines {NAME=VALUE..}] [gating banks|none]
 
 set options [dict merge {blackbox {} macro_libs {} defines {} gating none} $argv]
 foreach key {top sdc out files} {
@@ -65,23 +65,49 @@ set_design_rules -same_polarity
 
 # Register-bank gates
 # Banks of 8 to 32 flops that share a load enable get a gate of their own.
-# Banks whose enable comes straight from a lane input stay on their
-# multiplexers: the gate's clock pin sees the clock earlier than a flop's,
-# which would take that margin from the input budget (point_ready, cal_valid).
+# Banks whose enable comes straight from an input of the level, or at the tops
+# from a lane output pin, stay on their multiplexers: the gate's clock pin sees
+# the clock earlier than a flop's, which would take that margin from the port
+# budget or the lane boundary path. In the lane these load on point_ready and
+# cal_valid. At the tops the output stage loads on m_axis_tready, the input
+# stage's spare word on s_axis_tvalid, the slice bus on the lanes'
+# slice_ready, and the merger's port spare words on the lanes' point_valid.
 set ungated_banks {
-  point_data point_drop point_last point_tag
-  u_queue.u_copy_stream.head_index u_queue.u_copy_stream.read_pointer
-  cal_write_addr cal_write_data
+  gdec_lane {
+    point_data point_drop point_last point_tag
+    u_queue.u_copy_stream.head_index u_queue.u_copy_stream.read_pointer
+    cal_write_addr cal_write_data
+  }
+  gdec {
+    u_merger.u_output.out_data u_merger.u_output.out_valid
+    u_merger.g_port*.u_skid.spare_data
+    u_distributor.u_input.spare_data
+    u_distributor.slice_data u_distributor.slice_kind u_distributor.slice_tag u_distributor.slice_valid
+  }
 }
+dict set ungated_banks gdec_x4 [dict get $ungated_banks gdec]
 switch [dict get $options gating] {
   banks {
-    set_clock_gating -cells $bank_gate -min_bits 8 -max_bits 32 -except $ungated_banks
+    set_clock_gating -cells $bank_gate -min_bits 8 -max_bits 32 -except [dict get $ungated_banks $top]
   }
   none {}
   default { error "synth.tcl: gating is banks or none" }
 }
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# Synthesis timing of the top's reset bypass
+# The reset bypass puts core_rst_n and test_mode into every synchronous reset
+# of the top, and so into the enable of every bank gate. This tool applies
+# case analysis at the pin alone and takes an input with path exceptions as
+# asynchronous, so it infers no gate at all. For synthesis alone both pins are
+# timed as core_clk inputs without exceptions, since in functional mode the
+# bypass passes the synchronizer's flop. Layout and sign-off keep the
+# constraints as written.
+if {[dict get $options gating] eq "banks" && $top ne "gdec_lane"} {
+  unset_path_exceptions -from [get_ports core_rst_n]
+  set_input_delay -clock core_clk -max 0 [get_ports {core_rst_n test_mode}]
+}
 
 file mkdir $out
 synthesize -stages $out/stages

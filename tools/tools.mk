@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version; $(LAYOUT) --version)
 
+# Instance names of the clock gates that synthesis infers begin with this
+INFERRED_GATE_PREFIX := clockgate
+
 # $(call run_synthesis,TOP,SDC,OUT,FILES[,BLACKBOX,MACRO_LIBS,DEFINES,GATING])
 run_synthesis = mkdir -p $(3) && $(SYNTHESIS) tools/synth.tcl top $(1) sdc $(2) out $(3) files "$(4)" \
   $(if $(5),blackbox $(5)) $(if $(6),macro_libs "$(6)") $(if $(7),defines "$(7)") $(if $(8),gating $(8)) > $(3)/synthesis.log 2>&1 \

@@ -9,8 +9,9 @@ include tools/tools.mk
 LANE_RTL ?= rtl/gdec_lane.sv $(sort $(wildcard rtl/lane/*.sv rtl/lib/gdec_clock_gate.sv rtl/lib/gdec_sram_*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 
-# Register-bank gates that synthesis infers in the lane (banks or none)
+# Register-bank gates that synthesis infers in the lane and in the tops (banks or none)
 LANE_GATING ?= banks
+TOP_GATING ?= banks
 
 # FLOW_<NAME>=value words that override a setting of the layout scripts
 LANE_SETTINGS ?=
@@ -65,14 +66,14 @@ $(LANE)/sums/synth.sum: FORCE
 	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/gdec_lane.func.sdc,$(LANE_GATING) $(VERSIONS))
 
 $(TOP)/synth/synth.v: $(TOP)/sums/synth.sum
-	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(TOP)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib)
+	$(call run_synthesis,gdec,constraints/gdec.func.sdc,$(TOP)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,,$(TOP_GATING))
 $(TOP)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
-	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(VERSIONS))
+	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(TOP_GATING) $(VERSIONS))
 
 $(X4)/synth/synth.v: $(X4)/sums/synth.sum
-	$(call run_synthesis,gdec_x4,constraints/gdec.func.sdc,$(X4)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES))
+	$(call run_synthesis,gdec_x4,constraints/gdec.func.sdc,$(X4)/synth,$(TOP_RTL),gdec_lane,$(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES),$(TOP_GATING))
 $(X4)/sums/synth.sum: FORCE | $(LANE_VIEWS)/gdec_lane_SS.lib
-	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES) $(VERSIONS))
+	@$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/gdec.func.sdc $(LANE_VIEWS)/gdec_lane_SS.lib,$(X4_DEFINES) $(TOP_GATING) $(VERSIONS))
 
 # Layout stages
 # $(call stage,LEVEL,STAGE,PREVIOUS,SCRIPTS,SETTINGS[,INPUTS])
@@ -297,11 +298,20 @@ CHECK_KINDS := gating slvt utilization
 
 checks: $(foreach kind,$(CHECK_KINDS),check-$(kind)) check-scan check-reset check-reset-bypass check-gate-enables sram-timing
 
-# The lane's inferred bank gates take their enables from its own registers,
-# never from a lane input through logic alone.
-.PHONY: check-gate-enables
-check-gate-enables: $(LANE)/synth/synth.v scripts/check_gate_enables.py
-	python3 scripts/check_gate_enables.py --netlist $(LANE)/synth/synth.v --level gdec_lane
+# The inferred bank gates of every level take their enables from the level's
+# own registers of their clock, never from an input port or a lane output pin
+# through logic alone, and gate no synchronizer flop. Case analysis of the
+# functional constraints holds while the enables are traced.
+GATE_ENABLE_INPUTS := --inferred $(INFERRED_GATE_PREFIX) \
+  $(foreach group,AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122,--liberty $(KIT)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,--lef $(KIT)/lef/$(macro).lef)
+
+.PHONY: check-gate-enables check-gate-enables-lane $(call each_top,check-gate-enables)
+check-gate-enables: check-gate-enables-lane $(call each_top,check-gate-enables)
+
+check-gate-enables-lane: $(LANE)/synth/synth.v scripts/check_gate_enables.py
+	python3 scripts/check_gate_enables.py --netlist $(LANE)/synth/synth.v --level gdec_lane \
+	  --constraints constraints/gdec_lane.func.sdc --clocks core_clk $(GATE_ENABLE_INPUTS)
 
 # The lane first, then each top, which takes the lane's figures from its report
 $(CHECK_KINDS:%=check-%): check-%: check-%-lane $(call each_top,check-%)
@@ -348,6 +358,11 @@ check-scan-$(2): check-scan-lane
 	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
 	$$(call scan_shift,scan_$(2),$(1),$$(or $$(CHECK_$(3)_NETLIST),$(CHECKS)/$(1)/netlist.v) $$(LANE_NETLIST), \
 	  $(1)=$$(CHECK_$(3)_CHAINS) gdec_lane=$$(CHECK_LANE_CHAINS),$(CHAINS_$(1)))
+
+check-gate-enables-$(2): $$(or $$(CHECK_$(3)_SYNTH),$(BUILD)/$(1)/synth/synth.v) $(LANE_VIEWS)/gdec_lane.lef scripts/check_gate_enables.py
+	python3 scripts/check_gate_enables.py --netlist $$(or $$(CHECK_$(3)_SYNTH),$(BUILD)/$(1)/synth/synth.v) --level $(1) \
+	  --constraints constraints/gdec.func.sdc --clocks core_clk,ring_clk $$(GATE_ENABLE_INPUTS) \
+	  --lef $$(LANE_VIEWS)/gdec_lane.lef --block gdec_lane
 
 check-reset-bypass-$(2):
 	$$(call write_netlist,$(1),$$(CHECK_$(3)_DB),$$(CHECK_$(3)_NETLIST))
@@ -479,7 +494,7 @@ $(foreach level,$(TOPS),$(eval $(call gate_duty_top,$(level),$(SHORT_$(level)),$
 # $(call power_run,LEVEL,KEY,FOLDER,RUN)
 define power_run
 # The whole run, which must pass, gives the window
-$(3)/$(4)/window.txt: $(3)/files.f $(POWER_CASES)
+$(3)/$(4)/window.txt: $(3)/files.f $$(POWER_NETLISTS_$(1)) $(POWER_CASES)
 	mkdir -p $$(@D)
 	$$(call run_power_simulation,$$<,gdec_tb,1,,,,$(DEFINES_$(1))) +test=$(4) > $(3)/$(4)/full.log 2>&1 \
 	  || { grep -v warning $(3)/$(4)/full.log | tail -20; exit 1; }
@@ -562,10 +577,11 @@ equivalence-lane:
 	$(call prove,gdec_lane,gdec_lane,$(EQUIVALENCE_LANE_DB),$(EQUIVALENCE_LANE_NETLIST),$(EQUIVALENCE_LANE_STAGES),$(LANE_RTL),core_clk,,,scan_en=0 test_mode=0)
 
 # $(call equivalence_top,LEVEL,SHORT,KEY)
+# With bank gates the tops' proof holds test_mode low too, as the lane's does.
 define equivalence_top
 equivalence-$(2):
 	$$(call prove,$(1),$(1),$$(EQUIVALENCE_$(3)_DB),$$(EQUIVALENCE_$(3)_NETLIST),$$(EQUIVALENCE_$(3)_STAGES),$$(TOP_RTL), \
-	  core_clk ring_clk,gdec_lane,$(DEFINES_$(1)))
+	  core_clk ring_clk,gdec_lane,$(DEFINES_$(1)),scan_en=0 $$(if $$(filter banks,$$(TOP_GATING)),test_mode=0))
 endef
 $(foreach level,$(TOPS),$(eval $(call equivalence_top,$(level),$(SHORT_$(level)),$(KEY_$(level)))))
 

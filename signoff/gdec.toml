@@ -37,13 +37,14 @@ lef = "$build/gdec_lane/abstract/gdec_lane.lef"
 gds = "$build/gdec_lane/final.gds"
 lib = { slow = "$build/gdec_lane/abstract/gdec_lane_SS.lib", typical = "$build/gdec_lane/abstract/gdec_lane_TT.lib", fast = "$build/gdec_lane/abstract/gdec_lane_FF.lib" }
 
-# The layout swaps every flop without a set or clear for a mux-D scan flop
-# and stitches the chains from scan_in to scan_out by location.
+# The layout swaps every flop without a set or clear for a mux-D scan flop,
+# stitches the chains from scan_in to scan_out by location, and ties the test
+# pins of the gates that synthesis infers to test_mode.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; scan_en holds them on their functional inputs"
+reason = "scan flops, chains and the test pins of the inferred clock gates are added after synthesis; scan_en and test_mode hold them functional"
 
 # Crossings between core_clk and ring_clk, and from the two reset pins, as
 # the specification's crossing and reset sections describe them

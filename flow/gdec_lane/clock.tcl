@@ -6,9 +6,10 @@
 # clock power a lane at full load.
 setting max_skew 30
 
-# The lane's setup target is +26.6 ps at sign-off, whose extraction reads
-# about 7 ps better than the flow's, so repair aims 25 ps over the clock.
-# Hold inside a lane reads a few ps worse in the flat block than alone, so
-# the lane keeps that much over the hold uncertainty.
-setting setup_margin 25
+# Setup repair keeps 15 ps in hand for the lane's +26.6 ps target at
+# sign-off, whose extraction reads about 7 ps better than the flow's. A
+# margin of 25 ps gave 4 ps more setup in the flow, but more leaky cells and
+# 3 ps less hold. Hold inside a lane reads a few ps worse in the flat block than alone,
+# so the lane keeps that much over the hold uncertainty.
+setting setup_margin 15
 setting hold_margin 8

@@ -116,8 +116,16 @@ foreach clock {core_clk ring_clk} {
     incr sinks
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength [get_ports -quiet -of_objects $net]] || ([llength $driver] && [get_property [lindex $driver 0] lib_pin_name] eq "GCLK")} {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
       incr bare
+    } elseif {[llength $driver] && [get_property [lindex $driver 0] lib_pin_name] eq "GCLK"} {
+      # A bank gate drives its few flops itself, so it is bare only when no
+      # tree buffer feeds the gate either.
+      set gate_clock [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [lindex $driver 0]] -filter "lib_pin_name == CLK"]]
+      set above [get_pins -quiet -of_objects $gate_clock -filter "direction == output"]
+      if {[llength [get_ports -quiet -of_objects $gate_clock]] || ([llength $above] && [get_property [lindex $above 0] lib_pin_name] eq "GCLK")} {
+        incr bare
+      }
     }
     set gate [gate_above $pin]
     if {[get_property $cell ref_name] eq "gdec_lane"} {
@@ -134,8 +142,9 @@ foreach clock {core_clk ring_clk} {
   if {$clock eq "core_clk" && [llength [concat {*}[dict values $lanes]]] != $::env(CLOCK_LANES)} {
     error "core_clk reaches [llength [concat {*}[dict values $lanes]]] lane clock pins in $design, $::env(CLOCK_LANES) expected"
   }
-  # A sink on a gate's or a port's own net has no tree buffer above it. A
-  # few are normal after the tree; most of them mean that there is no tree.
+  # A sink on a port's own net, or on a gate that no tree buffer feeds, has
+  # no tree buffer above it. A few are normal after the tree; most of them
+  # mean that there is no tree.
   if {2 * $bare > $sinks} {
     error "$bare of $sinks sinks of $clock hang on a gate or port without a tree buffer: [file tail $::env(CHECK_DB)] holds no clock tree"
   }

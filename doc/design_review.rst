@@ -12,8 +12,9 @@ findings of the closure runs on the routed block come last (CL). The four-lane
 derivative was checked against the plan before its layout (DX-1 to DX-4), and
 its first release was read again as an integrator would read it (DX-5 to
 DX-7). The plan of the lane's power recovery in release 1.3 was checked the
-same way before its work began (PR-1 to PR-4). The last
-column names the bench run, check or layout run that covers each finding.
+same way before its work began (PR-1 to PR-4), and so was the plan of
+release 1.4 for the top's power and the lane clock alignment (PT-1 to PT-5).
+The last column names the bench run, check or layout run that covers each finding.
 Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
 
 .. list-table::
@@ -361,3 +362,57 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
        ``cal_valid``. The slice word has no enable of its own.
      - the specification's list of excluded banks; lane and top setup in
        ``func`` at SS and flat timing at both tops in run 011
+   * - PT-1
+     - The top's capture banks for a lane's point word load on that lane's
+       point valid and the merger's ready through one gate, and the lanes'
+       point buses are the boundary paths with the least flat slack. Gated,
+       their enables are checked at a gate clock pin that leads the flops by
+       the gate and its leaf.
+     - high
+     - No inferred top gate takes its enable from a lane output pin or a top
+       input port through logic alone. The tops' exception list holds the
+       merger's output stage (``m_axis_tready``), the port spare words (the
+       lanes' ``point_valid``), the input stage's spare word
+       (``s_axis_tvalid``) and the slice bus (the lanes' ``slice_ready``).
+     - ``make check-gate-enables`` at both tops, seen to fail on 18 and 21
+       gates without the list; flat timing at SS at both tops in run 012
+   * - PT-2
+     - Hanging the context SRAM earlier gains setup on its read path and
+       loses it on the paths into it, and hold moves the other way. The bin
+       loop's three cycles form a loop, so +26.6 ps on each needs their slack
+       to sum to at least 79.8 ps whatever the arrivals.
+     - medium
+     - The loop's slack was read from release 1.3's lane before layout
+       (153.0 ps in the flow's timing). Each SRAM hangs below its unit's
+       gate and above every bank gate, on the net that gives the best of the
+       two sides' setup at SS and then of their hold at FF.
+     - ``make sram-timing`` and the lane's sign-off setup at SS and hold at
+       FF in run 012
+   * - PT-3
+     - Release 1.3's lanes were within the 41.7 ps rule and flat hold still
+       fell below 0, so the rule alone does not protect the boundary. A
+       balance to the mean of all lane registers clocks the boundary
+       registers late, and one delay set at SS can be off at FF.
+     - medium
+     - The lane's views carry the boundary registers' arrival at each
+       corner. The delay ahead of a lane's pin is derived by the clock
+       script at the worse of SS and FF, after the tree, on the global
+       routes and on the extracted routes, and sits after the lane's gate.
+     - ``make flat-timing`` at SS and FF and ``make clock-levels`` at both
+       tops in run 012, on release 1.3's lane and on the new one
+   * - PT-4
+     - Idle is measured with the block gate closed, so top bank gates save
+       nothing there and add leakage, and a large saving at full load raises
+       the idle share.
+     - low
+     - Idle held in mW at release 1.3's figure, with the 15% share limit.
+     - ``make power`` idle runs at both tops in run 012
+   * - PT-5
+     - The plan kept release 1.3's RTL yet allowed RTL enables in a later
+       step, which would change the RTL, mutants and coverage under a locked
+       bench with nothing saying so.
+     - low
+     - The RTL stays as in release 1.3 unless that step applies, and such a
+       change runs equivalence, mutants and coverage again with its reason.
+     - no RTL change was made in release 1.4; sign-off ``mutants``,
+       ``coverage`` and ``equiv`` on the release commit in run 012

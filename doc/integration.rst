@@ -463,6 +463,49 @@ with them. Each lane's clock pin sits behind one ``BUFx2`` at ``gdec`` and
 two at ``gdec_x4``, which the trees of release 1.3 added so that the lanes'
 registers are clocked with the top's. The drop figures of both tops are in run 011.
 
+Release 1.4
+===========
+
+Release 1.4 keeps the RTL, the ports, the outlines and the names. The lane
+was laid out again with new SRAM clocks, and the tops were synthesized again
+with clock gates on their register banks and laid out on the new lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - lane views: clock tree paths behind the lane's clock pin at SS
+     - 178 to 262 ps
+     - 130 to 240 ps
+   * - lane views: boundary registers behind the lane's clock pin, SS and FF
+     - not given
+     - 214.6 and 112.6 ps (``gdec_lane_SS.arrival``, ``gdec_lane_FF.arrival``)
+   * - ``gdec``: the top's registers of ``core_clk`` at SS, at FF (mean)
+     - 420 ps, 234 ps
+     - 384 ps, 213 ps
+   * - ``gdec_x4``: the top's registers of ``core_clk`` at SS, at FF (mean)
+     - 450 ps, 251 ps
+     - 390 ps, 215 ps
+   * - buffers ahead of each lane's clock pin
+     - one at ``gdec``, two at ``gdec_x4``, set by hand
+     - derived by the clock stage, none in this layout
+   * - full-load power at TT, ``gdec`` and ``gdec_x4``
+     - 19.152 and 24.470 mW
+     - 18.489 and 23.968 mW
+
+The boundary registers are those that launch the lane's ``point_*``,
+``status_*`` and ``slice_ready`` outputs and capture its ``slice_*``,
+``point_ready``, ``cal_*`` and ``cfg_*`` inputs. A chip that builds its own
+tree to a lane should balance to their arrival, not to the clock tree path,
+which the SRAMs stretch.
+
+The tops now hold 55 (``gdec``) and 58 (``gdec_x4``) clock gates that
+synthesis inferred on register banks, beside the RTL's gates. None takes its
+enable from a port or a lane pin through logic alone, and none clocks a
+synchronizer. Their test pins are on ``test_mode``, as the lane's are.
+
 Known limits
 ============
 
@@ -490,9 +533,13 @@ The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
 (runs 007 and 011, and the pending list in ``signoff/``). The derivative's
 sign-off is open on the same bar with the same six survivors (run 011). No
-port shows the six survivors, but the bar is unmet. One lane busy draws 38.9%
-of full-load power at ``gdec`` against the limit of 40%, and idle 3.3%
-(run 011).
+port shows the six survivors, but the bar is unmet. One lane busy draws 38.6%
+of full-load power at ``gdec`` against the limit of 40% and release 1.4's
+target of 38.0%, and idle 3.1% (run 012).
+
+Every clock gate's test pin, the RTL's and the inferred ones, is on
+``test_mode``. In a capture cycle of a stuck-at test the gates are therefore
+open, and the enable logic of the gates is not exercised by the patterns.
 
 Bring-up
 ========

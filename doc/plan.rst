@@ -638,14 +638,79 @@ flops, and at SS the least gating-check slack of any inferred gate is
 extraction), so no gate takes a loop's slack.
 
 As before, 4,468 of the lane's 4,518 flops stand behind a gate (98.9%), and
-3,286 of them now behind two. The lane's tree is balanced through them. At SS its registers are
-clocked 203 to 236 ps after the lane's clock pin (267 to 289 ps in release
-1.2), and its SRAMs 234 to 282 ps after it, in the routed lane with its
-parasitics. At both tops a tree balanced to the new lane views clocked the
-lanes' registers about 30 ps ahead of the top's at SS, so each lane's clock
-pin now sits behind one ``BUFx2`` after its lane gate at ``gdec`` and two at
-``gdec_x4``, which brings every lane edge within the 41.7 ps of the clock
-arrival check (run 011).
+3,286 of them now behind two. The lane's tree is balanced through them.
+
+From release 1.4 the tops' synthesis gates their banks by the same rules,
+with a list of its own. At ``gdec`` it infers 55 gates over 1,124 bits and at
+``gdec_x4`` 58 over 1,196. These banks stay on their multiplexers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Registers
+     - Enable from
+     - Reason
+   * - the merger's output stage (``u_merger.u_output.out_data``,
+       ``out_valid``)
+     - ``m_axis_tready``
+     - a top input, whose budget counts from a flop's D pin
+   * - the merger ports' spare words (``u_merger.g_port*.u_skid.spare_data``)
+     - each lane's ``point_valid``
+     - the point buses are the boundary paths with the least flat slack
+   * - the input stage's spare word (``u_distributor.u_input.spare_data``)
+     - ``s_axis_tvalid``
+     - a top input
+   * - the slice bus (``u_distributor.slice_data``, ``slice_kind``,
+       ``slice_tag``, ``slice_valid``)
+     - the lanes' ``slice_ready``
+     - a lane output pin
+
+No top gate clocks a synchronizer flop, and no enable crosses between
+``core_clk`` and ``ring_clk``. ``make check-gate-enables`` traces every
+inferred gate's enable at all three levels and fails on any of these.
+
+SRAM clocks and the lanes' clock pins
+-------------------------------------
+
+The tree builder would give the SRAMs a tree of their own, so their clock
+pins leave the tree before it is built. Each SRAM then gets a ``BUFx6f`` of
+its own beside its clock pin, driven from a net of its unit's tree between
+the unit's gate and the first bank gate or register. Clocked earlier, an
+SRAM's read paths gain setup and lose hold, and the paths into it the
+reverse, so the stage tries each net on the way from the leaf nearest the
+SRAM up to the unit's gate and keeps the one with the best of the worse
+setup at SS (anything over 60 ps counts as 60), then the best hold at FF.
+Until release 1.3 each SRAM hung on a copy of its nearest leaf buffer, which
+in the gated lane was a ``BUFx2`` that took 75 to 91 ps to drive the SRAM's
+25 fF clock pin. In release 1.4's lane the registers are clocked 206 to
+236 ps after the lane's pin at SS and the SRAMs 147 to 236 ps after it
+(``make sram-timing``). The context SRAM hangs from its unit's gate, 48 ps
+ahead of the registers' mean, since its read path into the partial products
+is the tighter side.
+
+The bin loop's three cycles only trade slack through clock arrivals, so the
+lane's setup target needs their slack to add up to at least three times
++26.6 ps. Release 1.3's lane had 35.5, 25.7 and 91.8 ps in the flow's timing
+(153.0 ps), and release 1.4's has 45.4, 40.9 and 98.1 ps.
+
+The lane's views give a clock tree path behind the lane's pin that the SRAMs
+stretch, while the paths across a lane's edge start or end at its boundary
+registers, those that launch its outputs and capture its inputs. The abstract
+stage writes their clock arrival at each corner beside the Liberty views
+(``gdec_lane_<corner>.arrival``). The tops' clock script puts ``BUFx2``
+delays ahead of each lane's clock pin, after the lane's gate, one at a time
+while they bring the lane's boundary registers closer to the top's registers
+on the other side of the edge, at the worse of SS and FF. The boundary paths
+were closed with ideal clocks, so both their setup at SS and their hold at FF
+are best with the two sides clocked together. The estimates of the top's
+clock wires after the tree and on the global routes read the top's deeper
+branches 12 to 17 ps slow, so the script runs after the tree, again on the
+global routes, and once more on the extracted routes in the ECO, where each
+delay buffer's own delay tells whether taking it out or adding one brings the
+lane closer. No count is set by hand. With release 1.3's lane the tops ended
+with two or three buffers a lane, and with release 1.4's with none, since
+its SRAMs no longer stretch the views' clock tree path (run 012).
 
 Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
@@ -850,6 +915,44 @@ run 011 are:
 One lane busy now sits close to its 40% limit at ``gdec``, because the top's
 own part did not fall. A further cut in the lanes alone would push it over.
 
+Top power
+---------
+
+In release 1.4 the target for one lane busy at ``gdec`` is at most 38.0% of
+full load, with full load, one lane and idle at ``gdec_x4`` and idle in mW at
+both tops not above release 1.3. The share is (L + T1 + 2I) / (3L + T3), with
+L a busy lane, I an idle one, and T1 and T3 the top's own part with one lane
+and at full load, so only a smaller top moves it. The top's banks were
+measured first (``make power`` and ``make gate-duty`` now cover the tops),
+then gated in synthesis. The lane was laid out again for its SRAM clocks and
+its repair margins. The figures of run 012 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gdec``
+     - ``gdec_x4``
+   * - full load
+     - 18.489 mW
+     - 23.968 mW
+   * - the top's own part at full load
+     - 2.483 mW
+     - 3.049 mW
+   * - one lane busy
+     - 7.143 mW, 38.6%
+     - 7.390 mW, 30.8%
+   * - idle
+     - 0.582 mW, 3.1%
+     - 0.667 mW, 2.8%
+
+One lane busy stays above the 38.0% target at ``gdec``. The banks that would
+save most at the top, the merger ports' and output stage's spare words and
+the slice bus, load on the lanes' point and slice pins or on
+``m_axis_tready`` and stay ungated, and with one lane busy the block and
+merger gates stay open, so the top's part fell by 0.27 mW there against
+0.54 mW at full load. The RTL was not changed for it.
+
 RTL freeze
 ==========
 
@@ -938,13 +1041,10 @@ supply pins. The outline holds 28 bumps, seven columns by four rows. East of
 the SRAM stack the rows end against the SRAMs' pinless edge, those in the gap
 between the two SRAMs included, so their rails are fed from the east alone up
 to the first M5 strap, and no cell stands on those 3.7 um: a clock buffer
-there took the top's VSS drop at 1.25 times full load to 1.34% (run 011). The core tree is built as at the top, balanced
-against the lanes' clock pins, whose views carry the lane's own insertion
-delay. From release 1.3 the views' clock tree paths run from 178 to 262 ps at
-SS (207 to 278 ps before), and a tree balanced to them clocked the lanes'
-registers 27 to 33 ps ahead of the top's in flat timing, at both tops. Two
-``BUFx2`` ahead of each lane's clock pin (one at ``gdec``) bring the lanes'
-edge registers within the 41.7 ps that they are held to (run 011).
+there took the top's VSS drop at 1.25 times full load to 1.34% (run 011). The
+core tree is built as at the top, balanced against the lanes' clock pins,
+and the delay ahead of each lane's pin is derived in the same way (see SRAM
+clocks and the lanes' clock pins).
 
 Power and rate
 --------------

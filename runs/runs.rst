@@ -170,3 +170,12 @@ beside this file gives the paths, the cause and the fix.
      - 1 track (lane, global route)
      - 0
      - 12,281 (lane die)
+   * - 012
+     - lane, both tops
+     - sign-off (SRAM clocks, derived lane pin delays, top bank gates)
+     - +41.1, +37.1, +60.5
+     - 0
+     - +11.6, +6.8, +4.8 (FF)
+     - 1 track (lane, global route)
+     - 0
+     - 12,281 (lane die)

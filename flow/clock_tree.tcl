@@ -150,8 +150,125 @@ foreach {pin root} $sram_clocks {
   [$buffer findITerm A] connect $chosen
   puts "[$inst getName]/clk on $name ($sram_clock_buffer), driven from [$chosen getName]"
 }
+
+# Clock cells off the rail stubs beside the SRAMs
+# The rails end at an SRAM's halo, so between its edge and the first M5 strap
+# of each net beside it they are fed from one end alone. A clock cell draws
+# the most current of any cell, and in run 012 the SRAMs' own clock buffers
+# and a root buffer there were the worst points of the drop at both levels
+# (0.35% of the lane, 1.01% of the derivative's top), where the same cells
+# past the straps dropped less than the SRAMs themselves. So every cell that
+# drives a clock net, the SRAMs' buffers and the gates included, stands past
+# the strap pair. The halo is the one that the grid scripts give the SRAMs.
+setting sram_grid_halo 0.54
+
+# The M5 straps of a net as {x_min x_max y_min y_max} in database units
+proc m5_straps {net_name} {
+  set straps {}
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "no M5 straps on $net_name"
+  }
+  return $straps
+}
+
+proc drives_clock {inst} {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells that drive a clock net and stand on a stub, each with the distance
+# in x that takes it past the stub's straps
+proc stub_clock_cells {} {
+  global sram_grid_halo kit_macros
+  set block [ord::get_db_block]
+  set halo [expr {round($sram_grid_halo * [$block getDbUnitsPerMicron])}]
+  set straps [list [m5_straps VDD] [m5_straps VSS]]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $kit_macros} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![drives_clock $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach sram $srams {
+      if {$y < [$sram yMin] - $halo || $y > [$sram yMax] + $halo} continue
+      set west [expr {[$sram xMin] - $halo}]
+      set east [expr {[$sram xMax] + $halo}]
+      if {$x >= $west && $x <= $east} continue
+      # The nearest strap of each net on this side that meets the rails
+      set side [expr {$x < $west ? -1 : 1}]
+      set ends {}
+      foreach net_straps $straps {
+        set end ""
+        foreach strap $net_straps {
+          lassign $strap x_min x_max y_min y_max
+          if {$y < $y_min || $y > $y_max} continue
+          if {$side < 0 && $x_max < $west && ($end eq "" || $x_min > $end)} {
+            set end $x_min
+          } elseif {$side > 0 && $x_min > $east && ($end eq "" || $x_max < $end)} {
+            set end $x_max
+          }
+        }
+        if {$end ne ""} {
+          lappend ends $end
+        }
+      }
+      if {[llength $ends] < 2} continue
+      if {$side < 0} {
+        set limit [tcl::mathfunc::min {*}$ends]
+        if {$x > $limit} {
+          lappend found $inst [expr {$limit - [$box xMax]}]
+        }
+      } else {
+        set limit [tcl::mathfunc::max {*}$ends]
+        if {$x < $limit} {
+          lappend found $inst [expr {$limit - [$box xMin]}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The legalizer may put a moved cell back on the stub where the rows past
+# the straps are full, so the cells left there go further each round.
+setting stub_rounds 4
 global_connect
 detailed_placement
+set moved 0
+for {set round 0} {$round < $stub_rounds} {incr round} {
+  set stub_cells [stub_clock_cells]
+  if {[llength $stub_cells] == 0} break
+  set extra [expr {round($round * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach {inst shift} $stub_cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift + ($shift < 0 ? -$extra : $extra)}] $y
+  }
+  incr moved [expr {[llength $stub_cells] / 2}]
+  detailed_placement
+}
+set stub_cells [stub_clock_cells]
+foreach {inst shift} $stub_cells {
+  puts "[$inst getName] ([[$inst getMaster] getName]) still stands on an SRAM's rail stub"
+}
+puts "clock cells moved off the SRAMs' rail stubs $moved times, [expr {[llength $stub_cells] / 2}] left there"
 run_hook after_sram_clocks
 
 # Port budgets from the tree

@@ -481,19 +481,29 @@ with clock gates on their register banks and laid out on the new lane.
      - 130 to 240 ps
    * - lane views: boundary registers behind the lane's clock pin, SS and FF
      - not given
-     - 214.6 and 112.6 ps (``gdec_lane_SS.arrival``, ``gdec_lane_FF.arrival``)
+     - 214.2 and 112.4 ps (``gdec_lane_SS.arrival``, ``gdec_lane_FF.arrival``)
    * - ``gdec``: the top's registers of ``core_clk`` at SS, at FF (mean)
      - 420 ps, 234 ps
-     - 384 ps, 213 ps
+     - 403 ps, 228 ps
    * - ``gdec_x4``: the top's registers of ``core_clk`` at SS, at FF (mean)
      - 450 ps, 251 ps
-     - 390 ps, 215 ps
+     - 411 ps, 227 ps
    * - buffers ahead of each lane's clock pin
      - one at ``gdec``, two at ``gdec_x4``, set by hand
-     - derived by the clock stage, none in this layout
+     - derived by the clock stage: none at ``gdec``, one ``BUFx2`` a lane at
+       ``gdec_x4`` in this layout
    * - full-load power at TT, ``gdec`` and ``gdec_x4``
      - 19.152 and 24.470 mW
-     - 18.489 and 23.968 mW
+     - 18.655 and 24.066 mW
+   * - drop over both levels at 1.25 x full load, VDD and VSS, ``gdec`` and
+       ``gdec_x4``
+     - 1.91%, 1.83% and 1.40%, 1.45%
+     - 1.90%, 1.82% and 1.40%, 1.45%
+
+The figures are those of run 013 on the release commit. The clock stage of
+every level keeps the cells that drive clock nets off the rails beside the
+SRAMs that are fed from one end alone, where the release's first build had
+its worst drop points (run 012).
 
 The boundary registers are those that launch the lane's ``point_*``,
 ``status_*`` and ``slice_ready`` outputs and capture its ``slice_*``,
@@ -533,9 +543,9 @@ The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
 (runs 007 and 011, and the pending list in ``signoff/``). The derivative's
 sign-off is open on the same bar with the same six survivors (run 011). No
-port shows the six survivors, but the bar is unmet. One lane busy draws 38.6%
+port shows the six survivors, but the bar is unmet. One lane busy draws 38.7%
 of full-load power at ``gdec`` against the limit of 40% and release 1.4's
-target of 38.0%, and idle 3.1% (run 012).
+target of 38.0%, and idle 3.3% (run 013).
 
 Every clock gate's test pin, the RTL's and the inferred ones, is on
 ``test_mode``. In a capture cycle of a stuck-at test the gates are therefore

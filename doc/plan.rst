@@ -709,8 +709,10 @@ branches 12 to 17 ps slow, so the script runs after the tree, again on the
 global routes, and once more on the extracted routes in the ECO, where each
 delay buffer's own delay tells whether taking it out or adding one brings the
 lane closer. No count is set by hand. With release 1.3's lane the tops ended
-with two or three buffers a lane, and with release 1.4's with none, since
-its SRAMs no longer stretch the views' clock tree path (run 012).
+with two or three buffers a lane, and with release 1.4's first lane with
+none, since its SRAMs no longer stretch the views' clock tree path (run 012).
+With the lane laid out again for its clock cells (run 013) they ended with
+none at ``gdec`` and one a lane at ``gdec_x4``.
 
 Full scan uses the kit's mux-D scan flop, which has no asynchronous reset, so
 every flop but the reset synchronizers uses a synchronous reset. In ``shift``
@@ -869,6 +871,16 @@ the top (bumps to the lane pins and the top's cells) and 0.5% for the lane.
 Sign-off adds the SRAM estimates to each macro: 1.6 mW for 256x128, 1.0 mW for
 256x64 and 0.6 mW for 128x64.
 
+The rails end at each SRAM's halo, so between an SRAM's edge and the first M5
+strap of each net beside it they are fed from one end alone. A clock cell
+draws more current than any other cell, and in run 012 the worst points of
+both levels were clock cells on such stubs: the queue SRAMs' own clock
+buffers in the lane, and a ``BUFx16f`` root buffer, a gate and an SRAM buffer
+beside the derivative's SRAM stack. The clock stage therefore moves every
+cell that drives a clock net past the strap pair once the tree and the SRAMs'
+buffers stand, and legalizes. The worst points are then the SRAMs themselves
+at both levels (run 013).
+
 Standard-cell power is measured at the typical corner on the final netlists
 with extracted parasitics, from the ``sustained``, ``one_lane`` and ``idle``
 runs. With three lanes a busy lane draws about a third of the lanes' power, so
@@ -951,7 +963,10 @@ save most at the top, the merger ports' and output stage's spare words and
 the slice bus, load on the lanes' point and slice pins or on
 ``m_axis_tready`` and stay ungated, and with one lane busy the block and
 merger gates stay open, so the top's part fell by 0.27 mW there against
-0.54 mW at full load. The RTL was not changed for it.
+0.54 mW at full load. The RTL was not changed for it. In run 013, with the
+lane laid out again and the top synthesized again from its new views, the
+top's own part at full load is 2.601 and 3.084 mW, and one lane busy at
+``gdec`` is 38.7% (7.219 of 18.655 mW).
 
 RTL freeze
 ==========

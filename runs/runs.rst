@@ -179,3 +179,12 @@ beside this file gives the paths, the cause and the fix.
      - 1 track (lane, global route)
      - 0
      - 12,281 (lane die)
+   * - 013
+     - lane, both tops
+     - sign-off (clock cells off the SRAMs' rail stubs)
+     - +40.4, +68.7, +95.5
+     - 0
+     - +8.7, +7.8, +8.0 (FF)
+     - 3 tracks (lane, global route)
+     - 0
+     - 12,281 (lane die)

@@ -5,53 +5,53 @@ gdec,bench_cycles_per_bin,2.26
 gdec,bench_cycles_per_node,22.23
 gdec,bench_window_end_ns,139541
 gdec,bench_window_start_ns,47471.4
-gdec,cell_area_um2,1434.54
+gdec,cell_area_um2,1457.81
 gdec,core_area_um2,51946.3
 gdec,die_area_um2,52453.5
-gdec,excepted_endpoints,5830
+gdec,excepted_endpoints,5828
 gdec,exceptions,18
-gdec,hold_slack_ns,0.006842
+gdec,hold_slack_ns,0.007842
 gdec,max_delays_ns,1.6
 gdec,period_ns,0.8333
-gdec,power_mw,111.91
-gdec,setup_slack_ns,0.03705
-gdec,synth_cells,6436
-gdec,timed_endpoints,9986
-gdec,wire_length_um,112101
+gdec,power_mw,112.067
+gdec,setup_slack_ns,0.068749
+gdec,synth_cells,6616
+gdec,timed_endpoints,9985
+gdec,wire_length_um,112813
 gdec_lane,bench_busy_share,79.3
 gdec_lane,bench_cycles,169110
 gdec_lane,bench_cycles_per_bin,2.26
 gdec_lane,bench_cycles_per_node,22.23
 gdec_lane,bench_window_end_ns,139541
 gdec_lane,bench_window_start_ns,47471.4
-gdec_lane,cell_area_um2,3575.82
+gdec_lane,cell_area_um2,3563.57
 gdec_lane,core_area_um2,12036.2
 gdec_lane,die_area_um2,12281.5
 gdec_lane,excepted_endpoints,0
 gdec_lane,exceptions,4
-gdec_lane,hold_slack_ns,0.011617
+gdec_lane,hold_slack_ns,0.008739
 gdec_lane,period_ns,0.8333
-gdec_lane,power_mw,33.5743
-gdec_lane,setup_slack_ns,0.041131
+gdec_lane,power_mw,33.5882
+gdec_lane,setup_slack_ns,0.040447
 gdec_lane,synth_cells,20552
 gdec_lane,timed_endpoints,19890
-gdec_lane,wire_length_um,175654
+gdec_lane,wire_length_um,175705
 gdec_x4,bench_busy_share,77.5
 gdec_x4,bench_cycles,170622
 gdec_x4,bench_cycles_per_bin,2.27
 gdec_x4,bench_cycles_per_node,22.71
 gdec_x4,bench_window_end_ns,140800
 gdec_x4,bench_window_start_ns,47471.4
-gdec_x4,cell_area_um2,1577.05
+gdec_x4,cell_area_um2,1580.82
 gdec_x4,core_area_um2,68093.4
 gdec_x4,die_area_um2,68673.9
 gdec_x4,excepted_endpoints,6180
 gdec_x4,exceptions,18
-gdec_x4,hold_slack_ns,0.004799
+gdec_x4,hold_slack_ns,0.00798
 gdec_x4,max_delays_ns,1.6
 gdec_x4,period_ns,0.8333
-gdec_x4,power_mw,146.042
-gdec_x4,setup_slack_ns,0.060513
-gdec_x4,synth_cells,7174
+gdec_x4,power_mw,146.13
+gdec_x4,setup_slack_ns,0.095488
+gdec_x4,synth_cells,7186
 gdec_x4,timed_endpoints,10912
-gdec_x4,wire_length_um,121883
+gdec_x4,wire_length_um,122385

@@ -18,13 +18,13 @@ SRAMs.
 ![Routed four-lane derivative: the lanes two by two around the spine, the merger SRAMs in the spine, the south strip under the lanes](doc/images/gdec_x4_routed.png)
 ![Routed lane: the SRAMs in columns, the logic between them](doc/images/gdec_lane_routed.png)
 
-The pictures are the routed top, derivative and lane of run 012, drawn by
+The pictures are the routed top, derivative and lane of run 013, drawn by
 `scripts/layout_picture.tcl`.
 
 ## Status
 
 Neither top is **signed off**: both are open on the mutant bar alone. The
-figures of this section come from one build of commit `8c434e6` (run 012,
+figures of this section come from one build of commit `a1fa6b1` (run 013,
 release 1.4), made from an empty build folder by `make signoff
 SIGNOFF_FLAGS=--record`, and from the project's checks on that build, unless
 a row names another source.
@@ -40,22 +40,22 @@ a row names another source.
 
 | Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | >= 0 | lane +41.1 ps; top +37.1 ps; flat +36.7 ps | top +60.5 ps; flat +40.3 ps | sign-off, `make flat-timing` |
-| Hold at SS and FF | >= 0 | lane +11.6 ps, top +6.8 ps, both at FF; flat +15.3 ps at SS, +8.1 ps at FF | top +4.8 ps at FF; flat +17.4 ps at SS, +9.4 ps at FF | sign-off, `make flat-timing` |
+| Setup at SS with 5% OCV | >= 0 | lane +40.4 ps; top +68.7 ps; flat +36.4 ps | top +95.5 ps; flat +36.4 ps | sign-off, `make flat-timing` |
+| Hold at SS and FF | >= 0 | lane +8.7 ps, top +7.8 ps, both at FF; flat +21.3 ps at SS, +8.2 ps at FF | top +8.0 ps at FF; flat +18.4 ps at SS, +8.6 ps at FF | sign-off, `make flat-timing` |
 | Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
-| Static IR drop at 1.25 x full load | <= 3% | top 1.49% (VDD), 1.46% (VSS); with the lane 1.93%, 1.87% (release 1.3: 1.91%, 1.83%) | top 1.14%, 1.26%; with the lane 1.58%, 1.67% (release 1.3: 1.40%, 1.45%) | `make ir-map` on the sign-off runs |
+| Static IR drop at 1.25 x full load | <= 3% | top 1.50% (VDD), 1.46% (VSS); with the lane 1.90%, 1.82% (release 1.3: 1.91%, 1.83%) | top 1.00%, 1.08%; with the lane 1.40%, 1.45% (release 1.3: 1.40%, 1.45%) | `make ir-map` on the sign-off runs |
 | Cycles per context bin | <= 3 | 2.26 | 2.27 | bench `sustained` |
 | Cycles per node | <= 30 | 22.23 | 22.71 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
 | Lanes decoding in the full-load window | >= 75% | 79.3% | 77.5% | bench `sustained` (`busy_share`) |
 | Flops behind clock gates | >= 92% | 99.60% of the block (98.89% of the lane, 97.09% of the top) | 99.67% of the block | `make checks` |
-| SLVT share of cells | <= 35% | 8.02% of the block (6.30% of the top's cells) | 7.93% of the block (5.00% of the top's cells) | `make checks` |
-| Flat utilization | 66% at RTL freeze | 65.19% routed, area recovered inside the fixed outline | 65.10% routed, the same | `make checks` |
+| SLVT share of cells | <= 35% | 9.05% of the block (5.58% of the top's cells) | 9.13% of the block (5.60% of the top's cells) | `make checks` |
+| Flat utilization | 66% at RTL freeze | 65.16% routed, area recovered inside the fixed outline | 65.03% routed, the same | `make checks` |
 | Die (goal) | 52,454 and 68,700 um2 | 52,453 um2, 181.224 x 289.440 um | 68,674 um2, 331.182 x 207.360 um | sign-off `goals` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds | holds | bench (every SRAM wrapper asserts it) |
-| Full-load power | at most 31.10 and 40.19 mW | 18.489 mW (release 1.3: 19.152) | 23.968 mW (release 1.3: 24.470) | `make power` |
-| Idle power | <= 15% of full load | 3.1% (0.582 mW) | 2.8% (0.667 mW) | `make power` |
-| One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.6% (7.143 mW) | 30.8% (7.390 mW) | `make power` |
-| Placed cells | about 78,000 | 68,058 over both levels (20,543 a lane) | 89,339 | sign-off `all_levels_cells` |
+| Full-load power | at most 31.10 and 40.19 mW | 18.655 mW (release 1.3: 19.152) | 24.066 mW (release 1.3: 24.470) | `make power` |
+| Idle power | <= 15% of full load | 3.3% (0.612 mW) | 2.7% (0.658 mW) | `make power` |
+| One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.7% (7.219 mW) | 30.8% (7.417 mW) | `make power` |
+| Placed cells | about 78,000 | 68,238 over both levels (20,543 a lane) | 89,351 | sign-off `all_levels_cells` |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. Full load is the `sustained` run, whose case holds three
@@ -77,7 +77,9 @@ freeze, and since release 1.0 only in the source of its lane count and its
 module name); the testbench with twelve runs a level, locked since release
 1.2; every level through the ECO stage and the GDS; the register-bank gates
 of the lane and of both tops; the lane's SRAM clocks and the lane pin delays
-that the tops' clock stage derives; the lane's whole sign-off; every check of both tops' sign-off but the
+that the tops' clock stage derives; clock cells kept off the rails beside
+the SRAMs that are fed from one end, with the drop over both levels back at
+release 1.3's figures; the lane's whole sign-off; every check of both tops' sign-off but the
 mutant bar; the project's own checks of flat timing, clock arrival across
 levels, scan shift through all chains (29 and 37), four-state reset, the reset
 bypass, gating, the bank gates' enables, SLVT, utilization, power and IR maps
@@ -98,13 +100,10 @@ Open:
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
-- One lane busy takes 38.6% of full load at `gdec`, over release 1.4's
-  target of 38.0%: the top's largest banks load on the lanes' pins or on
-  `m_axis_tready` and stay ungated (`signoff/pending`,
+- One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
+  012), over release 1.4's target of 38.0%: the top's largest banks load on
+  the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
   `runs/012-top-power-clocks.rst`).
-- The IR drop over both levels rose over release 1.3 at both tops (1.93% and
-  1.87% at `gdec`, 1.58% and 1.67% at `gdec_x4`), under the 3% limit. It
-  stands in `signoff/pending` with its cause.
 
 ## Hand-off views
 
@@ -143,33 +142,37 @@ gives the best of both sides' slack, and the lane's setup rose from +19.7 to
 +41.1 ps at sign-off. The lane's views carry the clock arrival of its
 boundary registers, and the tops' clock stage derives the delay ahead of each
 lane pin from them, after the tree, on the global routes and on the extracted
-routes; no count is set by hand. Flat setup rose from +18.3 to +36.7 ps.
+routes; no count is set by hand. Flat setup rose from +18.3 to +36.4 ps.
 Synthesis gates the tops' banks with their own exception list (55 and 58
-gates), and the top's own power at full load fell from 3.020 to 2.483 mW at
-`gdec` and from 3.389 to 3.049 mW at `gdec_x4` (`runs/012-top-power-clocks.rst`).
+gates), and the top's own power at full load fell from 3.020 to 2.601 mW at
+`gdec` and from 3.389 to 3.084 mW at `gdec_x4` (`runs/012-top-power-clocks.rst`).
+The clock stage moves every clock cell off the rail stubs beside the SRAMs,
+where the first build of the release (run 012) had its worst drop points,
+and the drop over both levels is back at release 1.3's figures or under
+them (`runs/013-ir-rail-stubs.rst`).
 
 | Target | Release 1.3 | Release 1.4 |
 |---|---|---|
-| one lane busy at `gdec` (at most 38.0%) | 38.9% | 38.6%, missed |
-| the top's own power at full load, `gdec`, `gdec_x4` | 3.020, 3.389 mW | 2.483, 3.049 mW |
-| full load and one lane at `gdec_x4` | 24.470 mW, 7.549 mW (30.9%) | 23.968 mW, 7.390 mW (30.8%) |
-| idle, `gdec` and `gdec_x4` | 0.627, 0.698 mW | 0.582, 0.667 mW |
-| lane setup at SS, hold at FF (+26.6, +8.0) | +19.7, +8.0 ps | +41.1, +11.6 ps |
-| delay ahead of a lane clock pin | set by hand | derived by the clock stage |
-| flat setup, hold at SS and FF (worst of both tops) | +18.3, +7.3, +8.0 ps | +36.7, +15.3, +8.1 ps |
+| one lane busy at `gdec` (at most 38.0%) | 38.9% | 38.7% (best 38.6%, run 012), missed |
+| the top's own power at full load, `gdec`, `gdec_x4` | 3.020, 3.389 mW | 2.601, 3.084 mW |
+| full load and one lane at `gdec_x4` | 24.470 mW, 7.549 mW (30.9%) | 24.066 mW, 7.417 mW (30.8%) |
+| idle, `gdec` and `gdec_x4` | 0.627, 0.698 mW | 0.612, 0.658 mW |
+| lane setup at SS, hold at FF (+26.6, +8.0) | +19.7, +8.0 ps | +40.4, +8.7 ps |
+| delay ahead of a lane clock pin | set by hand | derived by the clock stage (none at `gdec`, one `BUFx2` a lane at `gdec_x4`) |
+| flat setup, hold at SS and FF (worst of both tops) | +18.3, +7.3, +8.0 ps | +36.4, +18.4, +8.2 ps |
 | cycles a node and a bin | 22.23, 2.26 | the same |
-| IR over both levels, `gdec` and `gdec_x4` (not above release 1.3) | 1.91%/1.83%, 1.40%/1.45% | 1.93%/1.87%, 1.58%/1.67%, missed |
-| flops behind gates, SLVT share | 99.60%, 7.21% | 99.60%, 8.02% |
+| IR over both levels, `gdec` and `gdec_x4` (not above release 1.3) | 1.91%/1.83%, 1.40%/1.45% | 1.90%/1.82%, 1.40%/1.45% |
+| flops behind gates, SLVT share | 99.60%, 7.21% | 99.60%, 9.05% |
 
-Release 1.4 is commit `8c434e6`, tagged `v1.4`. It was built from an empty
+Release 1.4 is commit `a1fa6b1`, tagged `v1.4`. It was built from an empty
 build folder, and `make signoff SIGNOFF_FLAGS=--record` and the project's
-checks ran on that build (run 012). **Neither top is signed off**: the lane
+checks ran on that build (run 013). **Neither top is signed off**: the lane
 passes (27 checks), and `gdec` and `gdec_x4` are open on the mutant bar alone
 (28 checks pass each). The release runs (`SIGNOFF_FLAGS=--release`) on the
 same build pass the lane (28 checks) and fail both tops on the mutant bar
-alone (29 checks pass each). `make clock-tree-levels` needed a fix for the
-gated tops (commit `22e069a`), with which it ran on that build. Continuous
-integration passed on a clean clone of `8c434e6` in 21 minutes 2 seconds.
+alone (29 checks pass each). Continuous integration passed on a clean clone
+of `a1fa6b1` in 20 minutes 56 seconds. The first build of the release, commit
+`8c434e6` (run 012), missed the drop target and is not the release.
 
 ## Release 1.3
 

@@ -44,9 +44,9 @@ stood between the SRAM and the first strap pair of a 2.7 um pitch. Moving
 them down the rows changed little (2.36 to 2.48 mV); moving them 1.35 um away
 from the SRAM halved their drop (1.25 mV).
 
-These figures come from the sign-off's own solver scripts of run 012, run
-again by hand on copies of its layouts with the cells moved and run 012's
-cell power. With every clock cell moved past its stub's straps, the worst
+The figures of moved cells come from the sign-off's own solver scripts of
+run 012, run again outside the flow on copies of its layouts, with the cells
+moved by a short script that was not kept and with run 012's cell power. With every clock cell moved past its stub's straps, the worst
 points of the lane and of the derivative's top were the SRAMs again (lane
 2.23 and 2.04 mV; derivative 5.59 and 6.07 mV).
 
@@ -239,6 +239,6 @@ What failed or was not checked
 - The derivative's VSS drop over both levels equals release 1.3's at two
   decimals and is 0.005 points over it before rounding, as above.
 - The what-if drop figures of the cause were not a sign-off: they reused run
-  012's cell power on layouts with cells moved by hand, and only ranked the
-  fix. The figures of the results are the sign-off's.
+  012's cell power on copies of its layouts with cells moved, and only
+  ranked the fix. The figures of the results are the sign-off's.
 - The tops' SRAM estimates and black boxes are as in run 012.

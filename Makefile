@@ -171,18 +171,20 @@ early: $(LANE)/placed.def $(TOP)/placed.def $(X4)/placed.def
 	signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(X4)/placed.def --out $(BUILD)/signoff/gdec_x4.early
 
 # The whole sign-off of every level on its GDS, the lane first, since the
-# tops' runs read the lane's verdict. The tops run whatever the lane gave.
-# SIGNOFF_FLAGS takes --record or --release.
+# tops' runs read the lane's verdict, then the same for the ECO of each level.
+# The tops run whatever the lane gave. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+signoff: gds views eco
 	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_lane; \
 	  lane=$$?; \
 	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec; \
 	  top=$$?; \
 	  signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_x4; \
 	  x4=$$?; \
-	  exit $$((lane || top || x4))
+	  $(MAKE) --no-print-directory eco-signoff; \
+	  eco=$$?; \
+	  exit $$((lane || top || x4 || eco))
 
 # The lane content that the top's utilization counts
 FLOORPLAN_LANE_CONTENT ?= $(LANE_VIEWS)/gdec_lane.content
@@ -717,6 +719,9 @@ endef
 $(foreach level,$(TOPS),$(eval $(call flat_top,$(level),$(SHORT_$(level)),$(KEY_$(level)),$(FLAT_$(level)))) \
   $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(level),$(FLAT_$(level)),clock_levels,$(FLAT_$(level))/clock/$(corner).txt,$(corner),$(CLOCK_LEVEL_SECTIONS))) \
     $(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(level),$(FLAT_$(level)),flat_timing,$(FLAT_$(level))/timing/$(mode)_$(corner).txt,$(corner),$(FLAT_TIMING_SECTIONS),$(mode))))))
+
+# The ECO of every level, its sign-off and its checks
+include eco/eco.mk
 
 # Hand-off views, which use the rules and variables above
 include views.mk

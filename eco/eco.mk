@@ -15,7 +15,8 @@ ECO_SETTINGS_gdec_x4 = $(X4_SETTINGS)
 .PHONY: eco eco-flow eco-rtl
 
 # Every ECO level to GDS, and what CI runs of it
-eco: eco-rtl $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco.txt $(ECO)/$(level)/final.gds)
+eco: eco-rtl $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco.txt $(ECO)/$(level)/final.gds) \
+  $(foreach corner,$(CORNERS),$(ECO_LANE_VIEWS)/gdec_lane_$(corner).lib)
 eco-flow: eco-rtl $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco.txt) \
   $(foreach corner,$(CORNERS),$(ECO_LANE_VIEWS)/gdec_lane_$(corner).lib)
 

@@ -239,7 +239,7 @@ bench-run:
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_RUN)/simulation.log
 
 # Everything that continuous integration runs
-ci: model-test function ci-flow checks equivalence
+ci: model-test function ci-flow checks equivalence eco-flow eco-function eco-equivalence atpg-small-check
 
 # Levels that hold the lanes, and what sets them apart: the short name of
 # their targets (check-scan-top, check-scan-x4) and of their variables
@@ -722,6 +722,10 @@ $(foreach level,$(TOPS),$(eval $(call flat_top,$(level),$(SHORT_$(level)),$(KEY_
 
 # The ECO of every level, its sign-off and its checks
 include eco/eco.mk
+
+# Stuck-at coverage of the final netlists, and its check in the simulator
+include atpg/atpg.mk
+include atpg/check.mk
 
 # Hand-off views, which use the rules and variables above
 include views.mk

@@ -126,3 +126,14 @@ ECO_CHECK_TARGETS ?= checks power gate-duty flat-timing clock-levels ir-map
 .PHONY: eco-checks
 eco-checks: eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_TARGETS) $(ECO_CHECK_SETTINGS)
+
+# Stuck-at coverage of the ECO's netlists, which eco-checks writes, and its
+# check in the simulator
+ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco \
+  COVERAGE_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v COVERAGE_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v \
+  COVERAGE_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v ATPG_CHECK_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v \
+  ATPG_CHECK_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v ATPG_CHECK_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v
+
+.PHONY: eco-coverage
+eco-coverage:
+	$(MAKE) --no-print-directory coverage atpg-check $(ECO_COVERAGE_SETTINGS)

@@ -335,7 +335,9 @@ def isolate_pins(level, pins, path):
                 assignments.append(" assign %s = %s;" % (entry["target"], net))
             elif net and not net.startswith("1'b"):
                 assignments.append(" assign %s = %s;" % (net, entry["target"]))
-        found = re.compile(r"(^|\s)%s\s+%s\s*\(" % (re.escape(master), re.escape(instance_text(name)).replace(
+        # A writer may escape a name that needs no escape, such as clockgate$_45
+        escaped = re.escape("\\%s " % name).replace(r"\ ", r"\s")
+        found = re.compile(r"(^|\s)%s\s+(?:%s|%s)\s*\(" % (re.escape(master), escaped, re.escape(instance_text(name)).replace(
             r"\ ", r"\s"))).search(text, header_end, end)
         if not found:
             raise CheckError("cannot find instance %s in %s" % (name, source))

@@ -416,3 +416,65 @@ Bench runs are the ``+test=`` names of ``tb/gdec_tb.sv``.
        change runs equivalence, mutants and coverage again with its reason.
      - no RTL change was made in release 1.4; sign-off ``mutants``,
        ``coverage`` and ``equiv`` on the release commit in run 012
+   * - TC-1
+     - Moving the inferred gates' test pins to ``scan_en`` in ``rtl/`` and the
+       scan step puts about 152 more loads a lane on ``scan_en``. Repair
+       buffers both nets again, placement, tree and routes move, and make no
+       longer rebuilds release 1.4, so the ECO has no start.
+     - high
+     - ``rtl/``, the flow and the constraints stay as in release 1.4. The
+       RTL change is ``eco/test_pins.patch`` on a copy in ``build/eco/rtl``,
+       named by the ECO's design files, and only ``eco/test_pins.tcl``
+       rewires the inferred gates. Each ECO stage checks its start against
+       release 1.4's digests in ``eco/start.sha256``.
+     - the digest check of each ECO stage; the base levels' sign-off against
+       run 013's record and each ECO's ``frozen`` check in run 014
+   * - TC-2
+     - A lane ECO that writes its views where the tops read them makes the
+       next make synthesize and lay out both tops again, so their starts
+       differ from release 1.4 and the digest stops both top ECOs.
+     - high
+     - The lane ECO's views go to ``build/eco/gdec_lane/abstract``. The tops'
+       base builds read release 1.4's views, and only the tops' ECO stages,
+       flat timing and ECO sign-off read the new ones.
+     - ``make signoff`` from an empty build folder reaching all three ECO
+       sign-offs, and the tops' digest checks, in run 014
+   * - TC-3
+     - With ``test_mode`` at 1 in capture every fault whose only load is a
+       gate's enable is provably unobservable. Counted as untestable, such
+       faults leave the denominator and release 1.4 meets the enable row by
+       definition. After the change the same rule would drop the scan-in and
+       scan-enable faults that the chain test detects.
+     - high
+     - Only faults undetectable with ``scan_en``, ``test_mode`` and both
+       resets free leave the denominator. The chain test is pattern 0 and is
+       fault-simulated. Faults blocked by the protocol, SRAM shadow faults,
+       masked and undecided faults stay in as classes of their own.
+     - the coverage reports before and after by class, and the independent
+       netlist simulation of samples (``make atpg-check``), in run 014
+   * - TC-4
+     - A lane's six SRAMs have 1,339 pins, so at least 2,678 lane faults sit
+       at them, and the read-modify-write merges and bypass multiplexers add
+       more. Dropped, the coverage says nothing of a stuck address bit, and
+       counted in they leave little room for other losses.
+     - medium
+     - SRAM shadow faults stay in the denominator as their own class, and
+       patterns of up to three capture pulses in one domain write, read and
+       capture through models of the SRAMs. A miss of 95% is listed with its
+       classes.
+     - the SRAM class of each level's coverage report in run 014
+   * - TC-5
+     - Moving each test pin onto a nearby ``scan_en`` leaf adds about 152
+       pins a lane to nets sized for the scan flops, a metal-only change can
+       neither buffer nor resize, and the lane's ``test_mode`` tree is left
+       dead. The flow's ECO stage removes fillers and repairs by adding
+       cells, so it cannot serve.
+     - medium
+     - A branch of the ``test_mode`` tree that feeds only test pins is
+       re-driven whole from a ``scan_en`` net, so each pin keeps its driver
+       and wire. Single pins move only where a branch also feeds a reset
+       bypass or a lane pin. Slew and load are counted with the case lifted
+       before routing, in a script of its own. The lane's unread
+       ``test_mode`` port stays, with an entry and its reason.
+     - the slew and load count of each ECO stage, and the ECO sign-offs'
+       ``electrical``, ``structure`` and ``frozen`` in run 014

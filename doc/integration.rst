@@ -233,14 +233,69 @@ chain holds more than 750 flops.
      - 306
 
 To shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
-100 MHz. ``test_mode`` enables every clock gate through its test pin and lets
-the reset pins drive the flops past their synchronizers, so both resets must
-be held inactive while the chains shift. The scan flops are mux-D flops with
+100 MHz. ``scan_en`` enables every clock gate through its test pin (from
+release 1.5; ``test_mode`` in earlier releases), and ``test_mode`` lets the
+reset pins drive the flops past their synchronizers, so both resets must be
+held inactive while the chains shift. The scan flops are mux-D flops with
 an inverted output only, so a chain may invert from ``scan_in`` to
 ``scan_out``. ``make check-scan`` shifts a pattern through every chain of the
 final netlists and prints each chain's length and whether it inverts.
 ``scan_out`` is 0 while ``scan_en`` is 0. In functional mode ``scan_en`` and
 ``test_mode`` must be tied to 0, as the constraints of mode ``func`` assume.
+
+Stuck-at test
+=============
+
+From release 1.5 every clock gate's test pin is on ``scan_en``. While the
+chains shift every gate is open, and in a capture cycle each gate follows its
+enable, so a fault on an enable changes what its registers capture. The
+project's test generator writes a pattern set for each level, and a tester
+applies it in three phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``scan_en``
+     - ``test_mode``
+     - Resets
+     - Clocks
+     - Other inputs
+   * - shift
+     - 1
+     - 1
+     - both inactive (1)
+     - both at 100 MHz together
+     - 0; ``scan_in`` from the pattern
+   * - capture
+     - 0
+     - 1
+     - from the pattern
+     - one to three pulses of one domain, the other held at 0
+     - from the pattern, held through the pulses; ``scan_in`` at 0
+   * - unload
+     - 1
+     - 1
+     - both inactive (1)
+     - both at 100 MHz together
+     - as in shift, with the next pattern's load
+
+In each shift cycle the scan-in bits are applied first, then every
+``scan_out`` is sampled, then the clocks rise. A chain shorter than the
+longest takes filler zeros first. The outputs are compared before the first
+capture pulse. Pattern 0 is the chain test, a flush pattern loaded and
+unloaded with no capture. Patterns of two or three pulses write an SRAM, read
+it and capture through it. The SRAMs' own cells are the chip's memory test
+and are not covered here.
+
+``make coverage`` writes, for each level, ``patterns.txt`` (a header with the
+chains, the capture inputs and the compared outputs in order, then one block a
+pattern with its ``load``, ``inputs``, ``outputs`` and ``unload`` lines, in
+0, 1 and x), ``faults.txt`` (each fault with its class) and ``report.txt`` to
+``build/coverage/<name>/<level>``, and ``make atpg-check`` replays samples of
+them on the final netlists in the simulator. The lane's set is for one lane
+alone with its ports driven and observed at its pins, and each top's set
+drives the whole block.
 
 Power hookup
 ============
@@ -516,6 +571,223 @@ synthesis inferred on register banks, beside the RTL's gates. None takes its
 enable from a port or a lane pin through logic alone, and none clocks a
 synchronizer. Their test pins are on ``test_mode``, as the lane's are.
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's layout with one change in metal: every clock
+gate's test pin, the RTL's and the inferred ones, is on ``scan_en`` instead
+of ``test_mode``. Cells, places, pins, outlines and the hand-off pin order are
+release 1.4's, and so is every function in mode ``func``, where both pins
+are 0. A chip that holds ``scan_en`` and ``test_mode`` as the
+constraints assume sees no difference. The lane's ``test_mode`` pin now has
+no load inside the lane, and at the tops ``test_mode`` still drives the reset
+bypasses and the lanes' pins. The lane's ``scan_en`` pin keeps its
+capacitance of 15.7 fF.
+
+The stuck-at coverage of each level, before and after the change, is below.
+The lane's figures are for one lane alone, and each top's count only the
+top's own cells, with the lanes in place.
+
+.. list-table:: Stuck-at coverage by fault class (run 014)
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Test coverage
+     - DC
+     - DT
+     - UT
+     - UU
+     - UR
+     - PB
+     - SR
+     - MA
+     - UD
+     - ND
+     - All
+     - Patterns
+     - Shift cycles
+     - Run time
+   * - ``gdec_lane``
+     - release 1.4
+     - 91.92%
+     - 35,576
+     - 137,036
+     - 46
+     - 0
+     - 7,644
+     - 1,420
+     - 13,672
+     - 0
+     - 47
+     - 31
+     - 195,472
+     - 3,047 (113 of 3 pulses)
+     - 1,722,120
+     - 898 s
+   * - ``gdec_lane``
+     - ECO
+     - 92.10%
+     - 35,574
+     - 137,324
+     - 46
+     - 0
+     - 7,703
+     - 8
+     - 14,660
+     - 0
+     - 101
+     - 56
+     - 195,472
+     - 3,287 (52 of 3 pulses)
+     - 1,857,720
+     - 978 s
+   * - ``gdec``
+     - release 1.4
+     - 96.42%
+     - 16,853
+     - 46,988
+     - 67
+     - 0
+     - 2,351
+     - 837
+     - 648
+     - 0
+     - 69
+     - 817
+     - 68,630
+     - 673 (8 of 3 pulses)
+     - 380,810
+     - 652 s
+   * - ``gdec``
+     - ECO
+     - 97.42%
+     - 16,831
+     - 47,544
+     - 67
+     - 8
+     - 2,478
+     - 120
+     - 635
+     - 0
+     - 64
+     - 883
+     - 68,630
+     - 768 (6 of 3 pulses)
+     - 434,485
+     - 330 s
+   * - ``gdec_x4``
+     - release 1.4
+     - 96.67%
+     - 18,206
+     - 50,867
+     - 69
+     - 0
+     - 2,518
+     - 822
+     - 649
+     - 0
+     - 41
+     - 870
+     - 74,042
+     - 762 (74 of 3 pulses)
+     - 431,095
+     - 720 s
+   * - ``gdec_x4``
+     - ECO
+     - 96.25%
+     - 18,186
+     - 50,450
+     - 69
+     - 24
+     - 2,642
+     - 122
+     - 1,477
+     - 0
+     - 3
+     - 1,069
+     - 74,042
+     - 802 (9 of 3 pulses)
+     - 453,695
+     - 616 s
+
+.. list-table:: Faults on the gates' ENA pins by gate kind (run 014)
+   :header-rows: 1
+
+   * - Level
+     - Kind
+     - Gates
+     - Release 1.4
+     - ECO
+   * - ``gdec_lane``
+     - unit
+     - 8
+     - PB 16
+     - DT 16
+   * - ``gdec_lane``
+     - bank
+     - 144
+     - PB 288
+     - DT 266 SR 22
+   * - ``gdec``
+     - block
+     - 1
+     - UD 2
+     - DT 2
+   * - ``gdec``
+     - lane
+     - 3
+     - PB 6
+     - DT 6
+   * - ``gdec``
+     - port
+     - 3
+     - PB 6
+     - DT 6
+   * - ``gdec``
+     - bank
+     - 55
+     - UR 2 PB 108
+     - DT 108 UR 2
+   * - ``gdec``
+     - unit
+     - 23
+     - UR 2 PB 44
+     - DT 28 UR 18
+   * - ``gdec_x4``
+     - block
+     - 1
+     - UD 2
+     - DT 2
+   * - ``gdec_x4``
+     - lane
+     - 4
+     - PB 8
+     - DT 8
+   * - ``gdec_x4``
+     - port
+     - 4
+     - PB 8
+     - DT 8
+   * - ``gdec_x4``
+     - bank
+     - 58
+     - UR 2 PB 114
+     - DT 114 UR 2
+   * - ``gdec_x4``
+     - unit
+     - 23
+     - UR 2 PB 44
+     - DT 28 UR 18
+
+Test coverage counts the detected faults over all faults less those proved
+undetectable with ``scan_en``, ``test_mode`` and both resets free (UT, UU,
+UR). DC is detected by the chain test, DT by a capture pattern, PB is blocked
+only by the protocol's pin settings, SR lies in the SRAMs' shadow, UD is
+undecided and ND not detected. The lane's figures rest on a longer search
+through the SRAMs than the tops', and the SR class moves with that search's
+time (run 014).
+
 Known limits
 ============
 
@@ -547,9 +819,8 @@ port shows the six survivors, but the bar is unmet. One lane busy draws 38.7%
 of full-load power at ``gdec`` against the limit of 40% and release 1.4's
 target of 38.0%, and idle 3.3% (run 013).
 
-Every clock gate's test pin, the RTL's and the inferred ones, is on
-``test_mode``. In a capture cycle of a stuck-at test the gates are therefore
-open, and the enable logic of the gates is not exercised by the patterns.
+The layouts hold no spare cells, so a later functional fix that needs logic
+cannot be taken as a metal-only ECO of release 1.4's base layers.
 
 Bring-up
 ========

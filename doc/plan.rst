@@ -570,7 +570,9 @@ the gate passes only edges that follow a cycle with its request set.
      - a non-zero step (lowest segment) or a carry in
      - 0
 
-Every gate is open while its domain's reset is active and in ``test_mode``.
+Every gate is open while its domain's reset is active, and while the chains
+shift. From release 1.5 each gate's test pin is on ``scan_en``, so in a
+capture cycle of a stuck-at test every gate follows its enable.
 A design assertion checks in every bench run that a shut lane port holds no
 point and is not ready, and the ``idle`` and ``one_lane`` runs measure what
 the gates save (see the power section). The bench cannot see a gate that is
@@ -598,7 +600,9 @@ gate of its own, the same ``ICGx2_ASAP7_75t_R`` as the RTL's gates, below the
 unit gate. The gate replaces the bank's hold multiplexers, so the RTL does not
 change and the equivalence proof follows the synthesis stages. The tool ties
 an inferred gate's test pin low, and the scan swap of the layout connects it
-to ``test_mode``, so that every gate is open in ``shift``. Smaller sets keep
+to ``test_mode``, so that every gate is open in ``shift``. Release 1.5 moves
+it, as every RTL gate's, to ``scan_en`` by a metal-only ECO (see Test pins and
+stuck-at test). Smaller sets keep
 their multiplexers: the 547 bits of per-bit flags (such as the atlas row
 valid bits and the last-azimuth valid bits) and of words whose bits load
 under enables of their own.
@@ -727,6 +731,40 @@ flops, more than four chains can hold (six would hold at most 4,500), so each
 lane has eight chains of 564 or 565 flops, which leaves room for growth
 without another port change. The top
 has four ``core_clk`` chains and one ``ring_clk`` chain.
+
+Test pins and stuck-at test
+---------------------------
+
+Release 1.4 put every gate's test pin on ``test_mode``, which is 1 in capture
+as well as in shift, so a capture cycle saw every gate open. Since release
+1.3 a bank gate is the only hold of its registers, so a stuck enable would
+load a bank in every cycle or never, and a scan test could not see either.
+Release 1.5 moves every test pin to ``scan_en``: while the chains shift
+every gate is open, and in capture ``scan_en`` is 0 and each gate follows its
+enable. ``test_mode`` keeps its other duty, the reset bypass. In mode ``func``
+both pins are 0, so the function is unchanged and the equivalence proofs
+hold.
+
+Release 1.4's layouts stand as handed off, so the change is a metal-only ECO
+(``eco/``). The RTL gates take ``scan_en`` in a patch that make applies to a
+copy of the RTL, and a script rewires each routed database, inferred gates
+included. A branch of the ``test_mode`` tree that feeds only test pins is
+re-driven whole at its input, so each pin keeps its driver and wire, and a
+single pin moves only where its net also feeds a reset bypass or a lane pin.
+In the lane the whole tree feeds test pins, so it moves behind the strongest
+buffer on the ``scan_en`` port's net, and the port keeps the load that the
+tops were sized for. Each pin goes to the nearest ``scan_en`` net of its
+polarity. Only the nets whose pins change are routed again, with every other
+wire held, and no cell is added, moved or resized.
+
+The project's own test generator (``atpg/``) measures stuck-at coverage on
+the final netlists: faults of both polarities on every cell pin, the chain
+test first, then random patterns, then SAT for each fault left. Test coverage
+is the detected faults over all faults less those proved undetectable with
+``scan_en``, ``test_mode`` and both resets free. Faults that only the
+protocol's pin settings block, SRAM shadow faults and undecided faults stay
+in the denominator. The protocol and the figures are in the integration
+notes.
 
 Lane port budgets
 =================

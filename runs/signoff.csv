@@ -18,6 +18,25 @@ gdec,setup_slack_ns,0.068749
 gdec,synth_cells,6616
 gdec,timed_endpoints,9985
 gdec,wire_length_um,112813
+gdec_eco,bench_busy_share,79.3
+gdec_eco,bench_cycles,169110
+gdec_eco,bench_cycles_per_bin,2.26
+gdec_eco,bench_cycles_per_node,22.23
+gdec_eco,bench_window_end_ns,139541
+gdec_eco,bench_window_start_ns,47471.4
+gdec_eco,cell_area_um2,1457.81
+gdec_eco,core_area_um2,51946.3
+gdec_eco,die_area_um2,52453.5
+gdec_eco,excepted_endpoints,5828
+gdec_eco,exceptions,18
+gdec_eco,hold_slack_ns,0.007996
+gdec_eco,max_delays_ns,1.6
+gdec_eco,period_ns,0.8333
+gdec_eco,power_mw,112.068
+gdec_eco,setup_slack_ns,0.064243
+gdec_eco,synth_cells,6616
+gdec_eco,timed_endpoints,9985
+gdec_eco,wire_length_um,112709
 gdec_lane,bench_busy_share,79.3
 gdec_lane,bench_cycles,169110
 gdec_lane,bench_cycles_per_bin,2.26
@@ -36,6 +55,24 @@ gdec_lane,setup_slack_ns,0.040447
 gdec_lane,synth_cells,20552
 gdec_lane,timed_endpoints,19890
 gdec_lane,wire_length_um,175705
+gdec_lane_eco,bench_busy_share,79.3
+gdec_lane_eco,bench_cycles,169110
+gdec_lane_eco,bench_cycles_per_bin,2.26
+gdec_lane_eco,bench_cycles_per_node,22.23
+gdec_lane_eco,bench_window_end_ns,139541
+gdec_lane_eco,bench_window_start_ns,47471.4
+gdec_lane_eco,cell_area_um2,3563.57
+gdec_lane_eco,core_area_um2,12036.2
+gdec_lane_eco,die_area_um2,12281.5
+gdec_lane_eco,excepted_endpoints,0
+gdec_lane_eco,exceptions,4
+gdec_lane_eco,hold_slack_ns,0.008739
+gdec_lane_eco,period_ns,0.8333
+gdec_lane_eco,power_mw,33.5881
+gdec_lane_eco,setup_slack_ns,0.040447
+gdec_lane_eco,synth_cells,20552
+gdec_lane_eco,timed_endpoints,19890
+gdec_lane_eco,wire_length_um,175697
 gdec_x4,bench_busy_share,77.5
 gdec_x4,bench_cycles,170622
 gdec_x4,bench_cycles_per_bin,2.27
@@ -55,3 +92,22 @@ gdec_x4,setup_slack_ns,0.095488
 gdec_x4,synth_cells,7186
 gdec_x4,timed_endpoints,10912
 gdec_x4,wire_length_um,122385
+gdec_x4_eco,bench_busy_share,77.5
+gdec_x4_eco,bench_cycles,170622
+gdec_x4_eco,bench_cycles_per_bin,2.27
+gdec_x4_eco,bench_cycles_per_node,22.71
+gdec_x4_eco,bench_window_end_ns,140800
+gdec_x4_eco,bench_window_start_ns,47471.4
+gdec_x4_eco,cell_area_um2,1580.82
+gdec_x4_eco,core_area_um2,68093.4
+gdec_x4_eco,die_area_um2,68673.9
+gdec_x4_eco,excepted_endpoints,6180
+gdec_x4_eco,exceptions,18
+gdec_x4_eco,hold_slack_ns,0.008049
+gdec_x4_eco,max_delays_ns,1.6
+gdec_x4_eco,period_ns,0.8333
+gdec_x4_eco,power_mw,146.13
+gdec_x4_eco,setup_slack_ns,0.095264
+gdec_x4_eco,synth_cells,7186
+gdec_x4_eco,timed_endpoints,10912
+gdec_x4_eco,wire_length_um,122247

@@ -23,25 +23,30 @@ The pictures are the routed top, derivative and lane of run 013, drawn by
 
 ## Status
 
-Neither top is **signed off**: both are open on the mutant bar alone. The
-figures of this section come from one build of commit `a1fa6b1` (run 013,
-release 1.4), made from an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record`, and from the project's checks on that build, unless
-a row names another source.
+Neither top is **signed off**: both are open on the mutant bar alone, before
+and after the ECO of release 1.5. The figures of this section come from one
+build of commit `52f1adb` (run 014, release 1.5), made from an empty build
+folder by `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.4's
+three databases, signed them off, took each through the ECO and signed the
+ECOs off, and from the project's checks and coverage runs on that build,
+unless a row names another source. Release 1.4's figures are equal to run
+013's wherever a row does not give both.
 
-- `gdec_lane`: **SIGNOFF PASS** (27 checks pass, the rest not applicable).
-- `gdec`: **SIGNOFF OPEN**. 28 checks pass, among them `levels` on the
-  lane's run and the outline goal. `mutants` is open at 24 of 30 caught
-  against 26 (the control draw passes at 17 of 20).
-- `gdec_x4`: **SIGNOFF OPEN**. 28 checks pass, among them `levels`, `size`
-  and the goals (outline, cycles a node and a bin). `mutants` is open at 24 of
-  30, with the same six survivors (the control draw passes at 18 of 20).
-- Both mutant rows stand in `signoff/pending` with their causes.
+- `gdec_lane`: **SIGNOFF PASS** (27 checks); its ECO `gdec_lane_eco`:
+  **SIGNOFF PASS** (29 checks, `frozen` among them).
+- `gdec` and `gdec_eco`: **SIGNOFF OPEN**, 28 and 29 checks pass, among them
+  `levels` on the lane's run of the same kind. `mutants` is open at 24 of 30
+  caught against 26 (the control draw passes at 17 of 20).
+- `gdec_x4` and `gdec_x4_eco`: **SIGNOFF OPEN**, 28 and 29 checks pass.
+  `mutants` is open at 24 of 30, with the same six survivors (the control
+  draw passes at 18 of 20).
+- The mutant rows of all four top runs stand in `signoff/pending` with their
+  causes, as does the ECO's setup figure at `gdec` (below).
 
 | Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | >= 0 | lane +40.4 ps; top +68.7 ps; flat +36.4 ps | top +95.5 ps; flat +36.4 ps | sign-off, `make flat-timing` |
-| Hold at SS and FF | >= 0 | lane +8.7 ps, top +7.8 ps, both at FF; flat +21.3 ps at SS, +8.2 ps at FF | top +8.0 ps at FF; flat +18.4 ps at SS, +8.6 ps at FF | sign-off, `make flat-timing` |
+| Setup at SS with 5% OCV | >= 0 | lane +40.4 ps (ECO the same); top +68.7 ps (ECO +64.2); flat +36.4 ps (ECO the same) | top +95.5 ps (ECO +95.3); flat +36.4 ps (ECO the same) | sign-off, `make flat-timing`, `make eco-checks` |
+| Hold at SS and FF | >= 0 | lane +8.7 ps, top +7.8 ps, both at FF; flat +21.3 ps at SS, +8.2 ps at FF (ECO: +8.7, +8.0; +20.9, +8.1) | top +8.0 ps at FF; flat +18.4 ps at SS, +8.6 ps at FF (ECO the same) | sign-off, `make flat-timing`, `make eco-checks` |
 | Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
 | Static IR drop at 1.25 x full load | <= 3% | top 1.50% (VDD), 1.46% (VSS); with the lane 1.90%, 1.82% (release 1.3: 1.91%, 1.83%) | top 1.00%, 1.08%; with the lane 1.40%, 1.45% (release 1.3: 1.40%, 1.45%) | `make ir-map` on the sign-off runs |
 | Cycles per context bin | <= 3 | 2.26 | 2.27 | bench `sustained` |
@@ -56,6 +61,8 @@ a row names another source.
 | Idle power | <= 15% of full load | 3.3% (0.612 mW) | 2.7% (0.658 mW) | `make power` |
 | One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.7% (7.219 mW) | 30.8% (7.417 mW) | `make power` |
 | Placed cells | about 78,000 | 68,238 over both levels (20,543 a lane) | 89,351 | sign-off `all_levels_cells` |
+| Clock gate test pins on `scan_en` (release 1.5) | all | all, by the ECO (none left on `test_mode`) | all | ECO stage |
+| Stuck-at test coverage (release 1.5) | at least 95% at every level | lane 92.10% (missed; release 1.4: 91.92%); top 97.42% (96.42%) | top 96.25% (96.67%) | `make coverage`, `make eco-coverage`, `make atpg-check` |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. Full load is the `sustained` run, whose case holds three
@@ -84,7 +91,10 @@ mutant bar; the project's own checks of flat timing, clock arrival across
 levels, scan shift through all chains (29 and 37), four-state reset, the reset
 bypass, gating, the bank gates' enables, SLVT, utilization, power and IR maps
 at both tops; the hand-off views, each named after its level; equivalence of
-every routed netlist with the RTL.
+every routed netlist with the RTL; the metal-only ECO of release 1.5 at all
+three levels, with every gate's test pin on `scan_en`, its sign-off, checks
+and equivalence; stuck-at coverage before and after at every level, checked
+in the simulator on samples.
 
 Open:
 
@@ -100,6 +110,16 @@ Open:
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
+- The `gdec` ECO's sign-off setup, +64.2 ps, is 4.5 ps under release 1.4's
+  on the same paths, where release 1.5 allows 2 ps: the port budget's
+  reference register changed (`signoff/pending`, `runs/014-test-pins-eco.rst`).
+- The ECO's hand-off views: the ECO has its GDS, DEF and SPEF at every level
+  and the lane's LEF and Liberty, but `make views` builds release 1.4's only.
+- Stuck-at coverage of the lane, 92.10% against 95%: 14,660 of its 195,472
+  faults lie in the SRAMs' shadow, where the search of three-pulse patterns
+  through the SRAM models runs out of its time. The class moves with that
+  time budget, which is wall-clock, so the figures by class are those of run
+  014 (`runs/014-test-pins-eco.rst`, `signoff/pending`).
 - One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -131,6 +151,51 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.5
+
+Release 1.5 moves the test pin of every clock gate, the RTL's and the ones
+that synthesis infers, from `test_mode` to `scan_en`, so that a stuck-at test
+sees the gates' enables, and measures the block's stuck-at coverage before and
+after. Release 1.4's layouts stand as handed off, so the change is a
+metal-only ECO of each routed database (`eco/`): `rtl/`, the flow and the
+constraints are release 1.4's, the RTL change is a patch that make applies to
+a copy, and each ECO level has its own sign-off configuration with a
+`[frozen]` table. Each ECO stage checks release 1.4's digests before it edits,
+moves whole branches of the `test_mode` tree that feed only test pins and
+single pins elsewhere onto the nearest `scan_en` net, and routes only the
+changed nets with every other wire held. No cell is added, moved or resized,
+and outside the rerouted nets each ECO's DEF is byte for byte release 1.4's
+(`runs/014-test-pins-eco.rst`).
+
+| Target | Release 1.4 (run 013) | Release 1.5 (run 014) |
+|---|---|---|
+| gate test pins on `test_mode` | all (152 a lane, 85 at `gdec`, 90 at `gdec_x4`) | none: all on `scan_en` |
+| pins moved, nets rerouted (lane, `gdec`, `gdec_x4`) | - | 25, 48, 55 pins; 2, 39, 50 nets; 0 cells changed |
+| base layers, pins, pin order, outline | - | unchanged at every level (`frozen`) |
+| slew and load on rewired nets, case lifted | - | no violation before and after routing |
+| sign-off | lane PASS, tops open on the mutant bar | the same, before and after the ECO |
+| lane setup at SS, hold at FF | +40.4, +8.7 ps | +40.4, +8.7 ps |
+| tops' setup at SS, hold at FF | +68.7, +7.8 ps; +95.5, +8.0 ps | +64.2, +8.0 ps (missed by 2.5 ps); +95.3, +8.0 ps |
+| flat setup at SS, hold at SS and FF, `gdec` and `gdec_x4` | +36.4, +21.3, +8.2; +36.4, +18.4, +8.6 ps | +36.4, +20.9, +8.1; +36.4, +18.4, +8.6 ps |
+| power at three loads, IR, cycles, gating, SLVT | run 013 | within 0.01% of run 013 |
+| stuck-at test coverage (at least 95% after), lane, `gdec`, `gdec_x4` | 91.92%, 96.42%, 96.67% | 92.10% (missed), 97.42%, 96.25% |
+| enable (ENA) faults detected or proved redundant | none detectable in capture (PB) | all but 22 of the lane's 288 bank-gate faults, which lie in the SRAMs' shadow |
+| patterns and shift cycles, lane, `gdec`, `gdec_x4` | 3,047, 673, 762; 1.72, 0.38, 0.43 million | 3,287, 768, 802; 1.86, 0.43, 0.45 million |
+
+The `gdec` ECO's setup figure is 4.5 ps under release 1.4's on the same
+port paths with the same cells and delays: their input budget counts from the
+register nearest the top's mean clock arrival, and the rerouted nets moved the
+mean far enough for another register, 4.5 ps later, to be chosen. It is listed
+in `signoff/pending`.
+
+Release 1.5 is commit `52f1adb`; the commits after it hold the coverage's
+generator and check, which touch no signed-off input, the records and the
+documents. Run 014 was made from an empty build folder on `52f1adb`, and the
+coverage runs on that build with the generator of `3216317`. The release runs (`--release`) of the ECO on
+the same build pass the lane (30 checks) and fail both tops on the mutant bar
+alone (30 checks pass each). Continuous integration passed on a clean clone of
+`3216317` in 46 minutes, beside the coverage runs.
 
 ## Release 1.4
 
@@ -277,7 +342,25 @@ need only the sources (`lock`, `design`, `bench`, `coverage`, `mutants`) at
 all three levels, takes every level through synthesis, placement, clock trees
 and routing at full size, checks the floorplan and scan targets, runs the
 early sign-off on every level, runs the project's own checks on the routed
-databases, and proves every routed netlist equal to the RTL.
+databases, and proves every routed netlist equal to the RTL. It then takes
+each level through the ECO of release 1.5, runs the ECO's `lock`, `design`
+and `bench` groups, proves each ECO netlist equal to the patched RTL, and
+runs the stuck-at generator on its small case with the check of its results
+in the simulator.
+
+Release 1.4 and the ECO build side by side. `make gds views` and the first
+three runs of `make signoff` rebuild release 1.4 exactly, since `rtl/`, the
+flow and the constraints are its own (commit `a1fa6b1`, tagged `v1.4`, also
+builds it alone). `make eco` takes each of those databases through the ECO
+into `build/eco/`, after checking them against release 1.4's digests in
+`eco/start.sha256`; the patched RTL is `build/eco/rtl`, which the ECO's design
+files name, so the ECO's sign-off runs with `build/` as the build folder.
+`make eco-signoff` signs the three ECO levels off, and `make eco-checks` and
+`make eco-equivalence` run the project's checks and the equivalence proofs on
+them. `make coverage` measures stuck-at coverage on release 1.4's netlists
+(`build/coverage/base`), `make eco-coverage` on the ECO's after `make
+eco-checks` has written them (`build/coverage/eco`), and `make atpg-check`
+replays samples of a set in the simulator.
 
 `make signoff` builds every level to GDS and the hand-off views, and runs
 the whole sign-off of `gdec_lane`, `gdec` and `gdec_x4` in turn;
@@ -309,7 +392,8 @@ is never committed.
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, and
-Python 3 with its standard library.
+Python 3 with its standard library, `patch`, and g++ with the CaDiCaL SAT
+library (Debian's `libcadical-dev`) for the stuck-at generator.
 
 ## Layout of the repository
 
@@ -326,4 +410,6 @@ Python 3 with its standard library.
 | `scripts/` | floorplan checker, own checks, layout pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and their records |
+| `eco/` | the ECO of release 1.5: RTL patch, layout script, start digests and make rules |
+| `atpg/` | stuck-at test generator and fault simulator, and the make rules of it and of its check |
 | `tools/` | everything that names the tools, with their versions |

@@ -18,7 +18,7 @@ SRAMs.
 ![Routed four-lane derivative: the lanes two by two around the spine, the merger SRAMs in the spine, the south strip under the lanes](doc/images/gdec_x4_routed.png)
 ![Routed lane: the SRAMs in columns, the logic between them](doc/images/gdec_lane_routed.png)
 
-The pictures are the routed top, derivative and lane of run 013, drawn by
+The pictures are the routed top, derivative and lane of run 013 (the ECO of run 014 changes only a few wires), drawn by
 `scripts/layout_picture.tcl`.
 
 ## Status

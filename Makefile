@@ -727,5 +727,14 @@ include eco/eco.mk
 include atpg/atpg.mk
 include atpg/check.mk
 
-# Hand-off views, which use the rules and variables above
+# Hand-off views, which use the rules and variables above: release 1.4's
+# from the levels in $(BUILD), then the ECO's from those in $(ECO)
+VIEW_SET := base
+VIEWS := $(BUILD)/views
+VIEW_ROOT := $(BUILD)
+include views.mk
+
+VIEW_SET := eco
+VIEWS := $(ECO_VIEWS)
+VIEW_ROOT := $(ECO)
 include views.mk

@@ -6,6 +6,7 @@
 
 ECO := $(BUILD)/eco
 ECO_LANE_VIEWS := $(ECO)/gdec_lane/abstract
+ECO_VIEWS := $(ECO)/views
 ECO_LEVELS := gdec_lane $(TOPS)
 ECO_LANE_SETTINGS = $(LANE_SETTINGS)
 ECO_SETTINGS_gdec_lane = $(LANE_SETTINGS)

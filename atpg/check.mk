@@ -3,6 +3,9 @@
 ATPG_CHECK_PATTERNS ?= 8
 ATPG_CHECK_DETECTED ?= 40
 ATPG_CHECK_UNDETECTABLE ?= 20
+ATPG_CHECK_SRAM_PATTERNS ?= 4
+ATPG_CHECK_SRAM_DETECTED ?= 20
+ATPG_CHECK_SRAM_UNDETECTED ?= 10
 ATPG_CHECK_SEED ?= 1
 COVERAGE_NAME ?= base
 
@@ -21,18 +24,26 @@ ATPG_CHECK_INPUTS = $(addprefix --lef ,$(KIT_LEFS)) \
   --cells $(KIT)/verilog/stdcell $(addprefix --model ,$(SRAM_MODELS)) \
   --gate scripts/atpg_icg.sv --bench scripts/atpg_check_tb.sv
 
-# $(call atpg_check_steps,NAME,TOP,NETLISTS,REPORTS,RESULTS,PATTERNS,DETECTED,UNDETECTABLE):
+# Sample sizes: the level checks' own, and every item for the small cases
+ATPG_CHECK_SAMPLES = --patterns $(ATPG_CHECK_PATTERNS) --detected $(ATPG_CHECK_DETECTED) \
+  --undetectable $(ATPG_CHECK_UNDETECTABLE) --sram-patterns $(ATPG_CHECK_SRAM_PATTERNS) \
+  --shadow-detected $(ATPG_CHECK_SRAM_DETECTED) --shadow-undetected $(ATPG_CHECK_SRAM_UNDETECTED)
+ATPG_SMALL_ALL := 1000000
+ATPG_SMALL_SAMPLES := $(foreach option,patterns detected undetectable sram-patterns shadow-detected shadow-undetected, \
+  --$(option) $(ATPG_SMALL_ALL))
+
+# $(call atpg_check_steps,NAME,TOP,NETLISTS,REPORTS,RESULTS,SAMPLES):
 # one shell command, which ends in the verdict of the check
 atpg_check_steps = python3 scripts/atpg_check.py prepare --top $(2) $(addprefix --netlist ,$(3)) \
   $(addprefix --chains ,$(4)) $(ATPG_CHECK_INPUTS) --results $(5) --out $(ATPG_CHECKS)/$(1) \
-  --patterns $(6) --detected $(7) --undetectable $(8) --seed $(ATPG_CHECK_SEED) \
+  $(6) --seed $(ATPG_CHECK_SEED) \
   && { $(call run_cell_simulation,$(ATPG_CHECKS)/$(1)/files.f,atpg_check_tb,1) > $(ATPG_CHECKS)/$(1)/simulation.log 2>&1 \
   || { tail -20 $(ATPG_CHECKS)/$(1)/simulation.log; echo "ATPG CHECK FAIL: the simulation of $(1) failed"; false; }; } \
   && python3 scripts/atpg_check.py judge --out $(ATPG_CHECKS)/$(1) --log $(ATPG_CHECKS)/$(1)/simulation.log
 
 # $(call atpg_check,NAME,TOP,NETLISTS,REPORTS,RESULTS): a level's samples, with
 # the verdict kept in NAME.log
-atpg_check = mkdir -p $(ATPG_CHECKS)/$(1) && { $(call atpg_check_steps,$(1),$(2),$(3),$(4),$(5),$(ATPG_CHECK_PATTERNS),$(ATPG_CHECK_DETECTED),$(ATPG_CHECK_UNDETECTABLE)); } \
+atpg_check = mkdir -p $(ATPG_CHECKS)/$(1) && { $(call atpg_check_steps,$(1),$(2),$(3),$(4),$(5),$(ATPG_CHECK_SAMPLES)); } \
   > $(ATPG_CHECKS)/$(1).log 2>&1; status=$$?; cat $(ATPG_CHECKS)/$(1).log; exit $$status
 
 .PHONY: atpg-check atpg-check-lane atpg-check-top atpg-check-x4
@@ -58,30 +69,36 @@ atpg-check-x4:
 # one unload bit flipped and one redundant fault called detected, which must
 # fail on exactly those two items.
 ATPG_SMALL := tests/cases/atpg
-ATPG_SMALL_ALL := 1000000
 ATPG_SMALL_RESULTS ?= $(BUILD)/coverage/small/gdec_lane
 # The generator's rules, read with the Makefile unless it includes them already
 ATPG_GENERATOR_MAKEFILES ?= $(firstword $(MAKEFILE_LIST)) $(if $(filter atpg/atpg.mk,$(MAKEFILE_LIST)),,atpg/atpg.mk)
 
-# $(call atpg_small,NAME,RESULTS)
-ATPG_SMALL_REPORTS := gdec_lane=$(ATPG_SMALL)/scan_chains.txt
-atpg_small = mkdir -p $(ATPG_CHECKS)/$(1) && { $(call atpg_check_steps,$(1),gdec_lane,$(ATPG_SMALL)/netlist.v,$(ATPG_SMALL_REPORTS),$(2),$(ATPG_SMALL_ALL),$(ATPG_SMALL_ALL),$(ATPG_SMALL_ALL)); } \
-  > $(ATPG_CHECKS)/$(1).log 2>&1
+# $(call atpg_case,NAME,CASE,RESULTS): every item of a case folder's results
+atpg_case = mkdir -p $(ATPG_CHECKS)/$(1) && { $(call atpg_check_steps,$(1),gdec_lane,$(2)/netlist.v,gdec_lane=$(2)/scan_chains.txt,$(3),$(ATPG_SMALL_SAMPLES)); } \
+  > $(ATPG_CHECKS)/$(1).log 2>&1; status=$$?; cat $(ATPG_CHECKS)/$(1).log
+
+# $(call atpg_generate,CASE,NAME): the generator's run on a case folder
+atpg_generate = $(MAKE) --no-print-directory $(addprefix -f ,$(ATPG_GENERATOR_MAKEFILES)) coverage-lane BUILD=$(BUILD) \
+  COVERAGE_NAME=$(2) COVERAGE_LANE_NETLIST=$(1)/netlist.v COVERAGE_LANE_CHAINS=$(1)/scan_chains.txt
+
+# $(call atpg_expect_failure,TARGET,LOG,PATTERNS): the check must have
+# failed, and each extended regular expression must match a line of LOG
+atpg_expect_failure = if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+  for expected in $(3); do grep -Eq "$$expected" $(2) \
+  || { echo "$(1): the check failed, but not on the bad items alone"; exit 1; }; done; \
+  echo "$(1): failed as expected"
 
 .PHONY: atpg-small-check atpg-small-hand atpg-small-bad
 atpg-small-check: atpg-small-hand atpg-small-bad
-	$(MAKE) --no-print-directory $(addprefix -f ,$(ATPG_GENERATOR_MAKEFILES)) coverage-lane BUILD=$(BUILD) COVERAGE_NAME=small \
-	  COVERAGE_LANE_NETLIST=$(ATPG_SMALL)/netlist.v COVERAGE_LANE_CHAINS=$(ATPG_SMALL)/scan_chains.txt
-	$(call atpg_small,small,$(ATPG_SMALL_RESULTS)); status=$$?; cat $(ATPG_CHECKS)/small.log; exit $$status
+	$(call atpg_generate,$(ATPG_SMALL),small)
+	$(call atpg_case,small,$(ATPG_SMALL),$(ATPG_SMALL_RESULTS)); exit $$status
 
 atpg-small-hand:
-	$(call atpg_small,small_hand,$(ATPG_SMALL)/hand); status=$$?; cat $(ATPG_CHECKS)/small_hand.log; exit $$status
+	$(call atpg_case,small_hand,$(ATPG_SMALL),$(ATPG_SMALL)/hand); exit $$status
+
+ATPG_SMALL_BAD_LINES := '^pattern 1 capture core_clk 1: FAIL.*chain 0 sample 1: file 0, simulated 1' \
+  '^fault DT u_redundant/A stuck-at-0, pattern 1: FAIL' '^ATPG CHECK FAIL: 2 of 17 items'
 
 atpg-small-bad:
-	$(call atpg_small,small_bad,$(ATPG_SMALL)/bad); status=$$?; cat $(ATPG_CHECKS)/small_bad.log; \
-	if [ $$status -eq 0 ]; then echo "atpg-small-bad: the check passed a bad input"; exit 1; fi; \
-	grep -q '^pattern 1 capture core_clk 1: FAIL.*chain 0 sample 1: file 0, simulated 1' $(ATPG_CHECKS)/small_bad.log \
-	  && grep -q '^fault DT u_redundant/A stuck-at-0, pattern 1: FAIL' $(ATPG_CHECKS)/small_bad.log \
-	  && grep -q '^ATPG CHECK FAIL: 2 of 17 items' $(ATPG_CHECKS)/small_bad.log \
-	  || { echo "atpg-small-bad: the check failed, but not on the two bad items alone"; exit 1; }
-	@echo "atpg-small-bad: failed as expected"
+	$(call atpg_case,small_bad,$(ATPG_SMALL),$(ATPG_SMALL)/bad); \
+	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/small_bad.log,$(ATPG_SMALL_BAD_LINES))

@@ -75,7 +75,7 @@ class Patterns:
                 if int(fields[1]) != len(self.patterns):
                     self.fail(number, "pattern %s out of order" % fields[1])
                 current = {"index": int(fields[1]), "kind": fields[2], "domain": fields[3],
-                           "pulses": int(fields[4]), "load": {}, "unload": {}, "line": number}
+                           "pulses": int(fields[4]), "load": {}, "unload": {}, "line": number, "sram_reads": []}
                 self.check_kind(current)
             elif word == "summary" and len(fields) == 5 and fields[1] == "patterns" and \
                     fields[3] == "shift_cycles_total" and fields[2].isdigit() and fields[4].isdigit():
@@ -111,7 +111,14 @@ class Patterns:
     def pattern_line(self, number, fields, pattern):
         word = fields[0]
         capture = pattern["kind"] == "capture"
-        if word in ("load", "unload") and len(fields) == 3 and fields[1].isdigit():
+        if word == "sram_reads" and number == pattern["line"] + 1:
+            if not capture or pattern["pulses"] < 2:
+                self.fail(number, "pattern %d of %d pulses cannot read a word that it wrote"
+                          % (pattern["index"], pattern["pulses"]))
+            if len(fields) < 2 or len(set(fields[1:])) != len(fields) - 1:
+                self.fail(number, "sram_reads of pattern %d names no SRAM or one twice" % pattern["index"])
+            pattern["sram_reads"] = fields[1:]
+        elif word in ("load", "unload") and len(fields) == 3 and fields[1].isdigit():
             chain = int(fields[1])
             if chain not in self.chains or chain in pattern[word]:
                 self.fail(number, "%s of chain %d repeated or unknown" % (word, chain))
@@ -155,6 +162,9 @@ def read_faults(path, patterns):
             continue
         fields = line.split(" ")
         where = "%s line %d" % (path, number)
+        tagged = fields[-1] == "shadow"
+        if tagged:
+            fields = fields[:-1]
         if "" in fields or len(fields) not in (3, 4) or fields[0] not in CLASSES:
             raise CheckError("%s: cannot read '%s'" % (where, line[:80]))
         kind, pin, value = fields[:3]
@@ -163,7 +173,8 @@ def read_faults(path, patterns):
         detected = kind in DETECTED
         if detected != (len(fields) == 4):
             raise CheckError("%s: a pattern is given for classes DC and DT alone" % where)
-        fault = {"class": kind, "pin": pin, "value": int(value)}
+        # Class SR is the shadow by its meaning, tagged or not
+        fault = {"class": kind, "pin": pin, "value": int(value), "shadow": tagged or kind == "SR"}
         if detected:
             if not fields[3].isdigit() or int(fields[3]) >= len(patterns.patterns):
                 raise CheckError("%s: no pattern %s" % (where, fields[3]))
@@ -282,15 +293,16 @@ class Level:
                 if master not in self.modules and master not in self.memories and VT_SUFFIX.search(master)
                 and not GATE.match(master)}
 
-    def memory_paths(self, module=None, prefix="dut"):
+    def memory_paths(self, module=None, prefix="dut", owner=""):
+        """Each SRAM by the generator's name (block/instance) and its path in the simulation."""
         module = module or self.top
         paths = []
         for master, name, _ in module.instances:
             path = "%s.%s" % (prefix, instance_text(name))
             if master in self.memories:
-                paths.append(path)
+                paths.append((owner + name, path))
             elif master in self.modules:
-                paths += self.memory_paths(self.modules[master], path)
+                paths += self.memory_paths(self.modules[master], path, owner + name + "/")
         return paths
 
 
@@ -466,12 +478,33 @@ def write_design(level, file, clocks, faults, path, stimulus):
     lines += body
     lines += ["", "  %s dut (" % top.name, ",\n".join(connections), "  );", ""]
 
+    memories = [path for _, path in level.memory_paths()]
     lines.append("  task automatic clear_memories();")
-    for memory in level.memory_paths():
+    for memory in memories:
         lines.append("    for (int row = 0; row < $size(%s.mem); row++) begin" % memory)
         lines.append("      %s.mem[row] = 'x;" % memory)
         lines.append("    end")
         lines.append("    %s.rd_out = 'x;" % memory)
+    lines += ["  endtask", ""]
+
+    # The generator takes every SRAM's read data as unknown in a shift cycle
+    lines.append("  task automatic clear_reads();")
+    for memory in memories:
+        lines.append("    %s.rd_out = 'x;" % memory)
+    lines += ["  endtask", ""]
+
+    # Known bits of each SRAM's read data, before the last pulse of a capture
+    lines.append("  task automatic show_reads(input int segment);")
+    lines.append("    string text;")
+    lines.append("    int known;")
+    lines.append('    text = "";')
+    for memory in memories:
+        lines.append("    known = 0;")
+        lines.append("    for (int bit_index = 0; bit_index < $bits(%s.rd_out); bit_index++) begin" % memory)
+        lines.append("      known += %s.rd_out[bit_index] === 1'b0 || %s.rd_out[bit_index] === 1'b1;" % (memory, memory))
+        lines.append("    end")
+        lines.append('    text = {text, $sformatf(" %0d", known)};')
+    lines.append('    $display("reads %0d%s", segment, text);')
     lines += ["  endtask", ""]
 
     lines.append("  task automatic set_fault(input int index, input bit active);")
@@ -574,7 +607,61 @@ def prepare(options):
     undetectable, total = draw(faults, options.undetectable, options.seed + 2, UNDETECTABLE)
     notes.append(sample_note("undetectable faults", undetectable, total, options.undetectable, options.seed + 2,
                              UNDETECTABLE))
-    chosen = detected + undetectable
+
+    # SRAM samples: patterns that read a word that they wrote, and faults of
+    # the shadow, each with its own count
+    memories = level.memory_paths()
+    names = [name for name, _ in memories]
+    for pattern in file.patterns:
+        for name in pattern["sram_reads"]:
+            if name not in names:
+                raise CheckError("pattern %d reads %s, which is no SRAM of %s" % (pattern["index"], name,
+                                                                                 level.top.name))
+    shortfalls = []
+
+    def missing(what, pool, asked):
+        if pool:
+            if not asked:
+                shortfalls.append("%s: the results hold %d, but none were sampled" % (what, pool))
+            return
+        if asked and memories:
+            shortfalls.append("%s: the results hold none, although %s holds %d SRAM%s"
+                              % (what, level.top.name, len(memories), "s" if len(memories) > 1 else ""))
+        else:
+            notes.append("%s: the results hold none, and %s" % (
+                what, "none were asked for" if memories else "%s has no SRAMs" % level.top.name))
+
+    reading = [pattern["index"] for pattern in file.patterns if pattern["sram_reads"]]
+    if len(reading) <= options.sram_patterns:
+        sram_sampled = reading
+    else:
+        sram_sampled = sorted(random.Random(options.seed + 3).sample(reading, options.sram_patterns))
+    if sram_sampled and len(reading) <= options.sram_patterns:
+        notes.append("SRAM patterns: all %d patterns with a sram_reads line, fewer than the %d asked for"
+                     % (len(reading), options.sram_patterns))
+    elif sram_sampled:
+        notes.append("SRAM patterns: %d of %d patterns with a sram_reads line (seed %d)"
+                     % (len(sram_sampled), len(reading), options.seed + 3))
+    missing("SRAM patterns", len(reading), options.sram_patterns)
+    shadow = [fault for fault in faults if fault["shadow"]]
+    shadow_detected, total = draw(shadow, options.shadow_detected, options.seed + 4, DETECTED)
+    if shadow_detected:
+        notes.append(sample_note("detected shadow faults", shadow_detected, total, options.shadow_detected,
+                                 options.seed + 4, DETECTED))
+    missing("detected shadow faults", total, options.shadow_detected)
+    undetected = tuple(kind for kind in CLASSES if kind not in DETECTED)
+    shadow_undetected, total = draw(shadow, options.shadow_undetected, options.seed + 5, undetected)
+    if shadow_undetected:
+        notes.append(sample_note("undetected shadow faults", shadow_undetected, total, options.shadow_undetected,
+                                 options.seed + 5, tuple(kind for kind in undetected
+                                                         if any(fault["class"] == kind for fault in shadow))))
+    missing("undetected shadow faults", total, options.shadow_undetected)
+
+    # A fault in two samples is simulated once and judged by both
+    chosen = []
+    for fault in detected + undetectable + shadow_detected + shadow_undetected:
+        if fault not in chosen:
+            chosen.append(fault)
 
     os.makedirs(options.out, exist_ok=True)
     shared = {}
@@ -591,17 +678,21 @@ def prepare(options):
     # depend on the run before. The good machine starts from unknown flops.
     # A detected fault is switched on after a flush of unknowns, of zeros and
     # of ones in turn: a flop that the fault stops from shifting then holds an
-    # unknown value, and each known one. An undetectable fault is on from the
+    # unknown value, and each known one. An undetected fault is on from the
     # start and sees the sampled patterns one after another, each unload
     # overlapped with the next load, so that the whole run is one that the
-    # faulty part can be given.
-    good = sorted(set(sampled) | {fault["pattern"] for fault in detected})
+    # faulty part can be given. A shadow fault sees the SRAM patterns too.
+    widened = [0] + sorted(set(sampled[1:]) | set(sram_sampled))
+    good = sorted(set(widened) | {fault["pattern"] for fault in chosen if fault["class"] in DETECTED})
     runs = [{"fault": -1, "start": "x", "patterns": [pattern]} for pattern in good]
-    for number, fault in enumerate(detected):
-        for start in ("x", "0", "1"):
-            runs.append({"fault": number, "start": start, "patterns": [fault["pattern"]]})
-    for number, fault in enumerate(undetectable, len(detected)):
-        runs.append({"fault": number, "start": "0", "patterns": sampled, "early": True})
+    for number, fault in enumerate(chosen):
+        if fault["class"] in DETECTED:
+            for start in ("x", "0", "1"):
+                runs.append({"fault": number, "start": start, "patterns": [fault["pattern"]]})
+    for number, fault in enumerate(chosen):
+        if fault["class"] not in DETECTED:
+            runs.append({"fault": number, "start": "0", "patterns": widened if fault["shadow"] else sampled,
+                         "early": True})
     segments = []
     width = len(level.top.bits("scan_in"))
     stimulus = os.path.join(options.out, "stimulus.txt")
@@ -625,14 +716,13 @@ def prepare(options):
                 handle.write("segment %d %d %d\n" % (len(segments), pattern["pulses"], domain))
                 segments.append({"run": number, "pattern": index, "fault": run["fault"], "start": run["start"]})
                 if place == 0:
-                    handle.write("clear -\n")
                     for word in load_bits(pattern, traced, file.shift_cycles, width):
                         handle.write("load %s\n" % word)
-                if pattern["kind"] == "capture":
-                    handle.write("capture %s\n" % (pattern["inputs"] or "-"))
 
-                # Memories are unknown again from the next load on
-                handle.write("clear -\n")
+                # Every SRAM word is unknown until the capture writes it
+                if pattern["kind"] == "capture":
+                    handle.write("clear -\n")
+                    handle.write("capture %s\n" % (pattern["inputs"] or "-"))
                 for word in load_bits(following, traced, file.shift_cycles, width):
                     handle.write("unload %s\n" % word)
             handle.write("end\n")
@@ -665,9 +755,12 @@ def prepare(options):
                    for index, chain in traced.items()},
         "outputs": file.outputs,
         "patterns": {str(index): {key: file.patterns[index][key] for key in
-                                  ("kind", "domain", "pulses", "unload", "outputs")} for index in used},
+                                  ("kind", "domain", "pulses", "unload", "outputs", "sram_reads")} for index in used},
         "sampled": sampled,
-        "faults": [{key: fault[key] for key in ("class", "pin", "value", "pattern") if key in fault}
+        "sram_sampled": sram_sampled,
+        "memories": names,
+        "shortfalls": shortfalls,
+        "faults": [{key: fault[key] for key in ("class", "pin", "value", "pattern", "shadow") if key in fault}
                    for fault in chosen],
         "runs": len(runs),
         "segments": segments,
@@ -689,6 +782,7 @@ def read_responses(path, segments, runs, chains):
     """Unload samples and outputs of each pattern that a run applied, from the simulation log."""
     scans = {}
     outputs = {}
+    reads = {}
     done = set()
     ended = False
     for line in read_lines(path):
@@ -699,6 +793,8 @@ def read_responses(path, segments, runs, chains):
             scans.setdefault(int(fields[1]), {})[int(fields[2])] = fields[3]
         elif fields[0] == "outputs" and len(fields) in (2, 3):
             outputs[int(fields[1])] = fields[2] if len(fields) == 3 else ""
+        elif fields[0] == "reads" and len(fields) >= 2:
+            reads[int(fields[1])] = [int(count) for count in fields[2:]]
         elif fields[0] == "done" and len(fields) == 2:
             done.add(int(fields[1]))
         elif line.startswith("ATPG BENCH END"):
@@ -721,7 +817,7 @@ def read_responses(path, segments, runs, chains):
                     raise CheckError("run %d lacks unload cycle %d" % (segments[number]["run"], cycle))
                 samples.append(scans[number][cycle][chain["port"]])
             unload[index] = "".join(samples)
-        responses.append({"unload": unload, "outputs": outputs.get(number, "")})
+        responses.append({"unload": unload, "outputs": outputs.get(number, ""), "reads": reads.get(number)})
     return responses
 
 
@@ -784,16 +880,34 @@ def judge(options):
         title = "pattern %d %s" % (run["pattern"], pattern["kind"])
         if pattern["kind"] == "capture":
             title += " %s %d" % (pattern["domain"], pattern["pulses"])
-        if run["pattern"] not in plan["sampled"]:
+        if run["pattern"] in plan["sram_sampled"]:
+            title += " (reads %s)" % " ".join(pattern["sram_reads"])
+        elif run["pattern"] not in plan["sampled"]:
             title += " (detects a sampled fault)"
+
+        # Each SRAM that the pattern reads must give known data before the last pulse
+        unread = []
+        known = []
+        for name in pattern["sram_reads"]:
+            if response["reads"] is None or len(response["reads"]) != len(plan["memories"]):
+                raise CheckError("run %d gives no read data of the SRAMs before its last pulse" % run["run"])
+            count = response["reads"][plan["memories"].index(name)]
+            known.append(count)
+            if count == 0:
+                unread.append(name)
+        reads = ", SRAM read data known on %s bits" % " and ".join(str(count) for count in known) if known else ""
         if wrong:
             failed += 1
             where, expected, simulated = wrong[0]
             print("%s: FAIL, %d of %d compared bits differ, first %s: file %s, simulated %s"
                   % (title, len(wrong), compared["unload"] + compared["outputs"], describe(where, plan), expected,
                      simulated))
+        elif unread:
+            failed += 1
+            print("%s: FAIL, the read data of %s is unknown before the last pulse" % (title, " and ".join(unread)))
         else:
-            print("%s: agrees on %d unload bits and %d outputs" % (title, compared["unload"], compared["outputs"]))
+            print("%s: agrees on %d unload bits and %d outputs%s" % (title, compared["unload"], compared["outputs"],
+                                                                    reads))
 
     # A detected fault must flip a compared bit of its pattern, and an
     # undetectable one must flip no bit of any pattern
@@ -817,22 +931,28 @@ def judge(options):
     for number, fault in enumerate(plan["faults"]):
         items += 1
         title = "fault %s %s stuck-at-%d" % (fault["class"], fault["pin"], fault["value"])
+        if fault.get("shadow"):
+            title += " shadow"
         results = effects.get(number, [])
         if fault["class"] in DETECTED:
+            # A shadow fault must reach the unloaded chains
             pattern = results[0][0]
-            counts = [sum(1 for flip in flips if flip[1]) for _, flips, _ in results]
-            first = [flip for _, flips, _ in results for flip in flips if flip[1]][:1]
+            kind = "unload" if fault.get("shadow") else "compared"
+            counted = [[flip for flip in flips if flip[1] and (kind == "compared" or flip[0][0] == "unload")]
+                       for _, flips, _ in results]
+            counts = [len(flips) for flips in counted]
+            first = [flip for flips in counted for flip in flips][:1]
             if len(results) != 3 or min(counts[1:]) == 0:
                 failed += 1
-                print("%s, pattern %d: FAIL, %s compared bits flip after flushes of x, 0 and 1 (%s become unknown)"
-                      % (title, pattern, ", ".join(str(count) for count in counts),
+                print("%s, pattern %d: FAIL, %s %s bits flip after flushes of x, 0 and 1 (%s become unknown)"
+                      % (title, pattern, ", ".join(str(count) for count in counts), kind,
                          ", ".join(str(result[2]) for result in results)))
             elif counts[0]:
-                print("%s, pattern %d: detected from unknown flops, %d compared bits flip, first %s"
-                      % (title, pattern, counts[0], describe(first[0][0], plan)))
+                print("%s, pattern %d: detected from unknown flops, %d %s bits flip, first %s"
+                      % (title, pattern, counts[0], kind, describe(first[0][0], plan)))
             else:
-                print("%s, pattern %d: detected after flushes of 0 and 1 alone, %d and %d compared bits flip, first %s"
-                      % (title, pattern, counts[1], counts[2], describe(first[0][0], plan)))
+                print("%s, pattern %d: detected after flushes of 0 and 1 alone, %d and %d %s bits flip, first %s"
+                      % (title, pattern, counts[1], counts[2], kind, describe(first[0][0], plan)))
         else:
             flipped = [(pattern, flips) for pattern, flips, _ in results if flips]
             unknown = sum(result[2] for result in results)
@@ -846,11 +966,24 @@ def judge(options):
                 print("%s, %d patterns: no bit flips%s" % (title, len(results),
                                                           ", %d become unknown" % unknown if unknown else ""))
 
+    for shortfall in plan["shortfalls"]:
+        print("%s: FAIL" % shortfall)
     patterns = sum(1 for run in runs if run["fault"] < 0)
     detected = sum(1 for fault in plan["faults"] if fault["class"] in DETECTED)
-    if failed:
-        print("ATPG CHECK FAIL: %d of %d items disagree with the simulation of %s" % (failed, items, plan["level"]))
+    if failed or plan["shortfalls"]:
+        verdict = "%d of %d items disagree with the simulation of %s" % (failed, items, plan["level"])
+        if plan["shortfalls"]:
+            verdict += ", and %d SRAM samples are empty" % len(plan["shortfalls"])
+        print("ATPG CHECK FAIL: %s" % verdict)
         return 1
+    shadow = [fault for fault in plan["faults"] if fault.get("shadow")]
+    if plan["sram_sampled"] or shadow:
+        shadow_detected = sum(1 for fault in shadow if fault["class"] in DETECTED)
+        print("ATPG CHECK PASS: %d patterns (%d reading SRAMs), %d detected (%d shadow) and %d undetected "
+              "(%d shadow) faults of %s agree with the simulation"
+              % (patterns, len(plan["sram_sampled"]), detected, shadow_detected, len(plan["faults"]) - detected,
+                 len(shadow) - shadow_detected, plan["level"]))
+        return 0
     print("ATPG CHECK PASS: %d patterns, %d detected and %d undetectable faults of %s agree with the simulation"
           % (patterns, detected, len(plan["faults"]) - detected, plan["level"]))
     return 0
@@ -874,6 +1007,11 @@ def main(argv):
     setup.add_argument("--patterns", type=int, required=True, help="capture patterns to simulate")
     setup.add_argument("--detected", type=int, required=True, help="faults of classes DC and DT to inject")
     setup.add_argument("--undetectable", type=int, required=True, help="faults of classes UT, UU and UR to inject")
+    setup.add_argument("--sram-patterns", type=int, required=True, help="patterns with a sram_reads line to simulate")
+    setup.add_argument("--shadow-detected", type=int, required=True,
+                       help="detected faults of the SRAM shadow to inject")
+    setup.add_argument("--shadow-undetected", type=int, required=True,
+                       help="undetected faults of the SRAM shadow to inject")
     setup.add_argument("--seed", type=int, default=1)
     verdict = commands.add_parser("judge", help="compare the simulation with the results")
     verdict.add_argument("--out", required=True, help="folder of the check's inputs")

@@ -43,7 +43,9 @@ module atpg_check_tb;
   endfunction
 
   // A 10 ns shift cycle: scan_in bits at 1 ns, scan_out sampled at 4 ns, the
-  // rising edge of every clock at 5 ns and the falling edge at 10 ns
+  // rising edge of every clock at 5 ns and the falling edge at 10 ns. The
+  // SRAMs' read data goes back to unknown 1 ns after the edge, as the
+  // generator assumes in a shift.
   task automatic shift_cycle(input string bits, input int segment, input int cycle, input bit record);
     #1;
     scan_en = 1'b1;
@@ -57,11 +59,14 @@ module atpg_check_tb;
     end
     #1;
     clock = '1;
-    #5;
+    #1;
+    u_design.clear_reads();
+    #4;
     clock = '0;
   endtask
 
-  // Outputs are read before the first pulse, and only the named clock pulses
+  // Outputs are read before the first pulse, the SRAMs' read data before the
+  // last of several, and only the named clock pulses
   task automatic capture(input string values, input int segment, input int domain, input int pulses);
     #1;
     scan_en = 1'b0;
@@ -76,10 +81,17 @@ module atpg_check_tb;
       if (pulse > 0) begin
         #5;
       end
+      if (pulse > 0 && pulse == pulses - 1) begin
+        u_design.show_reads(segment);
+      end
       clock[domain] = 1'b1;
       #5;
       clock[domain] = 1'b0;
     end
+
+    // The generator takes the read data as unknown from the first shift edge
+    // on, although the SRAM still holds the last read there
+    u_design.clear_reads();
   endtask
 
   initial begin

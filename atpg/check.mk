@@ -102,3 +102,25 @@ ATPG_SMALL_BAD_LINES := '^pattern 1 capture core_clk 1: FAIL.*chain 0 sample 1: 
 atpg-small-bad:
 	$(call atpg_case,small_bad,$(ATPG_SMALL),$(ATPG_SMALL)/bad); \
 	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/small_bad.log,$(ATPG_SMALL_BAD_LINES))
+
+# The SRAM case: patterns of three pulses that write a word, read it and
+# capture it, checked as the small case is. Its bad input claims a read of a
+# word that was never written and calls a detected fault SR.
+ATPG_SRAM := tests/cases/atpg_sram
+ATPG_SRAM_RESULTS ?= $(BUILD)/coverage/small_sram/gdec_lane
+
+.PHONY: atpg-sram-check atpg-sram-hand atpg-sram-bad
+atpg-sram-check: atpg-sram-hand atpg-sram-bad
+	$(call atpg_generate,$(ATPG_SRAM),small_sram)
+	$(call atpg_case,sram,$(ATPG_SRAM),$(ATPG_SRAM_RESULTS)); exit $$status
+
+atpg-sram-hand:
+	$(call atpg_case,sram_hand,$(ATPG_SRAM),$(ATPG_SRAM)/hand); exit $$status
+
+ATPG_SRAM_BAD_LINES := '^pattern 2 capture core_clk 3 \(reads u_ram\.u_macro\): FAIL, the read data of u_ram\.u_macro is unknown' \
+  '^fault SR u_ram\.u_macro/wd_in\[1\] stuck-at-1 shadow, 3 patterns: FAIL, pattern 1 chain 1 sample 0' \
+  '^ATPG CHECK FAIL: 2 of 18 items'
+
+atpg-sram-bad:
+	$(call atpg_case,sram_bad,$(ATPG_SRAM),$(ATPG_SRAM)/bad); \
+	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/sram_bad.log,$(ATPG_SRAM_BAD_LINES))

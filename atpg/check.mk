@@ -124,3 +124,34 @@ ATPG_SRAM_BAD_LINES := '^pattern 2 capture core_clk 3 \(reads u_ram\.u_macro\): 
 atpg-sram-bad:
 	$(call atpg_case,sram_bad,$(ATPG_SRAM),$(ATPG_SRAM)/bad); \
 	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/sram_bad.log,$(ATPG_SRAM_BAD_LINES))
+
+# Two runs of the generator on one netlist at one thread count must write
+# the same results, the report's run time aside. By default it runs on the
+# SRAM case. For the lane, for example:
+#   make atpg-repeat ATPG_REPEAT_NETLIST=build/checks/gdec_lane/netlist.v \
+#     ATPG_REPEAT_CHAINS=build/gdec_lane/reports/scan_chains.txt ATPG_THREADS=4
+ATPG_REPEAT_NETLIST ?= $(ATPG_SRAM)/netlist.v
+ATPG_REPEAT_CHAINS ?= $(ATPG_SRAM)/scan_chains.txt
+ATPG_REPEAT_NAME ?= repeat
+ATPG_REPEAT_PAIR := tests/cases/atpg_repeat
+
+.PHONY: atpg-repeat atpg-repeat-bad
+atpg-repeat:
+	for run in 1 2; do \
+	  $(MAKE) --no-print-directory $(addprefix -f ,$(ATPG_GENERATOR_MAKEFILES)) coverage-lane BUILD=$(BUILD) \
+	    COVERAGE_NAME=$(ATPG_REPEAT_NAME)_$$run COVERAGE_LANE_NETLIST=$(ATPG_REPEAT_NETLIST) \
+	    COVERAGE_LANE_CHAINS=$(ATPG_REPEAT_CHAINS) || exit 1; \
+	done
+	python3 scripts/atpg_compare.py $(BUILD)/coverage/$(ATPG_REPEAT_NAME)_1/gdec_lane \
+	  $(BUILD)/coverage/$(ATPG_REPEAT_NAME)_2/gdec_lane
+
+# A pair whose run times differ and whose fault lists differ in one byte
+ATPG_REPEAT_BAD_LINES := '^report\.txt without its run time: same' '^patterns\.txt: same' \
+  "^faults\.txt: differs, first at line 5 of what is compared: 'DT u_mix/A 0 1' against 'DT u_mix/A 0 2'" \
+  '^ATPG REPEAT FAIL: 1 of 3 results differ'
+
+atpg-repeat-bad:
+	@mkdir -p $(ATPG_CHECKS)
+	python3 scripts/atpg_compare.py $(ATPG_REPEAT_PAIR)/first $(ATPG_REPEAT_PAIR)/second > $(ATPG_CHECKS)/repeat_bad.log 2>&1; \
+	status=$$?; cat $(ATPG_CHECKS)/repeat_bad.log; \
+	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/repeat_bad.log,$(ATPG_REPEAT_BAD_LINES))

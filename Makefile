@@ -239,7 +239,8 @@ bench-run:
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_RUN)/simulation.log
 
 # Everything that continuous integration runs
-ci: model-test function ci-flow checks equivalence eco-flow eco-function eco-equivalence atpg-small-check
+ci: model-test function ci-flow checks equivalence eco-flow eco-function eco-equivalence atpg-small-check \
+  atpg-sram-check atpg-repeat atpg-repeat-bad
 
 # Levels that hold the lanes, and what sets them apart: the short name of
 # their targets (check-scan-top, check-scan-x4) and of their variables

@@ -297,6 +297,15 @@ them on the final netlists in the simulator. The lane's set is for one lane
 alone with its ports driven and observed at its pins, and each top's set
 drives the whole block.
 
+The simulation takes every SRAM word as unknown until the capture writes it,
+and the read data as unknown in every shift cycle, as the generator does. Its
+samples include patterns that read back a word written earlier in the same
+capture and faults in the SRAMs' shadow, each with a count of its own, and a
+level with SRAMs whose set holds none of them fails. ``make atpg-repeat``
+runs the generator twice on one netlist with the same thread count and
+compares the digests of the results, which must match but for the report's
+run times.
+
 Power hookup
 ============
 

@@ -973,7 +973,8 @@ def judge(options):
     if failed or plan["shortfalls"]:
         verdict = "%d of %d items disagree with the simulation of %s" % (failed, items, plan["level"])
         if plan["shortfalls"]:
-            verdict += ", and %d SRAM samples are empty" % len(plan["shortfalls"])
+            count = len(plan["shortfalls"])
+            verdict += ", and %d SRAM sample%s empty" % (count, "s are" if count > 1 else " is")
         print("ATPG CHECK FAIL: %s" % verdict)
         return 1
     shadow = [fault for fault in plan["faults"] if fault.get("shadow")]

@@ -103,7 +103,7 @@ atpg-small-bad:
 	$(call atpg_case,small_bad,$(ATPG_SMALL),$(ATPG_SMALL)/bad); \
 	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/small_bad.log,$(ATPG_SMALL_BAD_LINES))
 
-# The SRAM case: patterns of three pulses that write a word, read it and
+# The SRAM case: patterns of several pulses that write a word, read it and
 # capture it, checked as the small case is. Its bad input claims a read of a
 # word that was never written and calls a detected fault SR.
 ATPG_SRAM := tests/cases/atpg_sram

@@ -61,6 +61,11 @@ Engine::Engine(Model &model, const Options &options) : model_(model), options_(o
     sequencers_.emplace_back(new Sequencer(model));
   }
   core_ = shift_core(model);
+  for (size_t index = 0; index < model.memories.size(); ++index)
+    if (model.design.cells[model.memories[index]].block == 0)
+      own_memories_.push_back(int(index));
+  unsatisfied_reads.assign(model.memories.size(), 0);
+  satisfied_reads.assign(model.memories.size(), 0);
   touched_.resize(model.faults.size());
   for (size_t chain = 0; chain < model.chains.size(); ++chain) {
     std::vector<uint8_t> in = chain_core(model, int(chain));
@@ -268,6 +273,7 @@ void Engine::chain_test() {
   Pattern flush;
   flush.chain_test = true;
   flush.pulses = 0;
+  flush.origin = Origin::Chain;
   std::vector<int> core_list = shift_cells(model_, core_, {});
   Response good = play(*sequencers_[0], {&flush}, core_list);
 
@@ -439,6 +445,13 @@ long Engine::simulate(std::vector<Pattern> &batch, const std::vector<std::pair<i
     pattern.unload.assign(model_.scan_flops, 'x');
     for (int flop = 0; flop < model_.scan_flops; ++flop)
       pattern.unload[flop] = bit_char(good.state[frames][flop], lane);
+    pattern.reads.clear();
+  }
+  for (size_t memory = 0; memory < model_.memories.size(); ++memory) {
+    uint64_t lanes = good.known_reads(int(memory));
+    for (int lane = 0; lane < size; ++lane)
+      if (lanes >> lane & 1)
+        batch[lane].reads.push_back(int(memory));
   }
 
   std::map<int, uint64_t> found;
@@ -508,14 +521,13 @@ void Engine::random_patterns() {
 // Patterns by SAT for the queued faults. Each of 64 slices of a window takes
 // its first fault that has a pattern and merges later faults into that cube,
 // so the result does not depend on the threads.
-long Engine::generate(std::vector<int> queue, const std::vector<int> &pulses, int attempts, double seconds) {
-  auto start = Clock::now();
+long Engine::generate(std::vector<int> queue, const std::vector<int> &pulses, int attempts, Origin origin) {
   long total = 0;
   const int slices = 64;
   size_t next = 0;
   int round = 0;
   size_t first_pattern = patterns.size();
-  while (seconds <= 0 || since(start) < seconds) {
+  while (true) {
     std::vector<int> window;
     while (next < queue.size() && int(window.size()) < slices * attempts) {
       int fault = queue[next++];
@@ -535,7 +547,8 @@ long Engine::generate(std::vector<int> queue, const std::vector<int> &pulses, in
         Cube result;
         if (!found[slice]) {
           bool aborted = false;
-          for (int count : pulses) {
+          for (size_t depth = 0; depth < pulses.size() && !found[slice]; ++depth) {
+            int count = pulses[depth];
             Outcome outcome = generator.search(model_.faults[fault], Setting::Real, count, nullptr, &result);
             if (outcome == Outcome::Found) {
               cubes[slice] = result;
@@ -565,6 +578,7 @@ long Engine::generate(std::vector<int> queue, const std::vector<int> &pulses, in
         continue;
       Pattern pattern;
       fill(pattern, cubes[slice]);
+      pattern.origin = origin;
       for (int fault : merged[slice])
         targets.push_back({fault, int(batch.size())});
       batch.push_back(pattern);
@@ -582,41 +596,93 @@ long Engine::generate(std::vector<int> queue, const std::vector<int> &pulses, in
   return total;
 }
 
-// Patterns of three pulses that write a row of an SRAM, read it back and
-// capture what the read feeds, the rest of each pattern random. They test
-// the logic behind the SRAM outputs the way random patterns test the rest.
-long Engine::sram_reads() {
-  std::vector<int> memories;
-  for (size_t index = 0; index < model_.memories.size(); ++index)
-    if (model_.design.cells[model_.memories[index]].block == 0)
-      memories.push_back(int(index));
-  if (memories.empty())
+// RAM-sequential patterns: each SRAM of the level writes a word and reads it
+// back within the capture, the rest of the load random, fault-simulated on
+// every fault left. Rounds of 64 stop when two in a row detect few faults.
+long Engine::ram_sequential() {
+  if (own_memories_.empty())
     return 0;
   long total = 0;
   int weak = 0;
-  long floor = std::max<long>(4, long(model_.faults.size()) / 20000);
-  for (int round = 0; round < options_.read_rounds && weak < 2; ++round) {
-    std::vector<Cube> cubes(64);
-    std::vector<char> found(64, 0);
-    parallel(64, options_.threads, [&](int slot, int thread) {
-      int memory = memories[slot % memories.size()];
-      uint64_t seed = options_.seed * 1000003 + uint64_t(round) * 64 + uint64_t(slot);
-      found[slot] = generators_[thread]->justify_read(memory, options_.pulses, seed, cubes[slot]) == Outcome::Found;
+  long floor = std::max<long>(4, shadow_faults / 2000);
+  SramSides sides = sram_sides(model_);
+  std::vector<int> owner(model_.faults.size(), -1);
+  for (size_t index = 0; index < model_.faults.size(); ++index)
+    if (model_.faults[index].shadow)
+      owner[index] = shadow_memory(model_, sides, model_.faults[index]);
+
+  const int streams = 8, seeds = 8;
+  for (int round = 0; round < options_.ram_rounds && weak < 3; ++round) {
+    // Each stream puts one SRAM first: one stream for each SRAM, then the
+    // SRAMs with more shadow faults left take more of the streams left
+    std::vector<long> weight(model_.memories.size(), 0);
+    long total_weight = 0;
+    for (size_t index = 0; index < model_.faults.size(); ++index)
+      if (owner[index] >= 0 && live(int(index)) && model_.design.cells[model_.memories[owner[index]]].block == 0) {
+        ++weight[owner[index]];
+        ++total_weight;
+      }
+    std::vector<int> focus;
+    for (size_t place = 0; place < own_memories_.size() && int(focus.size()) < streams; ++place)
+      focus.push_back(own_memories_[place]);
+    long spare = streams - long(focus.size());
+    std::vector<std::pair<long, int>> remainders;
+    for (size_t place = 0; place < own_memories_.size(); ++place) {
+      int memory = own_memories_[place];
+      long exact = total_weight ? spare * weight[memory] : 1;
+      long whole = total_weight ? exact / total_weight : 0;
+      focus.insert(focus.end(), size_t(whole), memory);
+      remainders.push_back({total_weight ? exact % total_weight : 1, int(place)});
+    }
+    std::stable_sort(remainders.begin(), remainders.end(),
+                     [](const auto &left, const auto &right) { return left.first > right.first; });
+    for (size_t k = 0; int(focus.size()) < streams && !remainders.empty(); k = (k + 1) % remainders.size())
+      focus.push_back(own_memories_[size_t(remainders[k].second)]);
+
+    std::vector<std::vector<Cube>> cubes(streams);
+    std::vector<std::vector<int>> reads(streams);
+    parallel(streams, options_.threads, [&](int stream, int thread) {
+      std::vector<uint64_t> list;
+      for (int slot = 0; slot < seeds; ++slot)
+        list.push_back(options_.seed * 1000003 + uint64_t(round) * 64 + uint64_t(stream * seeds + slot));
+      std::vector<int> memories = {focus[size_t(stream)]};
+      for (int memory : own_memories_)
+        if (memory != focus[size_t(stream)])
+          memories.push_back(memory);
+      generators_[thread]->justify_reads(memories, options_.pulses, list, cubes[stream], reads[stream]);
     });
+    std::vector<Cube> found;
+    for (int stream = 0; stream < streams; ++stream) {
+      for (int memory : own_memories_)
+        if (std::find(reads[stream].begin(), reads[stream].end(), memory) == reads[stream].end())
+          unsatisfied_reads[memory] += seeds;
+        else
+          satisfied_reads[memory] += long(cubes[stream].size());
+      found.insert(found.end(), cubes[stream].begin(), cubes[stream].end());
+    }
     std::vector<Pattern> batch;
-    for (int slot = 0; slot < 64; ++slot) {
-      if (!found[slot])
-        continue;
+    for (const Cube &cube : found) {
       Pattern pattern;
-      fill(pattern, cubes[slot]);
+      fill(pattern, cube);
+      pattern.origin = Origin::RamSequential;
       batch.push_back(pattern);
     }
+    ++ram_rounds_run;
     if (batch.empty())
       break;
     long detected = simulate(batch, {});
     total += detected;
     weak = detected < floor ? weak + 1 : 0;
+    progress("RAM-sequential patterns: round " + std::to_string(round + 1) + ", " + std::to_string(detected) +
+             " detected");
   }
+
+  std::string unsatisfied;
+  for (int memory : own_memories_)
+    unsatisfied += " " + model_.cell_name(model_.memories[memory]) + " " + std::to_string(satisfied_reads[memory]) + "/" +
+                   std::to_string(unsatisfied_reads[memory]);
+  progress("RAM-sequential patterns: cubes with and without the read of each SRAM:" + unsatisfied);
+
   return total;
 }
 
@@ -658,7 +724,7 @@ void Engine::single_pulse() {
       queue.push_back(int(index));
   std::shuffle(queue.begin(), queue.end(), random_);
   progress("generation: " + std::to_string(queue.size()) + " faults to target with one pulse");
-  long total = generate(queue, {1}, 12, 0);
+  long total = generate(queue, {1}, 12, Origin::OnePulse);
   phases.push_back({"generation, one pulse", since(start), int(patterns.size() - first), total});
   progress("generation: " + std::to_string(patterns.size() - first) + " patterns, " + std::to_string(total) +
            " detected");
@@ -709,36 +775,69 @@ void Engine::classify() {
     }
   });
 
-  // Patterns of two and three pulses, through the SRAM models
-  std::vector<uint8_t> single = status_;
-  size_t first = patterns.size();
+  // The SRAM shadow: faults at an SRAM pin, and those that no single frame
+  // detects with every SRAM read unknown and no SRAM input observed
   std::vector<int> deep;
   for (size_t index = 0; index < hard.size(); ++index)
-    if (needs[index]) {
+    if (needs[index])
       deep.push_back(hard[index]);
-      status_[hard[index]] = 0;
+  std::vector<uint8_t> unknown_memory(model_.faults.size(), uint8_t(Outcome::Found));
+  parallel(int(deep.size()), options_.threads, [&](int index, int thread) {
+    Fault &fault = model_.faults[deep[index]];
+    if (model_.role[fault.cell] == Role::Memory) {
+      fault.shadow = true;
+      unknown_memory[deep[index]] = uint8_t(Outcome::Proved);
+      return;
     }
+    Outcome outcome = generators_[thread]->search(fault, Setting::ProtocolUnknownMemory, 1, nullptr, nullptr);
+    unknown_memory[deep[index]] = uint8_t(outcome);
+    fault.shadow = outcome == Outcome::Proved;
+  });
+  std::vector<int> shadow, other;
+  for (int fault : deep)
+    (model_.faults[fault].shadow ? shadow : other).push_back(fault);
+  shadow_faults = long(shadow.size());
   phases.push_back({"proofs", since(start), 0, 0});
+  progress("proofs: " + std::to_string(deep.size()) + " faults for patterns of several pulses, " +
+           std::to_string(shadow.size()) + " of them in the SRAM shadow");
+
+  // RAM-sequential patterns
   start = Clock::now();
-  progress("proofs: " + std::to_string(deep.size()) + " faults for patterns of several pulses");
-  long detected = 0;
-  if (options_.pulses >= 3) {
-    detected += sram_reads();
-    progress("generation: " + std::to_string(patterns.size() - first) + " patterns through the SRAMs, " +
-             std::to_string(detected) + " detected");
+  size_t first = patterns.size();
+  long detected = ram_sequential();
+  phases.push_back({"RAM-sequential patterns", since(start), int(patterns.size() - first), detected});
+  progress("RAM-sequential patterns: " + std::to_string(patterns.size() - first) + " kept, " +
+           std::to_string(detected) + " detected");
+
+  // Search of several pulses for what they leave: the faults outside the
+  // shadow first, which need a second pulse, then the shadow, its SRAM pins
+  // first, since a pattern for one tests a whole word. A search through
+  // several frames of the SRAMs' logic costs seconds, so its depth and its
+  // count are capped.
+  start = Clock::now();
+  first = patterns.size();
+  std::vector<uint8_t> single = status_;
+  for (int fault : deep)
+    status_[fault] = 0;
+  std::vector<int> queue;
+  for (int fault : other)
+    if (live(fault))
+      queue.push_back(fault);
+  for (int pass = 0; pass < 2; ++pass)
+    for (int fault : shadow)
+      if (live(fault) && (model_.role[model_.faults[fault].cell] == Role::Memory) == (pass == 0))
+        queue.push_back(fault);
+  if (long(queue.size()) > options_.deep_faults)
+    queue.resize(size_t(options_.deep_faults));
+  deep_targets = long(queue.size());
+  std::vector<int> depths;
+  for (int count = 2; count <= options_.search_pulses; ++count)
+    depths.push_back(count);
+  detected = 0;
+  if (!depths.empty()) {
     for (auto &generator : generators_)
       generator->limit(options_.deep_budget);
-    // SRAM data pins first, since each pattern for one tests a whole word
-    std::vector<int> order;
-    for (int pass = 0; pass < 2; ++pass)
-      for (int fault : deep)
-        if ((model_.role[model_.faults[fault].cell] == Role::Memory) == (pass == 0))
-          order.push_back(fault);
-    std::shuffle(order.begin() + long(std::count_if(deep.begin(), deep.end(), [&](int fault) {
-                   return model_.role[model_.faults[fault].cell] == Role::Memory;
-                 })),
-                 order.end(), random_);
-    detected += generate(order, {options_.pulses}, 1, options_.deep_seconds);
+    detected = generate(queue, depths, 1, Origin::Search);
     for (auto &generator : generators_)
       generator->limit(options_.budget);
   }
@@ -749,14 +848,15 @@ void Engine::classify() {
 
   // What stays undetected
   int search_budget = note("pattern search ran out of its budget");
+  int beyond_limit = note("beyond the fault limit of the search of several pulses");
   int no_pattern = note("detectable frame by frame with the SRAMs held unknown, but not in one capture pulse: it "
                         "needs a shift cycle or a non-scan flop's value");
   int masked_shift = note("detected in capture, but the shift of the same pattern hides it");
-  std::string depth = std::to_string(options_.pulses) + "-pulse search";
+  std::string depth = "search of 2 to " + std::to_string(options_.search_pulses) + " pulses";
   const char *where[2] = {"at an SRAM pin", "every detection runs through an SRAM"};
   int sram[2][4];
   for (int kind = 0; kind < 2; ++kind) {
-    sram[kind][0] = note(std::string(where[kind]) + ", " + depth + " not run within the phase's time");
+    sram[kind][0] = note(std::string(where[kind]) + ", beyond the fault limit of the " + depth);
     sram[kind][1] = note(std::string(where[kind]) + ", " + depth + " ran out of its budget");
     sram[kind][2] = note(std::string(where[kind]) + ", " + depth + " proved that none detects it");
     sram[kind][3] = note(std::string(where[kind]) + ", " + depth + " found a pattern that did not detect it");
@@ -769,29 +869,24 @@ void Engine::classify() {
     default: return sram[kind][0];
     }
   };
-  std::vector<int> rest;
-  for (int fault : deep)
-    if (live(fault))
-      rest.push_back(fault);
-  parallel(int(rest.size()), options_.threads, [&](int index, int thread) {
-    Fault &fault = model_.faults[rest[index]];
-    if (model_.role[fault.cell] == Role::Memory) {
+  for (int fault_index : deep) {
+    Fault &fault = model_.faults[fault_index];
+    if (!live(fault_index))
+      continue;
+    Outcome outcome = Outcome(unknown_memory[fault_index]);
+    if (fault.shadow) {
       fault.result = SR;
-      fault.note = uint8_t(deep_note(0, rest[index]));
-      return;
-    }
-    Outcome outcome = generators_[thread]->search(fault, Setting::ProtocolUnknownMemory, 1, nullptr, nullptr);
-    if (outcome == Outcome::Proved) {
-      fault.result = SR;
-      fault.note = uint8_t(deep_note(1, rest[index]));
-    } else if (single[rest[index]] == 2 || status_[rest[index]] == 2 || outcome == Outcome::Aborted) {
+      fault.note = uint8_t(deep_note(model_.role[fault.cell] == Role::Memory ? 0 : 1, fault_index));
+    } else if (single[fault_index] == 2 || status_[fault_index] == 2 || outcome == Outcome::Aborted) {
       fault.result = UD;
       fault.note = uint8_t(search_budget);
     } else {
       fault.result = ND;
-      fault.note = uint8_t(single[rest[index]] == 3 && fault.sensitive ? masked_shift : no_pattern);
+      fault.note = uint8_t(single[fault_index] == 3 && fault.sensitive ? masked_shift
+                           : status_[fault_index] == 0                ? beyond_limit
+                                                                      : no_pattern);
     }
-  });
+  }
   for (const Fault &fault : model_.faults)
     if (fault.result == NotRun)
       throw Error("internal inconsistency: fault " + model_.fault_name(fault) + " was left without a class");

@@ -21,12 +21,16 @@ struct Options {
   int threads = 6;
   uint64_t seed = 1;
   int random_batches = 200;
-  int pulses = 3;
-  int read_rounds = 60;
-  double deep_seconds = 180;
+  int pulses = 6;
+  int search_pulses = 3;
+  int ram_rounds = 40;
+  long deep_faults = 128;
   Budget budget;
-  Budget deep_budget{5000, 2, 400000};
+  Budget deep_budget{5000, 400000};
 };
+
+// Phase that made a pattern
+enum class Origin : uint8_t { Chain, Random, OnePulse, RamSequential, Search };
 
 struct Pattern {
   bool chain_test = false;
@@ -37,6 +41,8 @@ struct Pattern {
   std::string outputs;  // compared outputs before the first pulse, 0 1 or x
   std::string unload;   // per scan flop, after the last pulse
   std::vector<std::string> samples;  // chain test: unload samples per chain
+  std::vector<int> reads;            // SRAMs whose reads are known after the first frame
+  Origin origin = Origin::Random;
   int detected = 0;
 };
 
@@ -67,6 +73,11 @@ public:
   std::vector<Pattern> patterns;
   std::vector<Phase> phases;
   long inconsistencies = 0;
+  long shadow_faults = 0;
+  long deep_targets = 0;
+  int ram_rounds_run = 0;
+  std::vector<long> unsatisfied_reads;  // per SRAM: RAM-sequential cubes that left it out
+  std::vector<long> satisfied_reads;    // and that kept it
   long confirmations = 0, confirmed = 0;
   std::vector<std::string> note_text;
   std::vector<std::string> problems;
@@ -83,6 +94,7 @@ private:
   std::vector<std::vector<int>> chain_cells_;
   std::vector<uint8_t> status_;
   std::vector<uint8_t> confirm_tries_;
+  std::vector<int> own_memories_;
   std::vector<std::unique_ptr<Generator>> generators_;
   std::vector<std::unique_ptr<PatternSimulator>> simulators_;
   std::vector<std::unique_ptr<Sequencer>> sequencers_;
@@ -90,8 +102,8 @@ private:
   bool live(int fault) const { return model_.faults[fault].result == NotRun; }
   Pattern random_pattern();
   void fill(Pattern &pattern, const Cube &cube);
-  long generate(std::vector<int> queue, const std::vector<int> &pulses, int attempts, double seconds);
-  long sram_reads();
+  long generate(std::vector<int> queue, const std::vector<int> &pulses, int attempts, Origin origin);
+  long ram_sequential();
   long simulate(std::vector<Pattern> &batch, const std::vector<std::pair<int, int>> &targets);
   Response play(Sequencer &machine, const std::vector<const Pattern *> &lanes, const std::vector<int> &shift_list,
                 const std::vector<int> *shift_flops = nullptr, const std::vector<Value> *initial = nullptr);

@@ -5,7 +5,6 @@
 #include <cadical.hpp>
 
 #include <algorithm>
-#include <chrono>
 #include <random>
 #include <unordered_map>
 
@@ -15,7 +14,7 @@ namespace {
 
 constexpr int True = 1;
 constexpr int False = -1;
-constexpr int most_frames = 4;
+constexpr int most_frames = most_pulses + 1;
 
 // Three-valued signal as two literals, true when the signal is 1 and when it
 // is 0. A two-valued signal has zero == -one, and an unknown one is false in
@@ -31,12 +30,6 @@ inline Sig unknown_sig() { return Sig{False, False}; }
 inline Sig negate(Sig sig) { return Sig{sig.zero, sig.one}; }
 
 struct Abort {};
-
-class Deadline : public CaDiCaL::Terminator {
-public:
-  std::chrono::steady_clock::time_point end;
-  bool terminate() override { return std::chrono::steady_clock::now() > end; }
-};
 
 class Cnf {
 public:
@@ -755,10 +748,15 @@ public:
       cube.domain = 0;
   }
 
-  // Whether an SRAM's outputs are known in the last frame
+  // Whether an SRAM gives known read data in a frame after the second, which
+  // only a word written earlier in the capture can give
   int read_known(int memory) {
-    const std::vector<Sig> &read = memory_read(memory, frames_ - 1, false);
-    return cnf_.disj(read[0].one, read[0].zero);
+    int known = False;
+    for (int frame = 2; frame < frames_; ++frame) {
+      const std::vector<Sig> &read = memory_read(memory, frame, false);
+      known = cnf_.disj(known, cnf_.disj(read[0].one, read[0].zero));
+    }
+    return known;
   }
 
   void random_phases(std::mt19937_64 &random) {
@@ -801,15 +799,8 @@ private:
 };
 
 int solve(Cnf &cnf, const Budget &budget) {
-  Deadline deadline;
-  deadline.end = std::chrono::steady_clock::now() +
-                 std::chrono::microseconds(long(budget.seconds * 1e6));
-  cnf.solver.connect_terminator(&deadline);
-  if (budget.conflicts > 0)
-    cnf.solver.limit("conflicts", int(std::min<long>(budget.conflicts, 2000000000L)));
-  int result = cnf.solver.solve();
-  cnf.solver.disconnect_terminator();
-  return result;
+  cnf.solver.limit("conflicts", int(std::min<long>(budget.conflicts, 2000000000L)));
+  return cnf.solver.solve();
 }
 
 } // namespace
@@ -861,25 +852,74 @@ bool Generator::unobservable(const Fault &fault) {
   return cone.flops.empty() && cone.memories.empty() && cone.outputs.empty();
 }
 
-Outcome Generator::justify_read(int memory, int pulses, uint64_t seed, Cube &result) {
+Outcome Generator::justify_reads(const std::vector<int> &memories, int pulses, const std::vector<uint64_t> &seeds,
+                                 std::vector<Cube> &results, std::vector<int> &reads) {
+  results.clear();
+  reads.clear();
   try {
     Cnf cnf;
     Encoder encoder(model_, *work_, cnf, Setting::Real, pulses, nullptr, nullptr, budget_.cells);
-    int known = encoder.read_known(memory);
-    if (known == False)
-      return Outcome::Proved;
-    cnf.solver.add(known);
-    cnf.solver.add(0);
-    std::mt19937_64 random(seed);
-    encoder.random_phases(random);
-    int status = solve(cnf, budget_);
-    if (status == 10) {
-      encoder.extract(result);
-      result.pulses = pulses;
-      return Outcome::Found;
+    std::vector<std::pair<int, int>> wanted;
+    for (int memory : memories) {
+      int known = encoder.read_known(memory);
+      if (known != False)
+        wanted.push_back({memory, known});
     }
-    return status == 20 ? Outcome::Proved : Outcome::Aborted;
+
+    // One encoding serves every seed. Reads that cannot hold together are
+    // dropped by the solver's core and stay dropped for the later seeds; the
+    // first SRAM of the list goes only when it cannot read on its own.
+    int focus = memories.empty() ? -1 : memories[0];
+    bool stopped = false;
+    for (size_t index = 0; index < seeds.size() && !stopped && !wanted.empty(); ++index) {
+      std::mt19937_64 random(seeds[index]);
+      encoder.random_phases(random);
+      while (!wanted.empty()) {
+        for (auto [memory, literal] : wanted)
+          if (literal != True)
+            cnf.solver.assume(literal);
+        int status = solve(cnf, budget_);
+        ++solved;
+        if (status == 10) {
+          Cube result;
+          encoder.extract(result);
+          result.pulses = pulses;
+          results.push_back(result);
+          break;
+        }
+        if (status != 20) {
+          ++aborted;
+          stopped = true;
+          break;
+        }
+        std::vector<std::pair<int, int>> kept;
+        int failed = 0;
+        bool focus_failed = false;
+        for (auto [memory, literal] : wanted) {
+          bool in_core = literal != True && cnf.solver.failed(literal);
+          failed += in_core;
+          focus_failed = focus_failed || (in_core && memory == focus);
+          if (!in_core)
+            kept.push_back({memory, literal});
+        }
+        if (!failed) {
+          stopped = true;
+          break;
+        }
+        if (focus_failed && failed > 1)
+          for (auto item : wanted)
+            if (item.first == focus)
+              kept.insert(kept.begin(), item);
+        wanted = kept;
+      }
+    }
+    for (auto [memory, literal] : wanted)
+      reads.push_back(memory);
+    if (!results.empty())
+      return Outcome::Found;
+    return stopped && wanted.size() ? Outcome::Aborted : Outcome::Proved;
   } catch (const Abort &) {
+    ++aborted;
     return Outcome::Aborted;
   }
 }

@@ -27,9 +27,9 @@ enum class Setting { Real, Protocol, ProtocolUnknownMemory, Free };
 
 enum class Outcome { Found, Proved, Aborted };
 
+// Limits of one search, counts only, so that a run repeats exactly
 struct Budget {
   long conflicts = 20000;
-  double seconds = 10;
   long cells = 400000;
 };
 
@@ -48,10 +48,13 @@ public:
   bool unobservable(const Fault &fault);
   Outcome excitable(const Fault &fault);
 
-  // A cube whose capture of `pulses` pulses leaves the SRAM's outputs known
-  // in the last frame: a write and a read of the same row before it. The
-  // seed varies the solution.
-  Outcome justify_read(int memory, int pulses, uint64_t seed, Cube &result);
+  // RAM-sequential cubes, one a seed: captures of `pulses` pulses in which
+  // each SRAM of the list reads, in its second pulse or later, a word that
+  // an earlier pulse wrote. SRAMs that cannot do so together with the others
+  // are left out; `reads` lists those that every cube keeps. The seeds vary
+  // the solutions of one encoding.
+  Outcome justify_reads(const std::vector<int> &memories, int pulses, const std::vector<uint64_t> &seeds,
+                        std::vector<Cube> &results, std::vector<int> &reads);
 
   void limit(const Budget &budget) { budget_ = budget; }
 

@@ -13,8 +13,8 @@ namespace {
 const char *usage =
     "usage: atpg --level MODULE --netlist FILE... --liberty FILE... --lef FILE... --chains MODULE=FILE...\n"
     "            --out FOLDER [--gate-kind NAME=PATTERN...] [--clock PORT...] [--threads N] [--seed N]\n"
-    "            [--sat-conflicts N] [--sat-seconds S] [--sat-cells N] [--random-batches N] [--pulses 1..3]\n"
-    "            [--deep-conflicts N] [--deep-seconds S] [--read-rounds N]\n";
+    "            [--sat-conflicts N] [--sat-cells N] [--random-batches N] [--pulses 1..4]\n"
+    "            [--deep-conflicts N] [--deep-faults N] [--search-pulses 1..N] [--ram-rounds N]\n";
 
 std::pair<std::string, std::string> split(const std::string &text, const std::string &option) {
   size_t equal = text.find('=');
@@ -64,8 +64,6 @@ Options parse(int count, char **words) {
       options.seed = uint64_t(number(value, option));
     else if (option == "--sat-conflicts")
       options.budget.conflicts = number(value, option);
-    else if (option == "--sat-seconds")
-      options.budget.seconds = std::atof(value.c_str());
     else if (option == "--sat-cells")
       options.budget.cells = number(value, option);
     else if (option == "--random-batches")
@@ -74,10 +72,12 @@ Options parse(int count, char **words) {
       options.pulses = int(number(value, option));
     else if (option == "--deep-conflicts")
       options.deep_budget.conflicts = number(value, option);
-    else if (option == "--deep-seconds")
-      options.deep_seconds = std::atof(value.c_str());
-    else if (option == "--read-rounds")
-      options.read_rounds = int(number(value, option));
+    else if (option == "--search-pulses")
+      options.search_pulses = int(number(value, option));
+    else if (option == "--deep-faults")
+      options.deep_faults = number(value, option);
+    else if (option == "--ram-rounds")
+      options.ram_rounds = int(number(value, option));
     else
       throw Error("unknown option " + option + "\n" + usage);
   }
@@ -87,10 +87,15 @@ Options parse(int count, char **words) {
     throw Error("no chain report is given (--chains MODULE=FILE)");
   if (options.threads < 1 || options.threads > 64)
     throw Error("--threads takes 1 to 64");
-  if (options.pulses < 1 || options.pulses > 3)
-    throw Error("--pulses takes 1 to 3");
-  if (options.budget.seconds <= 0 || options.budget.conflicts <= 0 || options.budget.cells <= 0)
+  if (options.pulses < 1 || options.pulses > most_pulses)
+    throw Error("--pulses takes 1 to " + std::to_string(most_pulses));
+  if (options.search_pulses < 1 || options.search_pulses > most_pulses)
+    throw Error("--search-pulses takes 1 to " + std::to_string(most_pulses));
+  if (options.budget.conflicts <= 0 || options.budget.cells <= 0 || options.deep_budget.conflicts <= 0)
     throw Error("the SAT budgets must be positive");
+  if (options.ram_rounds < 0 || options.deep_faults < 0 || options.random_batches < 0)
+    throw Error("the pattern and fault limits must not be negative");
+  options.deep_budget.cells = options.budget.cells;
   if (options.clocks.empty())
     options.clocks = {"core_clk", "ring_clk"};
   return options;

@@ -635,4 +635,62 @@ void Model::make_faults() {
   }
 }
 
+SramSides sram_sides(const Model &model) {
+  const Design &design = model.design;
+  SramSides sides;
+  sides.write.assign(design.cells.size(), -1);
+  sides.read.assign(design.cells.size(), -1);
+  for (size_t memory = 0; memory < model.memories.size(); ++memory) {
+    const Cell &macro = design.cells[model.memories[memory]];
+    std::vector<int> stack;
+    auto back = [&](int net) {
+      int cell = net >= 0 ? model.driver_cell[net] : -1;
+      if (cell >= 0 && sides.write[cell] < 0 && model.role[cell] != Role::Memory) {
+        sides.write[cell] = int(memory);
+        stack.push_back(cell);
+      }
+    };
+    for (int pin : macro.type->inputs)
+      back(macro.nets[pin]);
+    while (!stack.empty()) {
+      int cell = stack.back();
+      stack.pop_back();
+      const Cell &item = design.cells[cell];
+      Role role = model.role[cell];
+      for (int pin : item.type->inputs)
+        if ((role != Role::ScanFlop && role != Role::Flop) || pin == item.type->clock_pin)
+          back(item.nets[pin]);
+    }
+
+    auto forward = [&](int net) {
+      if (net < 0)
+        return;
+      for (int k = model.load_start[net]; k < model.load_start[net + 1]; ++k) {
+        int cell = model.loads[k].first;
+        if (model.role[cell] == Role::Logic && sides.read[cell] < 0) {
+          sides.read[cell] = int(memory);
+          stack.push_back(cell);
+        }
+      }
+    };
+    for (int pin : macro.type->read_data)
+      forward(macro.nets[pin]);
+    while (!stack.empty()) {
+      int cell = stack.back();
+      stack.pop_back();
+      for (int pin : design.cells[cell].type->outputs)
+        forward(design.cells[cell].nets[pin]);
+    }
+  }
+  return sides;
+}
+
+int shadow_memory(const Model &model, const SramSides &sides, const Fault &fault) {
+  if (model.memory_of[fault.cell] >= 0)
+    return model.memory_of[fault.cell];
+  if (sides.write[fault.cell] >= 0)
+    return sides.write[fault.cell];
+  return sides.read[fault.cell];
+}
+
 } // namespace atpg

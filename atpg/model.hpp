@@ -24,6 +24,7 @@ struct Fault {
   Class result = NotRun;
   int pattern = -1;
   bool sensitive = false;  // can change what the shift moves
+  bool shadow = false;     // at an SRAM pin, or undetectable with every SRAM read unknown
   uint8_t note = 0;        // reason of an ND or UD, or what decided a proof
 };
 
@@ -115,6 +116,17 @@ private:
   void trace_clocks();
   void sort_cells();
 };
+
+// Cells on each side of each SRAM: the logic, flops and clock cells behind
+// its input pins, and the logic that its read data reaches within a frame
+struct SramSides {
+  std::vector<int> write, read;  // cell -> first SRAM index, or -1
+};
+SramSides sram_sides(const Model &model);
+
+// The SRAM that a fault of the shadow belongs to: its own, or the first on
+// whose write or read side its cell lies, or -1
+int shadow_memory(const Model &model, const SramSides &sides, const Fault &fault);
 
 std::vector<ExpectedChain> read_chain_report(const std::string &path);
 

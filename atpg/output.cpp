@@ -1,6 +1,7 @@
 #include "output.hpp"
 
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <fstream>
 #include <map>
@@ -73,6 +74,95 @@ std::string table(const std::vector<std::vector<std::string>> &rows) {
   return text.str();
 }
 
+void write_shadow(const Model &model, const Engine &engine, const Options &options, std::ostream &file) {
+  const Design &design = model.design;
+  SramSides sides = sram_sides(model);
+  const char *group_names[] = {"address",    "data in",   "write enable", "chip enable", "clock",
+                               "data out",   "write side", "read side",   "other"};
+  const int groups = 9;
+  auto group_of = [&](const Fault &fault, int &memory) {
+    memory = model.memory_of[fault.cell];
+    if (memory >= 0) {
+      const CellType &type = *design.cells[fault.cell].type;
+      int pin = fault.pin;
+      if (std::find(type.address.begin(), type.address.end(), pin) != type.address.end())
+        return 0;
+      if (std::find(type.write_data.begin(), type.write_data.end(), pin) != type.write_data.end())
+        return 1;
+      if (pin == type.write_enable)
+        return 2;
+      if (pin == type.chip_enable)
+        return 3;
+      if (pin == type.clock)
+        return 4;
+      return 5;
+    }
+    if ((memory = sides.write[fault.cell]) >= 0)
+      return 6;
+    if ((memory = sides.read[fault.cell]) >= 0)
+      return 7;
+    return 8;
+  };
+
+  // Counts: shadow, detected by RAM-sequential patterns, by the search, and each class left
+  enum { Shadow, ByRam, BySearch, LeftSR, LeftUD, LeftOther, Columns };
+  std::map<std::pair<int, int>, std::array<long, Columns>> counts;
+  std::array<long, Columns> total{};
+  for (const Fault &fault : model.faults) {
+    if (!fault.shadow)
+      continue;
+    int memory = -1;
+    int group = group_of(fault, memory);
+    auto &row = counts[{memory, group}];
+    int column = LeftOther;
+    if (fault.result == DC || fault.result == DT) {
+      Origin origin = engine.patterns[fault.pattern].origin;
+      column = origin == Origin::RamSequential ? ByRam : BySearch;
+    } else if (fault.result == SR) {
+      column = LeftSR;
+    } else if (fault.result == UD) {
+      column = LeftUD;
+    }
+    ++row[Shadow];
+    ++row[column];
+    ++total[Shadow];
+    ++total[column];
+  }
+  file << "The shadow holds the faults at an SRAM pin and those that no capture frame detects with every SRAM read "
+          "unknown and no SRAM input observed. It was set after the patterns of one pulse and the proofs, before the "
+          "RAM-sequential patterns: "
+       << engine.shadow_faults << " faults. A RAM-sequential pattern is a capture of " << options.pulses
+       << " pulses in one clock domain in which each SRAM of the level reads, in its second pulse or later, a word "
+          "that it wrote in an earlier pulse of the same capture. One SAT encoding of the capture serves eight "
+          "patterns with the solver's phases drawn at random, so the bits that the reads leave free are random. "
+          "Each of eight such streams a round puts one SRAM first, one stream for each SRAM and the rest to the "
+          "SRAMs with the most shadow faults left, and drops the other SRAMs' reads where they cannot hold "
+          "together. An SRAM word holds an unknown value until the capture writes it, and a read of an unwritten "
+          "word or a read without ce_in gives unknown data. The search of several pulses then targets, up to its "
+          "fault limit, the faults left outside the shadow and then the shadow's, SRAM pins first.\n\n";
+  std::vector<std::vector<std::string>> rows = {
+      {"SRAM", "group", "shadow", "DT RAM-sequential", "DT search", "SR left", "UD left", "other"}};
+  auto line = [&](const std::string &name, const std::string &group, const std::array<long, Columns> &row) {
+    rows.push_back({name, group, std::to_string(row[Shadow]), std::to_string(row[ByRam]), std::to_string(row[BySearch]),
+                    std::to_string(row[LeftSR]), std::to_string(row[LeftUD]), std::to_string(row[LeftOther])});
+  };
+  for (const auto &[key, row] : counts)
+    line(key.first >= 0 ? model.cell_name(model.memories[key.first]) : std::string("-"), group_names[key.second], row);
+  line("all", "", total);
+  file << table(rows) << "\n";
+  file << "Write side: logic, flops and clock cells behind an SRAM's input pins. Read side: logic that an SRAM's read "
+          "data reaches within a frame. A cell on both sides of SRAMs counts on the write side of the first. Other: "
+          "cells on neither side, whose detection still runs through an SRAM.\n\n";
+  if (!options.ram_rounds || model.memories.empty())
+    return;
+  rows = {{"SRAM", "RAM-sequential cubes with its read", "cubes that dropped it"}};
+  for (size_t memory = 0; memory < model.memories.size(); ++memory)
+    if (design.cells[model.memories[memory]].block == 0)
+      rows.push_back({model.cell_name(model.memories[memory]), std::to_string(engine.satisfied_reads[memory]),
+                      std::to_string(engine.unsatisfied_reads[memory])});
+  file << table(rows) << "\n";
+}
+
 } // namespace
 
 void write_patterns(const Model &model, const Engine &engine, const std::string &path) {
@@ -97,6 +187,12 @@ void write_patterns(const Model &model, const Engine &engine, const std::string 
       file << "pattern " << number << " chain - 0\n";
     else
       file << "pattern " << number << " capture " << model.domains[pattern.domain] << " " << pattern.pulses << "\n";
+    if (!pattern.reads.empty()) {
+      file << "sram_reads";
+      for (int memory : pattern.reads)
+        file << " " << model.cell_name(model.memories[memory]);
+      file << "\n";
+    }
     for (const Chain *chain : chains) {
       std::string bits;
       for (size_t bit = 0; bit < chain->flops.size(); ++bit)
@@ -136,6 +232,8 @@ void write_faults(const Model &model, const std::string &path) {
     file << class_names[fault.result] << " " << model.fault_name(fault) << " " << fault.value;
     if (fault.result == DC || fault.result == DT)
       file << " " << fault.pattern;
+    if (fault.shadow)
+      file << " shadow";
     file << "\n";
   }
   close_output(file, path);
@@ -402,12 +500,35 @@ void write_report(const Model &model, const Engine &engine, const Options &optio
     if (phase.name == "shift check of the responses")
       checked = phase.detected;
   file << "Random patterns run in batches of 64 until two batches in a row detect few new faults. Generation by SAT "
-          "merges up to 12 faults into a pattern and fills its other bits at random. Every new pattern was "
+          "merges up to 12 faults into a pattern and fills its other bits at random. RAM-sequential patterns run "
+          "in rounds of 64 until three rounds in a row detect few new faults. Every new pattern was "
           "fault-simulated against all faults left. Faults that can act on the shift were credited to a capture "
           "pattern only after a cycle-by-cycle simulation of its load, capture and unload ("
        << engine.confirmed << " of " << engine.confirmations << " confirmed). The expected responses of up to 64 "
        << "patterns of each pulse count were compared with a cycle-by-cycle simulation of their shift, " << checked
        << " bits, with no mismatch.\n\n";
+
+  // SRAM shadow by SRAM and pin group
+  file << "## SRAM shadow\n\n";
+  write_shadow(model, engine, options, file);
+
+  // Search limits
+  file << "## Search limits\n\n";
+  rows = {{"limit", "value"}};
+  rows.push_back({"conflicts a search, one pulse and proofs", std::to_string(options.budget.conflicts)});
+  rows.push_back({"conflicts a search, several pulses", std::to_string(options.deep_budget.conflicts)});
+  rows.push_back({"cells encoded a search, over all frames", std::to_string(options.budget.cells)});
+  rows.push_back({"random batches of 64 patterns, at most", std::to_string(options.random_batches)});
+  rows.push_back({"RAM-sequential rounds of 64 patterns, at most", std::to_string(options.ram_rounds)});
+  rows.push_back({"RAM-sequential rounds run", std::to_string(engine.ram_rounds_run)});
+  rows.push_back({"pulses of a RAM-sequential capture", std::to_string(options.pulses)});
+  rows.push_back({"pulses of the search of several pulses, at most", std::to_string(options.search_pulses)});
+  rows.push_back({"faults that the search of several pulses targets, at most", std::to_string(options.deep_faults)});
+  rows.push_back({"faults that it targeted", std::to_string(engine.deep_targets)});
+  rows.push_back({"seed", std::to_string(options.seed)});
+  file << table(rows) << "\n";
+  file << "Every limit is a count, so a run repeats exactly. A search that reaches its conflict or cell limit is "
+          "aborted, and a fault whose only searches were aborted is UD, or SR in the SRAM shadow.\n\n";
 
   // Run time
   file << "## Run time\n\n";
@@ -419,9 +540,7 @@ void write_report(const Model &model, const Engine &engine, const Options &optio
   }
   rows.push_back({"all phases", seconds(total)});
   file << table(rows) << "\n";
-  file << "Threads: " << options.threads << ". SAT budget a search: " << options.budget.conflicts << " conflicts, "
-       << options.budget.seconds << " s, " << options.budget.cells << " encoded cells. Seed: " << options.seed
-       << ".\n";
+  file << "Threads: " << options.threads << ".\n";
   close_output(file, path);
 }
 

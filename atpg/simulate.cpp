@@ -289,7 +289,7 @@ void Sequencer::clock(const std::vector<int> *flops) {
 // Pattern simulator
 
 PatternSimulator::PatternSimulator(const Model &model) : model_(model) {
-  const int most = 3;
+  const int most = most_pulses;
   net.assign(most, std::vector<Value>(model.nets, unknown()));
   faulty_.assign(most, std::vector<Value>(model.nets, unknown()));
   net_mark_.assign(most, std::vector<uint32_t>(model.nets, 0));
@@ -309,7 +309,7 @@ PatternSimulator::PatternSimulator(const Model &model) : model_(model) {
 void PatternSimulator::good(const std::vector<std::vector<Value>> &frame_ports, const std::vector<Value> &scan_state,
                             uint64_t mask) {
   frames = int(frame_ports.size());
-  if (frames < 1 || frames > 3)
+  if (frames < 1 || frames > most_pulses)
     throw Error("capture of " + std::to_string(frames) + " pulses is not modelled");
   valid = mask;
   std::fill(state[0].begin(), state[0].end(), unknown());
@@ -369,8 +369,16 @@ void PatternSimulator::good(const std::vector<std::vector<Value>> &frame_ports, 
   }
 }
 
+uint64_t PatternSimulator::known_reads(int memory) const {
+  uint64_t lanes = 0;
+  for (int frame = 1; frame < frames; ++frame)
+    for (const Value &bit : read_[frame][memory])
+      lanes |= (bit.one | bit.zero) & valid;
+  return lanes;
+}
+
 uint64_t PatternSimulator::detect(const Fault &fault) {
-  if (++stamp_ > 0x3fffffff) {
+  if (++stamp_ > 0x0fffffff) {
     for (auto &marks : net_mark_)
       std::fill(marks.begin(), marks.end(), 0);
     for (auto &marks : state_mark_)
@@ -444,7 +452,10 @@ uint64_t PatternSimulator::detect(const Fault &fault) {
 
   for (int frame = 0; frame < frames; ++frame) {
     frame_ = frame;
-    tick = stamp_ * 4 + uint32_t(frame) + 1;
+    // A tick for each frame of each fault, eight to a fault so that the
+    // last frame of one fault never shares a tick with the next fault
+    static_assert(most_pulses < 8, "ticks of a fault overlap the next");
+    tick = stamp_ * 8 + uint32_t(frame) + 1;
     heap_.clear();
     touched_.clear();
     touched_memories_.clear();

@@ -75,7 +75,10 @@ private:
   void gather(int cell, Value *reg, bool &forced_outputs);
 };
 
-// Fault simulator of up to 64 capture patterns in parallel, one to three
+// Longest capture that the simulator and the search model
+constexpr int most_pulses = 6;
+
+// Fault simulator of up to 64 capture patterns in parallel, one to six
 // pulses each, with the effect of one fault traced frame by frame through its
 // fan-out, the flops it changes and the SRAMs whose inputs it reaches
 class PatternSimulator {
@@ -93,6 +96,10 @@ public:
   // Patterns that detect the fault, at a compared output before the first
   // pulse or at a scan flop after the last
   uint64_t detect(const Fault &fault);
+
+  // Patterns in which the SRAM gives known read data in a frame after the
+  // first, which only a word written earlier in the capture can give
+  uint64_t known_reads(int memory) const;
 
 private:
   const Model &model_;

@@ -15,6 +15,7 @@ CLASSES = ("DC", "DT", "UT", "UU", "UR", "PB", "SR", "MA", "UD", "ND")
 DETECTED = ("DC", "DT")
 UNDETECTABLE = ("UT", "UU", "UR")
 GATE = re.compile(r"^ICG")
+MOST_PULSES = 6
 PROTOCOL_PINS = ("scan_en", "test_mode", "scan_in", "scan_out")
 MODULE_NAME = re.compile(r"^\s*module\s+(\w+)", re.M)
 
@@ -103,8 +104,8 @@ class Patterns:
             if pattern["domain"] != "-" or pattern["pulses"] != 0:
                 self.fail(pattern["line"], "a chain pattern has domain - and 0 pulses")
         elif pattern["kind"] == "capture":
-            if not 1 <= pattern["pulses"] <= 3:
-                self.fail(pattern["line"], "a capture gives 1 to 3 pulses")
+            if not 1 <= pattern["pulses"] <= MOST_PULSES:
+                self.fail(pattern["line"], f"a capture gives 1 to {MOST_PULSES} pulses")
         else:
             self.fail(pattern["line"], "unknown pattern kind %s" % pattern["kind"])
 

@@ -5,8 +5,13 @@ ATPG := $(BUILD)/atpg/bin/atpg
 ATPG_SOURCES := $(sort $(wildcard atpg/*.cpp))
 ATPG_HEADERS := $(sort $(wildcard atpg/*.hpp))
 ATPG_OBJECTS := $(patsubst atpg/%.cpp,$(BUILD)/atpg/obj/%.o,$(ATPG_SOURCES))
-ATPG_THREADS ?= 6
+ATPG_THREADS ?= 4
 ATPG_FLAGS ?=
+
+# Wall-clock limit of one run (s). The generator's own limits are counts, so
+# its results repeat; this one only stops a run that has gone wrong, and a
+# stopped run leaves no results.
+ATPG_TIME_LIMIT ?= 7200
 
 COVERAGE_NAME ?= base
 COVERAGE := $(BUILD)/coverage/$(COVERAGE_NAME)
@@ -22,9 +27,10 @@ COVERAGE_LANE_KINDS ?= unit='u_gate_*' bank='clockgate*' other='*'
 COVERAGE_TOP_KINDS ?= block='u_clock_reset.u_gate_block.*' lane='g_lane[*].u_gate_lane.*' \
   port='u_merger.g_port[*].u_gate.*' bank='clockgate*' unit='*'
 
-COVERAGE_SECTIONS := Inputs Faults Classes Coverage 'Enable faults by gate kind' Patterns 'Run time'
+COVERAGE_SECTIONS := Inputs Faults Classes Coverage 'Enable faults by gate kind' Patterns 'SRAM shadow' \
+  'Search limits' 'Run time'
 
-.PHONY: coverage coverage-lane coverage-top coverage-x4
+.PHONY: coverage coverage-lane coverage-top coverage-x4 coverage-block coverage-block-bad
 
 $(BUILD)/atpg/obj/%.o: atpg/%.cpp $(ATPG_HEADERS)
 	@mkdir -p $(dir $@)
@@ -38,10 +44,12 @@ $(ATPG): $(ATPG_OBJECTS)
 define coverage_run
 @mkdir -p $(COVERAGE)/$(1)
 rm -f $(COVERAGE)/$(1)/report.txt $(COVERAGE)/$(1)/patterns.txt $(COVERAGE)/$(1)/faults.txt
-$(ATPG) --level $(1) $(addprefix --netlist ,$(2)) $(addprefix --liberty ,$(KIT_SLOW_LIBS)) \
+timeout $(ATPG_TIME_LIMIT) $(ATPG) --level $(1) $(addprefix --netlist ,$(2)) $(addprefix --liberty ,$(KIT_SLOW_LIBS)) \
   $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --chains ,$(3)) $(addprefix --gate-kind ,$(4)) \
-  --threads $(ATPG_THREADS) --out $(COVERAGE)/$(1) $(ATPG_FLAGS) > $(COVERAGE)/$(1)/atpg.log 2>&1 \
-  || { tail -20 $(COVERAGE)/$(1)/atpg.log; exit 1; }
+  --threads $(ATPG_THREADS) --out $(COVERAGE)/$(1) $(ATPG_FLAGS) > $(COVERAGE)/$(1)/atpg.log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ]; then tail -20 $(COVERAGE)/$(1)/atpg.log; \
+  rm -f $(COVERAGE)/$(1)/report.txt $(COVERAGE)/$(1)/patterns.txt $(COVERAGE)/$(1)/faults.txt; \
+  if [ $$status -eq 124 ]; then echo "$(COVERAGE)/$(1): the run passed its limit of $(ATPG_TIME_LIMIT) s"; fi; exit 1; fi
 @for section in $(COVERAGE_SECTIONS); do \
   grep -qx "## $$section" $(COVERAGE)/$(1)/report.txt \
   || { echo "$(COVERAGE)/$(1)/report.txt has no section '$$section'"; exit 1; }; done
@@ -60,3 +68,17 @@ coverage-top: $(ATPG)
 coverage-x4: $(ATPG)
 	$(call coverage_run,gdec_x4,$(COVERAGE_X4_NETLIST) $(COVERAGE_LANE_NETLIST),gdec_x4=$(COVERAGE_X4_CHAINS) \
 	  gdec_lane=$(COVERAGE_LANE_CHAINS),$(COVERAGE_TOP_KINDS))
+
+# Coverage of each whole block from its levels' runs, the lane's classes
+# counted once for each lane
+coverage-block:
+	python3 scripts/block_coverage.py --block gdec --level $(LANES_gdec)=$(COVERAGE)/gdec_lane/report.txt \
+	  --level 1=$(COVERAGE)/gdec/report.txt | tee $(COVERAGE)/gdec.block.txt
+	python3 scripts/block_coverage.py --block gdec_x4 --level $(LANES_gdec_x4)=$(COVERAGE)/gdec_lane/report.txt \
+	  --level 1=$(COVERAGE)/gdec_x4/report.txt | tee $(COVERAGE)/gdec_x4.block.txt
+
+# A report whose classes do not add up must fail
+coverage-block-bad:
+	if python3 scripts/block_coverage.py --block bad --level 1=tests/cases/block_coverage/bad_report.txt; then \
+	  echo "coverage-block-bad: a report whose classes do not add up passed"; exit 1; fi
+	@echo "coverage-block-bad: failed as expected"

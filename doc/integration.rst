@@ -271,7 +271,7 @@ applies it in three phases.
      - 0
      - 1
      - from the pattern
-     - one to three pulses of one domain, the other held at 0
+     - one to six pulses of one domain, the other held at 0
      - from the pattern, held through the pulses; ``scan_in`` at 0
    * - unload
      - 1
@@ -284,9 +284,15 @@ In each shift cycle the scan-in bits are applied first, then every
 ``scan_out`` is sampled, then the clocks rise. A chain shorter than the
 longest takes filler zeros first. The outputs are compared before the first
 capture pulse. Pattern 0 is the chain test, a flush pattern loaded and
-unloaded with no capture. Patterns of two or three pulses write an SRAM, read
-it and capture through it. The SRAMs' own cells are the chip's memory test
-and are not covered here.
+unloaded with no capture. RAM-sequential patterns of six pulses write SRAM
+words and read them back within the capture, so that the capture sees what
+each read feeds, and patterns of two or three pulses reach faults that need a
+second capture cycle. A RAM-sequential capture takes the pins of any other:
+``scan_en`` at 0, ``test_mode`` at 1, the resets and other inputs from the
+pattern and held, and six pulses of ``core_clk``, the SRAMs' clock, with
+``ring_clk`` at 0. Each pattern's ``sram_reads`` line names the SRAMs that
+read back a word written in it. The SRAMs' own cells are the chip's memory test and are
+not covered here.
 
 ``make coverage`` writes, for each level, ``patterns.txt`` (a header with the
 chains, the capture inputs and the compared outputs in order, then one block a
@@ -305,6 +311,147 @@ level with SRAMs whose set holds none of them fails. ``make atpg-repeat``
 runs the generator twice on one netlist with the same thread count and
 compares the digests of the results, which must match but for the report's
 run times.
+
+The released patterns are those of the ECO's netlists. Release 1.6 made them
+with every limit of the generator a count, so a rerun at the same thread
+count gives the same files, and so did a rerun at another count (run 015).
+The independent simulation agrees with every pattern of one pulse that it
+sampled, but not with most six-pulse patterns, whose cause was not found, so
+a tester should treat the six-pulse patterns as unconfirmed and take the
+coverage that rests on them (the lane's above all) as provisional.
+The lane's set is for one lane and serves each lane of a top, whose own set
+counts only the top's cells.
+
+.. list-table:: Stuck-at coverage by fault class (run 015)
+   :header-rows: 1
+
+   * - Level
+     - Netlists
+     - Test coverage
+     - DC
+     - DT
+     - UT
+     - UU
+     - UR
+     - PB
+     - SR
+     - MA
+     - UD
+     - ND
+     - All
+     - Patterns
+     - Shift cycles
+     - Run time
+   * - ``gdec_lane``
+     - release 1.4
+     - 92.25%
+     - 35,576
+     - 137,662
+     - 46
+     - 0
+     - 7,644
+     - 1,420
+     - 13,043
+     - 0
+     - 50
+     - 31
+     - 195,472
+     - 3,348 (3 of 3, 145 of 6 pulses)
+     - 1,892,185
+     - 1360 s
+   * - ``gdec_lane``
+     - ECO
+     - 95.00%
+     - 35,574
+     - 142,769
+     - 46
+     - 0
+     - 7,703
+     - 8
+     - 9,272
+     - 0
+     - 100
+     - 0
+     - 195,472
+     - 3,636 (124 of 6 pulses)
+     - 2,054,905
+     - 2203 s
+   * - ``gdec``
+     - release 1.4
+     - 96.15%
+     - 16,853
+     - 46,811
+     - 67
+     - 0
+     - 2,351
+     - 856
+     - 825
+     - 0
+     - 84
+     - 783
+     - 68,630
+     - 676 (11 of 6 pulses)
+     - 382,505
+     - 1519 s
+   * - ``gdec``
+     - ECO
+     - 97.45%
+     - 16,831
+     - 47,559
+     - 67
+     - 8
+     - 2,478
+     - 120
+     - 620
+     - 0
+     - 111
+     - 836
+     - 68,630
+     - 795 (33 of 6 pulses)
+     - 449,740
+     - 994 s
+   * - ``gdec_x4``
+     - release 1.4
+     - 95.84%
+     - 18,206
+     - 50,277
+     - 69
+     - 0
+     - 2,518
+     - 833
+     - 1,239
+     - 0
+     - 81
+     - 819
+     - 74,042
+     - 697 (9 of 6 pulses)
+     - 394,370
+     - 1556 s
+   * - ``gdec_x4``
+     - ECO
+     - 97.42%
+     - 18,186
+     - 51,281
+     - 69
+     - 24
+     - 2,642
+     - 122
+     - 646
+     - 0
+     - 103
+     - 969
+     - 74,042
+     - 819 (26 of 6 pulses)
+     - 463,300
+     - 1011 s
+
+Test coverage counts the detected faults over all faults less those proved
+undetectable with ``scan_en``, ``test_mode`` and both resets free (UT, UU,
+UR). DC is detected by the chain test, DT by a capture pattern, PB is blocked
+only by the protocol's pin settings, SR lies in the SRAMs' shadow, UD is
+undecided (a search ran out of its conflict count) and ND not detected for a
+reason that the report gives. Summed with each lane counted once, the block
+``gdec`` reaches 95.26% and ``gdec_x4`` 95.21% on the ECO's netlists.
 
 Power hookup
 ============
@@ -350,8 +497,12 @@ Sign-off counts each SRAM at 1.6 mW (256x128), 1.0 mW (256x64) or 0.6 mW
 Views
 =====
 
-``make views`` builds the hand-off views into ``build/views/`` from the final
-routed database of each level, and fails if any view cannot be built. The
+The released views are those of release 1.5's layout, the ECO of release
+1.4's three routed databases. ``make views`` builds them into
+``build/eco/views/`` from the ECO's final database of each level, the tops
+with the lane ECO's views, and builds release 1.4's set with the same rules
+into ``build/views/``. Both sets hold the files below under the same names,
+and the target fails if any view cannot be built. The
 Liberty views are written one corner a session, from a copy of the
 constraints without the driving cell and without case analysis, so that the
 driver is not counted into the arcs and one view serves both modes.
@@ -593,209 +744,9 @@ no load inside the lane, and at the tops ``test_mode`` still drives the reset
 bypasses and the lanes' pins. The lane's ``scan_en`` pin keeps its
 capacitance of 15.7 fF.
 
-The stuck-at coverage of each level, before and after the change, is below.
-The lane's figures are for one lane alone, and each top's count only the
-top's own cells, with the lanes in place.
-
-.. list-table:: Stuck-at coverage by fault class (run 014)
-   :header-rows: 1
-
-   * - Level
-     - Run
-     - Test coverage
-     - DC
-     - DT
-     - UT
-     - UU
-     - UR
-     - PB
-     - SR
-     - MA
-     - UD
-     - ND
-     - All
-     - Patterns
-     - Shift cycles
-     - Run time
-   * - ``gdec_lane``
-     - release 1.4
-     - 91.92%
-     - 35,576
-     - 137,036
-     - 46
-     - 0
-     - 7,644
-     - 1,420
-     - 13,672
-     - 0
-     - 47
-     - 31
-     - 195,472
-     - 3,047 (113 of 3 pulses)
-     - 1,722,120
-     - 898 s
-   * - ``gdec_lane``
-     - ECO
-     - 92.10%
-     - 35,574
-     - 137,324
-     - 46
-     - 0
-     - 7,703
-     - 8
-     - 14,660
-     - 0
-     - 101
-     - 56
-     - 195,472
-     - 3,287 (52 of 3 pulses)
-     - 1,857,720
-     - 978 s
-   * - ``gdec``
-     - release 1.4
-     - 96.42%
-     - 16,853
-     - 46,988
-     - 67
-     - 0
-     - 2,351
-     - 837
-     - 648
-     - 0
-     - 69
-     - 817
-     - 68,630
-     - 673 (8 of 3 pulses)
-     - 380,810
-     - 652 s
-   * - ``gdec``
-     - ECO
-     - 97.42%
-     - 16,831
-     - 47,544
-     - 67
-     - 8
-     - 2,478
-     - 120
-     - 635
-     - 0
-     - 64
-     - 883
-     - 68,630
-     - 768 (6 of 3 pulses)
-     - 434,485
-     - 330 s
-   * - ``gdec_x4``
-     - release 1.4
-     - 96.67%
-     - 18,206
-     - 50,867
-     - 69
-     - 0
-     - 2,518
-     - 822
-     - 649
-     - 0
-     - 41
-     - 870
-     - 74,042
-     - 762 (74 of 3 pulses)
-     - 431,095
-     - 720 s
-   * - ``gdec_x4``
-     - ECO
-     - 96.25%
-     - 18,186
-     - 50,450
-     - 69
-     - 24
-     - 2,642
-     - 122
-     - 1,477
-     - 0
-     - 3
-     - 1,069
-     - 74,042
-     - 802 (9 of 3 pulses)
-     - 453,695
-     - 616 s
-
-.. list-table:: Faults on the gates' ENA pins by gate kind (run 014)
-   :header-rows: 1
-
-   * - Level
-     - Kind
-     - Gates
-     - Release 1.4
-     - ECO
-   * - ``gdec_lane``
-     - unit
-     - 8
-     - PB 16
-     - DT 16
-   * - ``gdec_lane``
-     - bank
-     - 144
-     - PB 288
-     - DT 266 SR 22
-   * - ``gdec``
-     - block
-     - 1
-     - UD 2
-     - DT 2
-   * - ``gdec``
-     - lane
-     - 3
-     - PB 6
-     - DT 6
-   * - ``gdec``
-     - port
-     - 3
-     - PB 6
-     - DT 6
-   * - ``gdec``
-     - bank
-     - 55
-     - UR 2 PB 108
-     - DT 108 UR 2
-   * - ``gdec``
-     - unit
-     - 23
-     - UR 2 PB 44
-     - DT 28 UR 18
-   * - ``gdec_x4``
-     - block
-     - 1
-     - UD 2
-     - DT 2
-   * - ``gdec_x4``
-     - lane
-     - 4
-     - PB 8
-     - DT 8
-   * - ``gdec_x4``
-     - port
-     - 4
-     - PB 8
-     - DT 8
-   * - ``gdec_x4``
-     - bank
-     - 58
-     - UR 2 PB 114
-     - DT 114 UR 2
-   * - ``gdec_x4``
-     - unit
-     - 23
-     - UR 2 PB 44
-     - DT 28 UR 18
-
-Test coverage counts the detected faults over all faults less those proved
-undetectable with ``scan_en``, ``test_mode`` and both resets free (UT, UU,
-UR). DC is detected by the chain test, DT by a capture pattern, PB is blocked
-only by the protocol's pin settings, SR lies in the SRAMs' shadow, UD is
-undecided and ND not detected. The lane's figures rest on a longer search
-through the SRAMs than the tops', and the SR class moves with that search's
-time (run 014).
+The stuck-at coverage of each level before and after the change, as release
+1.6's generator measures it, is in the section on the stuck-at test. Release
+1.5's own figures, from a generator with wall-clock budgets, are in run 014.
 
 Known limits
 ============

@@ -766,6 +766,20 @@ protocol's pin settings block, SRAM shadow faults and undecided faults stay
 in the denominator. The protocol and the figures are in the integration
 notes.
 
+An SRAM word holds an unknown value until a capture writes it, so a fault
+whose every detection runs through an SRAM (its shadow) needs a capture that
+writes a word, reads it back and captures what the read feeds. Release 1.6
+makes such RAM-sequential patterns in rounds. One SAT encoding of a capture of
+several pulses asks each SRAM of the level to read, after its first pulse, a
+word that an earlier pulse wrote, and serves eight patterns with the solver's
+phases drawn at random, so everything the reads leave free is random. Each
+pattern is then fault-simulated on every fault left, the whole shadow at once.
+The lane's queue SRAMs swap roles only at a level change, and their streams
+restart from row 0 after it, so a queue SRAM reads back its own write only in
+a capture of five pulses or more. Every limit of the generator is a count (solver
+conflicts, encoded cells, rounds, faults), so two runs at one thread count
+give the same patterns and classes.
+
 Lane port budgets
 =================
 

@@ -197,3 +197,12 @@ beside this file gives the paths, the cause and the fix.
      - 3 tracks (lane, global route, base)
      - 0
      - 12,281 (lane die), outlines unchanged
+   * - 015
+     - lane, both tops, and their ECOs
+     - sign-off of release 1.5's layouts rebuilt; stuck-at patterns through the SRAMs, limits by count
+     - +40.4, +68.7, +95.5; ECO +40.4, +64.2, +95.3
+     - 0
+     - +8.7, +7.8, +8.0; ECO +8.7, +8.0, +8.0 (FF)
+     - 3 tracks (lane, global route, base)
+     - 0
+     - 12,281 (lane die), outlines unchanged

@@ -25,12 +25,13 @@ The pictures are the routed top, derivative and lane of run 013 (the ECO of run 
 
 Neither top is **signed off**: both are open on the mutant bar alone, before
 and after the ECO of release 1.5. The figures of this section come from one
-build of commit `52f1adb` (run 014, release 1.5), made from an empty build
+build of commit `c9258d4` (run 015, release 1.6), made from an empty build
 folder by `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.4's
-three databases, signed them off, took each through the ECO and signed the
-ECOs off, and from the project's checks and coverage runs on that build,
-unless a row names another source. Release 1.4's figures are equal to run
-013's wherever a row does not give both.
+three databases, signed them off, took each through the ECO, signed the
+ECOs off and built both sets of hand-off views, and from the coverage runs
+on that build, unless a row names another source. Run 015 left every figure
+that `record` keeps equal to run 014's, so the layout figures below are run
+014's and run 013's, as before.
 
 - `gdec_lane`: **SIGNOFF PASS** (27 checks); its ECO `gdec_lane_eco`:
   **SIGNOFF PASS** (29 checks, `frozen` among them).
@@ -62,7 +63,8 @@ unless a row names another source. Release 1.4's figures are equal to run
 | One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.7% (7.219 mW) | 30.8% (7.417 mW) | `make power` |
 | Placed cells | about 78,000 | 68,238 over both levels (20,543 a lane) | 89,351 | sign-off `all_levels_cells` |
 | Clock gate test pins on `scan_en` (release 1.5) | all | all, by the ECO (none left on `test_mode`) | all | ECO stage |
-| Stuck-at test coverage (release 1.5) | at least 95% at every level | lane 92.10% (missed; release 1.4: 91.92%); top 97.42% (96.42%) | top 96.25% (96.67%) | `make coverage`, `make eco-coverage`, `make atpg-check` |
+| Stuck-at test coverage (release 1.6, ECO netlists) | at least 95% at every level, repeatable | lane 95.00% (release 1.5: 92.10%), not confirmed by the simulation check on six-pulse patterns; top 97.45%; block 95.26% | top 97.42%; block 95.21% | `make eco-coverage`, `make coverage-block`, `make atpg-check` (run 015) |
+| Bank-gate ENA faults behind the SRAMs (release 1.6) | each detected or proved undetectable | all 288 of the lane's bank-gate ENA faults detected | the same lane | `make eco-coverage` (run 015) |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. Full load is the `sustained` run, whose case holds three
@@ -93,8 +95,10 @@ bypass, gating, the bank gates' enables, SLVT, utilization, power and IR maps
 at both tops; the hand-off views, each named after its level; equivalence of
 every routed netlist with the RTL; the metal-only ECO of release 1.5 at all
 three levels, with every gate's test pin on `scan_en`, its sign-off, checks
-and equivalence; stuck-at coverage before and after at every level, checked
-in the simulator on samples.
+and equivalence; the ECO's hand-off views; stuck-at coverage before and
+after at every level from a generator whose limits are counts, with
+RAM-sequential patterns through the SRAMs, repeatable byte for byte at one
+and at different thread counts; the block figures of both tops.
 
 Open:
 
@@ -113,13 +117,12 @@ Open:
 - The `gdec` ECO's sign-off setup, +64.2 ps, is 4.5 ps under release 1.4's
   on the same paths, where release 1.5 allows 2 ps: the port budget's
   reference register changed (`signoff/pending`, `runs/014-test-pins-eco.rst`).
-- The ECO's hand-off views: the ECO has its GDS, DEF and SPEF at every level
-  and the lane's LEF and Liberty, but `make views` builds release 1.4's only.
-- Stuck-at coverage of the lane, 92.10% against 95%: 14,660 of its 195,472
-  faults lie in the SRAMs' shadow, where the search of three-pulse patterns
-  through the SRAM models runs out of its time. The class moves with that
-  time budget, which is wall-clock, so the figures by class are those of run
-  014 (`runs/014-test-pins-eco.rst`, `signoff/pending`).
+- The independent simulation check of the stuck-at patterns fails at every
+  level on the six-pulse RAM-sequential patterns (16 of the lane's 17
+  sampled disagree), while every sampled fault and every pattern of one
+  pulse agrees. The lane's 95.00%, which rests on those patterns, is
+  therefore not confirmed, and stands in `signoff/pending`
+  (`runs/015-sram-patterns.rst`).
 - One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -127,14 +130,19 @@ Open:
 
 ## Hand-off views
 
-`make views` builds into `build/views/`, from the final routed database of
-each level, what chip integration takes for the block `gdec` and for the
-derivative `gdec_x4`, and `make signoff` builds them first. A view that cannot
-be built fails the target, and so does a view whose top (netlist module, LEF
-macro, Liberty cell, GDS top cell, SPEF design or SDC current design) is not
-the level's own name. The derivative's files are named `gdec_x4` in place of
-`gdec` (`gdec_x4.gds`, `gdec_x4_SS.lib` and so on), and hold the module
-`gdec_x4`, which the define `GDEC_X4` of its design file selects.
+`make views` builds what chip integration takes for the block `gdec` and for
+the derivative `gdec_x4`, from the final routed database of each level, in two
+sets with the same rules, and `make signoff` builds both. The released set is
+release 1.5's, built from the ECO's databases into `build/eco/views/`; its
+tops take the lane ECO's LEF, Liberty and GDS. Release 1.4's set is built from
+the base databases into `build/views/`, as before. `make eco-views` and
+`make base-views` build one set, and `make eco-views-top` or
+`make eco-views-x4` one top with its lane. A view that cannot be built fails
+the target, and so does a view whose top (netlist module, LEF macro, Liberty
+cell, GDS top cell, SPEF design or SDC current design) is not the level's own
+name. The derivative's files are named `gdec_x4` in place of `gdec`
+(`gdec_x4.gds`, `gdec_x4_SS.lib` and so on), and hold the module `gdec_x4`,
+which the define `GDEC_X4` of its design file selects. Each set holds:
 
 | View | Files | Corners |
 |---|---|---|
@@ -151,6 +159,47 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.6
+
+Release 1.6 changes the stuck-at test generator, the hand-off views and
+nothing of the layout: `git diff 52f1adb c9258d4 -- rtl/ flow/ constraints/
+designs/ eco/test_pins.tcl eco/test_pins.patch` is empty, so the released
+layout and views are still release 1.5's ECO, and every sign-off figure is
+run 014's. The generator's limits are now counts only (solver conflicts,
+encoded cells, rounds, faults), so a rerun gives the same patterns and
+classes byte for byte. It sets the SRAMs' shadow apart and fills it with
+RAM-sequential patterns: captures of six pulses in which each SRAM reads back
+a word written earlier in the capture, the rest of the load random, made
+eight at a time from one SAT encoding and fault-simulated on the whole shadow.
+The lane's queue and atlas SRAMs cannot read back their own write in fewer
+than five pulses, which is why release 1.5's three-pulse search never reached
+them (`runs/015-sram-patterns.rst`).
+
+| Target | Release 1.5 (run 014) | Release 1.6 (run 015) |
+|---|---|---|
+| lane stuck-at test coverage, ECO | 92.10%, wall-clock budget | 95.00%, the same from three runs at 4 and 6 threads; not confirmed by the simulation check on six-pulse patterns |
+| tops' coverage, ECO | 97.42%, 96.25% | 97.45%, 97.42% |
+| block coverage, ECO (lane counted once for each lane) | - | 95.26% (`gdec`), 95.21% (`gdec_x4`) |
+| lane's SRAM shadow left (SR) | 14,660 | 9,272 of 20,879 |
+| bank-gate ENA faults behind the SRAMs | 22 not decided | all detected (288 of 288 DT) |
+| undecided (UD) at lane, `gdec`, `gdec_x4` | 101, 64, 3 | 100, 111, 103, each a search past its 5,000 conflicts |
+| patterns and shift cycles, lane, `gdec`, `gdec_x4` | 3,287, 768, 802; 1.86, 0.43, 0.45 million | 3,636, 795, 819; 2.05, 0.45, 0.46 million |
+| ECO hand-off views | GDS, DEF, SPEF; lane LEF and Liberty | every view at every level, in `build/eco/views/` |
+| CI on a clean clone | 46 min under load | 27.5 min on an idle machine |
+| sign-off, slack, power, IR, frozen | run 014 | unchanged (`runs/signoff.csv` as run 014 left it) |
+
+The lane meets its 95% target by six faults (178,343 of 187,723). What stays
+in its shadow lies mostly on the read side of the queue SRAMs (5,952 faults),
+where by the RTL a stream's entry slots 2 and 3 fill only from a second row
+read after the level swap, which six pulses seldom reach. The independent
+simulation check disagrees with 16 of the 17 six-pulse patterns that it drew
+at the lane, and with some at each top, so those figures are not yet
+confirmed (`signoff/pending`); the cause was not found in this release.
+
+Release 1.6 is commit `c9258d4`. Run 015 was made from an empty build folder
+on it by `make signoff SIGNOFF_FLAGS=--record`, followed by the checks, the
+coverage runs and `make atpg-check` on that build.
 
 ## Release 1.5
 
@@ -344,9 +393,20 @@ and routing at full size, checks the floorplan and scan targets, runs the
 early sign-off on every level, runs the project's own checks on the routed
 databases, and proves every routed netlist equal to the RTL. It then takes
 each level through the ECO of release 1.5, runs the ECO's `lock`, `design`
-and `bench` groups, proves each ECO netlist equal to the patched RTL, and
-runs the stuck-at generator on its small case with the check of its results
-in the simulator.
+and `bench` groups, and proves each ECO netlist equal to the patched RTL.
+Last it runs the stuck-at generator on its two small cases, one of them with
+an SRAM and a RAM-sequential pattern through the SRAM's model, checks every
+pattern and fault of both in the simulator, runs the generator twice on the
+SRAM case and compares the digests of the results, and shows each of these
+checks, and the block coverage sum, failing on a bad input. On an otherwise
+idle machine it took 27.5 minutes on a clean clone of `c9258d4`.
+
+What `make signoff` runs and CI does not: the whole sign-off of the six
+levels (CI runs only the groups above, before and after the ECO), the GDS of
+every level and the hand-off views. CI also
+leaves out `make power`, `make flat-timing`, `make clock-levels`,
+`make ir-map`, `make eco-checks` and the coverage runs of the full-size
+netlists with their checks, which the run records give.
 
 Release 1.4 and the ECO build side by side. `make gds views` and the first
 three runs of `make signoff` rebuild release 1.4 exactly, since `rtl/`, the
@@ -359,11 +419,16 @@ files name, so the ECO's sign-off runs with `build/` as the build folder.
 `make eco-equivalence` run the project's checks and the equivalence proofs on
 them. `make coverage` measures stuck-at coverage on release 1.4's netlists
 (`build/coverage/base`), `make eco-coverage` on the ECO's after `make
-eco-checks` has written them (`build/coverage/eco`), and `make atpg-check`
-replays samples of a set in the simulator.
+eco-checks` has written them (`build/coverage/eco`), `make coverage-block`
+sums a set's levels into the figure of each block, and `make atpg-check`
+replays samples of a set in the simulator. The generator's limits are counts,
+so a run repeats at the same `ATPG_THREADS` (4 unless given);
+`make atpg-repeat ATPG_REPEAT_NETLIST=... ATPG_REPEAT_CHAINS=...` runs it
+twice on one netlist and compares the results.
 
-`make signoff` builds every level to GDS and the hand-off views, and runs
-the whole sign-off of `gdec_lane`, `gdec` and `gdec_x4` in turn;
+`make signoff` builds every level to GDS and both sets of hand-off views,
+and runs the whole sign-off of `gdec_lane`, `gdec` and `gdec_x4` in turn,
+then of their ECOs;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` and
 `SIGNOFF_FLAGS=--release` applies the release bars. Run it from the project's
 root with `build/` inside the project (a folder or a link): the tops' `levels`
@@ -381,8 +446,8 @@ target, and `make gate-duty` then gives the load duty of each of the first
 lane's gates;
 `make flat-timing`, `make clock-levels` and `make ir-map` read the folders of
 the last `make signoff`; `make clock-tree-levels` reports the tops' clock
-arrival by gate; `make views` builds the hand-off views and checks their
-names; `make pictures` draws the routed levels. Each of these covers both
+arrival by gate; `make views` builds both sets of hand-off views and checks
+their names (`make eco-views` the released set alone); `make pictures` draws the routed levels. Each of these covers both
 tops; a target ending in `-top` or `-x4` (for example `make power-x4`) runs
 one of them. `make bench-run BENCH_LEVEL=gdec_x4 BENCH_ARGS="+test=sustained"`
 runs one bench test on a top's RTL in the simulator, and `+case=NAME` in

@@ -125,6 +125,13 @@ public:
                disj(disj(conj(select.one, high.zero), conj(select.zero, low.zero)), conj(high.zero, low.zero))};
   }
 
+  // Unknown wherever the clock is, as Value's clocked()
+  Sig clocked(Sig clock, Sig taken) {
+    if (binary(clock))
+      return taken;
+    return Sig{conj(taken.one, disj(clock.one, clock.zero)), conj(taken.zero, disj(clock.one, clock.zero))};
+  }
+
   // True when both signals are known and differ
   int differ(Sig good, Sig faulty) {
     if (binary(good) && binary(faulty))
@@ -575,7 +582,7 @@ public:
     cnf_.run(type.next, reg);
     Sig next = reg[type.next.results[0]];
     Sig pulse = reg[type.input_slot[type.clock_pin]];
-    Sig taken = cnf_.choose(pulse, next, held);
+    Sig taken = cnf_.clocked(pulse, cnf_.choose(pulse, next, held));
     Sig out;
     asynchronous(type, reg, taken, out, complement);
     return out;
@@ -605,7 +612,8 @@ public:
         break;
       case Role::Gate:
         cnf_.run(type.latch, reg);
-        out[0] = cnf_.both(reg[type.input_slot[type.clock_pin]], reg[type.latch.results[0]]);
+        out[0] = cnf_.clocked(reg[type.input_slot[type.clock_pin]],
+                              cnf_.both(reg[type.input_slot[type.clock_pin]], reg[type.latch.results[0]]));
         break;
       default: {
         int flop = model_.state_of[cell];
@@ -679,7 +687,7 @@ public:
       const std::vector<Sig> &before = memory_read(memory, pulse, faulty);
       for (int bit = 0; bit < type.width; ++bit) {
         Sig fresh{cnf_.conj(enable.one, old[bit].one), cnf_.conj(enable.one, old[bit].zero)};
-        read[bit] = cnf_.choose(clock, fresh, before[bit]);
+        read[bit] = cnf_.clocked(clock, cnf_.choose(clock, fresh, before[bit]));
       }
     }
     return reads_.emplace(key, std::move(read)).first->second;

@@ -33,6 +33,13 @@ inline Value choose(Value select, Value high, Value low) {
   return Value{(select.one & high.one) | (select.zero & low.one) | (high.one & low.one),
                (select.one & high.zero) | (select.zero & low.zero) | (high.zero & low.zero)};
 }
+// A flop or a clock gate with an unknown clock: the cells' models make the
+// state unknown once the data changes while the clock is unknown, which a
+// frame model cannot rule out, so the result is unknown wherever the clock is
+inline Value clocked(Value clock, Value taken) {
+  uint64_t sure = clock.one | clock.zero;
+  return Value{taken.one & sure, taken.zero & sure};
+}
 inline Value mask(Value a, uint64_t bits) { return Value{a.one & bits, a.zero & bits}; }
 inline Value merge(Value a, Value b, uint64_t bits_of_b) {
   return Value{(a.one & ~bits_of_b) | (b.one & bits_of_b), (a.zero & ~bits_of_b) | (b.zero & bits_of_b)};

@@ -40,10 +40,12 @@ void evaluate_outputs(const Model &model, int cell, Value *reg, Value state, con
   case Role::ClockBuffer:
     out[0] = reg[0];
     break;
-  case Role::Gate:
+  case Role::Gate: {
     run(type.latch, reg);
-    out[0] = both(reg[type.input_slot[type.clock_pin]], reg[type.latch.results[0]]);
+    Value clock = reg[type.input_slot[type.clock_pin]];
+    out[0] = clocked(clock, both(clock, reg[type.latch.results[0]]));
     break;
+  }
   case Role::ScanFlop:
   case Role::Flop: {
     int count = int(type.inputs.size());
@@ -71,7 +73,7 @@ Value captured_state(const Model &model, int cell, Value *reg, Value state) {
   run(type.next, reg);
   Value next = reg[type.next.results[0]];
   Value pulse = reg[type.input_slot[type.clock_pin]];
-  return apply_asynchronous(type, reg, choose(pulse, next, held));
+  return apply_asynchronous(type, reg, clocked(pulse, choose(pulse, next, held)));
 }
 
 void memory_pulse(const CellType &type, MemoryState &memory, const Value *inputs) {
@@ -120,7 +122,7 @@ void memory_pulse(const CellType &type, MemoryState &memory, const Value *inputs
   }
   for (int bit = 0; bit < width; ++bit) {
     Value data{fresh[bit].one & enable.one, fresh[bit].zero & enable.one};
-    memory.read[bit] = choose(pulse, data, memory.read[bit]);
+    memory.read[bit] = clocked(pulse, choose(pulse, data, memory.read[bit]));
   }
   Value writes = both(both(pulse, enable), write);
   uint64_t possible = ~writes.zero;

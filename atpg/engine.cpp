@@ -5,6 +5,8 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <fstream>
+#include <sstream>
 #include <iostream>
 #include <map>
 #include <tuple>
@@ -119,7 +121,8 @@ std::vector<Value> Engine::frame_ports(const std::vector<const Pattern *> &lanes
 }
 
 Response Engine::play(Sequencer &machine, const std::vector<const Pattern *> &lanes, const std::vector<int> &shift_list,
-                      const std::vector<int> *shift_flops, const std::vector<Value> *initial) {
+                      const std::vector<int> *shift_flops, const std::vector<Value> *initial,
+                      const std::function<void(int, const Sequencer &)> &observe) {
   Response response;
   machine.reset();
   if (initial)
@@ -153,7 +156,13 @@ Response Engine::play(Sequencer &machine, const std::vector<const Pattern *> &la
       if (pulse == 0)
         for (int port : model_.compared_outputs)
           response.outputs.push_back(machine.net[model_.design.ports[port].net]);
+      if (observe)
+        observe(pulse, machine);
       machine.clock();
+    }
+    if (observe) {
+      machine.evaluate(model_.order);
+      observe(pulses, machine);
     }
   }
   response.state.assign(machine.state.begin(), machine.state.begin() + model_.scan_flops);
@@ -942,6 +951,97 @@ void Engine::check_patterns() {
     }
   }
   phases.push_back({"shift check of the responses", since(start), 0, compared});
+}
+
+
+void Engine::trace(const std::string &patterns_path, const std::vector<int> &indices, const std::string &out) {
+  std::ifstream file(patterns_path);
+  if (!file)
+    throw Error("cannot read " + patterns_path);
+  std::map<int, const Chain *> chain_at;
+  for (const Chain &chain : model_.chains)
+    chain_at[chain.index] = &chain;
+  std::map<int, Pattern> wanted;
+  for (int index : indices)
+    wanted[index];
+
+  // Load states and capture inputs of the wanted patterns
+  std::string line;
+  Pattern *current = nullptr;
+  int number = 0;
+  while (std::getline(file, line)) {
+    ++number;
+    std::istringstream fields(line);
+    std::string word;
+    fields >> word;
+    if (word == "pattern") {
+      int index = -1, pulses = 0;
+      std::string kind, domain;
+      fields >> index >> kind >> domain >> pulses;
+      auto found = wanted.find(index);
+      current = found == wanted.end() ? nullptr : &found->second;
+      if (!current)
+        continue;
+      if (kind != "capture")
+        throw Error("pattern " + std::to_string(index) + " is not a capture");
+      current->pulses = pulses;
+      current->domain = int(std::find(model_.domains.begin(), model_.domains.end(), domain) - model_.domains.begin());
+      if (current->domain >= int(model_.domains.size()))
+        throw Error(patterns_path + " line " + std::to_string(number) + ": no clock " + domain);
+      current->state.assign(model_.scan_flops, 0);
+    } else if (current && word == "load") {
+      int index = -1;
+      std::string bits;
+      fields >> index >> bits;
+      auto found = chain_at.find(index);
+      if (found == chain_at.end() || bits.size() != found->second->flops.size())
+        throw Error(patterns_path + " line " + std::to_string(number) + ": load does not match the chains");
+      const Chain &chain = *found->second;
+      int length = int(chain.flops.size());
+      for (int bit = 0; bit < length; ++bit) {
+        int position = length - 1 - bit;
+        current->state[model_.state_of[chain.flops[position]]] = uint8_t((bits[bit] == '1') ^ chain.load_invert[position]);
+      }
+    } else if (current && word == "inputs") {
+      std::string bits;
+      fields >> bits;
+      if (bits.size() != model_.capture_inputs.size())
+        throw Error(patterns_path + " line " + std::to_string(number) + ": inputs do not match the level");
+      current->inputs.clear();
+      for (char bit : bits)
+        current->inputs.push_back(uint8_t(bit == '1'));
+    }
+  }
+  for (auto &[index, pattern] : wanted)
+    if (pattern.state.empty() || pattern.inputs.size() != model_.capture_inputs.size())
+      throw Error("pattern " + std::to_string(index) + " is not in " + patterns_path);
+
+  // Pins of every SRAM and clock gate, frame by frame
+  std::vector<int> cells(model_.memories.begin(), model_.memories.end());
+  cells.insert(cells.end(), model_.gates.begin(), model_.gates.end());
+  std::ofstream dump(out);
+  std::vector<int> core_list = shift_cells(model_, core_, {});
+  for (auto &[index, pattern] : wanted) {
+    auto observe = [&](int frame, const Sequencer &machine) {
+      for (int cell : cells) {
+        const Cell &item = model_.design.cells[cell];
+        for (size_t pin = 0; pin < item.type->pins.size(); ++pin) {
+          int target = item.nets[pin];
+          dump << "trace " << index << " " << frame << " " << item.name << "/" << item.type->pins[pin] << " "
+               << (target < 0 ? 'x' : bit_char(machine.net[target], 0)) << "\n";
+        }
+      }
+    };
+    Response response = play(*sequencers_[0], {&pattern}, core_list, nullptr, nullptr, observe);
+    for (size_t chain = 0; chain < model_.chains.size(); ++chain) {
+      std::string bits;
+      for (const Value &sample : response.samples[chain])
+        bits += bit_char(sample, 0);
+      dump << "unload " << index << " " << model_.chains[chain].index << " " << bits << "\n";
+    }
+  }
+  if (!dump)
+    throw Error("cannot write " + out);
 }
 
 } // namespace atpg

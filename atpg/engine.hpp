@@ -4,6 +4,7 @@
 #include "model.hpp"
 #include "simulate.hpp"
 
+#include <functional>
 #include <memory>
 #include <random>
 #include <string>
@@ -27,6 +28,8 @@ struct Options {
   long deep_faults = 128;
   Budget budget;
   Budget deep_budget{5000, 400000};
+  std::string trace, trace_out;
+  std::vector<int> trace_patterns;
 };
 
 // Phase that made a pattern
@@ -70,6 +73,10 @@ public:
   void classify();
   void check_patterns();
 
+  // Good-machine values of every SRAM and clock gate pin in each capture
+  // frame of the given patterns of a pattern file
+  void trace(const std::string &patterns_path, const std::vector<int> &indices, const std::string &out);
+
   std::vector<Pattern> patterns;
   std::vector<Phase> phases;
   long inconsistencies = 0;
@@ -106,7 +113,8 @@ private:
   long ram_sequential();
   long simulate(std::vector<Pattern> &batch, const std::vector<std::pair<int, int>> &targets);
   Response play(Sequencer &machine, const std::vector<const Pattern *> &lanes, const std::vector<int> &shift_list,
-                const std::vector<int> *shift_flops = nullptr, const std::vector<Value> *initial = nullptr);
+                const std::vector<int> *shift_flops = nullptr, const std::vector<Value> *initial = nullptr,
+                const std::function<void(int, const Sequencer &)> &observe = nullptr);
   std::vector<uint64_t> fault_groups(const Pattern &pattern, const std::vector<int> &faults, bool held_clocks = false);
   std::vector<Value> frame_ports(const std::vector<const Pattern *> &lanes, Mode mode, int frame) const;
   void keep(std::vector<Pattern> &batch, std::vector<std::pair<int, int>> &credits, Class result);

@@ -4,6 +4,7 @@
 #include <chrono>
 #include <cstdlib>
 #include <iostream>
+#include <sstream>
 #include <sys/stat.h>
 
 using namespace atpg;
@@ -78,6 +79,16 @@ Options parse(int count, char **words) {
       options.deep_faults = number(value, option);
     else if (option == "--ram-rounds")
       options.ram_rounds = int(number(value, option));
+    else if (option == "--trace")
+      options.trace = value;
+    else if (option == "--trace-out")
+      options.trace_out = value;
+    else if (option == "--trace-patterns") {
+      std::istringstream list(value);
+      std::string item;
+      while (std::getline(list, item, ','))
+        options.trace_patterns.push_back(int(number(item, option)));
+    }
     else
       throw Error("unknown option " + option + "\n" + usage);
   }
@@ -126,6 +137,12 @@ int main(int count, char **words) {
               << " chains, " << model.scan_flops << " scan flops" << std::endl;
 
     Engine engine(model, options);
+    if (!options.trace.empty()) {
+      if (options.trace_patterns.empty() || options.trace_out.empty())
+        throw Error("--trace needs --trace-patterns and --trace-out");
+      engine.trace(options.trace, options.trace_patterns, options.trace_out);
+      return 0;
+    }
     engine.phases.push_back(
         {"reading and tracing", std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(), 0, 0});
     engine.chain_test();

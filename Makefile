@@ -240,7 +240,7 @@ bench-run:
 
 # Everything that continuous integration runs
 ci: model-test function ci-flow checks equivalence eco-flow eco-function eco-equivalence atpg-small-check \
-  atpg-sram-check atpg-repeat atpg-repeat-bad coverage-block-bad
+  atpg-sram-check atpg-gate-check atpg-repeat atpg-repeat-bad coverage-block-bad
 
 # Levels that hold the lanes, and what sets them apart: the short name of
 # their targets (check-scan-top, check-scan-x4) and of their variables

@@ -3,7 +3,7 @@
 ATPG_CHECK_PATTERNS ?= 8
 ATPG_CHECK_DETECTED ?= 40
 ATPG_CHECK_UNDETECTABLE ?= 20
-ATPG_CHECK_SRAM_PATTERNS ?= 4
+ATPG_CHECK_SRAM_PATTERNS ?= 20
 ATPG_CHECK_SRAM_DETECTED ?= 20
 ATPG_CHECK_SRAM_UNDETECTED ?= 10
 ATPG_CHECK_SEED ?= 1
@@ -124,6 +124,34 @@ ATPG_SRAM_BAD_LINES := '^pattern 2 capture core_clk 3 \(reads u_ram\.u_macro\): 
 atpg-sram-bad:
 	$(call atpg_case,sram_bad,$(ATPG_SRAM),$(ATPG_SRAM)/bad); \
 	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/sram_bad.log,$(ATPG_SRAM_BAD_LINES))
+
+# The gate case: a flop behind a clock gate whose enable is the SRAM's read
+# data, unknown until a written word is read back. The generator's results on
+# it must agree with the simulation in every item. Its bad input flips one
+# unload bit of a six-pulse pattern, and release 1.6's results expect the
+# gated flop to hold through a pulse of unknown clock; each must fail on that
+# pattern alone.
+ATPG_GATE := tests/cases/atpg_gate
+ATPG_GATE_RESULTS ?= $(BUILD)/coverage/small_gate/gdec_lane
+
+.PHONY: atpg-gate-check atpg-gate-bad atpg-gate-release16
+atpg-gate-check: atpg-gate-bad atpg-gate-release16
+	$(call atpg_generate,$(ATPG_GATE),small_gate)
+	$(call atpg_case,gate,$(ATPG_GATE),$(ATPG_GATE_RESULTS)); exit $$status
+
+ATPG_GATE_BAD_LINES := '^pattern 7 capture core_clk 6 \(reads u_ram\.u_macro\): FAIL.*chain 1 sample 0: file 0, simulated 1' \
+  '^ATPG CHECK FAIL: 1 of'
+
+atpg-gate-bad:
+	$(call atpg_case,gate_bad,$(ATPG_GATE),$(ATPG_GATE)/bad); \
+	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/gate_bad.log,$(ATPG_GATE_BAD_LINES))
+
+ATPG_GATE_RELEASE16_LINES := '^pattern 1 capture core_clk 1: FAIL.*chain 1 sample 0: file 0, simulated x' \
+  '^ATPG CHECK FAIL: 1 of'
+
+atpg-gate-release16:
+	$(call atpg_case,gate_release16,$(ATPG_GATE),$(ATPG_GATE)/release16); \
+	$(call atpg_expect_failure,$@,$(ATPG_CHECKS)/gate_release16.log,$(ATPG_GATE_RELEASE16_LINES))
 
 # Two runs of the generator on one netlist at one thread count must write
 # the same results, the report's run time aside. By default it runs on the

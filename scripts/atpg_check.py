@@ -494,8 +494,8 @@ def write_design(level, file, clocks, faults, path, stimulus):
         lines.append("    %s.rd_out = 'x;" % memory)
     lines += ["  endtask", ""]
 
-    # Known bits of each SRAM's read data, before the last pulse of a capture
-    lines.append("  task automatic show_reads(input int segment);")
+    # Known bits of each SRAM's read data, before a pulse of a capture
+    lines.append("  task automatic show_reads(input int segment, input int pulse);")
     lines.append("    string text;")
     lines.append("    int known;")
     lines.append('    text = "";')
@@ -505,7 +505,7 @@ def write_design(level, file, clocks, faults, path, stimulus):
         lines.append("      known += %s.rd_out[bit_index] === 1'b0 || %s.rd_out[bit_index] === 1'b1;" % (memory, memory))
         lines.append("    end")
         lines.append('    text = {text, $sformatf(" %0d", known)};')
-    lines.append('    $display("reads %0d%s", segment, text);')
+    lines.append('    $display("reads %0d %0d%s", segment, pulse, text);')
     lines += ["  endtask", ""]
 
     lines.append("  task automatic set_fault(input int index, input bit active);")
@@ -794,8 +794,8 @@ def read_responses(path, segments, runs, chains):
             scans.setdefault(int(fields[1]), {})[int(fields[2])] = fields[3]
         elif fields[0] == "outputs" and len(fields) in (2, 3):
             outputs[int(fields[1])] = fields[2] if len(fields) == 3 else ""
-        elif fields[0] == "reads" and len(fields) >= 2:
-            reads[int(fields[1])] = [int(count) for count in fields[2:]]
+        elif fields[0] == "reads" and len(fields) >= 3:
+            reads.setdefault(int(fields[1]), {})[int(fields[2])] = [int(count) for count in fields[3:]]
         elif fields[0] == "done" and len(fields) == 2:
             done.add(int(fields[1]))
         elif line.startswith("ATPG BENCH END"):
@@ -886,17 +886,20 @@ def judge(options):
         elif run["pattern"] not in plan["sampled"]:
             title += " (detects a sampled fault)"
 
-        # Each SRAM that the pattern reads must give known data before the last pulse
+        # Each SRAM that the pattern reads must give known data before one of
+        # its pulses after the first, as the generator lists it
         unread = []
         known = []
         for name in pattern["sram_reads"]:
-            if response["reads"] is None or len(response["reads"]) != len(plan["memories"]):
-                raise CheckError("run %d gives no read data of the SRAMs before its last pulse" % run["run"])
-            count = response["reads"][plan["memories"].index(name)]
+            frames = response["reads"] or {}
+            for pulse in range(1, pattern["pulses"]):
+                if len(frames.get(pulse, [])) != len(plan["memories"]):
+                    raise CheckError("run %d gives no read data of the SRAMs before pulse %d" % (run["run"], pulse))
+            count = max(frames[pulse][plan["memories"].index(name)] for pulse in range(1, pattern["pulses"]))
             known.append(count)
             if count == 0:
                 unread.append(name)
-        reads = ", SRAM read data known on %s bits" % " and ".join(str(count) for count in known) if known else ""
+        reads = ", SRAM read data known on up to %s bits" % " and ".join(str(count) for count in known) if known else ""
         if wrong:
             failed += 1
             where, expected, simulated = wrong[0]
@@ -905,7 +908,8 @@ def judge(options):
                      simulated))
         elif unread:
             failed += 1
-            print("%s: FAIL, the read data of %s is unknown before the last pulse" % (title, " and ".join(unread)))
+            print("%s: FAIL, the read data of %s is unknown before every pulse after the first"
+                  % (title, " and ".join(unread)))
         else:
             print("%s: agrees on %d unload bits and %d outputs%s" % (title, compared["unload"], compared["outputs"],
                                                                     reads))

@@ -65,8 +65,8 @@ module atpg_check_tb;
     clock = '0;
   endtask
 
-  // Outputs are read before the first pulse, the SRAMs' read data before the
-  // last of several, and only the named clock pulses
+  // Outputs are read before the first pulse, the SRAMs' read data before
+  // every later one, and only the named clock pulses
   task automatic capture(input string values, input int segment, input int domain, input int pulses);
     #1;
     scan_en = 1'b0;
@@ -81,8 +81,8 @@ module atpg_check_tb;
       if (pulse > 0) begin
         #5;
       end
-      if (pulse > 0 && pulse == pulses - 1) begin
-        u_design.show_reads(segment);
+      if (pulse > 0) begin
+        u_design.show_reads(segment, pulse);
       end
       clock[domain] = 1'b1;
       #5;

@@ -51,9 +51,11 @@ VERSIONS := $(TOOL_VERSIONS)
 ci-flow: route-lane abstract-lane route-top route-x4 check-floorplan early
 
 # $(call stamp,SUM,FILES,WORDS): the sum holds the files' content alone, not
-# their paths, so that a checkout or build folder elsewhere reuses what is built
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | cut -d ' ' -f 1 && echo '$(3)'; } | sha256sum > $(1).new \
-  && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# their paths, so that a checkout or build folder elsewhere reuses what is built.
+# The new sum is written under the shell's own name first, because makes that
+# run side by side check the same sums.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) | cut -d ' ' -f 1 && echo '$(3)'; } | sha256sum > $(1).$$$$.new \
+  && if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 
 # Synthesis
 synth-lane: $(LANE)/synth/synth.v

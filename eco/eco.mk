@@ -129,12 +129,14 @@ eco-checks: eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_TARGETS) $(ECO_CHECK_SETTINGS)
 
 # Stuck-at coverage of the ECO's netlists, which eco-checks writes, and its
-# check in the simulator
-ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco \
+# check in the simulator. The check's results go under $(ECO), so that those
+# of release 1.4's netlists stay beside them.
+ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco ATPG_CHECKS=$(ECO)/checks/atpg \
   COVERAGE_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v COVERAGE_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v \
   COVERAGE_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v ATPG_CHECK_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v \
   ATPG_CHECK_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v ATPG_CHECK_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v
+ECO_COVERAGE_TARGETS ?= coverage atpg-check
 
 .PHONY: eco-coverage
 eco-coverage:
-	$(MAKE) --no-print-directory coverage atpg-check $(ECO_COVERAGE_SETTINGS)
+	$(MAKE) --no-print-directory $(ECO_COVERAGE_TARGETS) $(ECO_COVERAGE_SETTINGS)

@@ -40,7 +40,10 @@ LANE_VIEWS := $(LANE)/abstract
 # are aligned to
 LANE_ARRIVALS := $(LANE_VIEWS)/gdec_lane_SS.arrival $(LANE_VIEWS)/gdec_lane_FF.arrival
 CORNERS := SS TT FF
-VERSIONS := $(TOOL_VERSIONS)
+
+# make -n runs nothing, so the tools are not asked for their versions then
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+VERSIONS := $(if $(DRY_RUN),,$(TOOL_VERSIONS))
 
 .PHONY: ci-flow synth-lane place-lane route-lane gds-lane abstract-lane synth-top place-top route-top gds-top gds
 .PHONY: synth-x4 place-x4 route-x4 gds-x4

@@ -47,7 +47,7 @@ VERSIONS := $(if $(DRY_RUN),,$(TOOL_VERSIONS))
 
 .PHONY: ci-flow synth-lane place-lane route-lane gds-lane abstract-lane synth-top place-top route-top gds-top gds
 .PHONY: synth-x4 place-x4 route-x4 gds-x4
-.PHONY: early check-floorplan pictures signoff FORCE
+.PHONY: early check-floorplan pictures FORCE
 .DELETE_ON_ERROR:
 
 # Every level through detailed routing and the ECO, the tops on the lane's views
@@ -174,22 +174,6 @@ early: $(LANE)/placed.def $(TOP)/placed.def $(X4)/placed.def
 	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(LANE)/placed.def --out $(BUILD)/signoff/gdec_lane.early
 	signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(TOP)/placed.def --out $(BUILD)/signoff/gdec.early
 	signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(X4)/placed.def --out $(BUILD)/signoff/gdec_x4.early
-
-# The whole sign-off of every level on its GDS, the lane first, since the
-# tops' runs read the lane's verdict, then the same for the ECO of each level.
-# The tops run whatever the lane gave. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_FLAGS ?=
-
-signoff: gds views eco
-	signoff run $(SIGNOFF_CONFIGS)/gdec_lane.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_lane; \
-	  lane=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec; \
-	  top=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec_x4.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_x4; \
-	  x4=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff; \
-	  eco=$$?; \
-	  exit $$((lane || top || x4 || eco))
 
 # The lane content that the top's utilization counts
 FLOORPLAN_LANE_CONTENT ?= $(LANE_VIEWS)/gdec_lane.content
@@ -744,3 +728,106 @@ VIEW_SET := eco
 VIEWS := $(ECO_VIEWS)
 VIEW_ROOT := $(ECO)
 include views.mk
+
+# Sign-off of every level on its GDS, then the project's scripts on the same
+# build. The lane's run comes first, since the tops' runs read its verdict,
+# and the ECO levels follow in the same order. Every run and script goes on
+# whatever the others gave, its log and verdict are kept in $(SIGNOFF_LOGS),
+# and the target fails if any of them failed. SIGNOFF_FLAGS takes --record
+# or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= gdec_lane gdec gdec_x4 gdec_lane_eco gdec_eco gdec_x4_eco
+SIGNOFF_LOGS := $(BUILD)/signoff/scripts
+
+# $(call signoff_run,LEVEL)
+signoff_run = signoff run $(SIGNOFF_CONFIGS)/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+
+# Scripts, the longest chains first, since make starts them in this order.
+# A name with eco- is the same target on the ECO levels.
+SIGNOFF_SCRIPTS ?= checks eco-checks coverage-lane eco-coverage-lane coverage-top coverage-x4 \
+  eco-coverage-top eco-coverage-x4 atpg-check-lane atpg-check-top atpg-check-x4 coverage-block \
+  eco-atpg-check-lane eco-atpg-check-top eco-atpg-check-x4 eco-coverage-block \
+  power eco-power eco-gate-duty eco-equivalence flat-timing clock-levels ir-map \
+  eco-flat-timing eco-clock-levels eco-ir-map
+
+# The target and settings that run an ECO script
+$(foreach target,$(ECO_CHECK_TARGETS),$(eval SIGNOFF_TARGET_eco-$(target) := eco-checks ECO_CHECK_TARGETS=$(target)))
+$(foreach target,coverage-lane coverage-top coverage-x4 atpg-check-lane atpg-check-top atpg-check-x4 coverage-block, \
+  $(eval SIGNOFF_TARGET_eco-$(target) := eco-coverage ECO_COVERAGE_TARGETS=$(target)))
+
+# What a script waits for: the sign-off runs whose folders it reads, the
+# results of another script, or another script that writes the same file.
+# checks writes the base netlists and eco-checks the ECO's, and both write the
+# lane's SRAM timing report. flat-timing and clock-levels both write the tops'
+# flat netlists.
+SIGNOFF_AFTER_eco-checks := checks
+SIGNOFF_AFTER_coverage-lane := checks
+SIGNOFF_AFTER_coverage-top := checks
+SIGNOFF_AFTER_coverage-x4 := checks
+SIGNOFF_AFTER_atpg-check-lane := coverage-lane
+SIGNOFF_AFTER_atpg-check-top := coverage-top
+SIGNOFF_AFTER_atpg-check-x4 := coverage-x4
+SIGNOFF_AFTER_coverage-block := coverage-lane coverage-top coverage-x4
+SIGNOFF_AFTER_eco-coverage-lane := eco-checks
+SIGNOFF_AFTER_eco-coverage-top := eco-checks
+SIGNOFF_AFTER_eco-coverage-x4 := eco-checks
+SIGNOFF_AFTER_eco-atpg-check-lane := eco-coverage-lane
+SIGNOFF_AFTER_eco-atpg-check-top := eco-coverage-top
+SIGNOFF_AFTER_eco-atpg-check-x4 := eco-coverage-x4
+SIGNOFF_AFTER_eco-coverage-block := eco-coverage-lane eco-coverage-top eco-coverage-x4
+SIGNOFF_AFTER_eco-gate-duty := eco-power
+SIGNOFF_AFTER_flat-timing := runs
+SIGNOFF_AFTER_clock-levels := runs flat-timing
+SIGNOFF_AFTER_ir-map := runs
+SIGNOFF_AFTER_eco-flat-timing := runs
+SIGNOFF_AFTER_eco-clock-levels := runs eco-flat-timing
+SIGNOFF_AFTER_eco-ir-map := runs
+
+# The six runs go one after another in one job of 8 threads, so that no
+# script takes its turn between two runs. Beside it run two scripts of at most
+# 4 threads each (the generator at ATPG_THREADS=4), about 15 threads in all.
+SIGNOFF_PARALLEL ?= 3
+
+# A script's make runs its parts one at a time, since parts of checks write
+# the same netlist. It is called through this variable and not as $(MAKE),
+# so that make -n prints the scripts and runs none of them.
+script_make = $(MAKE) --no-print-directory -k --eval=.NOTPARALLEL:
+
+# $(call keep_verdict,NAME): the verdict in $$result, kept and shown
+keep_verdict = echo "$$result" > $(SIGNOFF_LOGS)/$(1).verdict && echo "signoff: $(1) $$result"
+
+# $(call run_verdict,LEVEL): the sign-off's own verdict, PASS or OPEN, if it exits 0
+run_verdict = mkdir -p $(SIGNOFF_LOGS) && result=; \
+  if $(call signoff_run,$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+  result=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); fi; \
+  test -n "$$result" || result="FAIL (log $(SIGNOFF_LOGS)/$(1).log)"; $(call keep_verdict,$(1))
+
+# $(call script_verdict,NAME)
+script_verdict = mkdir -p $(SIGNOFF_LOGS) && if $(script_make) $(or $(SIGNOFF_TARGET_$(1)),$(1)) \
+  > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result="FAIL (log $(SIGNOFF_LOGS)/$(1).log)"; fi; \
+  $(call keep_verdict,$(1))
+
+# Every verdict in order. A run or script that left none has failed.
+signoff_report = failed=0; for name in $(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS); do \
+  result=$$(cat $(SIGNOFF_LOGS)/$$name.verdict 2>/dev/null); test -n "$$result" || result="FAIL (no verdict)"; \
+  echo "signoff: $$name $$result"; case "$$result" in FAIL*) failed=1;; esac; done; exit $$failed
+
+define newline
+
+
+endef
+
+.PHONY: signoff verdict-runs $(addprefix verdict-,$(SIGNOFF_SCRIPTS))
+
+signoff: gds views eco $(ATPG)
+	@rm -rf $(SIGNOFF_LOGS)
+	-$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) verdict-runs $(addprefix verdict-,$(SIGNOFF_SCRIPTS))
+	@echo "signoff: every verdict"
+	@$(signoff_report)
+
+verdict-runs:
+	$(foreach level,$(SIGNOFF_LEVELS),@$(call run_verdict,$(level))$(newline))
+
+$(foreach name,$(SIGNOFF_SCRIPTS),$(eval verdict-$(name): $(addprefix verdict-,$(SIGNOFF_AFTER_$(name)))))
+$(addprefix verdict-,$(SIGNOFF_SCRIPTS)): verdict-%:
+	@$(call script_verdict,$*)

@@ -81,12 +81,9 @@ $(foreach level,$(TOPS),$(ECO)/$(level)/final.gds): $(ECO)/%/final.gds: $(ECO)/%
 # Sign-off of the three ECO levels, the lane first, on the same build
 .PHONY: eco-signoff
 eco-signoff: eco
-	signoff run $(SIGNOFF_CONFIGS)/gdec_lane_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_lane_eco; \
-	  lane=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_eco; \
-	  top=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec_x4_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_x4_eco; \
-	  x4=$$?; \
+	$(call signoff_run,gdec_lane_eco); lane=$$?; \
+	  $(call signoff_run,gdec_eco); top=$$?; \
+	  $(call signoff_run,gdec_x4_eco); x4=$$?; \
 	  exit $$((lane || top || x4))
 
 # The sign-off groups of the ECO that need only the sources, for CI

@@ -403,10 +403,11 @@ idle machine it took 27.5 minutes on a clean clone of `c9258d4`.
 
 What `make signoff` runs and CI does not: the whole sign-off of the six
 levels (CI runs only the groups above, before and after the ECO), the GDS of
-every level and the hand-off views. CI also
-leaves out `make power`, `make flat-timing`, `make clock-levels`,
-`make ir-map`, `make eco-checks` and the coverage runs of the full-size
-netlists with their checks, which the run records give.
+every level, the hand-off views, and the project's scripts on the full-size
+levels of both sets. These are `make checks`, `make power`,
+`make flat-timing`, `make clock-levels`, `make ir-map`, `make eco-checks`,
+`make eco-equivalence`, and the coverage runs with `make coverage-block` and
+`make atpg-check`.
 
 Release 1.4 and the ECO build side by side. `make gds views` and the first
 three runs of `make signoff` rebuild release 1.4 exactly, since `rtl/`, the
@@ -428,7 +429,12 @@ twice on one netlist and compares the results.
 
 `make signoff` builds every level to GDS and both sets of hand-off views,
 and runs the whole sign-off of `gdec_lane`, `gdec` and `gdec_x4` in turn,
-then of their ECOs;
+then of their ECOs. Beside these runs it starts each script once what it
+reads is there, with three jobs at once, so that about 15 threads are busy.
+Every run and script goes on whatever the others gave and keeps its log and
+verdict in `build/signoff/scripts/`. Make prints a line for each (for
+example `signoff: gdec OPEN` or `signoff: checks FAIL (log
+build/signoff/scripts/checks.log)`), and fails if any of them failed.
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` and
 `SIGNOFF_FLAGS=--release` applies the release bars. Run it from the project's
 root with `build/` inside the project (a folder or a link): the tops' `levels`

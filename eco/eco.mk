@@ -81,12 +81,9 @@ $(foreach level,$(TOPS),$(ECO)/$(level)/final.gds): $(ECO)/%/final.gds: $(ECO)/%
 # Sign-off of the three ECO levels, the lane first, on the same build
 .PHONY: eco-signoff
 eco-signoff: eco
-	signoff run $(SIGNOFF_CONFIGS)/gdec_lane_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_lane_eco; \
-	  lane=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_eco; \
-	  top=$$?; \
-	  signoff run $(SIGNOFF_CONFIGS)/gdec_x4_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gdec_x4_eco; \
-	  x4=$$?; \
+	$(call signoff_run,gdec_lane_eco); lane=$$?; \
+	  $(call signoff_run,gdec_eco); top=$$?; \
+	  $(call signoff_run,gdec_x4_eco); x4=$$?; \
 	  exit $$((lane || top || x4))
 
 # The sign-off groups of the ECO that need only the sources, for CI
@@ -129,12 +126,14 @@ eco-checks: eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_TARGETS) $(ECO_CHECK_SETTINGS)
 
 # Stuck-at coverage of the ECO's netlists, which eco-checks writes, and its
-# check in the simulator
-ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco \
+# check in the simulator. The check's results go under $(ECO), so that those
+# of release 1.4's netlists stay beside them.
+ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco ATPG_CHECKS=$(ECO)/checks/atpg \
   COVERAGE_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v COVERAGE_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v \
   COVERAGE_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v ATPG_CHECK_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v \
   ATPG_CHECK_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v ATPG_CHECK_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v
+ECO_COVERAGE_TARGETS ?= coverage atpg-check
 
 .PHONY: eco-coverage
 eco-coverage:
-	$(MAKE) --no-print-directory coverage atpg-check $(ECO_COVERAGE_SETTINGS)
+	$(MAKE) --no-print-directory $(ECO_COVERAGE_TARGETS) $(ECO_COVERAGE_SETTINGS)

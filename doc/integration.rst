@@ -290,9 +290,20 @@ each read feeds, and patterns of two or three pulses reach faults that need a
 second capture cycle. A RAM-sequential capture takes the pins of any other:
 ``scan_en`` at 0, ``test_mode`` at 1, the resets and other inputs from the
 pattern and held, and six pulses of ``core_clk``, the SRAMs' clock, with
-``ring_clk`` at 0. Each pattern's ``sram_reads`` line names the SRAMs that
-read back a word written in it. The SRAMs' own cells are the chip's memory test and are
-not covered here.
+``ring_clk`` at 0. Each pattern's ``sram_reads`` line names the SRAMs whose
+read data is known before at least one pulse after the first, which only a
+word written earlier in the same capture can give, and the check asks exactly
+that. The SRAMs' own cells are the chip's memory test and are not covered here.
+
+A pulse can reach a flop, a clock gate or an SRAM on an unknown clock, for
+example behind a bank gate whose enable comes from SRAM data that is not yet
+known. The silicon either pulses or not, but the kit's flop model turns the
+state unknown when the data changes while the clock is unknown, and a
+zero-delay capture cannot rule that out. The generator therefore takes
+whatever such a pulse clocks as unknown after it, even where the data equals
+the state. An unknown ``ce_in``, ``we_in`` or address bit makes every word
+that a write may hit unknown, in the generator and in the SRAM models of the
+simulation alike.
 
 ``make coverage`` writes, for each level, ``patterns.txt`` (a header with the
 chains, the capture inputs and the compared outputs in order, then one block a
@@ -312,13 +323,13 @@ runs the generator twice on one netlist with the same thread count and
 compares the digests of the results, which must match but for the report's
 run times.
 
-The released patterns are those of the ECO's netlists. Release 1.6 made them
-with every limit of the generator a count, so a rerun at the same thread
-count gives the same files, and so did a rerun at another count (run 015).
-The independent simulation agrees with every pattern of one pulse that it
-sampled, but not with most six-pulse patterns, whose cause was not found, so
-a tester should treat the six-pulse patterns as unconfirmed and take the
-coverage that rests on them (the lane's above all) as provisional.
+The released patterns are those of the ECO's netlists. Every limit of the
+generator is a count, so a rerun gives the same files at any thread count.
+Release 1.6's six-pulse patterns disagreed with the simulation because they
+expected flops on an unknown clock to hold. Release 1.7's generator takes
+them as unknown, and the simulation check agrees with every item that it
+sampled at all six levels, at least 20 RAM-sequential patterns among them
+(run 016).
 The lane's set is for one lane and serves each lane of a top, whose own set
 counts only the top's cells.
 

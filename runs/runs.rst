@@ -206,3 +206,12 @@ beside this file gives the paths, the cause and the fix.
      - 3 tracks (lane, global route, base)
      - 0
      - 12,281 (lane die), outlines unchanged
+   * - 016
+     - lane, both tops, and their ECOs
+     - stuck-at patterns on unknown clocks confirmed in simulation; one make signoff for the runs and every project script
+     - as run 015 (layouts unchanged)
+     - 0
+     - as run 015
+     - as run 015
+     - 0
+     - 12,281 (lane die), outlines unchanged

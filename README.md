@@ -63,7 +63,7 @@ that `record` keeps equal to run 014's, so the layout figures below are run
 | One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.7% (7.219 mW) | 30.8% (7.417 mW) | `make power` |
 | Placed cells | about 78,000 | 68,238 over both levels (20,543 a lane) | 89,351 | sign-off `all_levels_cells` |
 | Clock gate test pins on `scan_en` (release 1.5) | all | all, by the ECO (none left on `test_mode`) | all | ECO stage |
-| Stuck-at test coverage (release 1.6, ECO netlists) | at least 95% at every level, repeatable | lane 95.00% (release 1.5: 92.10%), not confirmed by the simulation check on six-pulse patterns; top 97.45%; block 95.26% | top 97.42%; block 95.21% | `make eco-coverage`, `make coverage-block`, `make atpg-check` (run 015) |
+| Stuck-at test coverage (release 1.7, ECO netlists) | at least 95% at every level, repeatable | lane 95.06%; top 97.42%; block 95.31%; every sampled item of each set agrees with the simulation | top 97.41%; block 95.27%; the same | `make eco-coverage`, `make coverage-block`, `make atpg-check` (run 016) |
 | Bank-gate ENA faults behind the SRAMs (release 1.6) | each detected or proved undetectable | all 288 of the lane's bank-gate ENA faults detected | the same lane | `make eco-coverage` (run 015) |
 
 Power is standard-cell power at TT on the final routed netlists with their
@@ -98,7 +98,10 @@ three levels, with every gate's test pin on `scan_en`, its sign-off, checks
 and equivalence; the ECO's hand-off views; stuck-at coverage before and
 after at every level from a generator whose limits are counts, with
 RAM-sequential patterns through the SRAMs, repeatable byte for byte at one
-and at different thread counts; the block figures of both tops.
+and at different thread counts, and every sampled pattern and fault of all
+six sets in agreement with the simulation of the final netlists; the block
+figures of both tops; one `make signoff` that runs the sign-off and every
+project script.
 
 Open:
 
@@ -117,12 +120,6 @@ Open:
 - The `gdec` ECO's sign-off setup, +64.2 ps, is 4.5 ps under release 1.4's
   on the same paths, where release 1.5 allows 2 ps: the port budget's
   reference register changed (`signoff/pending`, `runs/014-test-pins-eco.rst`).
-- The independent simulation check of the stuck-at patterns fails at every
-  level on the six-pulse RAM-sequential patterns (16 of the lane's 17
-  sampled disagree), while every sampled fault and every pattern of one
-  pulse agrees. The lane's 95.00%, which rests on those patterns, is
-  therefore not confirmed, and stands in `signoff/pending`
-  (`runs/015-sram-patterns.rst`).
 - One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -160,6 +157,31 @@ the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
 
+## Release 1.7
+
+Release 1.7 corrects the stuck-at test generator and its simulation check and
+changes nothing of the layout: `git diff c9258d4 -- rtl/ flow/ constraints/
+designs/ eco/test_pins.tcl eco/test_pins.patch` is empty. Release 1.6's
+six-pulse patterns expected flops behind a bank gate with an unknown enable
+to keep their value through the pulse, where the data equalled the state.
+The kit's flop model turns such a flop unknown once its data changes while
+the clock is unknown, so the simulation gave x. A trace of one pattern, pin
+by pin and frame by frame on both sides, found that flop as the first
+difference (`runs/016-unknown-clocks.rst`). The generator now takes whatever
+a pulse of unknown clock reaches as unknown. The SRAM models make unknown
+every word that a write of unknown clock, enable or address may hit, and
+the generator and the check share one definition of an SRAM read.
+
+| Target | Release 1.6 (run 015) | Release 1.7 (run 016) |
+|---|---|---|
+| lane stuck-at test coverage, ECO | 95.00%, not confirmed | 95.06%, confirmed |
+| tops' coverage, ECO | 97.45%, 97.42%, not confirmed | 97.42%, 97.41%, confirmed |
+| block coverage, ECO | 95.26%, 95.21% | 95.31%, 95.27% |
+| `make atpg-check`, ECO sets | fails at every level (lane 16 of 141 items) | passes at every level, 20 RAM-sequential patterns in each sample |
+| lane's SRAM shadow left (SR) | 9,272 of 20,879 | 9,164 of 20,879 |
+| patterns, lane, `gdec`, `gdec_x4` | 3,636, 795, 819 | 3,746, 810, 823 |
+| sign-off | six runs, then scripts by hand | `make signoff` runs the six runs and every project script, one verdict line each |
+
 ## Release 1.6
 
 Release 1.6 changes the stuck-at test generator, the hand-off views and
@@ -194,8 +216,9 @@ in its shadow lies mostly on the read side of the queue SRAMs (5,952 faults),
 where by the RTL a stream's entry slots 2 and 3 fill only from a second row
 read after the level swap, which six pulses seldom reach. The independent
 simulation check disagrees with 16 of the 17 six-pulse patterns that it drew
-at the lane, and with some at each top, so those figures are not yet
-confirmed (`signoff/pending`); the cause was not found in this release.
+at the lane, and with some at each top. The tops' figures rest on six-pulse
+patterns too (33 at `gdec`, 26 at `gdec_x4`), so none of these figures was
+confirmed; release 1.7 found the cause.
 
 Release 1.6 is commit `c9258d4`. Run 015 was made from an empty build folder
 on it by `make signoff SIGNOFF_FLAGS=--record`, followed by the checks, the
@@ -394,11 +417,13 @@ early sign-off on every level, runs the project's own checks on the routed
 databases, and proves every routed netlist equal to the RTL. It then takes
 each level through the ECO of release 1.5, runs the ECO's `lock`, `design`
 and `bench` groups, and proves each ECO netlist equal to the patched RTL.
-Last it runs the stuck-at generator on its two small cases, one of them with
-an SRAM and a RAM-sequential pattern through the SRAM's model, checks every
-pattern and fault of both in the simulator, runs the generator twice on the
-SRAM case and compares the digests of the results, and shows each of these
-checks, and the block coverage sum, failing on a bad input. On an otherwise
+Last it runs the stuck-at generator on its three small cases, one with an
+SRAM and a RAM-sequential pattern through the SRAM's model and one with a
+flop behind a clock gate whose enable is SRAM data, checks every pattern and
+fault of each in the simulator, runs the generator twice on the SRAM case
+and compares the digests of the results, and shows each of these checks, and
+the block coverage sum, failing on a bad input (release 1.6's results on the
+gate case among them). On an otherwise
 idle machine it took 27.5 minutes on a clean clone of `c9258d4`.
 
 What `make signoff` runs and CI does not: the whole sign-off of the six

@@ -333,7 +333,7 @@ sampled at all six levels, at least 20 RAM-sequential patterns among them
 The lane's set is for one lane and serves each lane of a top, whose own set
 counts only the top's cells.
 
-.. list-table:: Stuck-at coverage by fault class (run 015)
+.. list-table:: Stuck-at coverage by fault class (run 016)
    :header-rows: 1
 
    * - Level
@@ -356,8 +356,8 @@ counts only the top's cells.
    * - ``gdec_lane``
      - release 1.4
      - 92.25%
-     - 35,576
-     - 137,662
+     - 35,571
+     - 137,667
      - 46
      - 0
      - 7,644
@@ -367,31 +367,31 @@ counts only the top's cells.
      - 50
      - 31
      - 195,472
-     - 3,348 (3 of 3, 145 of 6 pulses)
-     - 1,892,185
-     - 1360 s
+     - 3,322 (3 of 3, 145 of 6 pulses)
+     - 1,877,495
+     - 1335 s
    * - ``gdec_lane``
      - ECO
-     - 95.00%
-     - 35,574
-     - 142,769
+     - 95.06%
+     - 35,569
+     - 142,887
      - 46
      - 0
      - 7,703
      - 8
-     - 9,272
+     - 9,164
      - 0
-     - 100
+     - 95
      - 0
      - 195,472
-     - 3,636 (124 of 6 pulses)
-     - 2,054,905
-     - 2203 s
+     - 3,746 (172 of 6 pulses)
+     - 2,117,055
+     - 4628 s
    * - ``gdec``
      - release 1.4
      - 96.15%
-     - 16,853
-     - 46,811
+     - 16,851
+     - 46,812
      - 67
      - 0
      - 2,351
@@ -399,32 +399,32 @@ counts only the top's cells.
      - 825
      - 0
      - 84
-     - 783
+     - 784
      - 68,630
-     - 676 (11 of 6 pulses)
-     - 382,505
-     - 1519 s
+     - 674 (11 of 6 pulses)
+     - 381,375
+     - 2061 s
    * - ``gdec``
      - ECO
-     - 97.45%
-     - 16,831
-     - 47,559
+     - 97.42%
+     - 16,829
+     - 47,546
      - 67
      - 8
      - 2,478
      - 120
      - 620
      - 0
-     - 111
-     - 836
+     - 110
+     - 852
      - 68,630
-     - 795 (33 of 6 pulses)
-     - 449,740
-     - 994 s
+     - 810 (28 of 6 pulses)
+     - 458,215
+     - 1599 s
    * - ``gdec_x4``
      - release 1.4
      - 95.84%
-     - 18,206
+     - 18,204
      - 50,277
      - 69
      - 0
@@ -433,28 +433,28 @@ counts only the top's cells.
      - 1,239
      - 0
      - 81
-     - 819
+     - 821
      - 74,042
      - 697 (9 of 6 pulses)
      - 394,370
-     - 1556 s
+     - 2315 s
    * - ``gdec_x4``
      - ECO
-     - 97.42%
-     - 18,186
-     - 51,281
+     - 97.41%
+     - 18,184
+     - 51,277
      - 69
      - 24
      - 2,642
      - 122
      - 646
      - 0
-     - 103
-     - 969
+     - 102
+     - 976
      - 74,042
-     - 819 (26 of 6 pulses)
-     - 463,300
-     - 1011 s
+     - 823 (25 of 6 pulses)
+     - 465,560
+     - 1254 s
 
 Test coverage counts the detected faults over all faults less those proved
 undetectable with ``scan_en``, ``test_mode`` and both resets free (UT, UU,
@@ -462,7 +462,7 @@ UR). DC is detected by the chain test, DT by a capture pattern, PB is blocked
 only by the protocol's pin settings, SR lies in the SRAMs' shadow, UD is
 undecided (a search ran out of its conflict count) and ND not detected for a
 reason that the report gives. Summed with each lane counted once, the block
-``gdec`` reaches 95.26% and ``gdec_x4`` 95.21% on the ECO's netlists.
+``gdec`` reaches 95.31% and ``gdec_x4`` 95.27% on the ECO's netlists.
 
 Power hookup
 ============

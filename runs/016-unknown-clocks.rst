@@ -96,10 +96,11 @@ three.
 Coverage of the ECO netlists
 ----------------------------
 
-The fixed generator ran on the ECO's netlists at 4 threads (development
-build, netlists identical to run 015's). Being more pessimistic did not cost
-the lane its figure. Its patterns changed, and they detect a few more faults
-than release 1.6's:
+The fixed generator ran on the ECO's netlists at 4 threads, first in a
+development build and then in the record run below, on the same netlists as
+run 015. Both runs gave the same files byte for byte at every level. Being
+more pessimistic did not cost the lane its figure. Its patterns changed, and
+they detect a few more faults than release 1.6's:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +180,7 @@ Summed over each block with the lane counted once for each lane (``make
 coverage-block``), ``gdec`` comes to 95.31% (release 1.6: 95.26%) and
 ``gdec_x4`` to 95.27% (95.21%).
 
-``make atpg-check`` on these three sets passed every item:
+``make atpg-check`` on these three sets passed every item (record run):
 
 .. code-block:: text
 
@@ -198,3 +199,69 @@ equivalence, the coverage runs and ``make atpg-check`` of both sets, and
 log and verdict in ``build/signoff/scripts``, the target prints one line for
 each, and it fails if any failed. ``make -n signoff`` prints the commands and
 runs nothing.
+
+The record run
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit ``e629071`` in a clean
+worktree from an empty build folder and took 190 minutes, beside CI and a
+repeat run. Its 32 verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or script
+     - Verdict
+   * - ``gdec_lane``, ``gdec_lane_eco``
+     - PASS, 27 and 29 checks
+   * - ``gdec``, ``gdec_x4``, ``gdec_eco``, ``gdec_x4_eco``
+     - OPEN on mutants, 28, 28, 29 and 29 checks pass
+   * - every project script of both sets (26)
+     - PASS
+
+Release 1.4's sets were checked in the simulator for the first time. The
+lane's coverage there is 92.25% as before (173,238 of 187,782), the tops'
+96.15% and 95.84%, and every sampled item agrees:
+
+.. code-block:: text
+
+   ATPG CHECK PASS: 64 patterns (20 reading SRAMs), 60 detected (24 shadow) and 30 undetected (10 shadow) faults of gdec_lane agree with the simulation
+   ATPG CHECK PASS: 31 patterns (11 reading SRAMs), 60 detected (20 shadow) and 30 undetected (10 shadow) faults of gdec agree with the simulation
+   ATPG CHECK PASS: 32 patterns (9 reading SRAMs), 60 detected (20 shadow) and 30 undetected (10 shadow) faults of gdec_x4 agree with the simulation
+
+The tops' base sets hold only 11 and 9 RAM-sequential patterns, so their
+samples take all of them.
+
+``record`` rewrote one figure of each level in ``runs/signoff.csv``, the
+sign-off's own power, up by 0.02% to 0.03%:
+
+.. code-block:: text
+
+   -gdec,power_mw,112.067
+   +gdec,power_mw,112.088
+   -gdec_lane,power_mw,33.5882
+   +gdec_lane,power_mw,33.595
+
+Every slack, cell count and layout figure is unchanged. The SRAM models are
+the only input of the sign-off that changed since run 015, so their handling
+of unknown inputs is the likely cause, but it was not traced. ``make power``
+gives run 015's figures.
+
+The release runs of the three ECO levels followed on the same build. The
+lane passed every bar (30 checks), and ``gdec_eco`` failed on the mutant bar
+alone (30 checks pass).
+
+What failed or was not checked
+------------------------------
+
+- The repeat at another thread count is not complete. A run of the ECO lane
+  at 2 threads reached the same 172 RAM-sequential patterns and 11,939
+  detections as the two runs at 4 threads, then passed its 2-hour limit
+  under the load of the record run and left no results. A run at 6 threads
+  was started too late and stopped.
+- The release runs of release 1.4's levels were not repeated.
+- The sign-off power change was not traced to its cause.
+- CI passed on a clean clone of ``e629071`` in 36.6 minutes beside the
+  record run (load 14 to 17 on 15 cores), not on an idle machine.
+- The trace covered one lane pattern pin by pin. The other 49 sampled
+  patterns were compared through their unload bits only.

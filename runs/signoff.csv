@@ -13,7 +13,7 @@ gdec,exceptions,18
 gdec,hold_slack_ns,0.007842
 gdec,max_delays_ns,1.6
 gdec,period_ns,0.8333
-gdec,power_mw,112.067
+gdec,power_mw,112.088
 gdec,setup_slack_ns,0.068749
 gdec,synth_cells,6616
 gdec,timed_endpoints,9985
@@ -32,7 +32,7 @@ gdec_eco,exceptions,18
 gdec_eco,hold_slack_ns,0.007996
 gdec_eco,max_delays_ns,1.6
 gdec_eco,period_ns,0.8333
-gdec_eco,power_mw,112.068
+gdec_eco,power_mw,112.088
 gdec_eco,setup_slack_ns,0.064243
 gdec_eco,synth_cells,6616
 gdec_eco,timed_endpoints,9985
@@ -50,7 +50,7 @@ gdec_lane,excepted_endpoints,0
 gdec_lane,exceptions,4
 gdec_lane,hold_slack_ns,0.008739
 gdec_lane,period_ns,0.8333
-gdec_lane,power_mw,33.5882
+gdec_lane,power_mw,33.595
 gdec_lane,setup_slack_ns,0.040447
 gdec_lane,synth_cells,20552
 gdec_lane,timed_endpoints,19890
@@ -68,7 +68,7 @@ gdec_lane_eco,excepted_endpoints,0
 gdec_lane_eco,exceptions,4
 gdec_lane_eco,hold_slack_ns,0.008739
 gdec_lane_eco,period_ns,0.8333
-gdec_lane_eco,power_mw,33.5881
+gdec_lane_eco,power_mw,33.595
 gdec_lane_eco,setup_slack_ns,0.040447
 gdec_lane_eco,synth_cells,20552
 gdec_lane_eco,timed_endpoints,19890
@@ -87,7 +87,7 @@ gdec_x4,exceptions,18
 gdec_x4,hold_slack_ns,0.00798
 gdec_x4,max_delays_ns,1.6
 gdec_x4,period_ns,0.8333
-gdec_x4,power_mw,146.13
+gdec_x4,power_mw,146.157
 gdec_x4,setup_slack_ns,0.095488
 gdec_x4,synth_cells,7186
 gdec_x4,timed_endpoints,10912
@@ -106,7 +106,7 @@ gdec_x4_eco,exceptions,18
 gdec_x4_eco,hold_slack_ns,0.008049
 gdec_x4_eco,max_delays_ns,1.6
 gdec_x4_eco,period_ns,0.8333
-gdec_x4_eco,power_mw,146.13
+gdec_x4_eco,power_mw,146.158
 gdec_x4_eco,setup_slack_ns,0.095264
 gdec_x4_eco,synth_cells,7186
 gdec_x4_eco,timed_endpoints,10912

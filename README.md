@@ -25,13 +25,14 @@ The pictures are the routed top, derivative and lane of run 013 (the ECO of run 
 
 Neither top is **signed off**: both are open on the mutant bar alone, before
 and after the ECO of release 1.5. The figures of this section come from one
-build of commit `c9258d4` (run 015, release 1.6), made from an empty build
+build of commit `e629071` (run 016, release 1.7), made from an empty build
 folder by `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.4's
 three databases, signed them off, took each through the ECO, signed the
-ECOs off and built both sets of hand-off views, and from the coverage runs
-on that build, unless a row names another source. Run 015 left every figure
-that `record` keeps equal to run 014's, so the layout figures below are run
-014's and run 013's, as before.
+ECOs off, built both sets of hand-off views and ran every project script on
+that build (190 minutes), unless a row names another source. Run 016 left
+every figure that `record` keeps equal to run 015's but the sign-off's own
+power figure, which moved up by 0.02% to 0.03% at every level (below), so
+the layout figures are run 014's and run 013's, as before.
 
 - `gdec_lane`: **SIGNOFF PASS** (27 checks); its ECO `gdec_lane_eco`:
   **SIGNOFF PASS** (29 checks, `frozen` among them).
@@ -120,6 +121,13 @@ Open:
 - The `gdec` ECO's sign-off setup, +64.2 ps, is 4.5 ps under release 1.4's
   on the same paths, where release 1.5 allows 2 ps: the port budget's
   reference register changed (`signoff/pending`, `runs/014-test-pins-eco.rst`).
+- The stuck-at generator's results repeat byte for byte at 4 threads
+  (run 016), but the repeat at another thread count was not completed for
+  release 1.7: a run at 2 threads reached the same RAM-sequential patterns,
+  then passed its time limit under load (`runs/016-unknown-clocks.rst`).
+- The sign-off's own power figure rose by 0.02% to 0.03% at every level in
+  run 016 with no layout change, most likely because the SRAM models now
+  treat unknown inputs more strictly; it was not traced.
 - One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -181,6 +189,29 @@ the generator and the check share one definition of an SRAM read.
 | lane's SRAM shadow left (SR) | 9,272 of 20,879 | 9,164 of 20,879 |
 | patterns, lane, `gdec`, `gdec_x4` | 3,636, 795, 819 | 3,746, 810, 823 |
 | sign-off | six runs, then scripts by hand | `make signoff` runs the six runs and every project script, one verdict line each |
+| release runs (`--release`) of the ECO levels | not repeated | lane PASS (30 checks); `gdec` FAIL on mutants alone (30 pass); `gdec_x4` (below) |
+| sign-off power figure (`runs/signoff.csv`) | run 014's | up 0.02% to 0.03% at every level, for example 112.067 to 112.088 mW at `gdec` |
+| CI on a clean clone | 27.5 min, idle | 36.6 min beside the record run |
+
+Every one of the 32 verdicts of `make signoff` in run 016 was PASS, or OPEN
+for the four top runs on the mutant bar, and the target passed. The base
+sets (release 1.4's netlists) were checked in the simulator for the first
+time and agree too, their tops holding 11 and 9 RAM-sequential patterns in
+all. The ECO lane gave the same results byte for byte at 4 threads in two
+builds. A third run at 2 threads reached the same 172 RAM-sequential
+patterns and 11,939 detections, then passed its 2-hour limit under load, so
+the repeat at another thread count is not complete for release 1.7.
+
+The sign-off's power figure moved although no layout changed. The SRAM
+models are the only input of the sign-off that changed since run 015, and
+this release changes what they do with unknown inputs, which is the likely
+cause. It was not traced further. The project's own power figures (`make
+power`) are unchanged.
+
+Release 1.7 is commit `e629071`. Run 016 was made from an empty build folder
+on it by `make signoff SIGNOFF_FLAGS=--record`, and the release runs of the
+three ECO levels followed on that build. The release runs of release 1.4's
+three levels were not repeated.
 
 ## Release 1.6
 
@@ -423,8 +454,9 @@ flop behind a clock gate whose enable is SRAM data, checks every pattern and
 fault of each in the simulator, runs the generator twice on the SRAM case
 and compares the digests of the results, and shows each of these checks, and
 the block coverage sum, failing on a bad input (release 1.6's results on the
-gate case among them). On an otherwise
-idle machine it took 27.5 minutes on a clean clone of `c9258d4`.
+gate case among them). It took 36.6
+minutes on a clean clone of `e629071` beside the record run of release 1.7
+(load 14 to 17 on 15 cores).
 
 What `make signoff` runs and CI does not: the whole sign-off of the six
 levels (CI runs only the groups above, before and after the ECO), the GDS of

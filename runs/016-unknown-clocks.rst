@@ -248,8 +248,9 @@ of unknown inputs is the likely cause, but it was not traced. ``make power``
 gives run 015's figures.
 
 The release runs of the three ECO levels followed on the same build. The
-lane passed every bar (30 checks), and ``gdec_eco`` failed on the mutant bar
-alone (30 checks pass).
+lane passed every bar (30 checks), and ``gdec_eco`` and ``gdec_x4_eco``
+failed on the mutant bar alone (30 checks pass each), as the pending list
+says.
 
 What failed or was not checked
 ------------------------------

@@ -189,7 +189,7 @@ the generator and the check share one definition of an SRAM read.
 | lane's SRAM shadow left (SR) | 9,272 of 20,879 | 9,164 of 20,879 |
 | patterns, lane, `gdec`, `gdec_x4` | 3,636, 795, 819 | 3,746, 810, 823 |
 | sign-off | six runs, then scripts by hand | `make signoff` runs the six runs and every project script, one verdict line each |
-| release runs (`--release`) of the ECO levels | not repeated | lane PASS (30 checks); `gdec` FAIL on mutants alone (30 pass); `gdec_x4` (below) |
+| release runs (`--release`) of the ECO levels | not repeated | lane PASS (30 checks); `gdec` and `gdec_x4` FAIL on mutants alone (30 pass each) |
 | sign-off power figure (`runs/signoff.csv`) | run 014's | up 0.02% to 0.03% at every level, for example 112.067 to 112.088 mW at `gdec` |
 | CI on a clean clone | 27.5 min, idle | 36.6 min beside the record run |
 

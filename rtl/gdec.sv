@@ -174,9 +174,12 @@ module gdec #(
     .want          (dist_want)
   );
 
-  // The stream ports drop with the reset pin itself, since their flops clear
-  // only at the next clock edge. The pin path is bounded with the resets.
-  assign s_axis_tready = stream_ready & core_rst_n;
+  // The stream ports drop as soon as their unit's synchronized reset asserts,
+  // since their flops clear only at the next clock edge. That reset stays low
+  // until it has been released through its synchronizer, by when the flops
+  // have cleared, so a pulse that holds no clock edge lets no stale value out.
+  // The path from the reset pin is bounded with the resets.
+  assign s_axis_tready = stream_ready & dist_rst_n;
 
   // Lane status
   logic [2:0] busy_sum;
@@ -234,7 +237,7 @@ module gdec #(
     .want        (merge_want)
   );
 
-  assign m_axis_tvalid = points_valid & core_rst_n;
+  assign m_axis_tvalid = points_valid & merge_rst_n;
 
   // Core registers
   logic        apply_valid;
@@ -398,7 +401,7 @@ module gdec #(
     .want            (node_want)
   );
 
-  assign ring_out_valid = forward_valid & ring_rst_n;
+  assign ring_out_valid = forward_valid & ring_rst_sync_n;
 
   // Gate requests
   assign lane_want       = busy | assign_lane | {LANES{cal_window}};

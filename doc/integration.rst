@@ -193,10 +193,12 @@ one domain alone resets only that domain (interface description, Resets).
      - After it rises
    * - ``core_rst_n``
      - ``s_axis_tready`` and ``m_axis_tvalid`` are 0, slices in flight are
-       lost and the core registers return to their reset values. Ring
-       accesses get response 0x03. The ring keeps forwarding.
-     - ``s_axis_tready`` rises within 16 ``core_clk`` cycles and ring
-       accesses are served again within 10 ``ring_clk`` cycles. ``CTRL.run``
+       lost and the core registers return to their reset values. A ring
+       response formed at the third ``ring_clk`` edge after the fall, or
+       later, is 0x03. The ring keeps forwarding.
+     - With ``s_axis_tvalid`` at 1 from the rise, ``s_axis_tready`` rises
+       within 16 ``core_clk`` cycles. Ring accesses are served again within
+       10 ``ring_clk`` cycles. ``CTRL.run``
        is clear and must be set again. The calibration table and the lanes'
        SRAMs keep their contents.
    * - ``ring_rst_n``

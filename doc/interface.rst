@@ -104,13 +104,19 @@ registered at the boundary.
 Slices in and points out
 ========================
 
-A slice is accepted word by word whenever ``s_axis_tready`` is 1. The
-distributor checks the header. A slice with a bad header is consumed up to its
-``tlast`` and counted in ``SLICES_DROPPED``. A good header waits, with
-``s_axis_tready`` low, until a lane is free, and the lowest free lane takes the
-slice. Its payload then streams to that lane at one word a cycle, with
-``s_axis_tready`` low while the lane's payload ring is full. After ``tlast`` the
-next header can be accepted on the following cycle.
+A slice is accepted word by word whenever ``s_axis_tready`` is 1.
+``s_axis_tready`` may stay 0 until ``s_axis_tvalid`` is 1, and then rises
+within three cycles while the input stage has room. The distributor checks the
+header. A slice with a bad header is consumed up to its ``tlast`` and counted in
+``SLICES_DROPPED``. A good header waits, with ``s_axis_tready`` low, until a
+lane is free, and the lowest free lane takes the slice. Its payload then
+streams to that lane at up to two words in three cycles, with
+``s_axis_tready`` low while the lane's payload ring is full. With
+``s_axis_tvalid`` held, the next header is taken within three cycles after
+``tlast`` while that ring has room.
+
+While a header waits, the input stage holds it and at most two further words.
+While ``run`` is clear every header waits, a bad one too.
 
 Points leave in slice order. Each slice that decodes gives exactly ``N``
 points, the last with ``m_axis_tlast``, and a dropped slice gives nothing.
@@ -167,7 +173,8 @@ run.
      - refused because the address is not a register, or a write goes to a
        read-only register
 
-A read is answered 0x01 only when byte 2 carries its value. A refused write
+Where several codes apply, 0x04 comes first, then 0x03, then 0x02. A read is
+answered 0x01 only when byte 2 carries its value. A refused write
 has no effect. Writes whose packets start at least 12
 ``ring_clk`` cycles apart are always accepted while the core is out of reset.
 Writes at shorter spacing, down to back-to-back packets, are each either
@@ -177,7 +184,9 @@ Reads are served from shadow registers in the ring domain, refreshed from the
 core within 20 ``ring_clk`` cycles of a change. Each multi-byte register has its own
 latch, loaded by a read of its lowest byte that is answered 0x01, so that a
 read of the low byte followed by the higher bytes gives one consistent value.
-A higher byte read before any such read since the ring reset returns 0.
+The latches serve one reader, so two hosts must not interleave reads of one
+multi-byte register. A higher byte read before any such read since the ring
+reset returns 0.
 
 Registers
 =========
@@ -207,7 +216,8 @@ Registers
      - 0x06
      - bit 0 ``run``, bit 1 ``stopped`` (``run`` clear, no slice being
        received and every lane idle), bit 2 every lane idle, no slice being
-       received and no point pending, bit 3 ``WRITE_DROPPED``
+       received and no point pending, bit 3 ``WRITE_DROPPED``. A header
+       waiting in the input stage for ``run`` is not being received.
    * - 0x04, 0x05
      - ``SLICES_DONE``
      - RO
@@ -261,7 +271,8 @@ Registers
      - 0
      - bits 11:4 of the offset. A write commits the row to laser
        ``CAL_INDEX`` in every lane, adds it to the checksum and increments
-       ``CAL_INDEX``.
+       ``CAL_INDEX``. ``CAL_ELEV`` and ``CAL_MIX`` keep their values after a
+       commit.
 
 ``BINS`` and ``NODES`` count the work of every slice that reaches a lane,
 including slices that the lane drops. An abort stops the count at once. The bin
@@ -273,7 +284,8 @@ is ready, including any wait for payload bits. A context bin takes three such
 cycles and a bypass bin one.
 
 Multi-byte registers are little-endian, the lowest address holding bits 7:0.
-Write-only registers read as 0. The calibration table powers up undefined and
+Write-only registers read as 0. Reserved bits read as 0, and writes to them
+are ignored. The calibration table powers up undefined and
 must be written before use. A committed row adds ``elevation + offset +
 index`` to ``CAL_CHECKSUM`` modulo 2^16, each field taken as an unsigned
 value.
@@ -282,7 +294,11 @@ value.
 is stopped. A write that arrives otherwise is dropped and sets
 ``WRITE_DROPPED``, although its ring response is 0x01, because the core
 decides. ``CTRL`` can be written at any time. Clearing ``run`` lets every
-slice already taken finish. The counters wrap.
+slice already taken finish. A slice is taken when the distributor takes its
+header from the input stage. A header still waiting there when ``run`` clears
+waits for ``run`` and decodes under the ``PROFILE`` then in force, so the
+source stops at a slice boundary before ``PROFILE`` changes. The counters
+wrap.
 
 Resets
 ======
@@ -292,17 +308,16 @@ its own domain. A reset of one domain alone resets only that domain.
 
 While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0,
 slices in flight are lost, and the core registers return to their reset
-values. From the second ``ring_clk`` edge after ``core_rst_n`` falls, every
-ring access to a register gets response 0x03, and a write answered 0x01
-before then is not applied. A write already taken
-by the core half of the crossing is either completed before the reset or not
-at all. A core reset clears ``run``. After ``core_rst_n`` rises, ``s_axis_tready``
-stays 0 for at least two ``core_clk`` cycles and rises within 16, because the
-input stage takes words while ``run`` is clear and holds a header until
-``run`` is set, and ring accesses are served again
-within 10 ``ring_clk`` cycles. In those first cycles a write may also be
-refused with 0x02. The calibration table and the lanes' SRAMs keep
-their contents.
+values. A response formed at the third ``ring_clk`` edge after ``core_rst_n``
+falls, or later, is 0x03, and a write answered 0x01 at the first two is not
+applied. A write already taken by the core half of the crossing is either
+completed before the reset or not at all. A core reset clears ``run``. After
+``core_rst_n`` rises, ``s_axis_tready`` stays 0 for at least two ``core_clk``
+cycles and, with ``s_axis_tvalid`` at 1 from the rise, rises within 16,
+because the input stage takes words while ``run`` is clear and holds a header
+until ``run`` is set. Ring accesses are served again within 10 ``ring_clk``
+cycles. In those first cycles a write may also be refused with 0x02. The
+calibration table and the lanes' SRAMs keep their contents.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring bytes are
 neither forwarded nor served. The core keeps its configuration and goes on

@@ -148,9 +148,12 @@ edge, and the block's outputs do not change before it either.
 
 The block was signed off with every input driven by ``BUFx4_ASAP7_75t_R`` and
 5 fF on every output. The resets are asynchronous and have no budget. Their
-wire from the pin is bounded to 1.6 ns, and their assertion reaches
-``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` without a
-clock.
+path from the pin to the synchronizers is bounded to 1.6 ns. Assertion clears
+``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` without a clock,
+because each is masked by its unit's synchronized reset, and the path from
+the synchronizer to each of them is timed in its port budget. The outputs
+stay low until the reset has been released through its synchronizer, even
+after a pulse that holds no clock edge.
 
 The mean arrival moves with the corner and with every layout run. Each
 Liberty view states it for its corner in its library comment, and the SDC

@@ -304,7 +304,8 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. A reset of one domain alone resets only that domain.
+its own domain. A reset of one domain alone resets only that domain. A pulse
+that holds no clock edge resets its domain as a longer one does.
 
 While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0,
 slices in flight are lost, and the core registers return to their reset

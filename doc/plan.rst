@@ -850,8 +850,11 @@ clock arrival at the port registers:
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are also cleared
-the moment their domain's reset is asserted, so their paths from the reset
-synchronizer are bounded by ``set_max_delay``.
+the moment their domain's reset is asserted, because each is masked by its
+unit's synchronized reset, which the synchronizer's asynchronous clear drops.
+The pin's path into the synchronizer is bounded by ``set_max_delay``, and the
+synchronizer's path out to each of them is the one that its release launches,
+timed in the port budget above.
 
 Floorplan
 =========

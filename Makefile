@@ -717,7 +717,7 @@ include eco/eco.mk
 include atpg/atpg.mk
 include atpg/check.mk
 
-# Hand-off views, which use the rules and variables above: release 1.4's
+# Hand-off views, which use the rules and variables above: the base set
 # from the levels in $(BUILD), then the ECO's from those in $(ECO)
 VIEW_SET := base
 VIEWS := $(BUILD)/views

@@ -1,6 +1,6 @@
 # Hand-off views of the block's levels for chip integration, built into
 # $(VIEWS) from the final routed database of each level under $(VIEW_ROOT).
-# The Makefile reads this file once for each set of levels, release 1.4's
+# The Makefile reads this file once for each set of levels, the base set
 # and the ECO's, with VIEW_SET naming the set's targets. The next reading
 # changes VIEWS and VIEW_ROOT, so every rule takes their values as the file
 # is read, never when its recipe runs.

@@ -1,7 +1,7 @@
-# Metal-only ECO on release 1.4's routed databases: every clock gate's test
-# pin moves from test_mode to scan_en. rtl/, the flow and the constraints stay
-# as in release 1.4, so that the base levels build exactly as before. The
-# ECO's RTL is a patched copy in $(ECO)/rtl, which the ECO's design files name
+# Metal-only ECO on the base levels' routed databases: every clock gate's test
+# pin moves from test_mode to scan_en. rtl/, the flow and the constraints are
+# the base levels' own, and the ECO leaves them alone. The ECO's RTL is a
+# patched copy in $(ECO)/rtl, which the ECO's design files name
 # as build/eco/rtl, so its sign-off runs with BUILD=build.
 
 ECO := $(BUILD)/eco
@@ -33,15 +33,16 @@ $(ECO)/rtl/patched: $(ECO)/sums/rtl.sum
 $(ECO)/sums/rtl.sum: FORCE
 	@$(call stamp,$@,$(TOP_RTL) eco/test_pins.patch,)
 
-# Each level's ECO starts from the database that make builds from release
-# 1.4's sources, and stops unless that database, its DEF and its SPEF have
-# the digests of release 1.4's build. The tops' ECOs read the lane ECO's views.
+# Each level's ECO starts from the database that make builds from the base
+# sources, and stops unless that database, its DEF and its SPEF have the
+# digests in eco/start.sha256: the lane's of release 1.4, the tops' of release
+# 1.8. The tops' ECOs read the lane ECO's views.
 # $(call eco_level,LEVEL[,INPUTS])
 define eco_level
 $(ECO)/$(1)/13_eco.odb: $(ECO)/sums/$(1).sum $(BUILD)/$(1)/13_eco.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef
 	@cd $(BUILD) && grep ' $(1)/' $(CURDIR)/eco/start.sha256 | sha256sum --quiet --strict -c - \
-	  || { echo "eco: $(BUILD)/$(1) is not release 1.4's routed layout"; exit 1; }
-	@echo "eco: $(BUILD)/$(1) has release 1.4's digests"
+	  || { echo "eco: $(BUILD)/$(1) is not the routed layout that the ECO starts from"; exit 1; }
+	@echo "eco: $(BUILD)/$(1) has the digests that the ECO starts from"
 	$$(call run_layout,$(1),eco/test_pins.tcl,$(ECO)/$(1)/logs/eco.log,FLOW_ROOT=$(ECO) \
 	  ECO_START=$(BUILD)/$(1)/13_eco.odb ECO_START_SPEF=$(BUILD)/$(1)/final.spef $(ECO_SETTINGS_$(1)))
 $(ECO)/sums/$(1).sum: FORCE $(if $(2),| $(2))
@@ -127,7 +128,7 @@ eco-checks: eco
 
 # Stuck-at coverage of the ECO's netlists, which eco-checks writes, and its
 # check in the simulator. The check's results go under $(ECO), so that those
-# of release 1.4's netlists stay beside them.
+# of the base netlists stay beside them.
 ECO_COVERAGE_SETTINGS = COVERAGE_NAME=eco ATPG_CHECKS=$(ECO)/checks/atpg \
   COVERAGE_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v COVERAGE_TOP_NETLIST=$(ECO)/checks/gdec/netlist.v \
   COVERAGE_X4_NETLIST=$(ECO)/checks/gdec_x4/netlist.v ATPG_CHECK_LANE_NETLIST=$(ECO)/checks/gdec_lane/netlist.v \

@@ -1,9 +1,9 @@
 dc296ea62ee3e4574fdb242c4fe185403076a34c902958604c72354cd053b93a  gdec_lane/13_eco.odb
 eb3b806da6e420908252b41ebb29a76180a343314376d138fb521895971bf96a  gdec_lane/final.def
 c8f915c280f02c6d13c68aa14ffb9033a4c1866907fc4a62f355813934de0c44  gdec_lane/final.spef
-66d4feee2949163558c89c277baff8e01e066c1185a7f0caadd49b29f9a52854  gdec/13_eco.odb
-373dac1748b615b437f3cdaf4157a5599fc6f52e0498682638400983ec296a50  gdec/final.def
-6b9258a92ccf85ab259add1b09210d3766b8173d7d563753dc604d0966078b82  gdec/final.spef
-be60c65485172edb063577607cb8ba6e2578aa86c28f7dc327b76818b05b4d34  gdec_x4/13_eco.odb
-4f8e9db534ea89c21a860b5766deda632e45413bc1400ce18b428cf04ae80c4d  gdec_x4/final.def
-77b8c2b4d8e2655d0041573e02185c8fed891cd2f2f1e4a95c0dadf2f6d17d0a  gdec_x4/final.spef
+187904febbdaf4055842b6a819bd2b569d87b7acb16f8430c86349ca49d9e28a  gdec/13_eco.odb
+f53fef28e0b68b7761d1ff39868da3bcae5115694a817b8a2ed06809bac876ad  gdec/final.def
+258968a7975675e96d13847ca16947e91440318f6879676e84e890f4094a735b  gdec/final.spef
+bfdb5cd955c546369590b96a7e1aeb8acfe90bedfe316c632778dea8fc044639  gdec_x4/13_eco.odb
+124a860f6fec878d83debea96ca016cb4cec660de90847d08c4bc4e395c5203f  gdec_x4/final.def
+a5c061eb69528ac3cf47c8ad2174d317c56fd730729a4f4fd004ad86d5eb2a8b  gdec_x4/final.spef

@@ -95,7 +95,7 @@ modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "assertion of a reset: the pin clears its synchronizer at once, and the flops and lane ports behind it, whose resets are synchronous, take it at their next edge and hold it for at least two; release comes through the synchronizer"
 
-# The ECO changes wires and vias alone: the start is release 1.4's routed
+# The ECO changes wires and vias alone: the start is the base routed
 # layout of this level, as make builds it
 [frozen]
 start = "$build/gdec/final.def"

@@ -48,7 +48,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the ECO moved every clock gate's test pin from test_mode to scan_en; the port is kept for the frozen pins"
 
-# The ECO changes wires and vias alone: the start is release 1.4's routed
+# The ECO changes wires and vias alone: the start is the base routed
 # layout of this level, as make builds it
 [frozen]
 start = "$build/gdec_lane/final.def"

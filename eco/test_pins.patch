@@ -8,7 +8,7 @@
      .test_mode       (test_mode),
      .s_axis_tvalid   (s_axis_tvalid),
      .slice_in_flight (slice_in_flight),
-@@ -213,7 +214,7 @@
+@@ -216,7 +217,7 @@
      .clk         (merge_clk),
      .rst_n       (merge_rst_n),
      .port_rst_n  (port_rst_n),
@@ -17,7 +17,7 @@
      .lane_enable (lane_enable),
      .point_valid (point_valid),
      .point_ready (point_ready),
-@@ -251,7 +252,7 @@
+@@ -254,7 +255,7 @@
    ) u_core_regs (
      .clk            (block_clk),
      .rst_n          (block_rst_n),
@@ -26,7 +26,7 @@
      .apply_valid    (apply_valid),
      .apply_register (apply_register),
      .apply_data     (apply_data),
-@@ -416,7 +417,7 @@
+@@ -419,7 +420,7 @@
      gdec_clock_gate u_gate_lane (
        .clk         (block_clk),
        .enable      (lane_enable[j]),

@@ -65,15 +65,15 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports "scan_out\[$ring_chain\]"
 set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Resets
-# Both resets assert asynchronously at their synchronizers, so only the wire
-# from the pin is bounded.
+# Both resets assert asynchronously at their synchronizers, so the path from
+# each pin to its synchronizer is bounded. Assertion also clears
+# s_axis_tready, m_axis_tvalid and ring_out_valid, each masked by its unit's
+# synchronized reset, which the synchronizer's asynchronous clear drops. From
+# the synchronizer on, that path is the one that the synchronizer's release
+# launches, and the port budgets above time it.
 set_max_delay 1600 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # The synchronizers time the release, so hold from the pins is not checked.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-# Reset assertion also reaches m_axis_tvalid, s_axis_tready and ring_out_valid
-# through the synchronizers' asynchronous clear. That edge is asynchronous to
-# every outside clock by design, so it is not timed against their budgets.
-set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
 
 # Crossings between core_clk and ring_clk
 # Every crossing is a held-data handshake whose request and acknowledge pass

@@ -60,10 +60,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_max_delay 1600 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # The resets do not move while the chains shift, so hold from the pins is not checked.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-# Reset assertion also reaches m_axis_tvalid, s_axis_tready and ring_out_valid
-# through the synchronizers' asynchronous clear. That edge is asynchronous to
-# every outside clock by design, so it is not timed against their budgets.
-set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
+# The same bypass takes each pin on to the output that its synchronized reset
+# masks, s_axis_tready, m_axis_tvalid or ring_out_valid. The pins do not move
+# while the chains shift, so that path never switches in this mode.
+set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [get_ports {s_axis_tready m_axis_tvalid ring_out_valid}]
 
 # Crossings between core_clk and ring_clk
 # Both clocks shift at 10 ns but stay unrelated, and every crossing is a

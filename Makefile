@@ -102,8 +102,8 @@ $(call stage,$(1),8_scan_stitch,$(BUILD)/$(1)/7_global_place.odb,flow/scan_stitc
 $(call stage,$(1),9_detail_place,$(BUILD)/$(1)/8_scan_stitch.odb,flow/detail_place.tcl $(call level_script,$(1),place),$(2))
 $(call stage,$(1),10_clock_tree,$(BUILD)/$(1)/9_detail_place.odb,flow/clock_tree.tcl $(call level_script,$(1),clock),$(2))
 $(call stage,$(1),11_global_route,$(BUILD)/$(1)/10_clock_tree.odb,flow/global_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
-$(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
-$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
+$(call stage,$(1),12_detail_route,$(BUILD)/$(1)/11_global_route.odb,flow/detail_route.tcl flow/route_checks.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
+$(call stage,$(1),13_eco,$(BUILD)/$(1)/12_detail_route.odb,flow/eco.tcl flow/route_checks.tcl $(call level_script,$(1),route) $(call level_script,$(1),clock),$(2))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/9_detail_place.odb flow/write_def.tcl
 	$$(call run_layout,$(1),flow/write_def.tcl,$(BUILD)/$(1)/logs/write_def.log,$(2))

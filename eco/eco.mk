@@ -45,7 +45,7 @@ $(ECO)/$(1)/13_eco.odb: $(ECO)/sums/$(1).sum $(BUILD)/$(1)/13_eco.odb $(BUILD)/$
 	$$(call run_layout,$(1),eco/test_pins.tcl,$(ECO)/$(1)/logs/eco.log,FLOW_ROOT=$(ECO) \
 	  ECO_START=$(BUILD)/$(1)/13_eco.odb ECO_START_SPEF=$(BUILD)/$(1)/final.spef $(ECO_SETTINGS_$(1)))
 $(ECO)/sums/$(1).sum: FORCE $(if $(2),| $(2))
-	@$$(call stamp,$$@,eco/test_pins.tcl eco/start.sha256 flow/common.tcl $(call level_script,$(1),route) \
+	@$$(call stamp,$$@,eco/test_pins.tcl flow/route_checks.tcl eco/start.sha256 flow/common.tcl $(call level_script,$(1),route) \
 	  constraints/$(call base_of,$(1)).func.sdc $(2),$(ECO_SETTINGS_$(1)) $$(VERSIONS))
 
 $(ECO)/$(1)/final.def $(ECO)/$(1)/final.spef &: $(ECO)/$(1)/13_eco.odb

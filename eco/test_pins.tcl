@@ -1,6 +1,7 @@
 # Metal-only ECO: the clock gates' test pins move from test_mode to scan_en
 
 source flow/common.tcl
+source flow/route_checks.tcl
 source [level_script route]
 set start $::env(ECO_START)
 set clock_tree_built 1
@@ -346,10 +347,11 @@ puts "ECO routing: [dict size $changed] nets routed, [llength $held] held"
 file mkdir $results/reports
 set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
-detailed_route -output_drc $results/reports/eco_route_drc.rpt {*}$route_options
+set drc_report $results/reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report {*}$route_options
 
-if {[file size $results/reports/eco_route_drc.rpt] > 0} {
-  error "the router left violations in $results/reports/eco_route_drc.rpt"
+if {[file size $drc_report] > 0} {
+  error "the router left violations in $drc_report"
 }
 
 foreach item $held {
@@ -363,7 +365,8 @@ foreach item $held {
 if {[cell_places] ne $cells_before} {
   error "a cell was added, removed, moved or resized"
 }
-check_antennas -report_file $results/reports/eco_antenna.rpt
+set antennas [check_antennas -report_file $results/reports/eco_antenna.rpt]
+set wiring_faults [check_wiring]
 save_stage 13_eco
 write_def $results/final.def
 
@@ -386,3 +389,9 @@ foreach item {{slow setup} {slow hold} {fast setup} {fast hold}} {
 lassign [dict get $before limits] slew_before load_before
 lassign [dict get $after limits] slew_after load_after
 puts "ECO limits: $slew_before slew and $load_before capacitance violations before, $slew_after and $load_after after, with scan_en and test_mode free"
+
+# Verdict
+# A negative slack that stays must stand in signoff/pending under the ECO
+# level's name, such as gdec_eco_routed_setup or gdec_lane_eco_routed_hold.
+route_verdict ECO [concat [router_faults $drc_report $results/reports/eco_antenna.rpt $antennas $wiring_faults] \
+  [slack_faults ${design}_eco_routed [routed_slacks] signoff/pending]]

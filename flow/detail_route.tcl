@@ -1,6 +1,7 @@
 # Detailed route and fill, then extracted timing of the routed database
 
 source flow/common.tcl
+source flow/route_checks.tcl
 source [level_script clock]
 source [level_script route]
 set clock_tree_built 1
@@ -15,11 +16,11 @@ filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLER
 global_connect
 check_placement
 
-set report $results/reports/route_drc.rpt
-detailed_route -output_drc $report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+set drc_report $results/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_antennas -report_file $results/reports/antenna.rpt
-check_wiring
+set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+set wiring_faults [check_wiring]
 
 save_stage 12_detail_route
 
@@ -38,3 +39,7 @@ close $file
 report_paths $report
 report_corners
 report_design_area
+
+# Router checks
+# Slack is judged after the ECO stage, which repairs it.
+route_verdict Route [router_faults $drc_report $results/reports/antenna.rpt $antennas $wiring_faults]

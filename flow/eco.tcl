@@ -1,6 +1,7 @@
 # Timing repair on the extracted routed database, then the final database, DEF and SPEF
 
 source flow/common.tcl
+source flow/route_checks.tcl
 set route_hold_options {}
 source [level_script clock]
 source [level_script route]
@@ -218,8 +219,8 @@ global_route -end_incremental
 set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
 file mkdir $results/reports
-set report $results/reports/eco_route_drc.rpt
-if {[catch {detailed_route -output_drc $report {*}$route_options} message]} {
+set drc_report $results/reports/eco_route_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report {*}$route_options} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }
@@ -232,15 +233,15 @@ if {[catch {detailed_route -output_drc $report {*}$route_options} message]} {
       incr rerouted
     }
   }
-  detailed_route -output_drc $report {*}$route_options
+  detailed_route -output_drc $drc_report {*}$route_options
 }
 
 # Fill and wiring checks, as after the detailed route
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement
-check_antennas -report_file $results/reports/eco_antenna.rpt
-check_wiring
+set antennas [check_antennas -report_file $results/reports/eco_antenna.rpt]
+set wiring_faults [check_wiring]
 
 # The database and DEF go out ahead of extraction, which drops the router's
 # patches from the wires.
@@ -274,3 +275,9 @@ foreach item {{slow setup} {slow hold} {fast setup} {fast hold}} {
 lassign [dict get $before limits] slew_before load_before
 lassign [dict get $after limits] slew_after load_after
 puts "ECO limits: $slew_before slew and $load_before capacitance violations before, $slew_after and $load_after after"
+
+# Verdict
+# A negative slack that stays must stand in signoff/pending under the level's
+# name, such as gdec_routed_setup or gdec_lane_routed_hold.
+route_verdict ECO [concat [router_faults $drc_report $results/reports/eco_antenna.rpt $antennas $wiring_faults] \
+  [slack_faults ${design}_routed [routed_slacks] signoff/pending]]

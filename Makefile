@@ -620,6 +620,11 @@ FLAT_gdec_x4 := $(FLAT)/gdec_x4
 FLAT_TIMING_SECTIONS := inputs summary levels boundary "boundary paths" "worst paths" "failing paths"
 CLOCK_LEVEL_SECTIONS := inputs registers gates "lane edges" "lane edge skew"
 
+# A flat miss fails unless this file has a row LEVEL_flat_setup or
+# LEVEL_flat_hold, the level named as in sign-off (gdec_eco for the ECO's)
+FLAT_PENDING ?= signoff/pending
+FLAT_SIGNOFF_SUFFIX ?=
+
 # Static drop of each level, from the sign-off's voltage files at the
 # workload's power, drawn at IR_LOAD times that power: the requirements judge
 # the drop at 1.25 times full load, 3% over a top and its lanes together.
@@ -651,7 +656,8 @@ flat_inputs = $(call require,FLAT_$(KEY_$(1))_NETLIST,$(call flat_netlist,$(1)))
   && $(call require,FLAT_LANE_SPEF_$(2),$(FLAT_LANE_SPEF_$(2)))
 
 # $(call flat_run,LEVEL,SCRIPT,LOG,CORNER,REPORT[,MODE])
-flat_run = $(call run_check,$(2),$(3),FLAT_LEVEL=$(1) FLAT_MODULE=$(1) FLAT_CONSTRAINTS=$(call base_of,$(1)) \
+flat_run = $(call run_check,$(2),$(3),FLAT_LEVEL=$(1) FLAT_MODULE=$(1) FLAT_CONSTRAINTS=constraints/$(call base_of,$(1)) \
+  FLAT_SIGNOFF_NAME=$(1)$(FLAT_SIGNOFF_SUFFIX) FLAT_PENDING=$(FLAT_PENDING) \
   FLAT_LANES=$(LANES_$(1)) FLAT_CORNER=$(4) FLAT_MODE=$(6) FLAT_REPORT=$(5) \
   FLAT_TOP_NETLIST=$(call flat_netlist,$(1)) FLAT_TOP_SPEF=$(FLAT_$(KEY_$(1))_SPEF_$(4)) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(4)))
@@ -671,7 +677,9 @@ $(FLAT)/$(1)/netlist.v: FORCE
 	$$(call run_check,scripts/flat_netlist.tcl,$(FLAT)/$(1)/netlist.log,CHECK_DB=$$(FLAT_$(3)_DB) FLAT_NETLIST=$$@)
 
 # Setup and hold of each mode at each corner, one session each. A negative
-# slack is reported as a miss with its paths, and fails no target.
+# slack that signoff/pending does not list fails its session, whose report
+# is kept for its paths.
+.PRECIOUS: $$(FLAT_TIMING_$(1))
 flat-timing-$(2): $$(FLAT_TIMING_$(1))
 	grep -h -e '^[a-z]* [A-Z]*: setup' $$(FLAT_TIMING_$(1):.txt=.log) > $(4)/timing/summary.txt
 	@test $$$$(wc -l < $(4)/timing/summary.txt) -eq $$(words $$(FLAT_TIMING_$(1))) \

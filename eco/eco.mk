@@ -106,7 +106,7 @@ eco-equivalence: eco-rtl $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/13_eco.od
 
 # The project's checks, power, flat timing and IR pictures on the ECO levels,
 # each with its results under $(ECO)
-ECO_CHECK_SETTINGS = CHECKS=$(ECO)/checks POWER=$(ECO)/power FLAT=$(ECO)/flat \
+ECO_CHECK_SETTINGS = CHECKS=$(ECO)/checks POWER=$(ECO)/power FLAT=$(ECO)/flat FLAT_SIGNOFF_SUFFIX=_eco \
   CHECK_LANE_DB=$(ECO)/gdec_lane/13_eco.odb CHECK_TOP_DB=$(ECO)/gdec/13_eco.odb CHECK_X4_DB=$(ECO)/gdec_x4/13_eco.odb \
   POWER_LANE_DB=$(ECO)/gdec_lane/13_eco.odb POWER_TOP_DB=$(ECO)/gdec/13_eco.odb POWER_X4_DB=$(ECO)/gdec_x4/13_eco.odb \
   POWER_LANE_SPEF=$(ECO)/gdec_lane/final.spef POWER_TOP_SPEF=$(ECO)/gdec/final.spef POWER_X4_SPEF=$(ECO)/gdec_x4/final.spef \

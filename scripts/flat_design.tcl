@@ -122,7 +122,7 @@ proc flat_check_annotation {} {
 proc flat_constraints {mode} {
   global flat_macros
   set ::clock_tree_built 1
-  set sdc constraints/[flat_input FLAT_CONSTRAINTS].$mode.sdc
+  set sdc [flat_input FLAT_CONSTRAINTS].$mode.sdc
   if {![file isfile $sdc]} {
     error "no constraints for mode $mode ($sdc)"
   }

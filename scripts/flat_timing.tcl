@@ -1,6 +1,7 @@
 # Setup and hold of the whole block flat, one mode at one corner
 
 source [file dirname [info script]]/flat_design.tcl
+source flow/route_checks.tcl
 
 set mode [flat_input FLAT_MODE]
 set corner [flat_input FLAT_CORNER]
@@ -174,7 +175,8 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-# Misses are reported with their paths, and are no error of this script.
+# Misses with their paths. They are judged against signoff/pending once the
+# report is written.
 flat_section $handle "failing paths"
 set misses {}
 foreach {check delay} {setup max hold min} {
@@ -199,3 +201,9 @@ puts [format "%s %s: setup wns %s tns %.1f, hold wns %s tns %.1f, boundary setup
   $mode $corner [figure [dict get $setup wns]] [dict get $setup tns] [figure [dict get $hold wns]] [dict get $hold tns] \
   [figure [dict get $worst_boundary setup]] [figure [dict get $worst_boundary hold]] \
   [expr {[llength $misses] ? " MISS ([join $misses {, }])" : ""}]]
+
+# Verdict
+# A flat miss that stays must stand in signoff/pending as gdec_flat_setup,
+# gdec_x4_flat_hold or, on the ECO levels, gdec_eco_flat_setup.
+set slacks [dict create [list $mode $corner setup] [dict get $setup wns] [list $mode $corner hold] [dict get $hold wns]]
+route_verdict "Flat timing" [slack_faults [flat_input FLAT_SIGNOFF_NAME]_flat $slacks [flat_file FLAT_PENDING]]

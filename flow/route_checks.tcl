@@ -52,11 +52,14 @@ proc routed_slacks {} {
 }
 
 # A negative slack passes only under a pending row NAME_setup or NAME_hold.
-# Keys of slacks are {PLACE CHECK}. The timer gives a huge value, or none,
-# where a check has no path, and that is a fault too.
+# Keys of slacks are {PLACE CHECK}. Where a check has no path, the timer
+# gives a huge slack (1e42), and that is a fault too.
 proc slack_faults {name slacks pending} {
-  set names [pending_names $pending]
   set items {}
+  if {[catch {pending_names $pending} names]} {
+    lappend items [list fault $names]
+    set names {}
+  }
   dict for {key slack} $slacks {
     set check [lindex $key end]
     set place [join [lrange $key 0 end-1]]

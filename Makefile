@@ -229,7 +229,7 @@ bench-run:
 
 # Everything that continuous integration runs
 ci: model-test function ci-flow checks equivalence eco-flow eco-function eco-equivalence atpg-small-check \
-  atpg-sram-check atpg-gate-check atpg-repeat atpg-repeat-bad coverage-block-bad
+  atpg-sram-check atpg-gate-check atpg-repeat atpg-repeat-bad coverage-block-bad route-checks-bad flat-timing-bad
 
 # Levels that hold the lanes, and what sets them apart: the short name of
 # their targets (check-scan-top, check-scan-x4) and of their variables
@@ -717,6 +717,65 @@ endef
 $(foreach level,$(TOPS),$(eval $(call flat_top,$(level),$(SHORT_$(level)),$(KEY_$(level)),$(FLAT_$(level)))) \
   $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(level),$(FLAT_$(level)),clock_levels,$(FLAT_$(level))/clock/$(corner).txt,$(corner),$(CLOCK_LEVEL_SECTIONS))) \
     $(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(level),$(FLAT_$(level)),flat_timing,$(FLAT_$(level))/timing/$(mode)_$(corner).txt,$(corner),$(FLAT_TIMING_SECTIONS),$(mode))))))
+
+# Bad inputs of the verdicts of the route and ECO stages and of flat timing.
+# Each bad case must fail on its own fault alone, and a miss with a pending
+# row must pass.
+ROUTE_CASES := tests/cases/route_checks
+FLAT_CASES := tests/cases/flat_timing
+CASE_RUNS := $(CHECKS)/cases
+ROUTE_CASE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ANTENNA_CASE_LEFS := $(ROUTE_CASES)/antenna/tech.lef $(ROUTE_CASES)/antenna/cells.lef
+
+# $(call route_case,NAME,DEF,DRC_REPORT[,SDC,PENDING,LEFS]): with an SDC the
+# case is judged as an ECO stage, slack included
+route_case = ( $(call run_check,scripts/route_case.tcl,$(CASE_RUNS)/$(1).log,CASE_OUT=$(CASE_RUNS)/$(1) \
+  CASE_LEFS="$(or $(6),$(ROUTE_CASE_LEFS))" CASE_DEF=$(2) CASE_DRC=$(3) CASE_SDC=$(4) CASE_PENDING=$(5)) )
+
+# $(call flat_case,NAME,PENDING): the flat timing script on a top with one small lane
+flat_case = ( $(call run_check,scripts/flat_timing.tcl,$(CASE_RUNS)/$(1).log,FLAT_LEVEL=flat_case FLAT_MODULE=flat_case \
+  FLAT_CONSTRAINTS=$(FLAT_CASES)/flat_case FLAT_SIGNOFF_NAME=flat_case FLAT_PENDING=$(2) FLAT_LANES=1 FLAT_CORNER=SS \
+  FLAT_MODE=func FLAT_REPORT=$(CASE_RUNS)/$(1).txt FLAT_TOP_NETLIST=$(FLAT_CASES)/top.v FLAT_TOP_SPEF=$(FLAT_CASES)/top.spef \
+  FLAT_LANE_NETLIST=$(FLAT_CASES)/lane.v FLAT_LANE_SPEF=$(FLAT_CASES)/lane.spef) )
+
+# $(call expect_fault,NAME,RUN,PATTERN): the run fails, with one fault line, which PATTERN matches
+expect_fault = if $(2) > /dev/null; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+  grep ' fault: ' $(CASE_RUNS)/$(1).log > $(CASE_RUNS)/$(1).faults; \
+  test $$(wc -l < $(CASE_RUNS)/$(1).faults) -eq 1 && grep -Eq '$(3)' $(CASE_RUNS)/$(1).faults \
+  || { echo "$(1): the check failed, but not on its bad input alone"; cat $(CASE_RUNS)/$(1).faults; exit 1; }; \
+  echo "$(1): failed as expected, $$(sed 's/.* fault: //' $(CASE_RUNS)/$(1).faults)"
+
+# $(call expect_listed,NAME,RUN): the run passes on a miss that its pending file lists
+expect_listed = $(2) > /dev/null && grep -q ' pending: ' $(CASE_RUNS)/$(1).log \
+  || { echo "$(1): a listed miss did not pass"; grep -e ' fault: ' -e '^Error' $(CASE_RUNS)/$(1).log; exit 1; }; \
+  echo "$(1): passed as expected, $$(sed -n 's/.* pending: //p' $(CASE_RUNS)/$(1).log)"
+
+.PHONY: route-checks-bad flat-timing-bad
+
+route-checks-bad:
+	@mkdir -p $(CASE_RUNS)
+	@$(call route_case,route_clean,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/clean_drc.rpt,$(ROUTE_CASES)/relaxed.sdc,signoff/pending) > /dev/null \
+	  || { echo "route_clean: the clean case failed"; grep -e ' fault: ' -e '^Error' $(CASE_RUNS)/route_clean.log; exit 1; }
+	@echo "route_clean: passed as expected"
+	@$(call expect_fault,route_drc,$(call route_case,route_drc,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/route_drc.rpt), \
+	  4 router violations in $(ROUTE_CASES)/route_drc.rpt)
+	@$(call expect_fault,route_no_report,$(call route_case,route_no_report,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/no_such.rpt), \
+	  the router wrote no DRC report)
+	@$(call expect_fault,route_antenna,$(call route_case,route_antenna,$(ROUTE_CASES)/antenna/long_wire.def,$(ROUTE_CASES)/clean_drc.rpt,,,$(ANTENNA_CASE_LEFS)), \
+	  1 antenna violations in)
+	@$(call expect_fault,route_open,$(call route_case,route_open,$(ROUTE_CASES)/open_net.def,$(ROUTE_CASES)/clean_drc.rpt), \
+	  [0-9]+ wiring faults)
+	@$(call expect_fault,eco_slack,$(call route_case,eco_slack,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/clean_drc.rpt,$(ROUTE_CASES)/short_period.sdc,signoff/pending), \
+	  setup slack -[0-9.]+ ps at slow, and signoff/pending has no row route_case_routed_setup)
+	@$(call expect_listed,eco_slack_listed,$(call route_case,eco_slack_listed,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/clean_drc.rpt,$(ROUTE_CASES)/short_period.sdc,$(ROUTE_CASES)/pending))
+	@$(call expect_fault,eco_pending_unreadable,$(call route_case,eco_pending_unreadable,$(ROUTE_CASES)/route_case.def,$(ROUTE_CASES)/clean_drc.rpt,$(ROUTE_CASES)/relaxed.sdc,$(ROUTE_CASES)/pending_one_space), \
+	  cannot read the row)
+
+flat-timing-bad:
+	@mkdir -p $(CASE_RUNS)
+	@$(call expect_fault,flat_slack,$(call flat_case,flat_slack,signoff/pending), \
+	  setup slack -[0-9.]+ ps at func SS, and signoff/pending has no row flat_case_flat_setup)
+	@$(call expect_listed,flat_slack_listed,$(call flat_case,flat_slack_listed,$(FLAT_CASES)/pending))
 
 # The ECO of every level, its sign-off and its checks
 include eco/eco.mk

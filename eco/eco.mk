@@ -46,7 +46,7 @@ $(ECO)/$(1)/13_eco.odb: $(ECO)/sums/$(1).sum $(BUILD)/$(1)/13_eco.odb $(BUILD)/$
 	$$(call run_layout,$(1),eco/test_pins.tcl,$(ECO)/$(1)/logs/eco.log,FLOW_ROOT=$(ECO) \
 	  ECO_START=$(BUILD)/$(1)/13_eco.odb ECO_START_SPEF=$(BUILD)/$(1)/final.spef $(ECO_SETTINGS_$(1)))
 $(ECO)/sums/$(1).sum: FORCE $(if $(2),| $(2))
-	@$$(call stamp,$$@,eco/test_pins.tcl eco/start.sha256 flow/common.tcl $(call level_script,$(1),route) \
+	@$$(call stamp,$$@,eco/test_pins.tcl flow/route_checks.tcl eco/start.sha256 flow/common.tcl $(call level_script,$(1),route) \
 	  constraints/$(call base_of,$(1)).func.sdc $(2),$(ECO_SETTINGS_$(1)) $$(VERSIONS))
 
 $(ECO)/$(1)/final.def $(ECO)/$(1)/final.spef &: $(ECO)/$(1)/13_eco.odb
@@ -107,7 +107,7 @@ eco-equivalence: eco-rtl $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/13_eco.od
 
 # The project's checks, power, flat timing and IR pictures on the ECO levels,
 # each with its results under $(ECO)
-ECO_CHECK_SETTINGS = CHECKS=$(ECO)/checks POWER=$(ECO)/power FLAT=$(ECO)/flat \
+ECO_CHECK_SETTINGS = CHECKS=$(ECO)/checks POWER=$(ECO)/power FLAT=$(ECO)/flat FLAT_SIGNOFF_SUFFIX=_eco \
   CHECK_LANE_DB=$(ECO)/gdec_lane/13_eco.odb CHECK_TOP_DB=$(ECO)/gdec/13_eco.odb CHECK_X4_DB=$(ECO)/gdec_x4/13_eco.odb \
   POWER_LANE_DB=$(ECO)/gdec_lane/13_eco.odb POWER_TOP_DB=$(ECO)/gdec/13_eco.odb POWER_X4_DB=$(ECO)/gdec_x4/13_eco.odb \
   POWER_LANE_SPEF=$(ECO)/gdec_lane/final.spef POWER_TOP_SPEF=$(ECO)/gdec/final.spef POWER_X4_SPEF=$(ECO)/gdec_x4/final.spef \

@@ -71,6 +71,8 @@ module gdec_tb_stream (
   longint slice_end_cycle [SLICE_MAX];
   bit point_held;
   logic [64:0] held_point;
+  bit ready_forced;
+  bit ready_level;
 
   longint last_activity_cycle;
 
@@ -81,6 +83,10 @@ module gdec_tb_stream (
   bit watch_rise;
   int resets;
   int completed_at_reset;
+  bit reset_fell;
+  int pulses;
+  bit points_barred;
+  int barred_slice;
 
   initial begin
     int seed;
@@ -129,12 +135,18 @@ module gdec_tb_stream (
     last_activity_cycle = 0;
     point_held = 1'b0;
     held_point = '0;
+    ready_forced = 1'b0;
+    ready_level = 1'b0;
     reset_edges = 0;
     release_edges = 0;
     rewound = 1'b0;
     watch_rise = 1'b0;
     resets = 0;
     completed_at_reset = 0;
+    reset_fell = 1'b0;
+    pulses = 0;
+    points_barred = 1'b0;
+    barred_slice = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -300,6 +312,7 @@ module gdec_tb_stream (
     last_point_cycle = -1;
     foreach (slice_in_cycle[i]) slice_in_cycle[i] = -1;
     foreach (slice_end_cycle[i]) slice_end_cycle[i] = -1;
+    points_barred = 1'b0;
     active = 1'b1;
   endfunction
 
@@ -310,6 +323,15 @@ module gdec_tb_stream (
 
   function automatic void hold(input bit value);
     source_hold = value;
+  endfunction
+
+  // m_axis_tready held at one level from now on, whatever configure chose
+  function automatic void force_ready(input bit on, input bit level = 1'b0);
+    ready_forced = on;
+    ready_level = level;
+    if (on) begin
+      m_axis_tready = level;
+    end
   endfunction
 
   // Slices allowed so far are all in and their points out; a partial run needs a case where every slice decodes
@@ -345,6 +367,11 @@ module gdec_tb_stream (
     checks_on = 1'b1;
   endfunction
 
+  // A reset that holds no clock edge is seen only here
+  always @(negedge core_rst_n) begin
+    reset_fell = 1'b1;
+  end
+
   // Sampling at the rising edge
   always @(posedge core_clk) begin
     bit in_reset;
@@ -353,7 +380,19 @@ module gdec_tb_stream (
     if (in_reset) begin
       reset_edges++;
       release_edges = 0;
+      reset_fell = 1'b0;
     end else begin
+      // A pulse between two edges resets the core as a longer one does, so the first edge after it
+      // counts as the first after a release, and the point it withdrew is no longer held
+      if (reset_fell) begin
+        reset_fell = 1'b0;
+        pulses++;
+        release_edges = 0;
+        point_held = 1'b0;
+        if (active) begin
+          rewind();
+        end
+      end
       release_edges++;
       reset_edges = 0;
     end
@@ -409,6 +448,9 @@ module gdec_tb_stream (
         last_activity_cycle = cycle;
         if (s_axis_tlast === 1'b1) begin
           slice_in_cycle[source_slice] = cycle;
+          if (points_barred && source_slice >= barred_slice) begin
+            points_barred = 1'b0;
+          end
           if (source_copy + 1 < copies) begin
             source_copy++;
             send_index = input_slice_start[source_slice];
@@ -444,6 +486,13 @@ module gdec_tb_stream (
     end
     point_held = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
     held_point = {m_axis_tlast, m_axis_tdata};
+
+    // Until the first lost slice has gone in again, any point comes from a slice that the reset discarded
+    if (take && points_barred) begin
+      fail($sformatf("point %016x last %b taken %0d cycles after a core reset, before slice %0d was sent again",
+                     m_axis_tdata, m_axis_tlast, release_edges, barred_slice));
+      take = 1'b0;
+    end
 
     if (take) begin
       check_point();
@@ -511,6 +560,8 @@ module gdec_tb_stream (
     sink_slice = completed_slices;
     sink_copy = 0;
     offered = 1'b0;
+    points_barred = 1'b1;
+    barred_slice = completed_slices;
   endfunction
 
   function automatic void drive_source();
@@ -546,7 +597,9 @@ module gdec_tb_stream (
   endfunction
 
   function automatic void drive_sink();
-    if (stall_left > 0) begin
+    if (ready_forced) begin
+      m_axis_tready = ready_level;
+    end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready = 1'b0;
     end else if (stall_permille > 0 && random_below(1000) < stall_permille) begin

@@ -25,6 +25,11 @@ module gdec_tb_ring (
 
   int release_edges;
 
+  // Ring reset pulses that held no edge
+  bit reset_fell;
+  bit after_pulse;
+  int pulses;
+
   // Packet position as the block sees it
   bit run_active;
   int run_position;
@@ -66,6 +71,9 @@ module gdec_tb_ring (
     in_optional_last = 1'b1;
     in_edge_last = 0;
     release_edges = 0;
+    reset_fell = 1'b0;
+    after_pulse = 1'b0;
+    pulses = 0;
     run_active = 1'b0;
     run_position = 0;
     run_optional = 1'b0;
@@ -122,6 +130,10 @@ module gdec_tb_ring (
     endcase
   endfunction
 
+  always @(negedge ring_rst_n) begin
+    reset_fell = 1'b1;
+  end
+
   // Monitor
   always @(posedge ring_clk) begin
     bit reset_now;
@@ -130,14 +142,25 @@ module gdec_tb_ring (
     if (reset_now) begin
       release_edges = 0;
       writes_done = 0;
+      reset_fell = 1'b0;
+      after_pulse = 1'b0;
     end else begin
+      if (reset_fell) begin
+        reset_fell = 1'b0;
+        after_pulse = 1'b1;
+        pulses++;
+        release_edges = 0;
+        writes_done = 0;
+      end
       release_edges++;
     end
 
-    if (checks_on) begin
-      check_output(reset_now);
-    end else begin
+    if (!checks_on) begin
       run_active = 1'b0;
+    end else if (after_pulse) begin
+      check_after_pulse(reset_now);
+    end else begin
+      check_output(reset_now);
     end
 
     in_valid_last = (ring_in_valid === 1'b1);
@@ -170,6 +193,27 @@ module gdec_tb_ring (
       fail($sformatf("byte 0x%02x not forwarded (ring_out_valid %b)", in_data_last, ring_out_valid));
       run_active = 1'b0;
     end
+  endfunction
+
+  // After a reset pulse between two edges nothing leaves at edges 1 to 3, and the byte taken at edge 3
+  // leaves at edge 4 and starts a new run
+  function automatic void check_after_pulse(input bit reset_now);
+    if (release_edges <= 3) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b with byte 0x%02x at edge %0d after a ring reset that held no edge",
+                       ring_out_valid, ring_out_data, release_edges));
+      end
+      run_active = 1'b0;
+      return;
+    end
+    after_pulse = 1'b0;
+    if (in_valid_last && ring_out_valid !== 1'b1) begin
+      fail($sformatf("byte 0x%02x taken at edge 3 after a ring reset that held no edge was not forwarded (ring_out_valid %b)",
+                     in_data_last, ring_out_valid));
+      run_active = 1'b0;
+      return;
+    end
+    check_output(reset_now);
   endfunction
 
   function automatic void forward_byte();

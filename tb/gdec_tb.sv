@@ -22,6 +22,9 @@ module gdec_tb;
   // Packets at each of the first edges after a reset
   localparam int RELEASE_EDGES = 7;
 
+  // Reset pulses of each kind that hold no clock edge
+  localparam int RESET_PULSES = 6;
+
   // The first slices of case lanes, lone and scattered points that are coded directly
   localparam int DIRECT_SLICES = 5;
 
@@ -912,6 +915,7 @@ module gdec_tb;
     counts_note = "the counters restart at every core reset";
     end_checks(1'b1);
     core_release_timing();
+    core_reset_pulses();
   endtask
 
   // Responses by the ring edge at which a packet starts, edge 1 being the first after core_rst_n rises.
@@ -976,6 +980,87 @@ module gdec_tb;
     $display("responses by ring edge after the core release, + where the ring takes it an edge late:%s", responses);
     ring.idle(REFRESH_WAIT);
     check_reset_values(8'h00);
+  endtask
+
+  // Core resets shorter than a core cycle, alternately while a payload streams in and while a point
+  // waits with m_axis_tready low. The first four give each case the shortest and the longest pulse.
+  task automatic core_reset_pulses();
+    int period_ps;
+    int offset_ps;
+    int width_ps;
+    period_ps = int'(period_ns * 1000.0);
+    ring.write_expect(REG_PROFILE, stream.meta[2][7:0]);
+    ring.write_expect(REG_CTRL, CTRL_RUN);
+    stream.configure(100, 100, 0, 0, 1'b0);
+    stream.start(2);
+    for (int pulse = 0; pulse < 2 * RESET_PULSES; pulse++) begin
+      offset_ps = (pulse < 4) ? 60 : 20 + random_below(81);
+      width_ps = (pulse == 0 || pulse == 3) ? 100 : (pulse < 4) ? 630 : 100 + random_below(531);
+      if (offset_ps + width_ps > period_ps - 40) begin
+        width_ps = period_ps - 40 - offset_ps;
+      end
+      core_reset_pulse(pulse % 2 == 1, offset_ps, width_ps);
+    end
+
+    stream.force_ready(1'b0);
+    arm_watchdog("decoding after the core reset pulses", case_budget(1));
+    wait_finished();
+    if (stream.pulses != 2 * RESET_PULSES) begin
+      fail($sformatf("the source saw %0d core reset pulses, expected %0d", stream.pulses, 2 * RESET_PULSES));
+    end
+    expect_done = stream.completed_slices - stream.completed_at_reset;
+    expect_dropped = 0;
+    counts_known = 1'b0;
+    counts_note = "the counters restart at every core reset";
+    end_checks(1'b1);
+  endtask
+
+  task automatic core_reset_pulse(input bit point_waiting, input int offset_ps, input int width_ps);
+    longint pulse_cycle;
+    string situation;
+    situation = point_waiting ? "a point waiting" : "a payload streaming in";
+    arm_watchdog($sformatf("core reset pulse with %s", situation), case_budget(1));
+
+    // Wait for the situation, sampled just after a core edge
+    if (point_waiting) begin
+      stream.force_ready(1'b1, 1'b0);
+    end
+    forever begin
+      @(posedge core_clk);
+      #(offset_ps * 1ps);
+      if (point_waiting && m_axis_tvalid === 1'b1) begin
+        break;
+      end
+      if (!point_waiting && s_axis_tready === 1'b1 && stream.send_index < stream.send_limit
+          && !stream.at_header(stream.send_index)) begin
+        break;
+      end
+    end
+
+    // The pulse, with both ports low throughout and at the rise
+    pulse_cycle = stream.cycle;
+    core_rst_n = 1'b0;
+    #1ps;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("s_axis_tready %b, m_axis_tvalid %b as core_rst_n falls", s_axis_tready, m_axis_tvalid));
+    end
+    #((width_ps - 1) * 1ps);
+    core_rst_n = 1'b1;
+    stream.force_ready(1'b1, 1'b1);
+    $display("core reset pulse of %0d ps, %0d ps after a core edge, with %s", width_ps, offset_ps, situation);
+    if (stream.cycle != pulse_cycle) begin
+      fail("the core reset pulse held a core edge");
+    end
+    #1ps;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("s_axis_tready %b, m_axis_tvalid %b as core_rst_n rises from a pulse that held no core edge",
+                     s_axis_tready, m_axis_tvalid));
+    end
+
+    // run was cleared, and the source sends the lost slices again once it is set
+    ring.idle(REFRESH_WAIT);
+    ring.read_expect(REG_CTRL, 8'h00);
+    ring.write_expect(REG_CTRL, CTRL_RUN);
   endtask
 
   // Ring reset in mid-traffic with a ring write in flight; the core goes on decoding

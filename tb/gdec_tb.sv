@@ -1145,6 +1145,96 @@ module gdec_tb;
     end_checks(1'b1);
     idle_ring_reset(seed == 2 ? 77 : 16);
     ring_release_timing();
+    ring_reset_pulses();
+  endtask
+
+  // Ring resets shorter than a ring cycle, each amid a run of packets with a byte in every cycle, while
+  // the lanes decode. The first two are the shortest and longest pulses.
+  task automatic ring_reset_pulses();
+    int period_ps;
+    int offset_ps;
+    int width_ps;
+    period_ps = int'(RING_PERIOD * 1000.0);
+    stream.configure(100, 90, 0, 0, 1'b0);
+    stream.start(3);
+    for (int pulse = 0; pulse < RESET_PULSES; pulse++) begin
+      width_ps = (pulse == 0) ? 200 : (pulse == 1) ? 9000 : 200 + random_below(8801);
+      offset_ps = (pulse < 2) ? 500 : 100 + random_below(period_ps - 200 - width_ps + 1);
+      ring_reset_pulse(offset_ps, width_ps);
+    end
+    if (ring.pulses != RESET_PULSES) begin
+      fail($sformatf("the ring monitor saw %0d ring reset pulses, expected %0d", ring.pulses, RESET_PULSES));
+    end
+    arm_watchdog("decoding after the ring reset pulses", case_budget(1));
+    wait_finished();
+  endtask
+
+  // Two packets for another node, then three reads of the block. The pulse falls after the edge that
+  // takes byte 1 of the second packet, so edge 3 after the rise takes byte 0 of the first read.
+  task automatic ring_reset_pulse(input int offset_ps, input int width_ps);
+    longint first_edge;
+    longint pulse_edge;
+    int sent_before;
+    arm_watchdog("ring reset pulse", 10_000.0);
+    ring.idle(20);
+    ring.burst_clear();
+    ring.burst_add({OP_WRITE, RING_ID + 6'd1}, REG_CTRL, 8'h00);
+    ring.burst_add({OP_WRITE, RING_ID + 6'd1}, REG_PROFILE, 8'h05);
+    ring.burst_add({OP_READ, RING_ID}, REG_CTRL, 8'h00);
+    ring.burst_add({OP_READ, RING_ID}, REG_CTRL, 8'h00);
+    ring.burst_add({OP_READ, RING_ID}, REG_PROFILE, 8'h00);
+    sent_before = ring.packets_sent;
+    fork
+      ring.burst_send(0);
+      begin
+        while (ring.packets_sent == sent_before) begin
+          @(negedge ring_clk);
+        end
+        first_edge = ring.packet_first_edge;
+        while (ring.edge_count < first_edge + 4) begin
+          @(negedge ring_clk);
+        end
+        @(posedge ring_clk);
+        #(offset_ps * 1ps);
+        pulse_edge = ring.edge_count;
+        ring_rst_n = 1'b0;
+        #1ps;
+        if (ring_out_valid !== 1'b0) begin
+          fail($sformatf("ring_out_valid is %b as ring_rst_n falls", ring_out_valid));
+        end
+        #((width_ps - 1) * 1ps);
+        ring_rst_n = 1'b1;
+        if (ring.edge_count != pulse_edge) begin
+          fail("the ring reset pulse held a ring edge");
+        end
+        #1ps;
+        if (ring_out_valid !== 1'b0) begin
+          fail($sformatf("ring_out_valid is %b with byte 0x%02x as ring_rst_n rises from a pulse that held no ring edge",
+                         ring_out_valid, ring_out_data));
+        end
+      end
+    join
+    $display("ring reset pulse of %0d ps, %0d ps after a ring edge, reads from edge 3 answered 0x%02x 0x%02x 0x%02x",
+             width_ps, offset_ps, ring.burst_response[2], ring.burst_response[3], ring.burst_response[4]);
+    if (pulse_edge != first_edge + 5) begin
+      fail($sformatf("the ring reset pulse fell after edge %0d of the run, not edge 5", pulse_edge - first_edge));
+    end
+
+    // Packets from edge 3 on are framed from it, as after a longer ring reset
+    if (ring.burst_response[0] !== RESP_NONE) begin
+      fail($sformatf("packet for another node answered 0x%02x", ring.burst_response[0]));
+    end
+    if (ring.burst_response[2] !== RESP_RESET) begin
+      fail($sformatf("read starting at ring edge 3 after a ring reset pulse answered 0x%02x, expected 0x03", ring.burst_response[2]));
+    end
+    if (ring.burst_response[3] !== RESP_DONE || ring.burst_value[3] !== CTRL_RUN) begin
+      fail($sformatf("read of CTRL starting at ring edge 7 after a ring reset pulse answered 0x%02x with 0x%02x",
+                     ring.burst_response[3], ring.burst_value[3]));
+    end
+    if (ring.burst_response[4] !== RESP_DONE || ring.burst_value[4] !== stream.meta[2][7:0]) begin
+      fail($sformatf("read of PROFILE starting at ring edge 11 after a ring reset pulse answered 0x%02x with 0x%02x",
+                     ring.burst_response[4], ring.burst_value[4]));
+    end
   endtask
 
   // Responses by the ring edge at which a packet starts, edge 1 being the first after ring_rst_n rises:

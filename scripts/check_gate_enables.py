@@ -219,19 +219,34 @@ class Level:
     def sensitive_inputs(self, master, pins, output):
         """Input pins that can still change the output while the constants hold."""
         function = self.functions[self.base(master)][output]
-        known = {pin: self.value(self.module.root(pins[pin][0])) for pin in function.inputs if pins.get(pin)}
-        key = (self.base(master), output, tuple(sorted(known.items())))
+        known = {}
+        groups = {}
+        for pin in function.inputs:
+            net = self.module.root(pins[pin][0]) if pins.get(pin) else None
+            value = self.value(net) if net is not None else None
+            if value is not None:
+                known[pin] = value
+            else:
+                groups.setdefault(net if net is not None else "pin " + pin, []).append(pin)
+        # Pins on one net take one value, so that a cell that repeats a net in
+        # two terms, as a multiplexer with its consensus term does, shows no
+        # path through the net that the constants hold off.
+        free = sorted(groups.values())
+        key = (self.base(master), output, tuple(sorted(known.items())), tuple(tuple(group) for group in free))
         if key not in self.depends:
             found = []
-            for pin in function.inputs:
-                if known.get(pin) is not None:
-                    continue
-                for values, result in function.outcomes(known):
-                    if values[pin] == 0:
-                        flipped = dict(values, **{pin: 1})
-                        if function.value(function.tree, flipped) != result:
-                            found.append(pin)
-                            break
+            for bits in itertools.product((0, 1), repeat=len(free)):
+                values = dict(known)
+                for group, bit in zip(free, bits):
+                    values.update((pin, bit) for pin in group)
+                result = function.value(function.tree, values)
+                for group, bit in zip(free, bits):
+                    if bit or group[0] in found:
+                        continue
+                    flipped = dict(values)
+                    flipped.update((pin, 1) for pin in group)
+                    if function.value(function.tree, flipped) != result:
+                        found.extend(group)
             self.depends[key] = found
         return self.depends[key]
 

@@ -215,3 +215,12 @@ beside this file gives the paths, the cause and the fix.
      - as run 015
      - 0
      - 12,281 (lane die), outlines unchanged
+   * - 017
+     - both tops and their ECOs (lane unchanged)
+     - reset-cleared outputs masked by the synchronized resets; reset exception narrowed; route, ECO and flat timing verdicts
+     - +40.4, +41.3, +99.0; ECO +40.4, +42.7, +98.8
+     - 0
+     - +8.7, +7.3, +7.4; ECO +8.7, +7.4, +8.9 (FF)
+     - 1 track at each top (global route); router violations 0
+     - 0
+     - 12,281 (lane die), outlines unchanged

@@ -333,12 +333,12 @@ generator is a count, so a rerun gives the same files at any thread count.
 Release 1.6's six-pulse patterns disagreed with the simulation because they
 expected flops on an unknown clock to hold. Release 1.7's generator takes
 them as unknown, and the simulation check agrees with every item that it
-sampled at all six levels, at least 20 RAM-sequential patterns among them
-(run 016).
+sampled at all six levels, among them 20 RAM-sequential patterns of each ECO
+set and every one of the base tops' 13 and 7 (run 017).
 The lane's set is for one lane and serves each lane of a top, whose own set
 counts only the top's cells.
 
-.. list-table:: Stuck-at coverage by fault class (run 016)
+.. list-table:: Stuck-at coverage by fault class (run 017)
    :header-rows: 1
 
    * - Level
@@ -374,7 +374,7 @@ counts only the top's cells.
      - 195,472
      - 3,322 (3 of 3, 145 of 6 pulses)
      - 1,877,495
-     - 1335 s
+     - 1007 s
    * - ``gdec_lane``
      - ECO
      - 95.06%
@@ -391,75 +391,75 @@ counts only the top's cells.
      - 195,472
      - 3,746 (172 of 6 pulses)
      - 2,117,055
-     - 4628 s
+     - 3078 s
    * - ``gdec``
-     - release 1.4
-     - 96.15%
-     - 16,851
-     - 46,812
-     - 67
+     - base
+     - 96.05%
+     - 16,362
+     - 47,242
+     - 64
      - 0
-     - 2,351
-     - 856
+     - 2,362
      - 825
+     - 844
      - 0
      - 84
-     - 784
-     - 68,630
-     - 674 (11 of 6 pulses)
-     - 381,375
-     - 2061 s
+     - 861
+     - 68,644
+     - 712 (13 of 6 pulses)
+     - 402,845
+     - 1409 s
    * - ``gdec``
      - ECO
-     - 97.42%
-     - 16,829
-     - 47,546
-     - 67
-     - 8
-     - 2,478
-     - 120
-     - 620
+     - 97.08%
+     - 16,348
+     - 47,784
+     - 64
+     - 16
+     - 2,500
+     - 129
+     - 634
      - 0
-     - 110
-     - 852
-     - 68,630
-     - 810 (28 of 6 pulses)
-     - 458,215
-     - 1599 s
+     - 96
+     - 1,073
+     - 68,644
+     - 831 (27 of 6 pulses)
+     - 470,080
+     - 1076 s
    * - ``gdec_x4``
-     - release 1.4
-     - 95.84%
-     - 18,204
-     - 50,277
-     - 69
+     - base
+     - 96.11%
+     - 17,517
+     - 51,365
+     - 71
      - 0
-     - 2,518
-     - 833
-     - 1,239
+     - 2,511
+     - 894
+     - 901
      - 0
-     - 81
-     - 821
-     - 74,042
-     - 697 (9 of 6 pulses)
-     - 394,370
-     - 2315 s
+     - 101
+     - 892
+     - 74,252
+     - 730 (7 of 6 pulses)
+     - 413,015
+     - 1888 s
    * - ``gdec_x4``
      - ECO
-     - 97.41%
-     - 18,184
-     - 51,277
-     - 69
+     - 97.28%
+     - 17,501
+     - 52,063
+     - 71
      - 24
-     - 2,642
-     - 122
-     - 646
+     - 2,645
+     - 143
+     - 632
      - 0
-     - 102
-     - 976
-     - 74,042
-     - 823 (25 of 6 pulses)
-     - 465,560
-     - 1254 s
+     - 116
+     - 1,057
+     - 74,252
+     - 862 (30 of 6 pulses)
+     - 487,595
+     - 1102 s
 
 Test coverage counts the detected faults over all faults less those proved
 undetectable with ``scan_en``, ``test_mode`` and both resets free (UT, UU,
@@ -467,7 +467,7 @@ UR). DC is detected by the chain test, DT by a capture pattern, PB is blocked
 only by the protocol's pin settings, SR lies in the SRAMs' shadow, UD is
 undecided (a search ran out of its conflict count) and ND not detected for a
 reason that the report gives. Summed with each lane counted once, the block
-``gdec`` reaches 95.31% and ``gdec_x4`` 95.27% on the ECO's netlists.
+``gdec`` reaches 95.27% and ``gdec_x4`` 95.26% on the ECO's netlists.
 
 Power hookup
 ============
@@ -791,12 +791,12 @@ The block is not signed off. The lane passes its whole sign-off, and the
 top's is open only on its mutant bar, 24 of 30 mutants caught against 26
 (runs 007 and 011, and the pending list in ``signoff/``). The derivative's
 sign-off is open on the same bar with the same six survivors (run 011). No
-port shows the six survivors, but the bar is unmet. One lane busy draws 38.7%
+port shows the six survivors, but the bar is unmet. One lane busy draws 39.0%
 of full-load power at ``gdec`` against the limit of 40% and release 1.4's
-target of 38.0%, and idle 3.3% (run 013).
+target of 38.0%, and idle 3.4% (run 017).
 
 The layouts hold no spare cells, so a later functional fix that needs logic
-cannot be taken as a metal-only ECO of release 1.4's base layers.
+cannot be taken as a metal-only ECO of the released base layers.
 
 Bring-up
 ========

@@ -18,54 +18,57 @@ SRAMs.
 ![Routed four-lane derivative: the lanes two by two around the spine, the merger SRAMs in the spine, the south strip under the lanes](doc/images/gdec_x4_routed.png)
 ![Routed lane: the SRAMs in columns, the logic between them](doc/images/gdec_lane_routed.png)
 
-The pictures are the routed top, derivative and lane of run 013 (the ECO of run 014 changes only a few wires), drawn by
-`scripts/layout_picture.tcl`.
+The pictures are the routed top and derivative of run 017 and the lane of run
+013, whose layout has not changed since (the ECO of release 1.5 changes only a
+few wires), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
 Neither top is **signed off**: both are open on the mutant bar alone, before
-and after the ECO of release 1.5. The figures of this section come from one
-build of commit `e629071` (run 016, release 1.7), made from an empty build
-folder by `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.4's
-three databases, signed them off, took each through the ECO, signed the
-ECOs off, built both sets of hand-off views and ran every project script on
-that build (190 minutes), unless a row names another source. Run 016 left
-every figure that `record` keeps equal to run 015's but the sign-off's own
-power figure, which moved up by 0.02% to 0.03% at every level (below), so
-the layout figures are run 014's and run 013's, as before.
+and after the test-pin ECO. The figures of this section come from one build
+of commit `db4965a` (run 017, release 1.8), made from an empty build folder
+by `make signoff SIGNOFF_FLAGS=--record`, which laid out the lane and both
+tops, signed them off, took each through the test-pin ECO, signed the ECOs
+off, built both sets of hand-off views and ran every project script on that
+build (119 minutes), unless a row names another source. The lane's layout is
+release 1.4's, byte for byte.
 
-- `gdec_lane`: **SIGNOFF PASS** (27 checks); its ECO `gdec_lane_eco`:
-  **SIGNOFF PASS** (29 checks, `frozen` among them).
-- `gdec` and `gdec_eco`: **SIGNOFF OPEN**, 28 and 29 checks pass, among them
-  `levels` on the lane's run of the same kind. `mutants` is open at 24 of 30
-  caught against 26 (the control draw passes at 17 of 20).
-- `gdec_x4` and `gdec_x4_eco`: **SIGNOFF OPEN**, 28 and 29 checks pass.
+- `gdec_lane`: **SIGNOFF PASS** (26 checks); its ECO `gdec_lane_eco`:
+  **SIGNOFF PASS** (28 checks, `frozen` among them). Their `lock` check had
+  no lock folder beside the build's worktree and was not applicable;
+  `signoff lock` passed there.
+- `gdec` and `gdec_eco`: **SIGNOFF OPEN**, 27 (`lock` not applicable) and 29
+  checks pass, among them `levels` on the lane's run of the same kind.
+  `mutants` is open at 24 of 30 caught against 26 (the control draw passes
+  at 17 of 20).
+- `gdec_x4` and `gdec_x4_eco`: **SIGNOFF OPEN**, 27 and 29 checks pass.
   `mutants` is open at 24 of 30, with the same six survivors (the control
   draw passes at 18 of 20).
 - The mutant rows of all four top runs stand in `signoff/pending` with their
-  causes, as does the ECO's setup figure at `gdec` (below).
+  causes.
 
 | Target | Limit | `gdec` (three lanes) | `gdec_x4` (four lanes) | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | >= 0 | lane +40.4 ps (ECO the same); top +68.7 ps (ECO +64.2); flat +36.4 ps (ECO the same) | top +95.5 ps (ECO +95.3); flat +36.4 ps (ECO the same) | sign-off, `make flat-timing`, `make eco-checks` |
-| Hold at SS and FF | >= 0 | lane +8.7 ps, top +7.8 ps, both at FF; flat +21.3 ps at SS, +8.2 ps at FF (ECO: +8.7, +8.0; +20.9, +8.1) | top +8.0 ps at FF; flat +18.4 ps at SS, +8.6 ps at FF (ECO the same) | sign-off, `make flat-timing`, `make eco-checks` |
-| Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off |
-| Static IR drop at 1.25 x full load | <= 3% | top 1.50% (VDD), 1.46% (VSS); with the lane 1.90%, 1.82% (release 1.3: 1.91%, 1.83%) | top 1.00%, 1.08%; with the lane 1.40%, 1.45% (release 1.3: 1.40%, 1.45%) | `make ir-map` on the sign-off runs |
+| Setup at SS with 5% OCV | >= 0 | lane +40.4 ps (ECO the same); top +41.3 ps (ECO +42.7); flat +36.4 ps (ECO the same) | top +99.0 ps (ECO +98.8); flat +36.4 ps (ECO the same) | sign-off, `make flat-timing`, `make eco-checks` |
+| Hold at SS and FF | >= 0 | lane +8.7 ps, top +7.3 ps, both at FF; flat +21.1 ps at SS, +8.7 ps at FF (ECO: +8.7, +7.4; +20.7, +8.7) | top +7.4 ps at FF (ECO +8.9); flat +10.3 ps at SS, +8.7 ps at FF (ECO +11.5, +8.7) | sign-off, `make flat-timing`, `make eco-checks` |
+| Router and DRC violations, LVS | none | 0 and 0, LVS clean | 0 and 0, LVS clean | sign-off, and the route and ECO stages, which fail on a violation |
+| Static IR drop at 1.25 x full load | <= 3% | top 1.50% (VDD), 1.46% (VSS); with the lane 1.90%, 1.82% (release 1.3: 1.91%, 1.83%) | top 1.00%, 1.08%; with the lane 1.39%, 1.45% (release 1.3: 1.40%, 1.45%) | `make ir-map` on the sign-off runs |
 | Cycles per context bin | <= 3 | 2.26 | 2.27 | bench `sustained` |
 | Cycles per node | <= 30 | 22.23 | 22.71 (`unbalanced`: 35.09) | bench `sustained`, `unbalanced` |
 | Lanes decoding in the full-load window | >= 75% | 79.3% | 77.5% | bench `sustained` (`busy_share`) |
 | Flops behind clock gates | >= 92% | 99.60% of the block (98.89% of the lane, 97.09% of the top) | 99.67% of the block | `make checks` |
-| SLVT share of cells | <= 35% | 9.05% of the block (5.58% of the top's cells) | 9.13% of the block (5.60% of the top's cells) | `make checks` |
-| Flat utilization | 66% at RTL freeze | 65.16% routed, area recovered inside the fixed outline | 65.03% routed, the same | `make checks` |
+| SLVT share of cells | <= 35% | 8.90% of the block (4.30% of the top's cells) | 9.10% of the block (5.34% of the top's cells) | `make checks` |
+| Flat utilization | 66% at RTL freeze | 65.13% routed, area recovered inside the fixed outline | 64.98% routed, the same | `make checks` |
 | Die (goal) | 52,454 and 68,700 um2 | 52,453 um2, 181.224 x 289.440 um | 68,674 um2, 331.182 x 207.360 um | sign-off `goals` |
 | SRAM enabled only with an access | `sustained`, `one_lane` | holds | holds | bench (every SRAM wrapper asserts it) |
-| Full-load power | at most 31.10 and 40.19 mW | 18.655 mW (release 1.3: 19.152) | 24.066 mW (release 1.3: 24.470) | `make power` |
-| Idle power | <= 15% of full load | 3.3% (0.612 mW) | 2.7% (0.658 mW) | `make power` |
-| One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 38.7% (7.219 mW) | 30.8% (7.417 mW) | `make power` |
-| Placed cells | about 78,000 | 68,238 over both levels (20,543 a lane) | 89,351 | sign-off `all_levels_cells` |
+| Full-load power | at most 31.10 and 40.19 mW | 18.594 mW (release 1.3: 19.152) | 23.780 mW (release 1.3: 24.470) | `make power` |
+| Idle power | <= 15% of full load | 3.4% (0.640 mW) | 2.8% (0.676 mW) | `make power` |
+| One lane busy | <= 40% of full load (release 1.4: 38.0% at `gdec`) | 39.0% (7.243 mW) | 30.4% (7.238 mW) | `make power` |
+| Placed cells | about 78,000 | 68,357 over both levels (20,543 a lane) | 89,502 | sign-off `all_levels_cells` |
 | Clock gate test pins on `scan_en` (release 1.5) | all | all, by the ECO (none left on `test_mode`) | all | ECO stage |
-| Stuck-at test coverage (release 1.7, ECO netlists) | at least 95% at every level, repeatable | lane 95.06%; top 97.42%; block 95.31%; every sampled item of each set agrees with the simulation | top 97.41%; block 95.27%; the same | `make eco-coverage`, `make coverage-block`, `make atpg-check` (run 016) |
+| Stuck-at test coverage (ECO netlists) | at least 95% at every level, repeatable | lane 95.06%; top 97.08%; block 95.27%; every sampled item of each set agrees with the simulation | top 97.28%; block 95.26%; the same | `make eco-coverage`, `make coverage-block`, `make atpg-check` |
 | Bank-gate ENA faults behind the SRAMs (release 1.6) | each detected or proved undetectable | all 288 of the lane's bank-gate ENA faults detected | the same lane | `make eco-coverage` (run 015) |
+| Reset pulse that holds no clock edge | resets its domain as a longer one does | no stale point, ready or ring byte leaves the block | the same | bench `reset_core`, `reset_ring` |
 
 Power is standard-cell power at TT on the final routed netlists with their
 extracted parasitics. Full load is the `sustained` run, whose case holds three
@@ -83,14 +86,18 @@ figures come from its own four-lane case (`runs/010-full-load.rst`).
 Closed: the specification, interface description and review table; the
 reference model and its cases; the RTL (the lane unchanged since the freeze at
 `e6ed1d8`, the top changed for the reasons in the design specification, RTL
-freeze, and since release 1.0 only in the source of its lane count and its
-module name); the testbench with twelve runs a level, locked since release
-1.2; every level through the ECO stage and the GDS; the register-bank gates
+freeze, and since release 1.0 in the source of its lane count, its module
+name and the reset masks of three outputs); the testbench with twelve runs a
+level, whose reset runs now also give pulses that hold no clock edge; every
+level through the ECO stage and the GDS, with route and ECO stages that fail
+on a router violation, an antenna or wiring fault or an unlisted negative
+slack; the register-bank gates
 of the lane and of both tops; the lane's SRAM clocks and the lane pin delays
 that the tops' clock stage derives; clock cells kept off the rails beside
 the SRAMs that are fed from one end, with the drop over both levels back at
 release 1.3's figures; the lane's whole sign-off; every check of both tops' sign-off but the
-mutant bar; the project's own checks of flat timing, clock arrival across
+mutant bar; the project's own checks of flat timing (failing on an unlisted
+negative slack), clock arrival across
 levels, scan shift through all chains (29 and 37), four-state reset, the reset
 bypass, gating, the bank gates' enables, SLVT, utilization, power and IR maps
 at both tops; the hand-off views, each named after its level; equivalence of
@@ -112,23 +119,24 @@ Open:
   loaded again before use; no port shows any of them, and the sign-off's
   proofs were undecided (`runs/007-closure.rst`, `runs/009-four-lanes.rst`).
 - Two mutants of the control draw survive at both tops although the draw
-  passes: 101 loads a value that is already 0, and 93 changes `m_axis_tlast`
-  only while `m_axis_tvalid` is low, which AXI4-Stream leaves free
-  (`runs/010-full-load.rst`).
+  passes: one loads a value that is already 0 (98 at `gdec`, 101 at
+  `gdec_x4`), and one changes `m_axis_tlast` only while `m_axis_tvalid` is
+  low, which AXI4-Stream leaves free (91 and 93; `runs/010-full-load.rst`).
+  A third at `gdec`, 107, holds lane 1's slice gate open, which no port shows
+  (`runs/017-reset-pulses.rst`).
 - No fakeram GDS ships with the kit, so the SRAMs are empty cells in the GDS
   and the decks treat them as black boxes. SRAM power and every figure that
   rests on the SRAMs' typical-only timing views are estimates.
-- The `gdec` ECO's sign-off setup, +64.2 ps, is 4.5 ps under release 1.4's
-  on the same paths, where release 1.5 allows 2 ps: the port budget's
-  reference register changed (`signoff/pending`, `runs/014-test-pins-eco.rst`).
 - The stuck-at generator's results repeat byte for byte at 4 threads
   (run 016), but the repeat at another thread count was not completed for
   release 1.7: a run at 2 threads reached the same RAM-sequential patterns,
   then passed its time limit under load (`runs/016-unknown-clocks.rst`).
 - The sign-off's own power figure rose by 0.02% to 0.03% at every level in
   run 016 with no layout change, most likely because the SRAM models now
-  treat unknown inputs more strictly; it was not traced.
-- One lane busy takes 38.7% of full load at `gdec` (38.6% at best, run
+  treat unknown inputs more strictly; it was not traced. The lane's figure
+  in run 017 is run 016's.
+- The release runs (`--release`) were not repeated for release 1.8.
+- One lane busy takes 39.0% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
   `runs/012-top-power-clocks.rst`).
@@ -138,9 +146,12 @@ Open:
 `make views` builds what chip integration takes for the block `gdec` and for
 the derivative `gdec_x4`, from the final routed database of each level, in two
 sets with the same rules, and `make signoff` builds both. The released set is
-release 1.5's, built from the ECO's databases into `build/eco/views/`; its
-tops take the lane ECO's LEF, Liberty and GDS. Release 1.4's set is built from
-the base databases into `build/views/`, as before. `make eco-views` and
+built from the ECO's databases into `build/eco/views/`; its tops take the
+lane ECO's LEF, Liberty and GDS. The base set is built from the base
+databases into `build/views/`. The SDC views keep the reset pins' 1.6 ns
+bound, with only `ring_rst_n` to `ring_out_valid` excluded in `func` (release
+1.8), and the Liberty views of run 017 hold arcs from each reset pin to the
+outputs that it clears. `make eco-views` and
 `make base-views` build one set, and `make eco-views-top` or
 `make eco-views-x4` one top with its lane. A view that cannot be built fails
 the target, and so does a view whose top (netlist module, LEF macro, Liberty
@@ -164,6 +175,52 @@ the driving cell. Timing through the SRAMs, SRAM power and the IR drop rest on
 the SRAMs' typical-only views and on power estimates, so they are estimates.
 The integration notes (`doc/integration.rst`) describe the outline, pins,
 port budgets, clocks, resets, scan, power hookup and known limits.
+
+## Release 1.8
+
+Release 1.8 mends the reset masks of three outputs. `s_axis_tready`,
+`m_axis_tvalid` and `ring_out_valid` were masked with the reset pins, whose
+flops behind them clear only at the next clock edge, so a reset pulse that
+held no clock edge let a stale point, a ready of an input stage in reset or
+the last forwarded ring byte out at the pin's rise. Each output is now masked
+by the synchronized reset of the unit behind it, which the pin clears at once
+and which rises only after its synchronizer has counted its edges
+(interface description, Resets). The testbench's reset runs give such pulses
+and fail on the top before the mend. The false path from both reset pins to
+every output is gone from `func`: the pins' paths into the synchronizers keep
+the 1.6 ns bound and the synchronizers' paths out are timed in the port
+budgets. Only `ring_rst_n`'s path to `ring_out_valid` through the bypass
+multiplexer that `test_mode` 0 closes stays excluded, since its 4.5 ns output
+delay leaves no room under 1.6 ns, and in `shift` the false path names the
+three outputs alone. The route, ECO and flat timing stages now fail on a
+router violation, an antenna or wiring fault or a negative slack that
+`signoff/pending` does not list, each shown failing on a bad input in CI
+(`runs/017-reset-pulses.rst`).
+
+The lane's RTL, constraints and layout are unchanged. Both tops were laid out
+again, and the test-pin ECO of release 1.5 ran on their new base layouts, so
+no script or patch of an earlier ECO fell out of use.
+
+| Target | Release 1.7 (run 016) | Release 1.8 (run 017) |
+|---|---|---|
+| core reset pulse of 100 to 630 ps between two edges | stale point or ready at the rise (6 of 6 pulses each) | outputs low until the synchronized release |
+| ring reset pulse of 0.2 to 9 ns between two edges | last byte forwarded again at edge 1 | first byte forwarded is the one taken at edge 3 |
+| false path from the reset pins | to every output, in both modes | `ring_rst_n` to `ring_out_valid` in `func`, the three masked outputs in `shift` |
+| route and ECO stages, flat timing | print their figures | fail on violations, faults and unlisted negative slack |
+| sign-off setup, `gdec` and its ECO | +68.7, +64.2 ps | +41.3, +42.7 ps |
+| sign-off setup, `gdec_x4` and its ECO | +95.5, +95.3 ps | +99.0, +98.8 ps |
+| sign-off hold at FF, tops and ECOs | +7.8, +8.0, +8.0, +8.0 ps | +7.3, +7.4, +7.4, +8.9 ps |
+| flat setup, hold at SS and FF, `gdec_x4` | +36.4, +18.4, +8.6 ps | +36.4, +10.3, +8.7 ps |
+| full load, one lane at `gdec` | 18.655 mW, 38.7% | 18.594 mW, 39.0% |
+| full load, one lane at `gdec_x4` | 24.066 mW, 30.8% | 23.780 mW, 30.4% |
+| tops' coverage, ECO; block coverage | 97.42%, 97.41%; 95.31%, 95.27% | 97.08%, 97.28%; 95.27%, 95.26% |
+| CI on a clean clone | 36.6 min beside the record run | 45.8 min beside the record run |
+
+Release 1.8 is commit `db4965a`. Run 017 was made from an empty build folder
+on it by `make signoff SIGNOFF_FLAGS=--record`. The commits after it hold
+the run record, `runs/signoff.csv` as the record run wrote it, the pictures,
+`signoff/pending` and the documents. The release runs (`--release`) were not
+repeated.
 
 ## Release 1.7
 
@@ -454,9 +511,13 @@ flop behind a clock gate whose enable is SRAM data, checks every pattern and
 fault of each in the simulator, runs the generator twice on the SRAM case
 and compares the digests of the results, and shows each of these checks, and
 the block coverage sum, failing on a bad input (release 1.6's results on the
-gate case among them). It took 36.6
-minutes on a clean clone of `e629071` beside the record run of release 1.7
-(load 14 to 17 on 15 cores).
+gate case among them). It also shows the verdicts of the route and ECO
+stages and of flat timing failing on bad inputs (`make route-checks-bad`,
+`make flat-timing-bad`). The route and ECO stages of every level fail on a
+router violation, an antenna or wiring fault, and the ECO stages on a
+negative slack that `signoff/pending` does not list. It took 45.8 minutes on
+a clean clone of `db4965a` beside the record run of release 1.8 (load 13 to
+19 on 15 cores).
 
 What `make signoff` runs and CI does not: the whole sign-off of the six
 levels (CI runs only the groups above, before and after the ECO), the GDS of
@@ -466,16 +527,16 @@ levels of both sets. These are `make checks`, `make power`,
 `make eco-equivalence`, and the coverage runs with `make coverage-block` and
 `make atpg-check`.
 
-Release 1.4 and the ECO build side by side. `make gds views` and the first
-three runs of `make signoff` rebuild release 1.4 exactly, since `rtl/`, the
-flow and the constraints are its own (commit `a1fa6b1`, tagged `v1.4`, also
-builds it alone). `make eco` takes each of those databases through the ECO
-into `build/eco/`, after checking them against release 1.4's digests in
-`eco/start.sha256`; the patched RTL is `build/eco/rtl`, which the ECO's design
+The base levels and the ECO build side by side. `make gds views` and the
+first three runs of `make signoff` build the base levels from `rtl/`, the
+flow and the constraints: the lane exactly as release 1.4 built it, and the
+tops as release 1.8 lays them out. `make eco` takes each of those databases
+through the ECO into `build/eco/`, after checking them against the digests
+in `eco/start.sha256`; the patched RTL is `build/eco/rtl`, which the ECO's design
 files name, so the ECO's sign-off runs with `build/` as the build folder.
 `make eco-signoff` signs the three ECO levels off, and `make eco-checks` and
 `make eco-equivalence` run the project's checks and the equivalence proofs on
-them. `make coverage` measures stuck-at coverage on release 1.4's netlists
+them. `make coverage` measures stuck-at coverage on the base netlists
 (`build/coverage/base`), `make eco-coverage` on the ECO's after `make
 eco-checks` has written them (`build/coverage/eco`), `make coverage-block`
 sums a set's levels into the figure of each block, and `make atpg-check`

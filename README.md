@@ -346,8 +346,9 @@ and outside the rerouted nets each ECO's DEF is byte for byte release 1.4's
 The `gdec` ECO's setup figure is 4.5 ps under release 1.4's on the same
 port paths with the same cells and delays: their input budget counts from the
 register nearest the top's mean clock arrival, and the rerouted nets moved the
-mean far enough for another register, 4.5 ps later, to be chosen. It is listed
-in `signoff/pending`.
+mean far enough for another register, 4.5 ps later, to be chosen. It stood
+in `signoff/pending` until release 1.8, whose `gdec` ECO gains 1.4 ps on its
+base.
 
 Release 1.5 is commit `52f1adb`; the commits after it hold the coverage's
 generator and check, which touch no signed-off input, the records and the

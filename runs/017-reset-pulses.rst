@@ -34,8 +34,8 @@ The testbench's ``reset_core`` run now ends with twelve core reset pulses of
 100 to 630 ps that hold no ``core_clk`` edge, half while a payload streams in
 and half while a point waits, and ``reset_ring`` with six ring pulses of 0.2 to
 9 ns amid a byte in every ``ring_clk`` cycle. Both runs fail on the top before
-the mend, on the new checks alone (Poppy, ``gdec`` and ``gdec_x4``, and the
-sign-off's bench at ``gdec``):
+the mend, on the new checks alone (the simulator at ``gdec`` and ``gdec_x4``,
+and the sign-off's bench at ``gdec``):
 
 .. code-block:: text
 

@@ -150,6 +150,9 @@ for the four top runs on the mutant bar alone, and the target passed. No
 lock folder stood beside the worktree when the first four runs started, so
 their ``lock`` check was not applicable; ``gdec_eco`` and ``gdec_x4_eco``
 compared the lock and passed it, and ``signoff lock`` in the worktree passed.
+The release runs of the three ECO levels followed on the same build, with
+the lock beside it: ``gdec_lane_eco`` passes (30 checks), and ``gdec_eco``
+and ``gdec_x4_eco`` fail on the mutant bar alone (30 checks pass each).
 
 .. code-block:: text
 
@@ -240,7 +243,7 @@ endpoints. This was not traced.
 What was not run
 ----------------
 
-- The release runs (``--release``) of any level.
+- The release runs (``--release``) of the base levels.
 - The repeat of the lane's stuck-at run at a thread count other than 4. The
   lane's netlist is release 1.5's, and its coverage figures equal run 016's.
 - The bench's Verilator runs before the mend were made at ``gdec`` only.

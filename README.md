@@ -135,7 +135,9 @@ Open:
   run 016 with no layout change, most likely because the SRAM models now
   treat unknown inputs more strictly; it was not traced. The lane's figure
   in run 017 is run 016's.
-- The release runs (`--release`) were not repeated for release 1.8.
+- The release runs (`--release`) of the base levels were not run for release
+  1.8. Those of the three ECO levels pass the lane (30 checks) and fail both
+  tops on the mutant bar alone (30 checks pass each).
 - One lane busy takes 39.0% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -219,8 +221,10 @@ no script or patch of an earlier ECO fell out of use.
 Release 1.8 is commit `db4965a`. Run 017 was made from an empty build folder
 on it by `make signoff SIGNOFF_FLAGS=--record`. The commits after it hold
 the run record, `runs/signoff.csv` as the record run wrote it, the pictures,
-`signoff/pending` and the documents. The release runs (`--release`) were not
-repeated.
+`signoff/pending` and the documents. The release runs (`--release`) of the
+three ECO levels followed on the same build: the lane passes (30 checks), and
+`gdec_eco` and `gdec_x4_eco` fail on the mutant bar alone (30 checks pass
+each). The base levels' release runs were not run.
 
 ## Release 1.7
 

@@ -152,7 +152,9 @@ their ``lock`` check was not applicable; ``gdec_eco`` and ``gdec_x4_eco``
 compared the lock and passed it, and ``signoff lock`` in the worktree passed.
 The release runs of the three ECO levels followed on the same build, with
 the lock beside it: ``gdec_lane_eco`` passes (30 checks), and ``gdec_eco``
-and ``gdec_x4_eco`` fail on the mutant bar alone (30 checks pass each).
+and ``gdec_x4_eco`` fail on the mutant bar alone (30 checks pass each). Those
+of the base levels followed: ``gdec_lane`` passes (28 checks), and ``gdec``
+and ``gdec_x4`` fail on the mutant bar alone (29 checks pass each).
 
 .. code-block:: text
 
@@ -243,7 +245,6 @@ endpoints. This was not traced.
 What was not run
 ----------------
 
-- The release runs (``--release``) of the base levels.
 - The repeat of the lane's stuck-at run at a thread count other than 4. The
   lane's netlist is release 1.5's, and its coverage figures equal run 016's.
 - The bench's Verilator runs before the mend were made at ``gdec`` only.

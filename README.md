@@ -135,9 +135,6 @@ Open:
   run 016 with no layout change, most likely because the SRAM models now
   treat unknown inputs more strictly; it was not traced. The lane's figure
   in run 017 is run 016's.
-- The release runs (`--release`) of the base levels were not run for release
-  1.8. Those of the three ECO levels pass the lane (30 checks) and fail both
-  tops on the mutant bar alone (30 checks pass each).
 - One lane busy takes 39.0% of full load at `gdec` (38.6% at best, run
   012), over release 1.4's target of 38.0%: the top's largest banks load on
   the lanes' pins or on `m_axis_tready` and stay ungated (`signoff/pending`,
@@ -224,7 +221,8 @@ the run record, `runs/signoff.csv` as the record run wrote it, the pictures,
 `signoff/pending` and the documents. The release runs (`--release`) of the
 three ECO levels followed on the same build: the lane passes (30 checks), and
 `gdec_eco` and `gdec_x4_eco` fail on the mutant bar alone (30 checks pass
-each). The base levels' release runs were not run.
+each). Those of the base levels pass the lane (28 checks) and fail `gdec`
+and `gdec_x4` on the mutant bar alone (29 checks pass each).
 
 ## Release 1.7
 

@@ -111,11 +111,10 @@ header. A slice with a bad header is consumed up to its ``tlast`` and counted in
 ``SLICES_DROPPED``. A good header waits, with ``s_axis_tready`` low, until a
 lane is free, and the lowest free lane takes the slice. Its payload then
 streams to that lane at up to two words in three cycles, with
-``s_axis_tready`` low while the lane's payload ring is full. With
-``s_axis_tvalid`` held, the next header is taken within three cycles after
-``tlast`` while that ring has room.
+``s_axis_tready`` low while the lane's payload ring is full. The cycles
+between ``tlast`` and the next header are free.
 
-While a header waits, the input stage holds it and at most two further words.
+While a header waits, at most two further words are taken.
 While ``run`` is clear every header waits, a bad one too.
 
 Points leave in slice order. Each slice that decodes gives exactly ``N``
@@ -295,10 +294,12 @@ is stopped. A write that arrives otherwise is dropped and sets
 ``WRITE_DROPPED``, although its ring response is 0x01, because the core
 decides. ``CTRL`` can be written at any time. Clearing ``run`` lets every
 slice already taken finish. A slice is taken when the distributor takes its
-header from the input stage. A header still waiting there when ``run`` clears
-waits for ``run`` and decodes under the ``PROFILE`` then in force, so the
-source stops at a slice boundary before ``PROFILE`` changes. The counters
-wrap.
+header from the input stage. It does so while ``run`` is set as soon as it is
+done with the slice before, so a slice that waits for a lane has been taken. A
+header still waiting in the input stage when ``run`` clears waits for ``run``
+and decodes under the ``PROFILE`` then in force, so before ``PROFILE`` changes
+the source stops at a slice boundary and the host waits for STATUS idle before
+it clears ``run``. The counters wrap.
 
 Resets
 ======

@@ -108,11 +108,10 @@ A slice is accepted word by word whenever ``s_axis_tready`` is 1.
 ``s_axis_tready`` may stay 0 until ``s_axis_tvalid`` is 1, and then rises
 within three cycles while the input stage has room. The distributor checks the
 header. A slice with a bad header is consumed up to its ``tlast`` and counted in
-``SLICES_DROPPED``. A good header waits, with ``s_axis_tready`` low, until a
-lane is free, and the lowest free lane takes the slice. Its payload then
-streams to that lane at up to two words in three cycles, with
-``s_axis_tready`` low while the lane's payload ring is full. The cycles
-between ``tlast`` and the next header are free.
+``SLICES_DROPPED``. A good header waits until a lane is free, and the lowest
+free lane takes the slice. Its payload then streams to that lane at up to two
+words in three cycles, with ``s_axis_tready`` low while the lane's payload ring
+is full. The cycles between ``tlast`` and the next header are free.
 
 While a header waits, at most two further words are taken.
 While ``run`` is clear every header waits, a bad one too.
@@ -214,9 +213,10 @@ Registers
      - RO
      - 0x06
      - bit 0 ``run``, bit 1 ``stopped`` (``run`` clear, no slice being
-       received and every lane idle), bit 2 every lane idle, no slice being
-       received and no point pending, bit 3 ``WRITE_DROPPED``. A header
-       waiting in the input stage for ``run`` is not being received.
+       received and every lane idle), bit 2 ``idle`` (every lane idle, no
+       slice being received and no point pending), bit 3
+       ``WRITE_DROPPED``. A header waiting in the input stage for ``run`` is
+       not being received.
    * - 0x04, 0x05
      - ``SLICES_DONE``
      - RO
@@ -298,8 +298,8 @@ header from the input stage. It does so while ``run`` is set as soon as it is
 done with the slice before, so a slice that waits for a lane has been taken. A
 header still waiting in the input stage when ``run`` clears waits for ``run``
 and decodes under the ``PROFILE`` then in force, so before ``PROFILE`` changes
-the source stops at a slice boundary and the host waits for STATUS idle before
-it clears ``run``. The counters wrap.
+the source stops at a slice boundary and the host waits for STATUS ``idle``
+before it clears ``run``. The counters wrap.
 
 Resets
 ======
